@@ -266,7 +266,7 @@ back-invalidated is absent afterwards.
 5.1 Credits
 -----------
 
-Each port holds ``REQ_CREDITS`` (8) lookup credits after reset. The block
+Each port holds ``REQ_CREDITS`` (12) lookup credits after reset. The block
 returns one credit for each lookup that it has taken from its input queue.
 The block holds ``RSP_CREDITS`` (8) response credits per port after reset and
 sends a response flit only while it holds a credit. The stop returns one
@@ -333,10 +333,10 @@ listed below.
 5.4 Latency and throughput
 --------------------------
 
-Latency is counted from the rising edge that samples the request flit (cycle
-1) to the cycle in which the response is valid on the pins. Without contention
-a home hit takes 7 cycles and a spill probe 12 cycles (limits 7 and 15), from
-either phase of an idle slice. The block sustains 3 lookups per cycle over the
+A request flit that is valid on the pins in cycle 0 is sampled at the edge
+that ends cycle 0. Without contention the response of a home hit is valid on
+the pins in cycle 7 and that of a spill probe in cycle 12, so the latencies
+are 7 and 12 cycles (limits 7 and 15), from either phase of an idle slice. The block sustains 3 lookups per cycle over the
 four ports, a quarter of them probing a spill slice, provided completions obey
 rule 5 of section 5.2.
 
@@ -465,8 +465,10 @@ one write per cycle, so the top keeps the rules below for each engine.
 3. A fill or release writes in cycle t+1, in which nothing else reads or
    writes.
 
-The result of an operation presented in cycle t is valid in cycle t+3, in
-the order of presentation. Any write that lands between a read and its
+The read data is registered in the slice as it leaves the macros, at the
+end of cycle t+2, and corrected and compared in cycle t+3. The result of an
+operation presented in cycle t is therefore valid in cycle t+4, in the order
+of presentation. Any write that lands between a read and its
 compare is forwarded to the compare, with the pseudo-LRU bits.
 
 8.2 Home engine

@@ -1,0 +1,931 @@
+==================================
+Kalamazoo-DIR design specification
+==================================
+
+Kalamazoo-DIR is the coherence directory of one quadrant of a 32-core
+processor, built in ASAP7 at 850 MHz. Four mesh stops send it lookups. The
+block hashes each 64-byte line address to one of eight directory slices, reads
+and updates the line's entry, and answers with the state and sharers that the
+entry held before the lookup. A set with no free way moves its victim into the
+two spill ways of another slice. The block is a top level (``kdir``) that holds
+eight copies of one hardened partition (``kdir_slice``), about 215,000 cells
+and 64 SRAM macros in all.
+
+The ports, flits, registers, results, ordering outcomes and the partition
+interface are defined in the Kalamazoo-DIR interface specification. This
+document describes how the design meets them, and gives its floorplan,
+clocking, resets and budgets.
+
+1. Design
+=========
+
+1.1 Function
+------------
+
+The top hashes the line address with the three home masks to the home slice
+h, and with the three spill masks to a value s, which is taken as one when it
+is zero. The spill slice is h XOR s, so it is never the home slice
+(Kalamazoo-DIR interface specification, section 4.3).
+
+Each slice contains two engines with separate inputs. The home engine owns the
+``PRIMARY_WAYS`` primary ways (6, range 4 to 8) and the spill engine owns the
+two spill ways. Both are pipelines that never stall. The top presents an
+operation only in a free slot, and every result that an operation can produce
+has its place reserved before the operation is dispatched.
+
+A lookup goes to its home engine first. On a hit the entry is updated in place
+and the lookup is answered. A read (read-shared or read-own) that misses
+allocates in the same pass. It writes a placeholder for its line, in the state
+allocating, into a free way or into the pseudo-LRU victim way of the set. A
+displaced victim is forwarded as an insert to the victim's own spill slice,
+and the read's probe is forwarded to the line's spill slice. When the probe
+result returns, a fill writes the final entry into the placeholder in a cycle
+without a read. On a spill hit the entry moves home, updated, and its spill way
+is freed. On a spill miss the fill writes the new entry. An evict or query that
+misses at home only probes, and an evict that hits in spill is updated there.
+
+An insert into a spill set with no free usable way displaces that set's
+pseudo-LRU entry. The displaced line and its sharers leave as a
+back-invalidation on the response channel of the port whose lookup caused the
+insert, and the line is held until the mesh returns a completion for it.
+
+Each home engine takes a lookup every other cycle, because every lookup also
+takes a cycle of the macros for its write-back three cycles after its read.
+Eight slices therefore offer 4 lookups per cycle against the rated 3 (section
+6.2).
+
+1.2 Units and partitions
+------------------------
+
+The block is built from the units below. The planned cell counts are
+estimates that trial synthesis replaces. The hardest units come first in the
+build order.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 46 26 8 12
+
+   * - Unit
+     - Module or instance
+     - Level
+     - Planned cells
+   * - home engine (read, correct, compare, update, encode, forwarding)
+     - ``kdir_home_engine``
+     - slice
+     - 9,000
+   * - pseudo-LRU arrays with their read and write ports
+     - ``kdir_slice_lru_array``
+     - slice
+     - 6,000
+   * - spill engine
+     - ``kdir_spill_engine``
+     - slice
+     - 4,000
+   * - result queues, ring node, error counters, memory clear, core copies of
+       the configuration
+     - ``kdir_slice_ring_node``, ``kdir_slice_errors``, ``kdir_slice_clear``,
+       ``kdir_slice_core_config``
+     - slice
+     - 6,000
+   * - dispatchers of both rows (slice queues, reservations, ordering check,
+       slot scheduling, arbitration), probe-ordering table banks, hold lists
+     - ``u_north``, ``u_south``
+     - top
+     - 7,000
+   * - 8x8 forwarding crossbar, split between the strips by destination row
+     - ``u_north``, ``u_south``
+     - top
+     - 3,000
+   * - mesh input and output stages, response queues and arbiters, hash
+     - ``u_north``, ``u_south``
+     - top
+     - 4,000
+   * - ring node 0, synchronisers, reset and clock control
+     - top level
+     - top
+     - 1,000
+
+Eight slices of 25,000 cells and the top's 15,000 give the block's 215,000.
+The top's logic is split by home row into two strip instances, ``u_north`` for
+row 0 (``u_slice0`` to ``u_slice3``, west to east) and ``u_south`` for row 1
+(``u_slice4`` to ``u_slice7``). Each strip holds its two mesh ports' input and
+output stages, the dispatcher of its row, one bank of the probe-ordering
+table, its row's hold list and the crossbar outputs to its row's spill
+engines.
+
+Synchronisers (``kdir_sync``), clock gates (``kdir_clock_gate``) and SRAMs
+(``kdir_sram``) sit behind wrappers. No flop has an asynchronous reset,
+because no ASAP7 scan flop has one.
+
+1.3 Lookup data flow
+--------------------
+
+The stages of an uncontended lookup are listed below. Edge e1 is the first
+rising edge of ``clk`` after the request flit is on the pins, and the response
+is on the pins in the cycle after the last edge listed. In the terms of the
+Kalamazoo-DIR interface specification, section 8.1, the home operation is
+presented to the slice in cycle t, between e2 and e3.
+
+.. table:: Stages of a lookup
+
+   =====  =======================================  ===========================================
+   Edge   Home hit                                 Spill probe
+   =====  =======================================  ===========================================
+   e1     pin register at the mesh edge            same
+   e2     hash, ordering check, reservations,      same
+          slot choice, dispatch register in the
+          home row's strip
+   e3     slice input register                     same
+   e4     primary macros clocked (read in t+1)     same
+   e5     read data registered at the macro pins   same
+   e6     corrected and compared, result           miss found, placeholder way chosen, home
+          register in the slice (valid in t+4)     result register in the slice
+   e7     response register at the mesh edge       placeholder written by the write-back (t+4),
+          (7 cycles), write-back lands (t+4)       probe through the crossbar register in the
+                                                   home row's strip
+   e8                                              spill slice input register
+   e9                                              spill macros clocked
+   e10                                             spill read data registered
+   e11                                             corrected and compared, spill result
+                                                   register in the slice
+   e12                                             response register at the mesh edge (12
+                                                   cycles, limit 15), the fill follows
+   =====  =======================================  ===========================================
+
+The macro's read data (218 ps after its clock edge, typical view) is
+registered in flops at the macro pins at once, so correction, tag compare and
+the victim choice have the next cycle to themselves, starting from flops. The
+home path has no spare cycle. The step from e6 to e7 is the longest wire of
+the top, about 550 um from a slice to the far edge's port, and it runs on M7
+over the slices (section 5.5), so that cycle holds only the response
+selection and the wire. The spill path has three cycles in hand against its
+limit of 15.
+
+1.4 Ordering and flow control
+-----------------------------
+
+The rules below keep exactly one entry for each line and apply the lookups to
+a line in their order of arrival. Lookups that arrive in the same cycle are
+ordered by port number, port 0 first.
+
+1. The top keeps a queue for each home slice. A lookup is dispatched only when
+   no older lookup to the same line is in that slice's home engine, in one of
+   the slice's probe places at the crossbar input, in the table bank of the
+   slice's row, on either hold list, or among the returned lookups that wait
+   for a retry. Lookups that wait keep their arrival order.
+2. Each dispatched lookup owns a probe place at its home slice's crossbar
+   input. The place holds the lookup's line from dispatch until the home
+   result is a hit, or until the probe takes a table entry, which then holds
+   the line. A home miss that waits at the crossbar input for the crossbar or
+   for a table entry is therefore still seen by rule 1.
+3. The probe-ordering table has 16 entries (``TABLE_ENTRIES``) in two banks
+   of eight, one for each row of home slices, because the ordering of a line
+   involves only its home slice. An entry is made when a home miss enters the
+   crossbar. It is freed by the fill, or at the spill result when the lookup
+   does not allocate, or after the release of rule 7.
+4. Victims take no table entry. The crossbar keeps the order of all forwards
+   from one home slice, and a victim and any later probe of that line share
+   their home slice, so the probe reaches the spill engine after the victim's
+   insert and reads it there through the engine's forwarding. A read's probe
+   is forwarded ahead of its own victim.
+5. An insert chooses only among the usable spill ways, which are ways that are
+   neither disabled nor holding an uncorrectable entry. It takes
+   a free usable way, or else displaces the pseudo-LRU usable entry. With no
+   usable way the victim itself is displaced. In every case the displaced line
+   leaves as the back-invalidation in the place reserved for it and goes on
+   the hold list.
+6. Each row has a hold list of 24 places (``HOLD_PLACES``). A victim reserves
+   a hold place before it is forwarded. A displaced line stays on the list
+   until the completion for its back-invalidation arrives, and a victim that
+   displaced nothing frees its place at the insert result. A probe that misses
+   on a held line is returned to its queue. A move that cannot reserve a place
+   waits.
+7. A read whose probe is returned because its line is held first releases its
+   placeholder. The top uses the table entry's fill place to write an invalid
+   entry over it (the home engine's release command). The table entry is then
+   freed, and the read retries from its queue ahead of any younger lookup to
+   the line.
+8. A back-invalidation carries the state and sharers that the displaced entry
+   held. The mesh stop completes it only after every listed core has dropped
+   the line. A listed core whose own read of that line is still outstanding
+   completes only after that read's response has arrived, and a core does not
+   read a line again before its evict of that line is answered
+   (Kalamazoo-DIR interface specification, section 5.2).
+9. A completion never waits behind a lookup, in the mesh stop or in the mesh.
+   The block takes a completion in any cycle, on a path of its own that
+   needs no credit and no reservation.
+10. Each slice returns its home results to the top in pipeline order on one
+    channel, so a miss report never passes a fill or a victim that follows it.
+11. No engine stalls. At the mesh input stage a lookup reserves its response
+    place, and a read also a back-invalidation place, before it enters a slice
+    queue. At the home slice's crossbar input every lookup reserves a probe
+    place and a read also a victim place. Each table entry owns a fill place.
+    A lookup that cannot reserve waits in its queue.
+12. Fills, releases and returned lookups take priority over new lookups at a
+    slice.
+
+The slot rules of each engine are those of the Kalamazoo-DIR interface
+specification, section 8.1. A lookup reads in t+1 and writes back in t+4, reads
+stand at least two cycles apart, no read falls in a cycle in which a write
+lands, and a fill or release takes a cycle of its own. A slice takes its slot
+phase from its own last read, so an idle slice reads at once in either phase.
+Any write that lands between a read and its compare is forwarded to the
+compare together with the pseudo-LRU bits, in both engines.
+
+1.5 Memories and state
+----------------------
+
+Every way is one ``fakeram_256x64`` macro of the ASAP7 platform, 16.72 x 42.0
+um with its pins on one long edge on M4. Its 218 ps clock to output comes from
+a typical view only, so timing that rests on it is an estimate and sign-off
+derates it by 10%. Each slice holds ``PRIMARY_WAYS`` primary macros and two
+spill macros, each behind ``kdir_sram``. The platform's simulation model ORs a
+write into the array, so the testbench uses the project's own model of the
+macro, in which a write replaces the word.
+
+The entry layout and the SEC-DED code are given in the Kalamazoo-DIR interface
+specification, section 7. The all-zero word is a valid invalid entry. After a
+core reset each slice writes an invalid entry with valid check bits to all 256
+sets of every way, which takes 256 cycles, before the top returns any credit.
+A single-bit error is corrected, written back corrected and counted. A
+double-bit error is fatal to the quadrant, because the sharers of that entry
+are lost. It is counted and flagged in the response, the slice, set, way and
+engine of the first one are held in FIRST_FATAL, and the entry is never matched
+nor allocated over afterwards. Disabled ways are neither matched nor
+allocated.
+
+Pseudo-LRU state is held in flops, with a tree of ``PRIMARY_WAYS - 1`` bits
+for each set of the primary ways and one bit for each set of the spill ways. At
+six ways that is 5 x 256 + 256 = 1,536 flops a slice, the largest group of
+flops in the design.
+
+1.6 Register ring
+-----------------
+
+The ring runs on ``ring_clk`` through nine nodes: the top (node 0) and then
+the slices in the order 0, 4, 5, 1, 2, 6, 7, 3. This order lets the ring run
+once up and down the die through the vertical channels (section 5.4). Each
+node registers the flit for one cycle, so a flit appears on ``ring_out`` 9
+cycles after it is taken. Node 0 holds the six hash masks and STATUS. Each
+slice node holds its way-disable mask, the corrected and uncorrectable error
+counters, FIRST_FATAL and the error-injection registers (Kalamazoo-DIR
+interface specification, section 6). The masks and way disables may change
+only while the block holds no entries and has no lookup outstanding, which is
+a software rule.
+
+2. Clocking
+===========
+
+2.1 Clocks and modes
+--------------------
+
+The block has the two clocks below. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps for both.
+
+.. table:: Clocks
+
+   ============  ==============  ============  ==============================================
+   Clock         ``func``        ``shift``     Domain
+   ============  ==============  ============  ==============================================
+   ``clk``       1.176 ns        10 ns         mesh ports, dispatch, crossbar, engines,
+                 (850 MHz)                     counters and core copies of the configuration
+   ``ring_clk``  10 ns           10 ns         ring path and ring-side registers,
+                                               asynchronous to ``clk``
+   ============  ==============  ============  ==============================================
+
+In ``func`` the inputs ``scan_en`` and ``test_mode`` are low. In ``shift`` both
+are high and the chains shift at 100 MHz. Every flop is on a scan chain, and a
+chain never mixes clock domains, so no lockup latch is needed. Chains hold at
+most 2,500 flops. The slice has four chains (0 to 2 on ``clk``, 3 on
+``ring_clk``). The top has 32, in which chain 4k + j is a top segment of the
+same domain followed by chain j of ``u_slice<k>``.
+
+2.2 Crossings
+-------------
+
+Signals cross between the two clocks only at the points below. Every crossing
+passes a two-flop synchroniser (``kdir_sync``) on a qualifier or handshake
+signal, while the data that it qualifies is held stable.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Crossing
+     - Direction
+     - Method
+   * - hash masks, way disables, injection mask and arm bits
+     - ring to core
+     - The ring side holds the data and changes an update qualifier. The core
+       copy loads when the synchronised qualifier changes.
+   * - configuration reload after a one-sided reset
+     - both
+     - Four-phase request and acknowledge. The side that answers holds its copy
+       stable until the request falls.
+   * - error counters, FIRST_FATAL, STATUS
+     - core to ring
+     - Four-phase snapshot handshake. The core loads holding registers only on
+       capture, and the ring side copies them once the synchronised acknowledge
+       rises.
+   * - ``rst_n``, ``ring_rst_n``
+     - pin to domain
+     - Two-flop synchroniser, then the distribution registers of section 3.2.
+
+Every data path of a crossing, and each reset input into its synchroniser, is
+constrained by ``set_max_delay`` of one core period (1.176 ns) with
+``-ignore_clock_latency``, and by ``set_false_path -hold``. The bound is
+enough because a qualifier needs at least two edges of the receiving clock
+before the receiving registers load, and the data is held for the whole
+handshake, so it has settled by then. No clock groups and no full false paths
+are used. The holding registers have no reset, so a reset of either domain
+cannot tear a snapshot.
+
+The interface times follow from these handshakes. A write of a mask or of
+WAY_DISABLE is performed at its node before the flit leaves the ring, and the
+core copy loads within one synchroniser delay of ``clk`` after the qualifier
+changes, well inside the 8 ``ring_clk`` cycles that the interface allows. The
+snapshot handshake repeats continuously. One round takes up to two
+synchroniser delays each way (4 ``ring_clk`` and 4 ``clk`` cycles) plus a
+register on each side, under 6 ``ring_clk`` cycles. An event just missed by
+one capture is taken by the next, so every event at least 12 ``ring_clk``
+cycles old is in the ring-side copy, within the interface's 16.
+
+2.3 Clock gating
+----------------
+
+Clock gating is used throughout, always through ``kdir_clock_gate``, which
+wraps the kit cell ``ICGx2_ASAP7_75t_L``. Typical gated groups are the
+pseudo-LRU arrays by set group, the pipeline registers by their valid bit,
+the table entries, the hold places and the ring-side registers. The wrapper
+ORs the domain's synchronous reset into the functional enable, so a gated
+register takes its reset even when no write enables it. The test enable of
+each gate is tied to ``test_mode`` or ``scan_en``, which opens every gate in
+``shift``. A macro's chip enable is a functional enable, not a clock gate.
+
+2.4 Clock tree
+--------------
+
+Inside the slice, one ``clk`` tree drives every flop, the eight macros' clock
+pins and the port registers. The macros' clock pins are taken off the net
+before clock tree synthesis and hung on the register tree afterwards, because
+the tree builder otherwise puts the macros on a tree of their own that is
+clocked ahead of the flops, and hold repair then has to fill the gap. Clock
+wires are estimated on M5. The registers on the slice's port paths (the
+``home_*`` and ``spill_*`` input registers, the result registers and the ring
+node) must stand within sign-off's port-skew bar of the mean arrival, because
+the port budgets count from that arrival. The ``ring_clk`` tree is small and
+serves the ring node and the ring-side registers.
+
+At the top, ``clk`` and ``ring_clk`` enter at the middle of the west edge. A
+trunk runs east along the channel between the rows and climbs the vertical
+channels to a spine in each strip, which drives the strip's registers and the
+clock pins of that row's four slices. The slices' clock pins face the strips,
+so the trunk never crosses a slice. The top is balanced so that its strip
+registers are clocked at the slices' insertion delay, taken from the timing
+views of the routed slice. Views written before the slice is routed can be
+tens of picoseconds off its final latency, enough to miss hold at the top, so
+they serve only for early placement. Hold inside the slice keeps a margin of
+about 6 ps, because flat timing can read hold inside a block a few picoseconds
+worse than the block alone.
+
+3. Resets
+=========
+
+3.1 Effect of each reset
+------------------------
+
+Both resets are asynchronous and active low at the pins. Each is synchronised
+once at the top and reaches the slices as a registered synchronous input
+(``core_reset``, ``ring_reset``), so all slices leave reset in the same cycle.
+The effect of each reset is summarised below.
+
+.. table:: Effect of the resets
+
+   =====================  ======================================================
+   Reset                  Effect
+   =====================  ======================================================
+   ``rst_n`` alone        Clears the directory (memory clear, 256 cycles), the
+                          queues, the table, the hold lists, the credit
+                          counters, the error counters and FIRST_FATAL. The core
+                          copies of the configuration are reloaded from the
+                          ring side before any credit is returned. The ring
+                          keeps running, and a ring read of a core value
+                          returns the last completed snapshot. The mesh stops
+                          are reset by the same ``rst_n``.
+   ``ring_rst_n`` alone   Clears the ring path, the ring side of every
+                          handshake and the injection registers, then reloads
+                          the ring-side copies of the configuration from the
+                          core, so both sides agree again. Lookups go on
+                          undisturbed.
+   both together          Both sides return to the configuration's reset
+                          values. A side that leaves reset asks the other for
+                          its copy, and when the other side is itself waiting,
+                          both take the reset values.
+   =====================  ======================================================
+
+3.2 Minimum lengths
+-------------------
+
+Each reset passes the two-flop synchroniser and one distribution register at
+the top, which drives the top's own logic, and then one more register into
+the slices. The reset therefore reaches the top at the third edge of its
+clock after the pin changes and the slices at the fourth, on assertion and on
+release alike, so each domain is held in reset for as long as its pin is low,
+give or take one cycle of phase. A four-phase handshake caught in any phase
+returns to idle within two synchroniser delays each way, each delay being two
+cycles of the receiving clock, so the other side's half of every handshake
+needs four cycles of that side's clock. The terms are listed below.
+
+.. table:: Terms of the minimum reset lengths
+
+   ====================================  ======================  ==================
+   Term                                  ``rst_n``               ``ring_rst_n``
+   ====================================  ======================  ==================
+   synchroniser (two flops)              2 ``clk``               2 ``ring_clk``
+   distribution register at the top      1 ``clk``               1 ``ring_clk``
+   register into the slices              1 ``clk``               1 ``ring_clk``
+   other side's handshakes back to idle  4 ``ring_clk`` (40 ns)  4 ``clk`` (4.7 ns)
+   minimum length                        34 ``clk`` and          4 ``ring_clk``
+                                         4 ``ring_clk``
+   ====================================  ======================  ==================
+
+For ``rst_n`` the core's own terms are short. The reset reaches every core
+flop after 4 edges, and one edge resets it, because the clock gates open with
+the reset. The binding term is the ring side. While the core is held in
+reset, every handshake that it shares with the ring domain must return to idle
+on the ring side, which takes up to 4 ``ring_clk`` cycles (40 ns). At 1.176 ns
+that is 34 ``clk`` cycles (39.98 ns), so ``rst_n`` must be low for at least 34
+``clk`` cycles and at least 4 ``ring_clk`` cycles, whichever is longer. In
+``shift`` the 34 ``clk`` cycles bind. The core side sees the idle acknowledge
+through its own synchroniser after the reset, and it raises a new request only
+while that acknowledge reads low.
+
+For ``ring_rst_n`` the binding term is the path to the last node. Four
+``ring_clk`` cycles put every node in reset before ``ring_rst_n`` rises, and
+the core side of each handshake returns to idle within 4 ``clk`` cycles, well
+inside the first ``ring_clk`` cycle. The ring reset must therefore be low for
+at least 4 ``ring_clk`` cycles.
+
+3.3 Ports during and after reset
+--------------------------------
+
+No port accepts a transfer while the logic behind it is in reset. The table
+below gives each port's behaviour in reset and the first transfer that it
+takes afterwards.
+
+.. table:: Ports around reset
+
+   ====================  ===============  ==================================================
+   Port                  In reset         First transfer after reset
+   ====================  ===============  ==================================================
+   ``meshN_req_credit``  low              first pulse at most 400 ``clk`` cycles after
+                                          ``rst_n`` rises, then one a cycle up to
+                                          ``REQ_CREDITS``
+   lookup                ignored          in the cycle after the first credit pulse is seen
+   completion            ignored          in any cycle after the first credit pulse
+   ``meshN_rsp_valid``   low              only for a lookup taken after the reset, with the
+                                          counter at ``RSP_CREDITS``
+   ``meshN_rsp_credit``  ignored          counted once the core is out of reset, and the
+                                          stop returns none because of the reset
+   ``ring_in``           discarded        the flit presented at the fourth rising edge of
+                                          ``ring_clk`` after ``ring_rst_n`` rises
+   ``ring_out_valid``    low              that flit, 9 cycles later
+   ====================  ===============  ==================================================
+
+The 400-cycle bound on the first credit is derived as follows. The slices
+leave reset 4 cycles after ``rst_n`` rises. The memory clear takes 256
+cycles. The configuration reload is one four-phase handshake, up to 4
+``ring_clk`` and 4 ``clk`` cycles, about 38 ``clk`` cycles, and it can overlap
+the clear. ``slice_ready`` reaches the top and the first credit reaches the
+pin in about 3 more. Even with the reload after the clear the sum is about 300
+cycles, which leaves some 100 cycles of margin. The bound assumes that the
+ring domain is out of reset. A reload that finds the ring side in reset waits
+for it (section 3.1).
+
+Node 0 leaves reset after the third edge following the rise of ``ring_rst_n``
+and takes the flit presented at the fourth. The slices leave reset one edge
+later, which is before that flit reaches node 1.
+
+4. Credits and completions
+==========================
+
+4.1 Request channel
+-------------------
+
+Lookups need a credit and completions do not. Each port holds ``REQ_CREDITS``
+(12) lookup credits. ``rst_n`` resets both ends of the channel, and the mesh
+stop's counter starts at zero. The block returns its credits one per cycle
+only after the memory clear and the configuration reload, and afterwards one
+for each lookup that leaves its input queue. The credit loop is about five
+cycles (pin register, input stage, credit register, the stop's counter and
+its next flit). The dispatch cycle model (``model/dispatch_model.py``) gives
+3.06 lookups per cycle with 8 credits and 3.10 with 12 in the nominal mix,
+and 2.98 and 3.02 when every probe displaces a spill line, so 12 are used.
+The model also shows that the input stage must not block on its oldest
+lookup: it passes on the oldest lookup whose slice queue has room. Per-line
+order is kept, because an older lookup to the same line has the same home
+slice and is blocked too.
+
+Completions travel in their own class. They never wait behind a lookup in the
+mesh stop or in the mesh, and the block takes one in any cycle, so a port that
+has run out of lookup credits still returns its completions (section 1.4,
+rule 9).
+
+4.2 Response channel
+--------------------
+
+The block's response counter for each port starts at ``RSP_CREDITS`` (8),
+which is the depth of the stop's response buffer, and the stop returns no
+credit because of a reset. The block sends a response flit only while it
+holds a credit. Because every lookup reserves its response place, and a read
+also its back-invalidation place, at the mesh input stage, a port whose
+credits are withheld stops only its own lookups. The number of response
+places for each port must cover one port's lookups in flight over the spill
+latency of 12 cycles, together with the reads' back-invalidation places. The
+dispatch cycle model gives 2.98 to 3.02 lookups per cycle with 24 places and
+3.02 to 3.10 with 32, so each port has 32. Back-invalidations leave a port
+ahead of ordinary responses, because they free hold places.
+
+4.3 Completion time and hold lists
+----------------------------------
+
+For the rated throughput a completion returns at most 24 cycles after its
+back-invalidation left the block (Kalamazoo-DIR interface specification,
+section 5.2, rule 5). Slower completions lower the throughput but do not
+change any result. The workload run returns completions 24 cycles after each
+back-invalidation.
+
+The hold list of each row is sized from that rule. At 3 lookups per cycle a
+quarter probe a spill slice, and in a full directory nearly every such read
+displaces a victim whose insert displaces a spill line. That is at most 0.75
+lines per cycle for the block, or 0.375 per row. A hold place is held for the
+times below.
+
+.. table:: Hold time of one place
+
+   ====================================================================  ======
+   Interval                                                              Cycles
+   ====================================================================  ======
+   victim forward (a cycle behind its probe) to the back-invalidation    7
+   on the pins
+   back-invalidation to completion                                       24
+   completion at the pins to the release of the place                    3
+   total                                                                 34
+   ====================================================================  ======
+
+At 0.375 lines per cycle a row needs 0.375 x 34 = 12.8 places on average.
+The inserts in flight and the variance of the completion queue add about six
+more, which gives the sizing rule ceil(0.375 x (C + 8)) + 6 places, rounded
+up to a multiple of four, for a completion time of C cycles. At C = 24 that
+is 20. ``HOLD_PLACES`` is 24 a row, which also covers completion times up to
+40 cycles. The dispatch cycle model gives 3.12 lookups per cycle at C = 24
+with 16 places and the nominal mix, but only 3.03 when every probe displaces
+a spill line, and 2.26 at C = 40, against 3.03 with 24 places.
+
+5. Floorplan
+============
+
+5.1 Slice area
+--------------
+
+The slice area is derived from the planned 25,000 cells and the eight macros
+at 53% utilisation, counting cells, tap cells and macros over the core. The
+cell area rests on the assumption that one cell in six is a scan flop
+(``SDFHx1``, 1.350 x 0.270 um) and that the others average six placement
+sites of 0.054 um (0.324 x 0.270 um), over rows 0.27 um high.
+
+.. table:: Slice area at six primary ways
+
+   ==========================================================  ===========
+   Item                                                        Area (um2)
+   ==========================================================  ===========
+   25,000 cells at an average of 0.134 um2                     3,340
+   tap and end cells (25 um tap distance, about 680 rows)      80
+   8 macros of 16.72 x 42.0 um (702.2 um2 each)                5,618
+   total                                                       9,038
+   core at 53%                                                 17,050
+   ==========================================================  ===========
+
+At 1:2 the core is 92.3 x 184.7 um, taken as about 92 x 184 um. The slice is
+resized from its first synthesis, with the cell area that synthesis reports
+in place of the estimate.
+
+5.2 Slice arrangement
+---------------------
+
+The macros stand in two columns of four along the west and east edges. The
+macro's pins lie on its west long edge in R0, so the east column is placed R0
+and the west column MY, and every macro's pins face the central logic column.
+The two spill macros are the pair nearest the north edge. The six primary
+macros then enclose the home engine's logic as one block, and the spill engine,
+whose path has cycles to spare, shares the north end of the logic column with
+the port registers. A column is 4 x 42.0 = 168 um high and stands on the south
+edge. The band of about 16 um above it holds the port registers along the pin
+edge. The logic column is 92 - 2 x 16.72 = 58.6 um wide, less the macro halos,
+and the read-data correction logic lies against the macro pins. Each macro
+input needs room for about five hold buffers next to its pin.
+
+All signal pins are on the north edge. The port list of ``kdir_slice`` has 513
+signal pins besides the two clocks, 405 of which carry the engines' operations
+and results. At three M5 tracks of 48 nm a pin the north edge holds about 640.
+Routing uses M1 to M6, and the power grid ends on M6 with straps that the top
+connects from M7.
+
+5.3 Way count
+-------------
+
+With seven or eight primary ways a column holds five macros, 210 um, and the
+slice height follows from that column plus the 16 um pin band. The width then
+follows from the area at the same utilisation. The table below keeps the cell
+count at 25,000, which trial synthesis will replace.
+
+.. table:: Slice outline by way count
+
+   ============  ======  ===========  ==========  ===============  ===========  ==========
+   Primary ways  Macros  Column (um)  Area (um2)  Core, 53% (um2)  Height (um)  Width (um)
+   ============  ======  ===========  ==========  ===============  ===========  ==========
+   6             8       168          9,038       17,050           184          92
+   7             9       210          9,741       18,380           226          81
+   8             10      210          10,443      19,700           226          87
+   ============  ======  ===========  ==========  ===============  ===========  ==========
+
+The top's height grows with the slice height, by 2 x 42 = 84 um at seven or
+eight ways. ``scripts/check_floorplan.py`` checks the outline at the way count
+chosen.
+
+5.4 Top level
+-------------
+
+The die is a rectangle with the slices in two rows of four. The north row is
+placed R0 with its pins on its north edge, and the south row MX with its pins
+facing south. The top's logic lies in a north strip and a south strip along
+the die edges, facing the slices' pin edges. The channels between slices,
+between the rows and along the west and east edges are 12 um wide and carry
+the ring, the clock trunk and power, but none of the top's buses. The ring
+enters on the west edge and passes node 0 and slice 0 at the west end of the
+north strip. It runs down the west edge channel to slice 4, along the south
+strip to slice 5, up the channel east of that column to slices 1 and 2, down
+the next channel to slices 6 and 7, and up the east edge channel to slice 3,
+from which it leaves on the east edge. Mesh ports 0 and 1 are on the
+north edge and 2 and 3 on the south edge.
+
+.. table:: Die size at six primary ways
+
+   =========  ==================================================  ==========================
+   Dimension  Made of                                             Size (um)
+   =========  ==================================================  ==========================
+   width      4 slices, 3 channels between them, 2 edge channels  4 x 92 + 5 x 12 = 428
+   height     2 strips, 2 slices, 1 channel between the rows      2 x 30 + 2 x 184 + 12 = 440
+   =========  ==================================================  ==========================
+
+The die is therefore about 428 x 440 um (0.188 mm2). The strips start at 30
+um and are sized from the global-route congestion map of the first top
+placement. The top's 15,000 cells fill only about 8% of the two strips, so
+the strips are sized by their wiring, not by their cells.
+
+5.5 Top routing
+---------------
+
+The slices own M1 to M6 over their area, so the top's horizontal wiring runs
+only in the strips and channels, and its vertical wiring over the slices runs
+on M7, between the top's M7 power straps. M8 and M9 carry power only. In
+ASAP7 the horizontal layers are M2, M4 and M6, and the vertical layers M1, M3,
+M5 and M7.
+
+The crossbar needs about 800 horizontal wires at the middle of a strip. The
+capacity of a 30 um strip is checked below. M5 and M7 have the same pitches
+as M4 and M6 (48 and 64 nm) and carry the strip's vertical wiring, and M2 is
+left to the cells.
+
+.. table:: Horizontal tracks in a 30 um strip
+
+   =====  ==========  ======
+   Layer  Pitch (nm)  Tracks
+   =====  ==========  ======
+   M4     48          625
+   M6     64          468
+   total              1,093
+   =====  ==========  ======
+
+With about 70% of the tracks usable after pin access, power and the global
+router's derating, the strip offers about 765 tracks against 800 wires, so 30
+um is a tight start. The same rule gives 800 / (0.7 x 36.5 tracks per um) =
+31.3 um, and the strips are expected to grow to about 32 um once the
+congestion map is read.
+
+Traffic between the rows runs vertically on M7 over the slices: lookups homed
+in the other row, forwards to a spill slice in the other row and responses to
+the other edge's ports. A slice column offers 92 / 0.064 = 1,437 M7 tracks
+before the straps, 5,750 over the four columns. The M7 strap pitch is set at
+the first top placement so that these buses keep their tracks. Repeaters for
+these wires can stand only in the strips and in the channel between the rows,
+so the longest unbuffered stretch is one slice height, 184 um.
+
+5.6 Power grid and bumps
+------------------------
+
+The slice grid runs on M1 to M6. The top adds M7 straps, which also connect
+the slices' M6 straps, and M8 and M9 straps that carry power only. Bumps stand
+on a 50 um pitch with VDD and VSS alternating, so each rail's bumps are 100 um
+apart along a row, and the rows are offset so that the two rails form a
+checkerboard. Sign-off feeds each bump as points spread over its pad on the
+M9 straps.
+
+Over a 428 x 440 um die a 50 um grid places 8 or 9 bumps in each direction,
+depending on its offset. With the grid centred on the die (14 um from the
+west and east edges, 20 um from the north and south edges) the die holds 9 x
+9 = 81 bumps, 41 of one rail and 40 of the other. The offset is fixed by the
+chip's bump map, and any offset gives at least 8 x 8 = 64. A grid-only drop
+analysis with the real bump map and an estimated power map runs before the
+first routed top.
+
+6. Budgets
+==========
+
+6.1 Timing and power budgets
+----------------------------
+
+The budgets below are targets for the first runs. Each is derived in the
+paragraphs that follow the table.
+
+.. table:: Budgets
+
+   ============  ==================================================================
+   Budget        Value
+   ============  ==================================================================
+   mesh ports    765 ps outside, 411 ps inside
+   ring ports    4.5 ns outside (45% of 10 ns), 5.5 ns inside
+   slice ports   647 ps outside the slice (55%), 529 ps inside, to be reset from
+                 the first placed top
+   crossings     ``set_max_delay`` 1.176 ns with ``-ignore_clock_latency``, hold
+                 false
+   IR drop       2.4% at the virus power, 2.0% at the top and 0.4% in the slice
+   SRAM power    3.5 mW a macro, of which Liberty gives 2.4 mW, so sign-off adds
+                 1.1 mW
+   Vt mix        SLVT at most 28% of cells, LVT unrestricted
+   latency       home hit 7 cycles, spill probe 12 (limits 7 and 15)
+   throughput    3 lookups per cycle over four ports, a quarter probing a spill
+                 slice
+   ============  ==================================================================
+
+Mesh ports. The mesh router's arbitration takes 765 ps of the 1,176 ps
+period, so 411 ps remain inside the block on each input and output path,
+before the 35 ps of setup uncertainty. That leaves room for a buffer and a
+short wire only, so the first and last registers of every mesh path stand at
+the pins in the strips, and the budgets count from the mean clock arrival at
+those registers.
+
+Ring ports. The ring ports have 45% of the 10 ns ring period outside, 4.5 ns,
+and 5.5 ns inside. Node 0 stands at the west end of the north strip, and
+slice 3 drives ``ring_out`` from the east end of that strip.
+
+Slice ports. The top's paths into and out of a slice get 55% of the period,
+0.55 x 1,176 = 647 ps, and the slice keeps 529 ps. The slice registers its
+inputs and its results at the pin edge, so the inside share is mostly slack.
+The top's long paths (about 550 um on M7) run from strip register to strip
+register and do not cross a slice boundary. The split is reset from the first
+placed top, using the wire delays of its strips.
+
+IR drop. The drop limit is 3% per rail at 1.25 times the power-virus power.
+Static drop scales with current, so at the virus power the limit is 3 / 1.25 =
+2.4%. The drops of the two levels add, and the share is 2.0% for the top's
+grid from the bumps to the slices' M6 straps and 0.4% for the slice's own
+grid. Each level's limits file holds its share, and the IR runs of each level
+use the activity of the workload run.
+
+SRAM power. Each macro counts as 3.5 mW at one access per cycle. Its Liberty
+view already gives 2.4 mW at 850 MHz (2.29 mW on the clock pin and 0.13 mW of
+leakage), so sign-off adds 1.1 mW a macro, not 3.5. The 64 macros account for
+224 mW in all.
+
+Vt mix. Synthesis uses LVT first, which gives the flops and clock buffers,
+and SLVT on critical paths. SLVT is at most 28% of cells, measured by
+``scripts/vt_mix.py`` on the netlist or database.
+
+Latency. The stage table of section 1.3 gives 7 cycles for a home hit, at its
+limit, and 12 for a spill probe, 3 under its limit of 15.
+
+6.2 Throughput
+--------------
+
+A home engine spends two cycles on a lookup (a read cycle and a write-back
+cycle) and one on a fill or release. Eight engines offer 8 engine cycles a
+clock cycle. At 3 lookups per cycle with a quarter of them reads that probe
+and allocate, the demand is 3 x 2 + 0.75 x 1 = 6.75, 84% of the home engines.
+The spill engines see 0.75 probes and at most 0.75 inserts a cycle, 3 of 8
+engine cycles. Credits, queue depths and the places of section 1.4 come from
+the dispatch cycle model, and the workload run measures the result.
+
+7. Verification
+===============
+
+7.1 Testbench
+-------------
+
+The self-checking testbench ``tb/kdir_tb.sv`` (module ``kdir_tb``) is written
+from the Kalamazoo-DIR interface specification. It drives both clocks at their
+periods in every run, with a ``ring_clk`` phase that differs between runs, and
+contains a mesh-stop model for each port that obeys the stop's obligations.
+It has the twelve runs below, selected by ``+test=``. Each run prints ``CASE
+<name> PASS`` for every named case that it completes and ends with ``BENCH
+PASS`` or ``BENCH FAIL <reason>``.
+
+.. table:: Testbench runs
+
+   ==============  ==============================================================  ===============================
+   Run             Contents                                                        Named cases
+   ==============  ==============================================================  ===============================
+   ``workload``    power virus: every port a lookup every cycle, addresses and     none, prints
+                   sharer data alternating in polarity, every lookup writing       ``FIGURE lookups_per_kcycle N``
+                   back, a quarter spilling and most of those allocating,
+                   completions 24 cycles after each back-invalidation
+   ``latency``     uncontended lookups in both arrival phases of an idle slice     none, prints
+                                                                                   ``FIGURE hit_latency_cycles N``
+                                                                                   and
+                                                                                   ``FIGURE spill_latency_cycles
+                                                                                   N``, the longest seen
+   ``ordering``    one line across ports and within a port, same-cycle port        ``r5_victim_then_probe``,
+                   order, one set                                                  ``m1_line_zero``,
+                                                                                   ``i1_home_miss_waiting``
+   ``spill``       spill hit, allocation, victims, back-invalidation and           ``r3_query_misses``,
+                   completion                                                      ``r4_held_line``,
+                                                                                   ``i3_returned_read_release``
+   ``errors``      single- and double-bit errors injected in both engines,         ``m2_double_bit``
+                   counters, FIRST_FATAL
+   ``disables``    way disables, refused reads                                     ``i5_no_spill_way``
+   ``table_full``  probe-ordering table full, hold lists full with no lookup       ``i4_completion_behind_lookup``,
+                   credits at any port                                             ``i6_slow_completions``
+   ``credits``     credits withheld and restored per port                          ``r8_withheld``,
+                                                                                   ``m4_one_port_withheld``,
+                                                                                   ``i2_back_inval_overtakes_grant``
+   ``ring``        every ring register of every node, undefined registers and      ``m5_first_flit``
+                   nodes
+   ``reset_core``  core reset alone in mid-traffic at its minimum length, then an  ``r6_credits``,
+                   access in the first cycle after the credits return              ``r7_config_reload``
+   ``reset_ring``  ring reset alone in mid-traffic at its minimum length, in each  ``m3_snapshot_each_cycle``
+                   cycle of a transfer between clocks, then an access in the
+                   first cycle after
+   ``reset_both``  both resets together at their minimum lengths, from a random    none
+                   start state, in each cycle of a transfer between clocks, then
+                   traffic
+   ==============  ==============================================================  ===============================
+
+Counterexamples of the protocol models become further named cases, with the
+prefix ``mc_``, in the run that fits them.
+
+7.2 Models
+----------
+
+The protocol is model-checked with rumur. ``make model`` runs the two Murphi
+models, each at the smallest size at which requests collide and each under
+five minutes:
+
+- ``model/murphi/messages.m`` models the messages between ports, home and
+  spill entries, the table, the hold list, back-invalidations and
+  completions, and each core's copy. A message that a state does not expect
+  is an error. It checks ownership, the sharers against the lookups applied
+  in arrival order, order and deadlock.
+- ``model/murphi/pipeline.m`` models the home engine cycle by cycle with its
+  slots, forwarding, placeholder and fill, the top's dispatch check and the
+  reservations, with only the stalls and bypasses of section 1.4. It checks
+  for a second entry of a line, stale compares, slot collisions and
+  deadlock.
+
+The decisions that the models force, their counterexamples and what each
+model leaves out are added to this section from the model runs recorded in
+``runs/``.
+
+The reference model ``model/reference.py`` applies the lookups of the
+Kalamazoo-DIR interface specification, sections 4 and 6, one transaction at a
+time. The dispatch cycle model ``model/dispatch_model.py`` gives the sustained
+lookups per cycle against the credits, places, hold list size and completion
+time, and sets the sizes of section 4.
+
+7.3 Own scripts
+---------------
+
+The checks that sign-off does not make are covered by the project's own
+scripts, each run by ``make signoff``:
+
+- a scan shift simulation that flushes a pattern through every chain of both
+  levels
+- a four-state reset simulation (``scripts/reset_xprop``, Icarus) that starts
+  with every flop unknown and fails if any control output is unknown after
+  reset
+- flat timing of the top with the slices' netlists and parasitics in place of
+  their views
+- ``scripts/check_floorplan.py``, which holds the placed design and the flow
+  settings to section 5 (utilisation, macro keep-outs and orientation, pin
+  sides, channel widths, routing layers and scan chains)
+- ``scripts/vt_mix.py``, which measures the SLVT share
+
+7.4 Results
+-----------
+
+Every figure of the design (cell counts, slack, drop, lookups per kilocycle,
+latencies) comes from a run recorded in ``runs/``, and the README gives the
+targets against the measured results. This document quotes no result. Where a
+value above is set from a later run (the slice outline, the strip height, the
+slice port split, the M7 strap pitch, the clock insertion delay, the credits
+and response places), the derivation given here stands until that run is
+recorded.
