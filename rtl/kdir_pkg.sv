@@ -32,10 +32,10 @@ package kdir_pkg;
   localparam int RING_FLIT_BITS     = 44;
 
   // Flow control
-  localparam int REQ_CREDITS        = 8;
+  localparam int REQ_CREDITS        = 12;
   localparam int RSP_CREDITS        = 8;
   localparam int TABLE_ENTRIES      = 16;
-  localparam int HOLD_PLACES        = 16;
+  localparam int HOLD_PLACES        = 24;
 
   // Scan chains
   localparam int SLICE_SCAN_CHAINS  = 4;
