@@ -253,9 +253,13 @@ east and 4 to 7 along the south row.
 -----------------------------
 
 Each slice holds ``PRIMARY_WAYS`` (6) primary ways and 2 spill ways of 256
-sets. A read that misses at home takes a free way of its home set, or
-displaces the least recently used entry (pseudo-LRU), which moves to the spill
-ways of its own spill slice. When that spill set is full, its pseudo-LRU entry
+sets. A read that misses at home takes the lowest-numbered free way of its
+home set, or displaces the least recently used entry (pseudo-LRU), which moves
+to the spill ways of its own spill slice. The pseudo-LRU state of a home set
+is a binary tree over the ways, each node splitting its range with the larger
+half on the low side, nodes numbered in preorder, a node bit of 0 pointing at
+its low half as the older side. Every hit and every allocation makes its way
+the most recently used. A spill set has one bit. When that spill set is full, its pseudo-LRU entry
 is displaced and leaves as a back-invalidation. A displaced line is held until
 its completion arrives, and lookups to it wait until then. A line that was
 back-invalidated is absent afterwards.
@@ -419,8 +423,9 @@ the masks and way disables only while the block holds no entries and has no
 lookup outstanding, that is directly after a core reset and before the first
 lookup.
 
-An armed engine XORs the 64-bit injection mask into the next entry that it
-writes (a write-back, fill or release; the memory clear after reset is not
+Writing a 1 to an INJECT_CONTROL bit arms that engine, and writing a 0 has no
+effect. A core reset drops a pending arm. An armed engine XORs the 64-bit
+injection mask into the next entry that it writes (a write-back, fill or release; the memory clear after reset is not
 affected), then clears its arm bit. A mask with one bit set gives a
 correctable error when the entry is next read, and two bits an uncorrectable
 one.
@@ -430,7 +435,14 @@ one.
 
 Each 64-bit entry holds a 23-bit tag (bits 22:0), the state (bits 24:23), the
 sharer vector (bits 56:25) and 7 check bits (bits 63:57) of an extended
-Hamming code, so the all-zero word is a valid invalid entry.
+Hamming code, so the all-zero word is a valid invalid entry. Bits 62:57 are
+the Hamming bits: data bit i has the i-th value from 3 to 63 that is not a
+power of two as its column. Bit 63 is the parity of all other bits.
+
+The counters count entries: a lookup that reads two corrected ways counts
+two, and an uncorrectable entry is counted again by every lookup of its set.
+The corrected and fatal flags of a response cover every enabled way of the
+set that the lookup read.
 
 A single-bit error is corrected, written back corrected, counted in
 CORRECTED_COUNT and flagged in the lookup's response. A double-bit error is
