@@ -290,10 +290,15 @@ The block relies on the rules below. The testbench's stop model obeys them.
    completions.
 2. A completion is sent exactly once for each back-invalidation, after every
    listed sharer has dropped the line.
-3. A listed core that does not yet hold the line because its own read of the
-   line is still outstanding drops the line only after that read's response
-   has arrived, and then completes. A core sends an evict only for a line it
-   holds, and does not read that line again before the evict's response.
+3. A listed core that holds a copy drops it and completes at once, even with
+   a read of the line outstanding. A listed core that holds no copy and has a
+   read of the line outstanding completes after that read's response has
+   arrived, and then drops what the response granted. A core that dropped the
+   line for a back-invalidation while its read of the line was outstanding
+   discards that read's grant if the response's prior sharers list the core
+   (the grant was made before the displacement), and reads again. A core
+   sends an evict only for a line it holds, and does not read that line again
+   before the evict's response.
 4. A core has at most one lookup outstanding for each line.
 5. For the rated throughput, a completion returns at most 24 cycles after its
    back-invalidation left the block. Slower completions lower the throughput
@@ -302,9 +307,12 @@ The block relies on the rules below. The testbench's stop model obeys them.
 5.3 Ordering
 ------------
 
-Lookups to one line take effect in the order in which they arrived. Lookups
-that arrive in the same cycle on several ports are ordered by port number,
-port 0 first. The outcomes where requests meet on one address or resource are
+Lookups to one line take effect in the order in which they arrived. A lookup
+arrives when the mesh input stage takes it from its port's input queue, which
+it does once the lookup's response place is reserved. Lookups that arrive in
+the same cycle on several ports are ordered by port number, port 0 first.
+With credits available on every port and no response credits withheld, this
+is the order in which the flits were sampled at the pins. The outcomes where requests meet on one address or resource are
 listed below.
 
 .. table:: Outcomes where requests meet
