@@ -1,0 +1,256 @@
+// ============================================================================
+// kdir_crossbar_output.sv
+// Crossbar output and result handling of one spill engine
+// ============================================================================
+
+module kdir_crossbar_output
+  import kdir_pkg::*;
+  import kdir_top_pkg::*;
+#(
+  parameter int SLICE = 0
+) (
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic                                  reset_n_raw,
+
+  // Crossbar inputs of all home slices
+  input  forward_t [SLICES-1:0]                 forwards,
+  output logic [SLICES-1:0]                     forward_taken,
+  input  logic                                  victim_allowed,
+  output logic                                  victim_forwarded,
+
+  // Spill engine
+  output logic                                  spill_valid,
+  output logic                                  spill_command,
+  output logic [LINE_BITS-1:0]                  spill_line,
+  output logic [1:0]                            spill_opcode,
+  output logic [CORE_BITS-1:0]                  spill_core,
+  output logic [TICKET_BITS-1:0]                spill_ticket,
+  output logic [SLICE_BITS-1:0]                 spill_home,
+  output logic [1:0]                            spill_insert_state,
+  output logic [SHARER_BITS-1:0]                spill_insert_sharers,
+  input  logic                                  spill_result_valid,
+  input  logic [1:0]                            spill_result_kind,
+  input  logic [TICKET_BITS-1:0]                spill_result_ticket,
+  input  logic [SLICE_BITS-1:0]                 spill_result_home,
+  input  logic [1:0]                            spill_result_state,
+  input  logic [SHARER_BITS-1:0]                spill_result_sharers,
+  input  logic                                  spill_result_corrected,
+  input  logic                                  spill_result_fatal,
+  input  logic                                  displaced_valid,
+  input  logic [LINE_BITS-1:0]                  displaced_line,
+  input  logic [1:0]                            displaced_state,
+  input  logic [SHARER_BITS-1:0]                displaced_sharers,
+
+  // Hold list of this row
+  input  hold_entry_t [HOLD_PLACES-1:0]         holds,
+  output logic                                  insert_done,
+  output hold_entry_t                           displaced,
+
+  // Results
+  output response_t                             candidate,
+  input  logic                                  candidate_taken,
+  output probe_event_t                          probe_event,
+  output home_event_t                           insert_event
+);
+
+  localparam logic [SLICE_BITS-1:0] SLICE_NUMBER = SLICE_BITS'(SLICE);
+
+  // ==========================================================================
+  // Slot mirror and shadow of presented operations
+  // ==========================================================================
+
+  typedef struct packed {
+    logic                   insert;
+    logic [LINE_BITS-1:0]   line;
+    logic [1:0]             opcode;
+    logic [CORE_BITS-1:0]   core;
+    logic                   held;
+  } shadow_t;
+
+  logic    [3:0] shadow_valid_q;
+  shadow_t [3:0] shadow_q;
+  logic    [1:0] buffer_count;
+  logic          slot;
+  logic          throttle;
+
+  assign slot     = !shadow_valid_q[0] && !shadow_valid_q[2];
+  assign throttle = (3'(buffer_count) + 3'(shadow_valid_q[0]) + 3'(shadow_valid_q[1]) + 3'(shadow_valid_q[2])
+                   + 3'(shadow_valid_q[3])) < 3'(RESULT_BUFFER_DEPTH);
+
+  // ==========================================================================
+  // Arbitration
+  // ==========================================================================
+
+  logic [SLICES-1:0] requests;
+  logic [SLICES-1:0] grant;
+  logic              present;
+  forward_t          selected;
+
+  always_comb begin
+    for (int home = 0; home < SLICES; home++) begin
+      requests[home] = forwards[home].valid && (forwards[home].destination == SLICE_NUMBER)
+                    && (!forwards[home].insert || victim_allowed) && slot && throttle;
+    end
+  end
+
+  kdir_arbiter #(
+    .REQUESTERS (SLICES)
+  ) u_arbiter (
+    .clk      (clk),
+    .reset    (reset),
+    .requests (requests),
+    .advance  (1'b1),
+    .grant    (grant)
+  );
+
+  always_comb begin
+    selected = '0;
+    for (int home = 0; home < SLICES; home++) begin
+      if (grant[home])
+        selected = selected | forwards[home];
+    end
+  end
+
+  assign present          = (grant != '0);
+  assign forward_taken    = grant;
+  assign victim_forwarded = present && selected.insert;
+
+  // The slice registers these at the end of the cycle (crossbar path)
+  assign spill_valid          = present;
+  assign spill_command        = selected.insert;
+  assign spill_line           = selected.line;
+  assign spill_opcode         = selected.opcode;
+  assign spill_core           = selected.core;
+  assign spill_ticket         = selected.ticket;
+  assign spill_home           = selected.home;
+  assign spill_insert_state   = selected.state;
+  assign spill_insert_sharers = selected.sharers;
+
+  // ==========================================================================
+  // Held check
+  // ==========================================================================
+
+  // A probe's line is checked against the hold list when it is presented and
+  // then against each displacement this engine reports before the probe's
+  // own result, so a displacement reported earlier is never missed.
+  logic held_now;
+
+  always_comb begin
+    held_now = displaced_valid && (displaced_line == selected.line);
+    for (int entry = 0; entry < HOLD_PLACES; entry++) begin
+      if (holds[entry].valid && (holds[entry].line == selected.line))
+        held_now = 1'b1;
+    end
+  end
+
+  shadow_t presented;
+
+  assign presented.insert = selected.insert;
+  assign presented.line   = selected.line;
+  assign presented.opcode = selected.opcode;
+  assign presented.core   = selected.core;
+  assign presented.held   = held_now;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      shadow_valid_q <= '0;
+    else
+      shadow_valid_q <= {shadow_valid_q[2:0], present};
+  end
+
+  always_ff @(posedge clk) begin
+    shadow_q[0] <= presented;
+    for (int stage = 1; stage < 4; stage++) begin
+      shadow_q[stage]      <= shadow_q[stage-1];
+      shadow_q[stage].held <= shadow_q[stage-1].held
+                           || (displaced_valid && (displaced_line == shadow_q[stage-1].line));
+    end
+  end
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+
+  shadow_t                 operation;
+  logic                    probe_result;
+  logic                    insert_result;
+  logic                    hit;
+  logic                    returned;
+  logic [SHARER_BITS-1:0]  requester;
+  response_t               direct;
+
+  assign operation     = shadow_q[3];
+  assign probe_result  = spill_result_valid && (spill_result_kind != SPILL_RESULT_INSERTED);
+  assign insert_result = spill_result_valid && (spill_result_kind == SPILL_RESULT_INSERTED);
+  assign hit           = (spill_result_kind == SPILL_RESULT_HIT);
+  assign returned      = probe_result && !hit && operation.held;
+  assign requester     = SHARER_BITS'(1) << operation.core;
+
+  // Entry that a read's fill writes home
+  always_comb begin
+    probe_event          = '0;
+    probe_event.valid    = probe_result;
+    probe_event.home     = spill_result_home;
+    probe_event.ticket   = spill_result_ticket;
+    probe_event.returned = returned;
+    if (operation.opcode == OPCODE_READ_OWN) begin
+      probe_event.state   = STATE_OWNED;
+      probe_event.sharers = requester;
+    end else begin
+      probe_event.state   = STATE_SHARED;
+      probe_event.sharers = hit ? (spill_result_sharers | requester) : requester;
+    end
+  end
+
+  always_comb begin
+    direct           = '0;
+    direct.ticket    = spill_result_ticket;
+    direct.corrected = spill_result_corrected;
+    direct.fatal     = spill_result_fatal;
+    if (probe_result) begin
+      direct.valid   = !returned;
+      direct.result  = hit ? RESULT_HIT_SPILL : RESULT_MISS;
+      direct.state   = hit ? spill_result_state : STATE_INVALID;
+      direct.sharers = hit ? spill_result_sharers : '0;
+    end else begin
+      direct.valid     = insert_result && displaced_valid;
+      direct.result    = RESULT_BACK_INVAL;
+      direct.state     = displaced_state;
+      direct.sharers   = displaced_sharers;
+      direct.line      = displaced_line;
+      direct.corrected = 1'b0;
+      direct.fatal     = 1'b0;
+    end
+  end
+
+  kdir_result_buffer u_buffer (
+    .clk       (clk),
+    .reset     (reset),
+    .reset_n_raw (reset_n_raw),
+    .direct    (direct),
+    .taken     (candidate_taken),
+    .candidate (candidate),
+    .count     (buffer_count)
+  );
+
+  assign insert_done     = insert_result;
+  assign displaced.valid = insert_result && displaced_valid;
+  assign displaced.line  = displaced_line;
+
+  assign insert_event.valid     = insert_result && !displaced_valid;
+  assign insert_event.ticket    = spill_result_ticket;
+  assign insert_event.victim    = 1'b0;
+  assign insert_event.corrected = 1'b0;
+  assign insert_event.fatal     = 1'b0;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(spill_valid) || (!shadow_valid_q[0] && !shadow_valid_q[2]));
+  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) spill_result_valid == shadow_valid_q[3]);
+  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(spill_result_valid) || ((operation.insert == insert_result)));
+  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(displaced_valid) || (insert_result));
+
+endmodule

@@ -1,0 +1,415 @@
+// ============================================================================
+// kdir_strip.sv
+// Top logic of one row: ports, dispatch, table, hold list
+// ============================================================================
+
+module kdir_strip
+  import kdir_pkg::*;
+  import kdir_top_pkg::*;
+#(
+  parameter int ROW = 0
+) (
+  input  logic                                              clk,
+  input  logic                                              reset,
+  // Raw reset, read only by assertions: they stay quiet until the
+  // synchronised reset has acted on a random start state.
+  input  logic                                              reset_n_raw,
+  input  logic                                              test_enable,
+  input  logic                                              ready,
+  input  logic [2:0][LINE_BITS-1:0]                         home_masks,
+  input  logic [2:0][LINE_BITS-1:0]                         spill_masks,
+
+  // Mesh ports of this edge
+  input  logic [1:0]                                        req_valid,
+  input  logic [1:0][REQ_FLIT_BITS-1:0]                     req_flit,
+  output logic [1:0]                                        req_credit,
+  output logic [1:0]                                        rsp_valid,
+  output logic [1:0][RSP_FLIT_BITS-1:0]                     rsp_flit,
+  input  logic [1:0]                                        rsp_credit,
+  output logic [1:0]                                        credits_returned,
+
+  // Exchange with the other strip
+  output arrival_t [1:0]                                    own_arrivals,
+  input  arrival_t [PORTS-1:0]                              arrivals,
+  output arrival_t [1:0]                                    own_offers,
+  input  arrival_t [PORTS-1:0]                              offers,
+  output logic [PORTS-1:0]                                  own_arrival_admitted,
+  input  logic [PORTS-1:0]                                  other_arrival_admitted,
+  output logic [PORTS-1:0]                                  own_offer_accepted,
+  input  logic [PORTS-1:0]                                  other_offer_accepted,
+  output logic [SLICES_PER_ROW-1:0]                         own_admissions,
+  input  logic [SLICES-1:0]                                 admissions,
+  output hold_entry_t [1:0]                                 own_completions,
+  input  hold_entry_t [PORTS-1:0]                           completions,
+  output hold_entry_t [HOLD_PLACES-1:0]                     own_holds,
+  input  hold_entry_t [HOLD_PLACES-1:0]                     other_holds,
+  output forward_t [SLICES_PER_ROW-1:0]                     own_forwards,
+  input  forward_t [SLICES-1:0]                             forwards,
+  output logic [SLICES-1:0]                                 own_forward_taken,
+  input  logic [SLICES-1:0]                                 other_forward_taken,
+  output response_t [SLICES_PER_ROW-1:0]                    own_home_candidates,
+  output response_t [SLICES_PER_ROW-1:0]                    own_spill_candidates,
+  input  response_t [ENGINES-1:0]                           candidates,
+  output logic [ENGINES-1:0]                                own_taken,
+  input  logic [ENGINES-1:0]                                other_taken,
+  output home_event_t [SLICES_PER_ROW-1:0]                  own_home_events,
+  input  home_event_t [SLICES-1:0]                          home_events,
+  output home_event_t [SLICES_PER_ROW-1:0]                  own_insert_events,
+  input  home_event_t [SLICES-1:0]                          insert_events,
+  output probe_event_t [SLICES_PER_ROW-1:0]                 own_probe_events,
+  input  probe_event_t [SLICES-1:0]                         probe_events,
+  output logic [1:0][RESPONSE_PAIRS-1:0]                    own_back_busy,
+  input  logic [PORTS-1:0][RESPONSE_PAIRS-1:0]              back_busy,
+
+  // Home engines of this row
+  output logic [SLICES_PER_ROW-1:0]                         home_valid,
+  output logic [SLICES_PER_ROW-1:0][1:0]                    home_command,
+  output logic [SLICES_PER_ROW-1:0][LINE_BITS-1:0]          home_line,
+  output logic [SLICES_PER_ROW-1:0][1:0]                    home_opcode,
+  output logic [SLICES_PER_ROW-1:0][CORE_BITS-1:0]          home_core,
+  output logic [SLICES_PER_ROW-1:0][TICKET_BITS-1:0]        home_ticket,
+  output logic [SLICES_PER_ROW-1:0][WAY_BITS-1:0]           home_way,
+  output logic [SLICES_PER_ROW-1:0][1:0]                    home_fill_state,
+  output logic [SLICES_PER_ROW-1:0][SHARER_BITS-1:0]        home_fill_sharers,
+  input  logic [SLICES_PER_ROW-1:0]                         home_result_valid,
+  input  logic [SLICES_PER_ROW-1:0][2:0]                    home_result_kind,
+  input  logic [SLICES_PER_ROW-1:0][TICKET_BITS-1:0]        home_result_ticket,
+  input  logic [SLICES_PER_ROW-1:0]                         home_result_allocated,
+  input  logic [SLICES_PER_ROW-1:0][WAY_BITS-1:0]           home_result_way,
+  input  logic [SLICES_PER_ROW-1:0][1:0]                    home_result_state,
+  input  logic [SLICES_PER_ROW-1:0][SHARER_BITS-1:0]        home_result_sharers,
+  input  logic [SLICES_PER_ROW-1:0]                         home_result_corrected,
+  input  logic [SLICES_PER_ROW-1:0]                         home_result_fatal,
+  input  logic [SLICES_PER_ROW-1:0]                         victim_valid,
+  input  logic [SLICES_PER_ROW-1:0][LINE_BITS-1:0]          victim_line,
+  input  logic [SLICES_PER_ROW-1:0][1:0]                    victim_state,
+  input  logic [SLICES_PER_ROW-1:0][SHARER_BITS-1:0]        victim_sharers,
+
+  // Spill engines of this row
+  output logic [SLICES_PER_ROW-1:0]                         spill_valid,
+  output logic [SLICES_PER_ROW-1:0]                         spill_command,
+  output logic [SLICES_PER_ROW-1:0][LINE_BITS-1:0]         spill_line,
+  output logic [SLICES_PER_ROW-1:0][1:0]                    spill_opcode,
+  output logic [SLICES_PER_ROW-1:0][CORE_BITS-1:0]          spill_core,
+  output logic [SLICES_PER_ROW-1:0][TICKET_BITS-1:0]        spill_ticket,
+  output logic [SLICES_PER_ROW-1:0][SLICE_BITS-1:0]         spill_home,
+  output logic [SLICES_PER_ROW-1:0][1:0]                    spill_insert_state,
+  output logic [SLICES_PER_ROW-1:0][SHARER_BITS-1:0]        spill_insert_sharers,
+  input  logic [SLICES_PER_ROW-1:0]                         spill_result_valid,
+  input  logic [SLICES_PER_ROW-1:0][1:0]                    spill_result_kind,
+  input  logic [SLICES_PER_ROW-1:0][TICKET_BITS-1:0]        spill_result_ticket,
+  input  logic [SLICES_PER_ROW-1:0][SLICE_BITS-1:0]         spill_result_home,
+  input  logic [SLICES_PER_ROW-1:0][1:0]                    spill_result_state,
+  input  logic [SLICES_PER_ROW-1:0][SHARER_BITS-1:0]        spill_result_sharers,
+  input  logic [SLICES_PER_ROW-1:0]                         spill_result_corrected,
+  input  logic [SLICES_PER_ROW-1:0]                         spill_result_fatal,
+  input  logic [SLICES_PER_ROW-1:0]                         displaced_valid,
+  input  logic [SLICES_PER_ROW-1:0][LINE_BITS-1:0]          displaced_line,
+  input  logic [SLICES_PER_ROW-1:0][1:0]                    displaced_state,
+  input  logic [SLICES_PER_ROW-1:0][SHARER_BITS-1:0]        displaced_sharers
+);
+
+  localparam int FIRST_SLICE = ROW * SLICES_PER_ROW;
+
+  // ==========================================================================
+  // Hold lists seen by this strip
+  // ==========================================================================
+
+  // The other strip's list arrives one cycle late. A line it entered in the
+  // last cycle can pass a dispatch check here, and is then caught when the
+  // probe result is checked against that strip's own list.
+  hold_entry_t [HOLD_PLACES-1:0]   other_holds_q;
+  hold_entry_t [2*HOLD_PLACES-1:0] all_holds;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int entry = 0; entry < HOLD_PLACES; entry++) begin
+        other_holds_q[entry].valid <= 1'b0;
+      end
+    end else begin
+      for (int entry = 0; entry < HOLD_PLACES; entry++) begin
+        other_holds_q[entry].valid <= other_holds[entry].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < HOLD_PLACES; entry++) begin
+      other_holds_q[entry].line <= other_holds[entry].line;
+    end
+  end
+
+  assign all_holds = {other_holds_q, own_holds};
+
+  // ==========================================================================
+  // Arrival order
+  // ==========================================================================
+
+  logic [SLICES-1:0][ORDER_BITS-1:0] serve_order;
+  logic [PORTS-1:0][ORDER_BITS-1:0]  arrival_order;
+  logic [PORTS-1:0]                  arrival_first;
+
+  kdir_arrival_order u_order (
+    .clk           (clk),
+    .reset         (reset),
+    .reset_n_raw   (reset_n_raw),
+    .arrivals      (arrivals),
+    .admissions    (admissions),
+    .serve_order   (serve_order),
+    .arrival_order (arrival_order),
+    .arrival_first (arrival_first)
+  );
+
+  // ==========================================================================
+  // Mesh ports
+  // ==========================================================================
+
+  logic [1:0][ENGINES-1:0] port_taken;
+
+  for (genvar index = 0; index < 2; index++) begin : g_port
+    localparam int PORT = 2 * ROW + index;
+
+    kdir_port #(
+      .PORT (PORT)
+    ) u_port (
+      .clk              (clk),
+      .reset            (reset),
+      .reset_n_raw      (reset_n_raw),
+      .test_enable      (test_enable),
+      .ready            (ready),
+      .req_valid        (req_valid[index]),
+      .req_flit         (req_flit[index]),
+      .req_credit       (req_credit[index]),
+      .rsp_valid        (rsp_valid[index]),
+      .rsp_flit         (rsp_flit[index]),
+      .rsp_credit       (rsp_credit[index]),
+      .home_masks       (home_masks),
+      .spill_masks      (spill_masks),
+      .holds            (all_holds),
+      .arrival_order    (arrival_order[PORT]),
+      .serve_order      (serve_order),
+      .arrival_admitted (own_arrival_admitted[PORT] || other_arrival_admitted[PORT]),
+      .offer_accepted   (own_offer_accepted[PORT] || other_offer_accepted[PORT]),
+      .arrival          (own_arrivals[index]),
+      .offer            (own_offers[index]),
+      .completion       (own_completions[index]),
+      .candidates       (candidates),
+      .taken            (port_taken[index]),
+      .home_events      (home_events),
+      .insert_events    (insert_events),
+      .back_busy        (own_back_busy[index]),
+      .credits_returned (credits_returned[index])
+    );
+  end
+
+  assign own_taken = port_taken[0] | port_taken[1];
+
+  // ==========================================================================
+  // Dispatchers of this row's home slices
+  // ==========================================================================
+
+  logic [SLICES_PER_ROW-1:0][PORTS-1:0]              slice_arrival_admitted;
+  logic [SLICES_PER_ROW-1:0][PORTS-1:0]              slice_offer_accepted;
+  logic [SLICES_PER_ROW-1:0]                         fill_valid;
+  logic [SLICES_PER_ROW-1:0]                         fill_release;
+  logic [SLICES_PER_ROW-1:0][1:0]                    fill_place;
+  logic [SLICES_PER_ROW-1:0][1:0]                    fill_state;
+  logic [SLICES_PER_ROW-1:0][SHARER_BITS-1:0]        fill_sharers;
+  logic [SLICES_PER_ROW-1:0]                         fill_taken;
+  logic [SLICES_PER_ROW-1:0]                         table_request;
+  logic [SLICES_PER_ROW-1:0][1:0]                    table_request_place;
+  logic [SLICES_PER_ROW-1:0][TICKET_BITS-1:0]        table_request_ticket;
+  logic [SLICES_PER_ROW-1:0]                         table_request_fills;
+  logic [SLICES_PER_ROW-1:0]                         table_grant;
+  logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0]      place_done;
+  logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0]      place_returned;
+  hold_entry_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0] held_lines;
+  logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0]        held_clear;
+
+  for (genvar index = 0; index < SLICES_PER_ROW; index++) begin : g_dispatch
+    localparam int SLICE = FIRST_SLICE + index;
+
+    kdir_dispatch #(
+      .SLICE (SLICE)
+    ) u_dispatch (
+      .clk                   (clk),
+      .reset                 (reset),
+      .reset_n_raw           (reset_n_raw),
+      .test_enable           (test_enable),
+      .arrivals              (arrivals),
+      .arrival_first         (arrival_first),
+      .offers                (offers),
+      .serve_order           (serve_order[SLICE]),
+      .arrival_admitted      (slice_arrival_admitted[index]),
+      .offer_accepted        (slice_offer_accepted[index]),
+      .admitted              (own_admissions[index]),
+      .home_valid            (home_valid[index]),
+      .home_command          (home_command[index]),
+      .home_line             (home_line[index]),
+      .home_opcode           (home_opcode[index]),
+      .home_core             (home_core[index]),
+      .home_ticket           (home_ticket[index]),
+      .home_way              (home_way[index]),
+      .home_fill_state       (home_fill_state[index]),
+      .home_fill_sharers     (home_fill_sharers[index]),
+      .home_result_valid     (home_result_valid[index]),
+      .home_result_kind      (home_result_kind[index]),
+      .home_result_ticket    (home_result_ticket[index]),
+      .home_result_allocated (home_result_allocated[index]),
+      .home_result_way       (home_result_way[index]),
+      .home_result_state     (home_result_state[index]),
+      .home_result_sharers   (home_result_sharers[index]),
+      .home_result_corrected (home_result_corrected[index]),
+      .home_result_fatal     (home_result_fatal[index]),
+      .victim_valid          (victim_valid[index]),
+      .victim_line           (victim_line[index]),
+      .victim_state          (victim_state[index]),
+      .victim_sharers        (victim_sharers[index]),
+      .spill_masks           (spill_masks),
+      .fill_valid            (fill_valid[index]),
+      .fill_release          (fill_release[index]),
+      .fill_place            (fill_place[index]),
+      .fill_state            (fill_state[index]),
+      .fill_sharers          (fill_sharers[index]),
+      .fill_taken            (fill_taken[index]),
+      .table_request         (table_request[index]),
+      .table_request_place   (table_request_place[index]),
+      .table_request_ticket  (table_request_ticket[index]),
+      .table_request_fills   (table_request_fills[index]),
+      .table_grant           (table_grant[index]),
+      .place_done            (place_done[index]),
+      .place_returned        (place_returned[index]),
+      .held_lines            (held_lines[index]),
+      .held_clear            (held_clear[index]),
+      .back_busy             (back_busy),
+      .forward               (own_forwards[index]),
+      .forward_taken         (own_forward_taken[SLICE] || other_forward_taken[SLICE]),
+      .candidate             (own_home_candidates[index]),
+      .candidate_taken       (own_taken[SLICE] || other_taken[SLICE]),
+      .home_event            (own_home_events[index])
+    );
+  end
+
+  always_comb begin
+    own_arrival_admitted = '0;
+    own_offer_accepted   = '0;
+    for (int index = 0; index < SLICES_PER_ROW; index++) begin
+      own_arrival_admitted = own_arrival_admitted | slice_arrival_admitted[index];
+      own_offer_accepted   = own_offer_accepted | slice_offer_accepted[index];
+    end
+  end
+
+  // ==========================================================================
+  // Probe-ordering table bank
+  // ==========================================================================
+
+  kdir_table_bank #(
+    .ROW (ROW)
+  ) u_table (
+    .clk            (clk),
+    .reset          (reset),
+    .reset_n_raw    (reset_n_raw),
+    .test_enable    (test_enable),
+    .request        (table_request),
+    .request_place  (table_request_place),
+    .request_ticket (table_request_ticket),
+    .request_fills  (table_request_fills),
+    .grant          (table_grant),
+    .probe_events   (probe_events),
+    .fill_valid     (fill_valid),
+    .fill_release   (fill_release),
+    .fill_place     (fill_place),
+    .fill_state     (fill_state),
+    .fill_sharers   (fill_sharers),
+    .fill_taken     (fill_taken),
+    .place_done     (place_done),
+    .place_returned (place_returned)
+  );
+
+  kdir_hold_check u_hold_check (
+    .clk     (clk),
+    .reset   (reset),
+    .waiting (held_lines),
+    .holds   (all_holds),
+    .clear   (held_clear)
+  );
+
+  // ==========================================================================
+  // Crossbar outputs to this row's spill engines
+  // ==========================================================================
+
+  logic [SLICES_PER_ROW-1:0][SLICES-1:0]  output_taken;
+  logic [SLICES_PER_ROW-1:0]              victim_allowed;
+  logic [SLICES_PER_ROW-1:0]              victim_forwarded;
+  logic [SLICES_PER_ROW-1:0]              insert_done;
+  hold_entry_t [SLICES_PER_ROW-1:0]       displaced;
+
+  for (genvar index = 0; index < SLICES_PER_ROW; index++) begin : g_output
+    localparam int SLICE = FIRST_SLICE + index;
+
+    kdir_crossbar_output #(
+      .SLICE (SLICE)
+    ) u_output (
+      .clk                    (clk),
+      .reset                  (reset),
+      .reset_n_raw            (reset_n_raw),
+      .forwards               (forwards),
+      .forward_taken          (output_taken[index]),
+      .victim_allowed         (victim_allowed[index]),
+      .victim_forwarded       (victim_forwarded[index]),
+      .spill_valid            (spill_valid[index]),
+      .spill_command          (spill_command[index]),
+      .spill_line             (spill_line[index]),
+      .spill_opcode           (spill_opcode[index]),
+      .spill_core             (spill_core[index]),
+      .spill_ticket           (spill_ticket[index]),
+      .spill_home             (spill_home[index]),
+      .spill_insert_state     (spill_insert_state[index]),
+      .spill_insert_sharers   (spill_insert_sharers[index]),
+      .spill_result_valid     (spill_result_valid[index]),
+      .spill_result_kind      (spill_result_kind[index]),
+      .spill_result_ticket    (spill_result_ticket[index]),
+      .spill_result_home      (spill_result_home[index]),
+      .spill_result_state     (spill_result_state[index]),
+      .spill_result_sharers   (spill_result_sharers[index]),
+      .spill_result_corrected (spill_result_corrected[index]),
+      .spill_result_fatal     (spill_result_fatal[index]),
+      .displaced_valid        (displaced_valid[index]),
+      .displaced_line         (displaced_line[index]),
+      .displaced_state        (displaced_state[index]),
+      .displaced_sharers      (displaced_sharers[index]),
+      .holds                  (own_holds),
+      .insert_done            (insert_done[index]),
+      .displaced              (displaced[index]),
+      .candidate              (own_spill_candidates[index]),
+      .candidate_taken        (own_taken[SLICES + SLICE] || other_taken[SLICES + SLICE]),
+      .probe_event            (own_probe_events[index]),
+      .insert_event           (own_insert_events[index])
+    );
+  end
+
+  always_comb begin
+    own_forward_taken = '0;
+    for (int index = 0; index < SLICES_PER_ROW; index++) begin
+      own_forward_taken = own_forward_taken | output_taken[index];
+    end
+  end
+
+  // ==========================================================================
+  // Hold list of this row's spill engines
+  // ==========================================================================
+
+  kdir_hold_list u_hold_list (
+    .clk              (clk),
+    .reset            (reset),
+    .reset_n_raw      (reset_n_raw),
+    .test_enable      (test_enable),
+    .victim_allowed   (victim_allowed),
+    .victim_forwarded (victim_forwarded),
+    .insert_done      (insert_done),
+    .displaced        (displaced),
+    .completions      (completions),
+    .entries          (own_holds)
+  );
+
+endmodule

@@ -1,0 +1,127 @@
+// ============================================================================
+// kdir_top_pkg.sv
+// Top level sizes, ticket layout and internal buses
+// ============================================================================
+
+package kdir_top_pkg;
+
+  import kdir_pkg::*;
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+
+  // Response places are kept in pairs: every lookup takes a pair, the even
+  // place for its response and the odd one for a back-invalidation.
+  localparam int RESPONSE_PLACES     = 24;
+  localparam int RESPONSE_PAIRS      = RESPONSE_PLACES / 2;
+  localparam int PAIR_BITS           = 4;
+
+  localparam int PORT_QUEUE_DEPTH    = REQ_CREDITS;
+  localparam int SLICE_QUEUE_DEPTH   = 4;
+  localparam int LOOKUP_PLACES       = 4;
+  localparam int VICTIM_PLACES       = 2;
+  localparam int RESULT_BUFFER_DEPTH = 3;
+  localparam int BANK_ENTRIES        = TABLE_ENTRIES / ROWS;
+  localparam int ENGINES             = 2 * SLICES;
+
+  // Arrival order numbers per slice, wide enough for every credit in flight
+  localparam int ORDER_BITS          = 6;
+
+  // ==========================================================================
+  // Ticket layout
+  // ==========================================================================
+
+  localparam int TICKET_PLACE_BIT    = 0;
+  localparam int TICKET_PAIR_LSB     = 1;
+  localparam int TICKET_PORT_LSB     = 5;
+
+  // ==========================================================================
+  // Internal buses
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [LINE_BITS-1:0]   line;
+    logic [1:0]             opcode;
+    logic [CORE_BITS-1:0]   core;
+    logic [TICKET_BITS-1:0] ticket;
+    logic [SLICE_BITS-1:0]  spill;
+  } lookup_t;
+
+  // Lookup in a pin register or offered from a port queue
+  typedef struct packed {
+    logic                   valid;
+    lookup_t                lookup;
+    logic [SLICE_BITS-1:0]  home;
+    logic [ORDER_BITS-1:0]  order;
+    logic                   held;
+  } arrival_t;
+
+  // Probe or victim registered at a home slice's crossbar input
+  typedef struct packed {
+    logic                   valid;
+    logic                   insert;
+    logic [SLICE_BITS-1:0]  destination;
+    logic [SLICE_BITS-1:0]  home;
+    logic [LINE_BITS-1:0]   line;
+    logic [1:0]             opcode;
+    logic [CORE_BITS-1:0]   core;
+    logic [TICKET_BITS-1:0] ticket;
+    logic [1:0]             state;
+    logic [SHARER_BITS-1:0] sharers;
+  } forward_t;
+
+  // Result for a mesh port: a response, or a back-invalidation with its line
+  typedef struct packed {
+    logic                   valid;
+    logic [2:0]             result;
+    logic [TICKET_BITS-1:0] ticket;
+    logic [1:0]             state;
+    logic [SHARER_BITS-1:0] sharers;
+    logic                   corrected;
+    logic                   fatal;
+    logic [LINE_BITS-1:0]   line;
+  } response_t;
+
+  // Home result that leaves no response, seen by the ports for their pairs
+  typedef struct packed {
+    logic                   valid;
+    logic [TICKET_BITS-1:0] ticket;
+    logic                   victim;
+    logic                   corrected;
+    logic                   fatal;
+  } home_event_t;
+
+  // Spill result for the probe-ordering table of the home row
+  typedef struct packed {
+    logic                   valid;
+    logic [SLICE_BITS-1:0]  home;
+    logic [TICKET_BITS-1:0] ticket;
+    logic                   returned;
+    logic [1:0]             state;
+    logic [SHARER_BITS-1:0] sharers;
+  } probe_event_t;
+
+  // Held line
+  typedef struct packed {
+    logic                   valid;
+    logic [LINE_BITS-1:0]   line;
+  } hold_entry_t;
+
+  // ==========================================================================
+  // Ticket helpers
+  // ==========================================================================
+
+  function automatic logic [1:0] ticket_port(input logic [TICKET_BITS-1:0] ticket);
+    return ticket[TICKET_PORT_LSB +: 2];
+  endfunction
+
+  function automatic logic [PAIR_BITS-1:0] ticket_pair(input logic [TICKET_BITS-1:0] ticket);
+    return ticket[TICKET_PAIR_LSB +: PAIR_BITS];
+  endfunction
+
+  function automatic logic is_read(input logic [1:0] opcode);
+    return (opcode == OPCODE_READ_SHARED) || (opcode == OPCODE_READ_OWN);
+  endfunction
+
+endpackage
