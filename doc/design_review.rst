@@ -5,7 +5,8 @@ Kalamazoo-DIR design review
 The plan of Kalamazoo-DIR was reviewed before design work began, by working
 concrete cases through it. Rows R1 to R11 and M1 to M6 are the faults found
 in that review. Rows S1 to S6 are the failing cases of a second review, which
-worked through the ordering and flow-control rules of the fixed plan. Every
+worked through the ordering and flow-control rules of the fixed plan. Rows P1
+and P2 are counterexamples that the message model found in those rules. Every
 fix is part of the Kalamazoo-DIR design specification and the Kalamazoo-DIR
 interface specification.
 
@@ -20,7 +21,7 @@ parentheses. The message model and the pipeline model are the Murphi models
 ``model/dispatch_model.py``. The results of the runs and models are recorded
 in ``runs/`` and summarised in the README, not here.
 
-.. list-table:: Findings of the plan reviews
+.. list-table:: Findings of the plan reviews and the protocol models
    :header-rows: 1
    :widths: 7 33 8 32 20
 
@@ -232,3 +233,29 @@ in ``runs/`` and summarised in the README, not here.
        only, with no change of result.
      - ``workload`` run with 24-cycle completions, ``i6_slow_completions``
        (``table_full``), dispatch cycle model
+   * - P1
+     - Core X held line A shared and sent read-own A, which hit at home and
+       made X the owner, while the response waited in X's response queue.
+       Another port's read then displaced A with no usable spill way. X held a
+       copy, so under the fix of P2 it dropped it and completed at once, and A
+       became absent. The read-own response then granted X ownership of a line
+       with no directory entry.
+     - serious
+     - A core that dropped a line for a back-invalidation while its read of
+       the line was outstanding discards that read's grant when the
+       response's prior sharers list the core, because such a grant was made
+       before the displacement, and reads again.
+     - message model (switch ``FIX_STALE_UPGRADE``), ``mc_stale_upgrade``
+       (``credits``)
+   * - P2
+     - Core Y held line A shared. A read from another core displaced A with no
+       usable spill way, and A went on the hold list. Y then sent read-own A,
+       which waited for A's completion, while Y, listed in the
+       back-invalidation with a read of A outstanding, waited for that read's
+       response before completing (the rule of S2). Neither could move.
+     - serious
+     - A listed core that holds a copy drops it and completes at once, even
+       with a read of the line outstanding. Only a listed core that holds no
+       copy completes after its outstanding read's response.
+     - message model (switch ``FIX_HOLDER_DROPS``),
+       ``mc_upgrade_after_displacement`` (``spill``)

@@ -36,13 +36,25 @@ has its place reserved before the operation is dispatched.
 A lookup goes to its home engine first. On a hit the entry is updated in place
 and the lookup is answered. A read (read-shared or read-own) that misses
 allocates in the same pass. It writes a placeholder for its line, in the state
-allocating, into a free way or into the pseudo-LRU victim way of the set. A
-displaced victim is forwarded as an insert to the victim's own spill slice,
-and the read's probe is forwarded to the line's spill slice. When the probe
-result returns, a fill writes the final entry into the placeholder in a cycle
-without a read. On a spill hit the entry moves home, updated, and its spill way
-is freed. On a spill miss the fill writes the new entry. An evict or query that
-misses at home only probes, and an evict that hits in spill is updated there.
+allocating, into the lowest-numbered free way of the set, or else into the
+pseudo-LRU way. When the pseudo-LRU way holds a placeholder, the
+lowest-numbered way that holds an entry is taken instead, so a placeholder is
+never displaced. A read that finds only placeholders is retried. A displaced
+victim is forwarded as an insert to the victim's own spill slice, and the
+read's probe is forwarded to the line's spill slice. When the probe result
+returns, a fill writes the final entry into the placeholder in a cycle without
+a read.
+
+A read that hits in spill is applied at the spill engine, which frees the
+spill way and returns the updated entry with its result, and the fill moves
+that entry home. A probe that misses in spill takes effect at the top when its
+result arrives, if its line is not held (section 1.4, rule 6), and the fill of
+a read then writes the new entry. An evict or query that misses at home only
+probes, and an evict that hits in spill is updated there.
+
+The block sends no invalidation of its own apart from back-invalidations. The
+requester of a read-own, or of a read-shared of an owned line, invalidates or
+downgrades the other sharers that its response lists, outside the block.
 
 An insert into a spill set with no free usable way displaces that set's
 pseudo-LRU entry. The displaced line and its sharers leave as a
@@ -165,14 +177,23 @@ limit of 15.
 -----------------------------
 
 The rules below keep exactly one entry for each line and apply the lookups to
-a line in their order of arrival. Lookups that arrive in the same cycle are
-ordered by port number, port 0 first.
+a line in their order of arrival. A lookup arrives when the mesh input stage
+takes it into its slice queue, which it does only once the lookup's response
+place is reserved, so a lookup held at its port for want of a response place
+has not arrived yet. Lookups that arrive in the same cycle are ordered by port
+number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
 
 1. The top keeps a queue for each home slice. A lookup is dispatched only when
-   no older lookup to the same line is in that slice's home engine, in one of
-   the slice's probe places at the crossbar input, in the table bank of the
-   slice's row, on either hold list, or among the returned lookups that wait
-   for a retry. Lookups that wait keep their arrival order.
+   no older lookup to the same line waits in that queue or is in the slice's
+   home engine, in one of the slice's probe places at the crossbar input, in
+   the table bank of the slice's row, or on either hold list. A lookup may pass
+   older waiting lookups to other lines, but not one to its own line. A
+   returned lookup (a read retried at home, a probe returned for a held line,
+   or a read whose placeholder has been released) goes back to the head of its
+   slice queue, ahead of every younger lookup to its line. A dispatched lookup
+   keeps its queue place until it is answered, so a returned lookup always
+   finds room, and the depth of a slice queue counts the dispatched lookups as
+   well as the waiting ones.
 2. Each dispatched lookup owns a probe place at its home slice's crossbar
    input. The place holds the lookup's line from dispatch until the home
    result is a hit, or until the probe takes a table entry, which then holds
@@ -181,13 +202,18 @@ ordered by port number, port 0 first.
 3. The probe-ordering table has 16 entries (``TABLE_ENTRIES``) in two banks
    of eight, one for each row of home slices, because the ordering of a line
    involves only its home slice. An entry is made when a home miss enters the
-   crossbar. It is freed by the fill, or at the spill result when the lookup
-   does not allocate, or after the release of rule 7.
+   crossbar. The entry of an evict or query is freed at its spill result. That
+   of a read is freed when its fill, or the release of rule 7, is presented to
+   the home engine. The fill lands in the next cycle, before any later lookup
+   of the line can read the set.
 4. Victims take no table entry. The crossbar keeps the order of all forwards
    from one home slice, and a victim and any later probe of that line share
    their home slice, so the probe reaches the spill engine after the victim's
    insert and reads it there through the engine's forwarding. A read's probe
-   is forwarded ahead of its own victim.
+   is forwarded ahead of its own victim. Correctness does not need that order
+   (section 8.4), but with the victim first a read of a line in a full spill
+   set would displace its own line and wait for a back-invalidation round
+   trip.
 5. An insert chooses only among the usable spill ways, which are ways that are
    neither disabled nor holding an uncorrectable entry. It takes
    a free usable way, or else displaces the pseudo-LRU usable entry. With no
@@ -195,42 +221,80 @@ ordered by port number, port 0 first.
    leaves as the back-invalidation in the place reserved for it and goes on
    the hold list.
 6. Each row has a hold list of 24 places (``HOLD_PLACES``). A victim reserves
-   a hold place before it is forwarded. A displaced line stays on the list
-   until the completion for its back-invalidation arrives, and a victim that
-   displaced nothing frees its place at the insert result. A probe that misses
-   on a held line is returned to its queue. A move that cannot reserve a place
-   waits.
+   a hold place as it leaves the crossbar input. While no place is free the
+   victim waits there, and the forwards behind it from the same home slice
+   wait with it, which keeps the order of rule 4. The list entry is written
+   when the insert result reaches the top. A spill engine returns its results
+   in order, so a probe that missed because its line was displaced just ahead
+   of it finds the line held. A displaced line stays on the list until the
+   completion for its back-invalidation arrives, and a victim that displaced
+   nothing frees its place at the insert result. A probe that misses on a held
+   line is returned.
 7. A read whose probe is returned because its line is held first releases its
    placeholder. The top uses the table entry's fill place to write an invalid
-   entry over it (the home engine's release command). The table entry is then
-   freed, and the read retries from its queue ahead of any younger lookup to
-   the line.
+   entry over it (the home engine's release command), and the table entry is
+   freed as the release is presented. The read then goes back to the head of
+   its slice queue.
 8. A back-invalidation carries the state and sharers that the displaced entry
-   held. The mesh stop completes it only after every listed core has dropped
-   the line. A listed core whose own read of that line is still outstanding
-   completes only after that read's response has arrived, and a core does not
-   read a line again before its evict of that line is answered
-   (Kalamazoo-DIR interface specification, section 5.2).
+   held, and the mesh stop completes it once every listed core has dropped the
+   line. A listed core that holds a copy drops it and completes at once, even
+   with a read of the line outstanding, because that read may be an upgrade
+   that waits for this completion. A listed core that holds no copy and has a
+   read of the line outstanding completes after that read's response and then
+   drops what the response granted. A core that dropped the line while its
+   read of the line was outstanding discards the read's grant when the
+   response's prior sharers list the core, because such a grant was made
+   before the displacement, and reads again. A core does not read a line again
+   before its evict of that line is answered (Kalamazoo-DIR interface
+   specification, section 5.2, rule 3).
 9. A completion never waits behind a lookup, in the mesh stop or in the mesh.
    The block takes a completion in any cycle, on a path of its own that
    needs no credit and no reservation.
 10. Each slice returns its home results to the top in pipeline order on one
     channel, so a miss report never passes a fill or a victim that follows it.
 11. No engine stalls. At the mesh input stage a lookup reserves its response
-    place, and a read also a back-invalidation place, before it enters a slice
-    queue. At the home slice's crossbar input every lookup reserves a probe
-    place and a read also a victim place. Each table entry owns a fill place.
-    A lookup that cannot reserve waits in its queue.
-12. Fills, releases and returned lookups take priority over new lookups at a
+    place before it enters a slice queue. At dispatch every lookup reserves a
+    probe place at its home slice's crossbar input, and every pass of a read
+    also reserves a victim place there and a back-invalidation place of its
+    port. The back-invalidation place is freed at the home result if the pass
+    leaves no victim, at the insert result if nothing was displaced, or when
+    the back-invalidation leaves on the port. It is reserved for each pass, not
+    once for each read, because a read that is returned and retried can leave
+    a victim on each pass while the first victim still waits for a hold place.
+    Each table entry owns a fill place. A lookup that cannot reserve waits in
+    its queue, and lookups to other lines pass it.
+12. Back-invalidation places are counted apart from response places, because
+    reads that held every place of a shared pool could never reserve the
+    places that their own dispatch needs. The input stage takes a read only
+    while its port has more free back-invalidation places than it has reads
+    waiting in slice queues, so a port whose response credits are withheld does
+    not fill the slice queues with reads that cannot be dispatched. A read can
+    still find no place after a returned read of its port has taken one, and it
+    then waits in its queue place.
+13. Fills, releases and returned lookups take priority over new lookups at a
     slice.
 
 The slot rules of each engine are those of the Kalamazoo-DIR interface
 specification, section 8.1. A lookup reads in t+1 and writes back in t+4, reads
 stand at least two cycles apart, no read falls in a cycle in which a write
-lands, and a fill or release takes a cycle of its own. A slice takes its slot
-phase from its own last read, so an idle slice reads at once in either phase.
-Any write that lands between a read and its compare is forwarded to the
-compare together with the pseudo-LRU bits, in both engines.
+lands, and a fill or release takes a cycle of its own. Every lookup books its
+write-back cycle, even one that writes nothing (a retry, or an evict that
+misses). A slice takes its slot phase from its own last read, so an idle slice
+reads at once in either phase.
+
+The top keeps a mirror of each engine's slots, with one bit for a read in the
+next cycle and three bits for the write-backs of the next three cycles. A
+lookup is presented only when neither a read nor a write-back is marked for
+the next cycle, and a fill or release only when no write-back is.
+
+Under these rules a write lands between a read and its compare only in t+2,
+as the read data leaves the macros (a write-back or a fill), or in t+3 (a fill
+or release). One forward path, from the write port into the read data
+register, is therefore enough, in both engines. It carries the entry and, for
+a write-back, the pseudo-LRU bits. A fill or release that lands in t+3 writes
+a placeholder way, which the compare neither matches nor chooses. The
+pseudo-LRU bits are written with the entry in t+4, and fills and releases
+leave them unchanged.
 
 1.5 Memories and state
 ----------------------
@@ -537,14 +601,19 @@ rule 9).
 The block's response counter for each port starts at ``RSP_CREDITS`` (8),
 which is the depth of the stop's response buffer, and the stop returns no
 credit because of a reset. The block sends a response flit only while it
-holds a credit. Because every lookup reserves its response place, and a read
-also its back-invalidation place, at the mesh input stage, a port whose
-credits are withheld stops only its own lookups. The number of response
-places for each port must cover one port's lookups in flight over the spill
-latency of 12 cycles, together with the reads' back-invalidation places. The
-dispatch cycle model gives 2.98 to 3.02 lookups per cycle with 24 places and
-3.02 to 3.10 with 32, so each port has 32. Back-invalidations leave a port
-ahead of ordinary responses, because they free hold places.
+holds a credit. Every lookup reserves its response place at the mesh input
+stage, and a read is taken only while its port has a back-invalidation place
+free for it (section 1.4, rules 11 and 12), so a port whose credits are
+withheld stops only its own lookups. The places of a port must cover its
+lookups in flight over the spill latency of 12 cycles, together with the
+reads' back-invalidations. The dispatch cycle model gives 2.98 to 3.02 lookups
+per cycle with 24 places and 3.02 to 3.10 with 32, so each port has 32: 16
+response places and 16 back-invalidation places. The model takes two places
+from one pool for every read at the input stage, so 32 of its places admit 16
+reads, as many as the split admits. It does not yet reserve the
+back-invalidation place at dispatch, and the split is confirmed when it does.
+Back-invalidations leave a port ahead of ordinary responses, because they free
+hold places.
 
 4.3 Completion time and hold lists
 ----------------------------------
@@ -832,9 +901,9 @@ PASS`` or ``BENCH FAIL <reason>``.
 
 .. table:: Testbench runs
 
-   ==============  ==============================================================  ===============================
+   ==============  ==============================================================  ====================================
    Run             Contents                                                        Named cases
-   ==============  ==============================================================  ===============================
+   ==============  ==============================================================  ====================================
    ``workload``    power virus: every port a lookup every cycle, addresses and     none, prints
                    sharer data alternating in polarity, every lookup writing       ``FIGURE lookups_per_kcycle N``
                    back, a quarter spilling and most of those allocating,
@@ -842,22 +911,29 @@ PASS`` or ``BENCH FAIL <reason>``.
    ``latency``     uncontended lookups in both arrival phases of an idle slice     none, prints
                                                                                    ``FIGURE hit_latency_cycles N``
                                                                                    and
-                                                                                   ``FIGURE spill_latency_cycles
-                                                                                   N``, the longest seen
+                                                                                   ``FIGURE spill_latency_cycles N``,
+                                                                                   the longest seen
    ``ordering``    one line across ports and within a port, same-cycle port        ``r5_victim_then_probe``,
                    order, one set                                                  ``m1_line_zero``,
-                                                                                   ``i1_home_miss_waiting``
+                                                                                   ``i1_home_miss_waiting``,
+                                                                                   ``mc_return_order``
    ``spill``       spill hit, allocation, victims, back-invalidation and           ``r3_query_misses``,
                    completion                                                      ``r4_held_line``,
-                                                                                   ``i3_returned_read_release``
+                                                                                   ``i3_returned_read_release``,
+                                                                                   ``mc_upgrade_after_displacement``,
+                                                                                   ``mc_release_placeholder``
    ``errors``      single- and double-bit errors injected in both engines,         ``m2_double_bit``
                    counters, FIRST_FATAL
-   ``disables``    way disables, refused reads                                     ``i5_no_spill_way``
+   ``disables``    way disables, refused reads                                     ``i5_no_spill_way``,
+                                                                                   ``mc_victim_no_usable_way``
    ``table_full``  probe-ordering table full, hold lists full with no lookup       ``i4_completion_behind_lookup``,
-                   credits at any port                                             ``i6_slow_completions``
+                   credits at any port                                             ``i6_slow_completions``,
+                                                                                   ``mc_probe_place``,
+                                                                                   ``mc_retry_two_victims``
    ``credits``     credits withheld and restored per port                          ``r8_withheld``,
                                                                                    ``m4_one_port_withheld``,
-                                                                                   ``i2_back_inval_overtakes_grant``
+                                                                                   ``i2_back_inval_overtakes_grant``,
+                                                                                   ``mc_stale_upgrade``
    ``ring``        every ring register of every node, undefined registers and      ``m5_first_flit``
                    nodes
    ``reset_core``  core reset alone in mid-traffic at its minimum length, then an  ``r6_credits``,
@@ -868,32 +944,17 @@ PASS`` or ``BENCH FAIL <reason>``.
    ``reset_both``  both resets together at their minimum lengths, from a random    none
                    start state, in each cycle of a transfer between clocks, then
                    traffic
-   ==============  ==============================================================  ===============================
+   ==============  ==============================================================  ====================================
 
-Counterexamples of the protocol models become further named cases, with the
-prefix ``mc_``, in the run that fits them.
+The cases with the prefix ``mc_`` come from the protocol models and are
+described in section 8.
 
 7.2 Models
 ----------
 
 The protocol is model-checked with rumur. ``make model`` runs the two Murphi
-models, each at the smallest size at which requests collide and each under
-five minutes:
-
-- ``model/murphi/messages.m`` models the messages between ports, home and
-  spill entries, the table, the hold list, back-invalidations and
-  completions, and each core's copy. A message that a state does not expect
-  is an error. It checks ownership, the sharers against the lookups applied
-  in arrival order, order and deadlock.
-- ``model/murphi/pipeline.m`` models the home engine cycle by cycle with its
-  slots, forwarding, placeholder and fill, the top's dispatch check and the
-  reservations, with only the stalls and bypasses of section 1.4. It checks
-  for a second entry of a line, stale compares, slot collisions and
-  deadlock.
-
-The decisions that the models force, their counterexamples and what each
-model leaves out are added to this section from the model runs recorded in
-``runs/``.
+models of section 8, and ``make model-faults`` shows that each catches the
+faults planted in it.
 
 The reference model ``model/reference.py`` applies the lookups of the
 Kalamazoo-DIR interface specification, sections 4 and 6, one transaction at a
@@ -924,8 +985,328 @@ scripts, each run by ``make signoff``:
 
 Every figure of the design (cell counts, slack, drop, lookups per kilocycle,
 latencies) comes from a run recorded in ``runs/``, and the README gives the
-targets against the measured results. This document quotes no result. Where a
-value above is set from a later run (the slice outline, the strip height, the
-slice port split, the M7 strap pitch, the clock insertion delay, the credits
-and response places), the derivation given here stands until that run is
-recorded.
+targets against the measured results. This document quotes no result of the
+design. Section 8 gives the sizes, state counts and run times of the protocol
+models, which describe the models rather than the design. Where a value above
+is set from a later run (the slice outline, the strip height, the slice port
+split, the M7 strap pitch, the clock insertion delay, the credits, and the
+response and back-invalidation places), the derivation given here stands until
+that run is recorded.
+
+8. Protocol models
+==================
+
+Two Murphi models check the ordering and flow-control rules of section 1.4
+with rumur. Each is written at the smallest size at which lookups collide, so
+that its run stays under the five-minute limit of ``make model``. The target
+builds and runs three verifiers in turn and fails unless each exits cleanly,
+reports no error and reports its state space fully explored.
+
+8.1 Models and sizes
+--------------------
+
+The message model (``model/murphi/messages.m``) holds one home set and one
+spill set with the messages between them and the ports: the slice queue, the
+home results, the crossbar input, the spill results, the probe-ordering
+table, the hold list, the back-invalidations and completions, and each core's
+copy of each line. The engines are single steps without cycle timing. Every
+place of section 1.4 is present, one or two of each: one table entry, one hold
+place, two probe places, one victim place, and one response place and one
+back-invalidation place for each port. The slice queue has one place for each
+response place, as rule 1 needs when every dispatched lookup keeps its place.
+The spill way can start disabled, so that a victim can find no usable way.
+When no way is free, the home victim may be any way that is not allocating and
+the insert may take any usable way, which covers every pseudo-LRU order. Hits
+and home retries are taken by the top in the step that makes them, because
+they leave nothing behind. That only reduces the number of states.
+
+The pipeline model (``model/murphi/pipeline.m``) runs the home engine of one
+set cycle by cycle, with its read, compare, result and write-back stages,
+fills and releases, forwarding and the pseudo-LRU bit, together with the top's
+slot mirror, dispatch check and reservations. The spill slice is a single step
+with one spill way and a hold list of one place, and completions arrive at any
+time. An entry carries a one-bit version in place of its state and sharers,
+and every hit changes it. The model has four lines, because three lines fit in
+two home ways and one spill way and never displace anything. It has two
+victim places, because with one a read cannot be dispatched while a victim
+waits, and the release path is never reached.
+
+The runs of ``make model`` are listed below. The figures are those of one run
+on the build machine, with rumur 2025.02.02, gcc 12.4 (``-O2 -mcx16``) and
+four verifier threads.
+
+.. list-table:: Model runs
+   :header-rows: 1
+   :widths: 22 44 14 20
+
+   * - Run
+     - Size
+     - States
+     - Time
+   * - ``messages``
+     - 2 cores on 2 ports, 3 lines, 2 home ways, 1 spill way (enabled or
+       disabled), all four opcodes
+     - 4,909,477
+     - 133 s (43 s search, about 90 s liveness)
+   * - ``messages-one-home-way``
+     - as ``messages`` with 1 home way and no queries
+     - 2,162,719
+     - 53 s
+   * - ``pipeline``
+     - 1 set, 2 ways, 4 lines, 2 lookups in flight, 2 table entries, reads and
+       evicts
+     - 500,893
+     - 14 s
+
+The whole target took 3 min 35 s, of which about 30 s went to the C compiler.
+A state takes 50 bytes in the message model and 37 bytes in the pipeline
+model. The one-way size leaves queries out to keep its run short. Run once
+with queries, it explored 5,881,693 states in 158 s and found no error.
+
+8.2 Checks
+----------
+
+Each run checks the properties below, together with rumur's own deadlock
+check. A cover that is never reached is an error in rumur, so the covers show
+that the hard cases were reached.
+
+.. list-table:: Properties of the protocol models
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Property
+     - Message model
+     - Pipeline model
+   * - ownership
+     - At most one entry and one placeholder for a line anywhere in the block
+       (home, spill, results, crossbar input, table, hold list). An owned copy
+       has an owned entry and no other copy beside it, and every core that
+       holds a copy is listed.
+     - At most one entry and one placeholder for a line, and at most one table
+       entry for a line.
+   * - data
+     - Every entry holds the state and sharers that the lookups applied in
+       arrival order leave, no entry is lost, and a line is on the hold list
+       exactly while that order awaits its completion.
+     - Every compare sees the latest write of its set, entries and pseudo-LRU
+       bit alike, and the array holds every write that has landed.
+   * - order
+     - Lookups to one line take effect in their arrival order.
+     - Not checked.
+   * - places and slots
+     - No overflow of the slice queue, home results, crossbar input, spill
+       results or hold places. A fill or release lands in its placeholder, and
+       a completion comes only for a held line.
+     - No overflow of the queue or the crossbar input, and no slot collision
+       (reads one cycle apart, a read in a write cycle, two writes). A fill or
+       release lands in its placeholder.
+   * - deadlock
+     - No reachable state in which no rule can fire or every rule that can
+       fire leaves the state unchanged.
+     - Same.
+   * - liveness
+     - From every reachable state a state with no lookup outstanding can be
+       reached.
+     - Same.
+   * - covers
+     - A probe waits for a table entry, a victim waits for a hold place, two
+       lookups to one line are in flight, a read is retried behind
+       placeholders, a read hits in spill and moves home, a victim displaces a
+       spill entry or itself, a probe is returned for a held line, a
+       placeholder is released, a line with a read in flight is
+       back-invalidated, and a stale grant is discarded.
+     - A write-back and a fill are forwarded to a compare, a fill lands next
+       to a lookup, both ways are allocating, a read moves home from spill, a
+       probe is returned for a held line, a spill entry is displaced, and a
+       placeholder is released.
+
+No overflow was found in any run, so every place of rule 11 is reserved
+before the result that needs it appears.
+
+8.3 Omissions
+-------------
+
+The message model has one home slice and one spill slice of one row, hence
+one table bank and one hold list, and no victims or probes from other home
+slices reach its spill set. Two cores on two ports, with one response place
+each, keep at most two lookups in flight. Request and response credits are
+folded into the response place and the stop drains its buffer at any time,
+so the model cannot show a port stall from withheld credits, and rule 12 of
+section 1.4 rests on the ``credits`` run. The requester's invalidations take
+effect at the moment of the update (or at the response, for a core whose own
+read is still in flight), and responses to different lines reach a core in
+any order. The model has no ECC errors, home way disables, refused reads,
+register ring or resets. Completions are taken in any state, as rule 9
+requires, and that rule is assumed rather than varied.
+
+The pipeline model has one set of one home engine. Its spill slice is a
+single step, so the spill engine's own forwarding is not modelled by cycle,
+because it is the same circuit as the home engine's. The model has no cores,
+ports, responses or queries, no ECC correction write-backs and no way
+disables. It holds two lookups in flight, two table entries, two probe
+places, two victim places and one hold place.
+
+8.4 Counterexamples
+-------------------
+
+The message model found two counterexamples in rule 8. Under its first
+wording, every listed core with a read of the line outstanding completed only
+after that read's response, which can deadlock (F2). The fix for F2 in turn
+lets a core keep a stale grant (F1). Both are fixed in rule 8 and in the
+Kalamazoo-DIR interface specification, section 5.2, rule 3, and each fix is
+kept in the model as a switch. A third case (F3) was found by reasoning and
+has not been run.
+
+F1, stale upgrade grant (``FIX_STALE_UPGRADE``). Core 0 holds line A shared
+and sends read-own A. It hits at home, so A becomes owned by core 0, and the
+response waits in port 0's response queue. A read of core 1 then takes A's
+way as its victim, and with A's spill way disabled A leaves as a
+back-invalidation that lists core 0 as owner. Core 0 holds a copy, so it drops
+it and completes at once (the fix of F2), and A becomes absent. The read-own
+response then reaches core 0 and grants ownership of a line that has no
+entry. The fix is the last part of rule 8. The core discards the grant,
+because the response's prior sharers list the core itself, which no read
+applied after the completion can report.
+
+The case ``mc_stale_upgrade`` (``credits``) disables the spill ways of A's
+spill slice. Core X reads A shared and then sends read-own A while port X's
+response credits are withheld, so that the hit response stays in the block.
+Another port reads enough lines of A's home set to displace A. The
+back-invalidation of A must leave on that port with state owned and sharers
+{X}, and the read-own response, once the credits return, with result hit
+home, prior state shared and sharers {X}. The stop model completes without
+waiting for that response, discards the grant and reads again, and the second
+read-own must get result miss.
+
+F2, deadlock under the first wording (``FIX_HOLDER_DROPS``). Core 1 holds A
+shared. A read of core 0 takes A as its victim, no spill way is usable, and A
+goes on the hold list. Core 1 then sends read-own A, which waits for A's
+completion. Core 1 is listed in the back-invalidation and, under the first
+wording, completes only after its read is answered, so neither can move. The
+fix is the first part of rule 8, under which a listed core that holds a copy
+drops it and completes at once.
+
+The case ``mc_upgrade_after_displacement`` (``spill``) disables the spill
+ways of A's spill slice, has core X read A shared, and displaces A from
+another port. Core X sends read-own A after the back-invalidation of A has
+left. The read-own must wait until the stop completes, which it does at once,
+and then get result miss with prior state invalid.
+
+F3, one back-invalidation place for each read (reasoned, not run). A read
+that is returned and retried can leave a victim on each pass, and the first
+victim can still wait for a hold place when the second pass makes another. A
+single place reserved for each read at the mesh input then cannot hold both
+back-invalidations. Rule 11 reserves the place for each pass at dispatch, and
+the message model with that rule found no overflow, but no run shows the
+failure of a single place for each read.
+
+The case ``mc_retry_two_victims`` (``table_full``) disables the spill ways of
+the victims' spill slice and fills the hold list of the home row by
+withholding completions. A read of a line that is being displaced is
+returned, a second read takes its released way, and the first read retries
+and displaces again. Two back-invalidations must leave on the first read's
+port once hold places free, and no entry may be lost or duplicated.
+
+With the victim forwarded ahead of its read's probe, the message model found
+no error at either size (3,064,230 and 815,165 states). The order of rule 4 is
+therefore kept for performance only.
+
+8.5 Planted faults
+------------------
+
+Every fault that the rules fix is kept in a model as a switch, which is true
+in the design. ``make model-faults`` runs each line of
+``tests/cases/model_faults.txt``. It builds a copy of the model with the named
+switches flipped and passes the line only if the verifier reports an error
+that contains the expected text. A time-out, a build failure or a clean run
+fails the target. The faults are listed below, with the finding of the
+Kalamazoo-DIR design review or the rule of section 1.4 that each one breaks.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+   :widths: 24 28 22 10 16
+
+   * - Switches flipped
+     - Fault
+     - Error reported
+     - Origin
+     - Testbench case
+   * - ``FIX_PROBE_PLACE_CHECK`` (message)
+     - The dispatch check ignores the probe places.
+     - ownership: second directory entry for a line
+     - S1, rule 2
+     - ``mc_probe_place`` (``table_full``)
+   * - ``FIX_RELEASE_PLACEHOLDER`` (message)
+     - A read returned for a held line keeps its placeholder.
+     - ownership: second directory entry for a line
+     - S3, rule 7
+     - ``mc_release_placeholder`` (``spill``)
+   * - ``ONE_HOME_WAY``, ``FIX_RELEASE_PLACEHOLDER`` (message)
+     - The same, with one home way.
+     - deadlock
+     - S3, rule 7
+     - ``mc_release_placeholder`` (``spill``)
+   * - ``FIX_USABLE_SPILL_WAYS`` (message)
+     - An insert may choose a disabled spill way.
+     - data: directory entry lost
+     - S5, rule 5
+     - ``mc_victim_no_usable_way`` (``disables``)
+   * - ``FIX_RETURN_ORDER`` (message)
+     - A returned lookup goes to the back of its queue.
+     - lookups to one line applied out of arrival order
+     - rule 1
+     - ``mc_return_order`` (``ordering``)
+   * - ``FIX_HOLDER_DROPS`` (message)
+     - A listed core that holds a copy waits for its read's response.
+     - deadlock
+     - P2, rule 8
+     - ``mc_upgrade_after_displacement`` (``spill``)
+   * - ``FIX_STALE_UPGRADE`` (message)
+     - A core keeps a grant made before a back-invalidation.
+     - ownership: owned copy without an owned entry
+     - P1, rule 8
+     - ``mc_stale_upgrade`` (``credits``)
+   * - ``FIX_FORWARD_ENTRY`` (pipeline)
+     - A landing write is not forwarded to the compare.
+     - compare does not see the latest write of its set
+     - R5
+     - none
+   * - ``FIX_FORWARD_LRU`` (pipeline)
+     - The pseudo-LRU bits are not forwarded.
+     - compare does not see the latest write of its set
+     - slot rules
+     - none
+   * - ``FIX_FILL_SLOT`` (pipeline)
+     - A fill ignores a booked write-back.
+     - slot collision: two writes
+     - slot rules
+     - none
+
+In one run all ten were caught (``model-faults: 10 passed, 0 failed``, about
+4 minutes). The state count at which an error is found varies a little
+between runs, because the verifier runs four threads. Both targets were also
+seen to fail. A run with ``MODEL_TIMEOUT=5`` reports a time-out, a faulty
+model fails ``make model``, and a fault list with an unknown switch or with a
+line that plants no fault fails ``make model-faults``.
+
+The testbench cases of the faults that section 8.4 does not describe are set
+up as follows.
+
+- ``mc_probe_place`` fills the home row's table bank with eight queries that
+  miss at home and in spill while their spill slice is busy, then sends
+  read-shared A from two ports in consecutive cycles. One read must get result
+  miss and the other a hit (home or spill) that lists the first core, and a
+  later query of A must report both cores.
+- ``mc_release_placeholder`` withholds the completion of a displaced line A
+  while a read of A, dispatched before the displacement reached the top, is
+  out. Once the completion is sent, the read must get result miss. Every way
+  of the home set must then be usable, so ``PRIMARY_WAYS`` new lines read
+  into the set must all hit home when read again.
+- ``mc_victim_no_usable_way`` disables both spill ways of the victim's spill
+  slice, fills a home set and reads one more line. The victim's
+  back-invalidation must leave on the read's port with its state and sharers,
+  and after the completion a read of the victim must get result miss.
+- ``mc_return_order`` holds A by withholding its completion, then sends
+  read-shared A on port 0 and read-own A on port 1. After the completion,
+  port 0 must get result miss with prior state invalid, and port 1 result hit
+  home with prior state shared, listing the core of port 0.
