@@ -62,8 +62,8 @@
   "bench": {
     "top": "kdir_tb",
     "files": [
-      "tb/kdir_tb_pkg.sv",
       "tb/kdir_tb_if.sv",
+      "tb/kdir_tb_pkg.sv",
       "tb/kdir_tb.sv"
     ],
     "inc": [

@@ -62,8 +62,8 @@
       "rtl/kdir_ring_node.sv",
       "rtl/kdir_strip.sv",
       "rtl/kdir_table_bank.sv",
-      "tb/kdir_tb_pkg.sv",
       "tb/kdir_tb_if.sv",
+      "tb/kdir_tb_pkg.sv",
       "tb/kdir_tb.sv"
     ],
     "inc": [

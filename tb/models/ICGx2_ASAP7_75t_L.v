@@ -10,14 +10,13 @@ module ICGx2_ASAP7_75t_L (
   input  wire CLK
 );
 
-  reg enable_latch;
+  reg enable_q;
 
-  // Latch open while the clock is low
-  always @(*) begin
-    if (!CLK)
-      enable_latch = ENA | SE;
-  end
+  // The latch is modelled as a falling-edge sample. A level-sensitive model
+  // lets Verilator hand a gated flop the value from after its own edge.
+  always @(negedge CLK)
+    enable_q <= ENA | SE;
 
-  assign GCLK = CLK & enable_latch;
+  assign GCLK = CLK & enable_q;
 
 endmodule

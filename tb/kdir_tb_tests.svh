@@ -1,0 +1,1635 @@
+// ============================================================================
+// kdir_tb_tests.svh
+// Runs and named cases of the kdir testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+
+  function real watchdog_ns(string name);
+    case (name)
+      "reset_core": return 90000.0;
+      "reset_ring": return 80000.0;
+      "reset_both": return 150000.0;
+      default:      return 40000.0;
+    endcase
+  endfunction
+
+  function void idle_marks_reset();
+    idle_with_credit   = 0;
+    waiting_for_credit = 0;
+  endfunction
+
+  function void statistics_reset();
+    completions_without_credit = 0;
+    starved_cycles             = 0;
+    rule3_waits                = 0;
+  endfunction
+
+  function int fresh_set();
+    set_cursor++;
+    if (set_cursor > 255)
+      fail("bench: no fresh set left");
+    return set_cursor;
+  endfunction
+
+  function int any_free_core(logic [LINE_BITS-1:0] line, bit [31:0] avoid = '0);
+    int start;
+    int core;
+    start = rand_below(CORES);
+    for (int i = 0; i < CORES; i++) begin
+      core = (start + i) % CORES;
+      if (!avoid[core] && core_free(core, line))
+        return core;
+    end
+    fail($sformatf("bench: no free core for line 0x%08h", line));
+    return 0;
+  endfunction
+
+  function int any_idle_core(logic [LINE_BITS-1:0] line, bit [31:0] avoid = '0);
+    int start;
+    int core;
+    start = rand_below(CORES);
+    for (int i = 0; i < CORES; i++) begin
+      core = (start + i) % CORES;
+      if (!avoid[core] && !busy.exists(core_key(core, line)))
+        return core;
+    end
+    fail($sformatf("bench: every core busy on line 0x%08h", line));
+    return 0;
+  endfunction
+
+  // A holder that the settled reference lists, or -1
+  function int listed_holder(logic [LINE_BITS-1:0] line, bit [31:0] avoid = '0);
+    logic [SHARER_BITS-1:0] sharers;
+    sharers = reference_sharers(line);
+    for (int c = 0; c < CORES; c++)
+      if (!avoid[c] && sharers[c] && core_holder(c, line))
+        return c;
+    return -1;
+  endfunction
+
+  function line_list_t lines_of_set(int set, int home, int spill, int count);
+    line_list_t           found;
+    logic [LINE_BITS-1:0] line;
+    bit                   seen;
+    while (found.size() < count) begin
+      line = find_line(set, home, spill);
+      seen = line == '0;
+      foreach (found[i])
+        if (found[i] == line)
+          seen = 1'b1;
+      if (!seen)
+        found.push_back(line);
+    end
+    return found;
+  endfunction
+
+  task read_all(line_list_t list);
+    foreach (list[i])
+      read_in(list[i], i % PORTS, any_free_core(list[i]));
+  endtask
+
+  // Queries every line at once; counts the results by kind
+  task query_all(line_list_t list, output int home_hits, output int spill_hits,
+                           output int misses, output Request requests[$]);
+    requests.delete();
+    foreach (list[i])
+      requests.push_back(push(i % PORTS, OPCODE_QUERY, any_idle_core(list[i]), list[i]));
+    home_hits  = 0;
+    spill_hits = 0;
+    misses     = 0;
+    foreach (requests[i]) begin
+      wait_answer(requests[i]);
+      case (requests[i].issued.result)
+        RESULT_HIT_HOME:  home_hits++;
+        RESULT_HIT_SPILL: spill_hits++;
+        RESULT_MISS:      misses++;
+        default: ;
+      endcase
+    end
+  endtask
+
+  function longint total_sent();
+    longint sum;
+    sum = 0;
+    for (int p = 0; p < PORTS; p++)
+      sum += lookups_sent[p];
+    return sum;
+  endfunction
+
+
+  // Ring writes of configuration, then the crossing to the core
+  task write_disable(int slice, logic [9:0] value);
+    void'(ring_post(1'b1, node_of_slice(slice), 0, {22'd0, value}, 0, '0));
+  endtask
+
+  task write_masks_random();
+    logic [31:0] value;
+    for (int r = 0; r < 6; r++) begin
+      value = rand32();
+      value[31] = 1'b0;
+      if (value[30:0] == '0)
+        value[0] = 1'b1;
+      void'(ring_post(1'b1, 0, r, value, 0, '0));
+    end
+  endtask
+
+  task write_masks_reset();
+    for (int r = 0; r < 6; r++)
+      void'(ring_post(1'b1, 0, r, {1'b0, MASK_RESET[r]}, 0, '0));
+  endtask
+
+  task ring_drain();
+    while (ring_queue.size() > 0 || ring_flight.size() > 0)
+      ring_tick(1);
+  endtask
+
+  // Masks and way disables read back against the model
+  task check_ring_config();
+    RingOp ops[$];
+    for (int r = 0; r < 6; r++)
+      ops.push_back(ring_post(1'b0, 0, r, rand32(), 0, '0));
+    for (int n = 1; n <= SLICES; n++)
+      ops.push_back(ring_post(1'b0, n, 0, rand32(), 0, '0));
+    foreach (ops[i])
+      ring_wait(ops[i]);
+  endtask
+
+  // Every defined register of every node at its reset value
+  task check_reset_registers();
+    RingOp ops[$];
+    for (int r = 0; r < 6; r++)
+      ops.push_back(ring_post(1'b0, 0, r, rand32(), 1, {1'b0, MASK_RESET[r]}));
+    ops.push_back(ring_post(1'b0, 0, 6, rand32(), 1, 32'd1));
+    for (int n = 1; n <= SLICES; n++)
+      for (int r = 0; r < 7; r++)
+        ops.push_back(ring_post(1'b0, n, r, rand32(), 1, '0));
+    foreach (ops[i])
+      ring_wait(ops[i]);
+  endtask
+
+  // Counters reflect events at least 16 ring cycles old
+  task check_counters(int slice);
+    logic [31:0] data;
+    ring_tick(20);
+    ring_read(node_of_slice(slice), 1, 1, expected_corrected[slice], data);
+    ring_read(node_of_slice(slice), 2, 1, expected_fatal[slice], data);
+  endtask
+
+  task check_status(bit fatal);
+    logic [31:0] data;
+    ring_tick(20);
+    ring_read(0, 6, 1, {30'd0, fatal, 1'b1}, data);
+  endtask
+
+  // A read of a line homed in the slice must be refused exactly when its primary ways are off
+  task check_core_disable(int slice);
+    Request               request;
+    logic [LINE_BITS-1:0] line;
+    line    = find_line(rand_below(256), slice, -1);
+    request = push(rand_below(PORTS), OPCODE_READ_SHARED, any_free_core(line), line);
+    wait_answer(request);
+  endtask
+
+  // Configuration reached the core: masks steer homes, disables refuse reads
+  task check_core_config();
+    for (int s = 0; s < SLICES; s++)
+      check_core_disable(s);
+  endtask
+
+  task arm_injection(int slice, bit spill_engine, logic [63:0] mask);
+    RingOp       last;
+    logic [31:0] data;
+    int          node;
+    node = node_of_slice(slice);
+    void'(ring_post(1'b1, node, 4, mask[31:0], 0, '0));
+    void'(ring_post(1'b1, node, 5, mask[63:32], 0, '0));
+    last = ring_post(1'b1, node, 6, spill_engine ? 32'd2 : 32'd1, 0, '0);
+    ring_wait(last);
+    ring_settle();
+    ring_read(node, 6, 0, '0, data);
+    inject_control_known[slice] = 1'b0;
+  endtask
+
+  task injection_used(int slice);
+    logic [31:0] data;
+    ring_tick(20);
+    ring_read(node_of_slice(slice), 6, 1, '0, data);
+    ring_inject_control[slice]  = '0;
+    inject_control_known[slice] = 1'b1;
+  endtask
+
+  task expect_flags(Request request, bit corrected, bit fatal, string label);
+    wait_answer(request);
+    if (request.issued.corrected != corrected || request.issued.fatal != fatal)
+      fail($sformatf("%s: lookup %s flagged corrected %0d fatal %0d, expected %0d %0d", label,
+                     request.issued.describe(), request.issued.corrected, request.issued.fatal,
+                     corrected, fatal));
+  endtask
+
+  task configure_after_core_reset(logic [9:0] disables[SLICES], bit random_masks);
+    core_reset_pulse(CORE_RESET_NS, 1'b0);
+    wait_credits();
+    if (random_masks)
+      write_masks_random();
+    for (int s = 0; s < SLICES; s++)
+      write_disable(s, disables[s]);
+    ring_settle();
+    check_ring_config();
+  endtask
+
+  function void no_disables(output logic [9:0] disables[SLICES]);
+    for (int s = 0; s < SLICES; s++)
+      disables[s] = '0;
+  endfunction
+
+  function line_list_t random_pool(int count);
+    line_list_t list;
+    while (list.size() < count)
+      list.push_back(find_line(fresh_set(), rand_below(SLICES), -1));
+    return list;
+  endfunction
+
+  // Lines in two home slices that share one spill set, for displacement traffic
+  function line_list_t contention_pool(int per_home);
+    line_list_t list;
+    line_list_t more;
+    int         set;
+    int         first;
+    int         second;
+    int         spill;
+    set    = fresh_set();
+    first  = rand_below(SLICES);
+    second = (first + 1 + rand_below(SLICES - 1)) % SLICES;
+    spill  = first ^ 1;
+    if (spill == second)
+      spill = first ^ 2;
+    if ((first ^ spill) == 0 || (second ^ spill) == 0)
+      fail("bench: contention pool");
+    list = lines_of_set(set, first, spill, per_home);
+    more = lines_of_set(set, second, spill, per_home);
+    foreach (more[i])
+      list.push_back(more[i]);
+    return list;
+  endfunction
+
+  function void use_pool(line_list_t list);
+    pool.delete();
+    foreach (list[i])
+      pool.push_back(list[i]);
+  endfunction
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  // Lines of each home set: three hot ones stay at home, the cold ones are
+  // pushed out between their visits
+  localparam int COLD_PER_SET = 12;
+
+  int work_hot_fill  [SLICES][256];
+  int work_cold_fill [SLICES][256];
+
+  task build_work_pools();
+    bit                   used [bit [LINE_BITS-1:0]];
+    logic [LINE_BITS-1:0] first;
+    logic [LINE_BITS-1:0] second;
+    bit   [31:0]          tag;
+    int                   sets [2];
+    int                   set;
+    int                   hot_pairs;
+    int                   cold_pairs;
+    int                   home_first;
+    int                   home_second;
+    for (int p = 0; p < PORTS; p++) begin
+      sets[0]    = 16 * p + 3;
+      sets[1]    = 16 * p + 9;
+      hot_pairs  = 0;
+      cold_pairs = 0;
+      work_hot[p].delete();
+      work_cold[p].delete();
+      for (int attempt = 0; attempt < 200000 && (hot_pairs < 48 || cold_pairs < 4 * COLD_PER_SET * 4); attempt++) begin
+        tag         = rand32();
+        set         = sets[rand_below(2)];
+        first       = {tag[TAG_BITS-1:0], set[7:0]};
+        second      = ~first;
+        home_first  = home_slice(first);
+        home_second = home_slice(second);
+        if (!used.exists(first) && !used.exists(second)) begin
+          if (hot_pairs < 48 && work_hot_fill[home_first][first[7:0]] < 3 &&
+              work_hot_fill[home_second][second[7:0]] < 3) begin
+            work_hot[p].push_back(first);
+            work_hot_fill[home_first][first[7:0]]++;
+            work_hot_fill[home_second][second[7:0]]++;
+            used[first]  = 1'b1;
+            used[second] = 1'b1;
+            hot_pairs++;
+          end else if (cold_pairs < 4 * COLD_PER_SET * 4 && work_cold_fill[home_first][first[7:0]] < COLD_PER_SET &&
+                       work_cold_fill[home_second][second[7:0]] < COLD_PER_SET) begin
+            work_cold[p].push_back(first);
+            work_cold_fill[home_first][first[7:0]]++;
+            work_cold_fill[home_second][second[7:0]]++;
+            used[first]  = 1'b1;
+            used[second] = 1'b1;
+            cold_pairs++;
+          end
+        end
+      end
+      if (hot_pairs < 16 || cold_pairs < 16)
+        fail("bench: workload line pools");
+      work_hot_index[p]  = 0;
+      work_cold_index[p] = 0;
+      work_pairs[p]      = 0;
+      work_phase[p]      = 1'b0;
+    end
+  endtask
+
+  task run_workload();
+    longint start_lookups;
+    longint start_cycle;
+    longint start_results [8];
+    longint rate;
+    longint spill_probes;
+    longint home_hits;
+    build_work_pools();
+    completion_delay = 24;
+    for (int p = 0; p < PORTS; p++)
+      traffic_mode[p] = 2;
+    tick(3000);
+
+    start_lookups = total_sent();
+    start_cycle   = cycle;
+    foreach (result_count[i])
+      start_results[i] = result_count[i];
+    idle_marks_reset();
+    tick(6000);
+    $display("workload: port cycles without a lookup, %0d with a credit and %0d without",
+             idle_with_credit, waiting_for_credit);
+    rate         = (total_sent() - start_lookups) * 1000 / (cycle - start_cycle);
+    home_hits    = result_count[RESULT_HIT_HOME] - start_results[RESULT_HIT_HOME];
+    spill_probes = result_count[RESULT_HIT_SPILL] - start_results[RESULT_HIT_SPILL] +
+                   result_count[RESULT_MISS] - start_results[RESULT_MISS];
+
+    traffic_stop();
+    wait_quiet(30000);
+    $display("workload: %0d lookups in %0d cycles, %0d home hits, %0d spill probes (%0d%%), %0d back-invalidations",
+             total_sent() - start_lookups, cycle - start_cycle, home_hits, spill_probes,
+             (home_hits + spill_probes) > 0 ? spill_probes * 100 / (home_hits + spill_probes) : 0,
+             result_count[RESULT_BACK_INVAL] - start_results[RESULT_BACK_INVAL]);
+    $display("FIGURE lookups_per_kcycle %0d", rate);
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  int hit_latency_max;
+  int spill_latency_max;
+  int hit_latency_count;
+  int spill_latency_count;
+  int spill_hit_count;
+
+  function void latency_reset();
+    hit_latency_max     = 0;
+    spill_latency_max   = 0;
+    hit_latency_count   = 0;
+    spill_latency_count = 0;
+    spill_hit_count     = 0;
+  endfunction
+
+  function void latency_sample(Request request);
+    Lookup entry;
+    entry = request.issued;
+    case (entry.result)
+      RESULT_HIT_HOME: begin
+        hit_latency_count++;
+        if (entry.latency() > hit_latency_max)
+          hit_latency_max = entry.latency();
+      end
+      RESULT_HIT_SPILL, RESULT_MISS: begin
+        spill_latency_count++;
+        if (entry.result == RESULT_HIT_SPILL)
+          spill_hit_count++;
+        if (entry.latency() > spill_latency_max)
+          spill_latency_max = entry.latency();
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // One lookup on an idle slice, a gap after an earlier access to that slice
+  task timed_pair(logic [LINE_BITS-1:0] earlier_line, logic [LINE_BITS-1:0] line,
+                            int gap, bit read, int port);
+    Request earlier;
+    Request probe;
+    longint start;
+    start   = cycle + 2;
+    earlier = push(port, OPCODE_QUERY, any_idle_core(earlier_line), earlier_line, start);
+    if (read)
+      probe = push((port + 1) % PORTS, OPCODE_READ_SHARED, any_free_core(line), line, start + gap);
+    else
+      probe = push((port + 1) % PORTS, OPCODE_QUERY, any_idle_core(line), line, start + gap);
+    wait_answer(earlier);
+    wait_answer(probe);
+    if (probe.issued.sent_cycle != earlier.issued.sent_cycle + gap)
+      fail("bench: latency pair not sent at its gap");
+    if (trace)
+      $display("latency pair gap %0d: earlier result %0d latency %0d, probe result %0d latency %0d",
+               gap, earlier.issued.result, earlier.issued.latency(), probe.issued.result,
+               probe.issued.latency());
+    latency_sample(earlier);
+    latency_sample(probe);
+    wait_quiet();
+    tick(30);
+  endtask
+
+  task run_latency();
+    int                   gaps [5] = '{5, 6, 7, 8, 12};
+    logic [LINE_BITS-1:0] hit_line;
+    logic [LINE_BITS-1:0] earlier_line;
+    logic [LINE_BITS-1:0] absent_line;
+    line_list_t           filled;
+    Request               request;
+    int                   absent_set;
+    int                   spill_before;
+    latency_reset();
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      hit_line     = find_line(fresh_set(), slice, -1);
+      earlier_line = find_line(fresh_set(), slice, -1);
+      absent_set   = fresh_set();
+
+      // Read misses allocate through the spill probe
+      request = push(slice % PORTS, OPCODE_READ_SHARED, any_free_core(hit_line), hit_line);
+      wait_answer(request);
+      latency_sample(request);
+      tick(30);
+      request = push(slice % PORTS, OPCODE_READ_OWN, any_free_core(earlier_line), earlier_line);
+      wait_answer(request);
+      latency_sample(request);
+      wait_quiet();
+      tick(30);
+
+      // Home hits and absent-line probes in both phases of the slot
+      foreach (gaps[g]) begin
+        timed_pair(earlier_line, hit_line, gaps[g], g % 2 == 1, (slice + g) % PORTS);
+        absent_line = find_line(absent_set, slice, -1);
+        timed_pair(earlier_line, absent_line, gaps[g], 1'b0, (slice + g + 2) % PORTS);
+      end
+
+      // Seven lines in one set leave one in the spill ways
+      filled = lines_of_set(fresh_set(), slice, -1, PRIMARY + 1);
+      foreach (filled[i]) begin
+        read_in(filled[i], i % PORTS, any_free_core(filled[i]));
+        tick(30);
+      end
+      wait_quiet();
+      spill_before = spill_hit_count;
+      foreach (filled[i])
+        timed_pair(earlier_line, filled[i], gaps[i % 5], 1'b0, (slice + i) % PORTS);
+      if (spill_hit_count - spill_before != 1)
+        fail($sformatf("slice %0d: %0d of %0d lines of a full set found in spill, expected 1",
+                       slice, spill_hit_count - spill_before, PRIMARY + 1));
+    end
+
+    $display("latency: %0d home hits, %0d spill probes (%0d spill hits)",
+             hit_latency_count, spill_latency_count, spill_hit_count);
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE spill_latency_cycles %0d", spill_latency_max);
+    if (hit_latency_count == 0 || spill_hit_count == 0)
+      fail("latency: no home hit or no spill hit measured");
+    if (hit_latency_max > 7)
+      fail($sformatf("home hit latency %0d cycles, limit 7", hit_latency_max));
+    if (spill_latency_max > 15)
+      fail($sformatf("spill probe latency %0d cycles, limit 15", spill_latency_max));
+  endtask
+
+  // ==========================================================================
+  // Run: ordering
+  // ==========================================================================
+
+  task case_m1_line_zero();
+    logic [LINE_BITS-1:0] zero;
+    line_list_t           list;
+    Request               requests[$];
+    Request               request;
+    int                   home_hits;
+    int                   spill_hits;
+    int                   misses;
+    zero = '0;
+    if (home_slice(zero) != 0 || spill_slice(zero) != 1)
+      fail("bench: line 0 must hash to home 0 and spill 1 at the reset masks");
+    request = push(0, OPCODE_QUERY, 3, zero);
+    wait_answer(request);
+    read_in(zero, 1, 7);
+    list = lines_of_set(0, 0, -1, PRIMARY);
+    read_all(list);
+    list.push_front(zero);
+    wait_quiet();
+    query_all(list, home_hits, spill_hits, misses, requests);
+    if (spill_hits != 1 || misses != 0)
+      fail($sformatf("m1: line 0 set holds %0d spill hits and %0d misses, expected 1 and 0",
+                     spill_hits, misses));
+    read_in(zero, 2, 9, OPCODE_READ_OWN);
+    wait_quiet();
+    case_pass("m1_line_zero");
+  endtask
+
+  task same_cycle_round(logic [LINE_BITS-1:0] line, logic [1:0] opcodes [PORTS]);
+    bit [31:0]  avoid;
+    int         core;
+    longint     start;
+    logic [1:0] opcode;
+    avoid = '0;
+    start = cycle + 2;
+    for (int p = 0; p < PORTS; p++) begin
+      opcode = opcodes[p];
+      core   = -1;
+      if (opcode == OPCODE_EVICT) begin
+        core = listed_holder(line, avoid);
+        if (core < 0)
+          opcode = OPCODE_QUERY;
+      end
+      if (opcode == OPCODE_QUERY)
+        core = any_idle_core(line, avoid);
+      else if (opcode != OPCODE_EVICT)
+        core = any_free_core(line, avoid);
+      avoid[core] = 1'b1;
+      void'(push(p, opcode, core, line, start));
+    end
+    wait_quiet();
+  endtask
+
+  task case_r5_victim_then_probe();
+    line_list_t list;
+    Request     queries[$];
+    longint     start;
+    int         spill_hits;
+    int         home;
+    for (int gap = 1; gap <= 4; gap++) begin
+      home = rand_below(SLICES);
+      list = lines_of_set(fresh_set(), home, -1, PRIMARY + 1);
+      for (int i = 0; i < PRIMARY; i++)
+        read_in(list[i], i % PORTS, any_free_core(list[i]));
+      wait_quiet();
+      queries.delete();
+      start = cycle + 2;
+      void'(push(0, OPCODE_READ_SHARED, any_free_core(list[PRIMARY]), list[PRIMARY], start));
+      for (int i = 0; i < PRIMARY; i++)
+        queries.push_back(push(1 + i % 3, OPCODE_QUERY, any_idle_core(list[i]), list[i],
+                               start + gap + i / 3));
+      wait_quiet();
+      spill_hits = 0;
+      foreach (queries[i])
+        if (queries[i].issued.result == RESULT_HIT_SPILL)
+          spill_hits++;
+      if (spill_hits != 1)
+        fail($sformatf("r5: probes %0d cycles behind an allocation found %0d lines in spill, expected 1",
+                       gap, spill_hits));
+    end
+    case_pass("r5_victim_then_probe");
+  endtask
+
+  task home_miss_waiting(logic [LINE_BITS-1:0] line);
+    longint    start;
+    bit [31:0] avoid;
+    int        core;
+    avoid = '0;
+    start = cycle + 2;
+    core = any_free_core(line, avoid);  avoid[core] = 1'b1;
+    void'(push(0, OPCODE_READ_SHARED, core, line, start));
+    core = any_free_core(line, avoid);  avoid[core] = 1'b1;
+    void'(push(1, OPCODE_READ_OWN, core, line, start + 1));
+    core = any_free_core(line, avoid);  avoid[core] = 1'b1;
+    void'(push(2, OPCODE_READ_SHARED, core, line, start + 2));
+    core = any_idle_core(line, avoid);  avoid[core] = 1'b1;
+    void'(push(3, OPCODE_QUERY, core, line, start + 4));
+    core = any_free_core(line, avoid);  avoid[core] = 1'b1;
+    void'(push(0, OPCODE_READ_SHARED, core, line, start + 6));
+    wait_quiet();
+  endtask
+
+  task case_i1_home_miss_waiting();
+    line_list_t list;
+    Request     requests[$];
+    int         home_hits;
+    int         spill_hits;
+    int         misses;
+    logic [LINE_BITS-1:0] spilled;
+    home_miss_waiting(find_line(fresh_set(), rand_below(SLICES), -1));
+
+    list = lines_of_set(fresh_set(), rand_below(SLICES), -1, PRIMARY + 1);
+    read_all(list);
+    wait_quiet();
+    query_all(list, home_hits, spill_hits, misses, requests);
+    spilled = '0;
+    foreach (requests[i])
+      if (requests[i].issued.result == RESULT_HIT_SPILL)
+        spilled = requests[i].line;
+    if (spill_hits != 1)
+      fail($sformatf("i1: %0d lines of a full set in spill, expected 1", spill_hits));
+    home_miss_waiting(spilled);
+    case_pass("i1_home_miss_waiting");
+  endtask
+
+  task run_ordering();
+    logic [1:0]           round_a [PORTS] = '{OPCODE_READ_SHARED, OPCODE_READ_SHARED, OPCODE_READ_OWN, OPCODE_QUERY};
+    logic [1:0]           round_b [PORTS] = '{OPCODE_QUERY, OPCODE_READ_SHARED, OPCODE_EVICT, OPCODE_READ_SHARED};
+    logic [1:0]           round_c [PORTS] = '{OPCODE_EVICT, OPCODE_READ_OWN, OPCODE_QUERY, OPCODE_READ_SHARED};
+    logic [1:0]           round_d [PORTS] = '{OPCODE_READ_OWN, OPCODE_EVICT, OPCODE_READ_SHARED, OPCODE_EVICT};
+    logic [LINE_BITS-1:0] line;
+    line_list_t           list;
+    line_list_t           same_set;
+    Request               requests[$];
+    longint               start;
+    longint               back_before;
+    int                   home_hits;
+    int                   spill_hits;
+    int                   misses;
+
+    case_m1_line_zero();
+
+    // One line from four ports in one cycle, absent, at home and in spill
+    line = find_line(fresh_set(), rand_below(SLICES), -1);
+    same_cycle_round(line, round_a);
+    same_cycle_round(line, round_b);
+    same_cycle_round(line, round_c);
+    same_cycle_round(line, round_d);
+    list = lines_of_set(fresh_set(), rand_below(SLICES), -1, PRIMARY + 1);
+    read_all(list);
+    wait_quiet();
+    query_all(list, home_hits, spill_hits, misses, requests);
+    foreach (requests[i])
+      if (requests[i].issued.result == RESULT_HIT_SPILL) begin
+        same_cycle_round(requests[i].line, round_b);
+        same_cycle_round(requests[i].line, round_d);
+      end
+
+    // One line twice and three times from one port
+    line  = find_line(fresh_set(), rand_below(SLICES), -1);
+    start = cycle + 2;
+    void'(push(1, OPCODE_READ_SHARED, 4, line, start));
+    void'(push(1, OPCODE_READ_SHARED, 5, line, start));
+    void'(push(1, OPCODE_QUERY, 6, line, start));
+    void'(push(1, OPCODE_READ_OWN, 7, line, start));
+    wait_quiet();
+
+    // Different lines of one set in one cycle
+    same_set = lines_of_set(fresh_set(), rand_below(SLICES), -1, PRIMARY + 2);
+    start = cycle + 2;
+    foreach (same_set[i])
+      void'(push(i % PORTS, OPCODE_READ_SHARED, any_free_core(same_set[i]), same_set[i],
+                 start + i / PORTS));
+    wait_quiet();
+    query_all(same_set, home_hits, spill_hits, misses, requests);
+    if (spill_hits != 2 || misses != 0)
+      fail($sformatf("ordering: eight lines of one set gave %0d spill hits, %0d misses",
+                     spill_hits, misses));
+
+    case_r5_victim_then_probe();
+    case_i1_home_miss_waiting();
+
+    // Random traffic on few lines, many displacements
+    back_before = back_inval_count;
+    use_pool(contention_pool(9));
+    traffic_random(70, 20, 20, 30);
+    tick(4000);
+    traffic_stop();
+    wait_quiet();
+    if (back_inval_count == back_before)
+      fail("ordering: contention traffic made no back-invalidation");
+  endtask
+
+  // ==========================================================================
+  // Run: spill
+  // ==========================================================================
+
+  task case_r3_query_misses();
+    Request requests[$];
+    line_list_t list;
+    int     set;
+    set = fresh_set();
+    for (int i = 0; i < 48; i++)
+      requests.push_back(push(i % PORTS, OPCODE_QUERY, rand_below(CORES),
+                              find_line(set, i % SLICES, -1)));
+    wait_quiet();
+    foreach (requests[i])
+      if (requests[i].issued.result != RESULT_MISS)
+        fail("r3: query of an absent line did not miss");
+    list = random_pool(24);
+    read_all(list);
+    wait_quiet();
+    case_pass("r3_query_misses");
+  endtask
+
+  task case_r4_and_i3(int home, int spill);
+    line_list_t           list;
+    Request               earlier;
+    Request               held;
+    BackInval             back;
+    int                   waited;
+    int                   returned;
+    longint               start;
+    line_list_t           sets_used;
+
+    waited   = 0;
+    returned = 0;
+    for (int offset = -2; offset <= 3; offset++) begin
+      list = lines_of_set(fresh_set(), home, spill, 4);
+      sets_used.push_back(list[3]);
+      read_in(list[0], 0, 1);
+      read_in(list[1], 1, 5);
+      wait_quiet();
+
+      completion_delay = 150;
+      start   = cycle + 4;
+      earlier = push(0, OPCODE_READ_SHARED, 6, list[2], start + (offset < 0 ? -offset : 0));
+      held    = push(1, OPCODE_READ_OWN, 3, list[0], start + (offset > 0 ? offset : 0));
+      wait_quiet();
+      completion_delay = 24;
+
+      // The read-own waited on the hold list; it was returned if it had
+      // already allocated, which shows as a displacement before the completion
+      back = earlier.issued.caused_line(list[0]);
+      if (held.issued.caused_line(list[0]) != null)
+        back = held.issued.caused_line(list[0]);
+      if (back != null && back.sharers[1] && held.issued.response_cycle > back.completion_cycle &&
+          held.issued.result == RESULT_MISS) begin
+        waited++;
+        foreach (held.issued.caused_all[i])
+          if (held.issued.caused_all[i].seen_cycle < back.completion_cycle) begin
+            returned++;
+            break;
+          end
+      end
+    end
+    if (waited == 0)
+      fail("r4: no read-own of a displaced line waited for its completion");
+    case_pass("r4_held_line");
+
+    // A released placeholder leaves the single usable way free for the next read
+    foreach (sets_used[i])
+      read_in(sets_used[i], i % PORTS, any_free_core(sets_used[i]));
+    wait_quiet();
+    if (returned == 0)
+      fail("i3: no read was returned behind its own displaced line");
+    case_pass("i3_returned_read_release");
+  endtask
+
+  task run_spill();
+    line_list_t           list;
+    line_list_t           again;
+    Request               requests[$];
+    logic [9:0]           disables [SLICES];
+    logic [LINE_BITS-1:0] spilled;
+    int                   home;
+    int                   spill;
+    int                   home_hits;
+    int                   spill_hits;
+    int                   misses;
+    int                   core;
+    longint               back_before;
+
+    // Allocation, victims and back-invalidation of a full spill set
+    home  = rand_below(SLICES);
+    spill = (home + 1 + rand_below(SLICES - 1)) % SLICES;
+    list  = lines_of_set(fresh_set(), home, spill, 12);
+    back_before = back_inval_count;
+    read_all(list);
+    wait_quiet();
+    if (back_inval_count - back_before != 4)
+      fail($sformatf("spill: twelve lines in one set gave %0d back-invalidations, expected 4",
+                     back_inval_count - back_before));
+    query_all(list, home_hits, spill_hits, misses, requests);
+    if (home_hits != PRIMARY || spill_hits != SPILL_WAYS || misses != 4)
+      fail($sformatf("spill: %0d home, %0d spill, %0d absent, expected %0d, %0d, 4",
+                     home_hits, spill_hits, misses, PRIMARY, SPILL_WAYS));
+
+    // Spill hits of evicts update in place, reads move home
+    spilled = '0;
+    foreach (requests[i])
+      if (requests[i].issued.result == RESULT_HIT_SPILL)
+        spilled = requests[i].line;
+    read_in(spilled, 2, any_free_core(spilled));
+    core = listed_holder(spilled);
+    if (core >= 0)
+      read_in(spilled, 3, core, OPCODE_EVICT);
+    wait_quiet();
+    query_all(list, home_hits, spill_hits, misses, requests);
+    foreach (requests[i])
+      if (requests[i].issued.result == RESULT_HIT_SPILL) begin
+        core = listed_holder(requests[i].line);
+        if (core >= 0)
+          read_in(requests[i].line, i % PORTS, core, OPCODE_EVICT);
+      end
+    again = list;
+    foreach (again[i])
+      read_in(again[i], (i + 1) % PORTS, any_free_core(again[i]), OPCODE_READ_OWN);
+    wait_quiet();
+
+    case_r3_query_misses();
+
+    // One usable primary way at home and one spill way make displacement certain
+    home  = rand_below(SLICES);
+    spill = (home + 1 + rand_below(SLICES - 1)) % SLICES;
+    no_disables(disables);
+    disables[home]  = 10'h03e;
+    disables[spill] = 10'h200;
+    configure_after_core_reset(disables, 1'b0);
+    case_r4_and_i3(home, spill);
+
+    // Random traffic with these ways
+    use_pool(contention_pool(6));
+    traffic_random(60, 20, 20, 30);
+    tick(3000);
+    traffic_stop();
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+
+  task run_errors();
+    int                   positions [4] = '{5, 24, 40, 60};
+    line_list_t           list;
+    Request               requests[$];
+    Request               request;
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] spilled;
+    logic [31:0]          first_fatal;
+    logic [31:0]          data;
+    int                   slice;
+    int                   home;
+    int                   spill;
+    int                   set;
+    int                   home_hits;
+    int                   spill_hits;
+    int                   misses;
+    int                   flagged;
+    int                   fatal_slice;
+
+    // Single-bit errors written back by the home engine
+    foreach (positions[i]) begin
+      slice = (3 * i + 1) % SLICES;
+      line  = find_line(fresh_set(), slice, -1);
+      error_lines[line] = 1'b1;
+      read_in(line, i % PORTS, any_free_core(line));
+      wait_quiet();
+      arm_injection(slice, 1'b0, 64'd1 << positions[i]);
+      expect_flags(push(i % PORTS, OPCODE_QUERY, 1, line), 1'b0, 1'b0, "home single-bit write");
+      expect_flags(push(i % PORTS, OPCODE_QUERY, 2, line), 1'b1, 1'b0, "home single-bit read");
+      expected_corrected[slice]++;
+      expect_flags(push(i % PORTS, OPCODE_QUERY, 3, line), 1'b0, 1'b0, "home corrected write-back");
+      wait_quiet();
+      injection_used(slice);
+      check_counters(slice);
+    end
+
+    // Single-bit error in an insert of the spill engine
+    // The new line probes another spill slice, so only the later query reads the insert
+    home  = 2;
+    spill = 6;
+    set   = fresh_set();
+    list  = lines_of_set(set, home, spill, PRIMARY);
+    list.push_back(find_line(set, home, 7));
+    foreach (list[i])
+      error_lines[list[i]] = 1'b1;
+    for (int i = 0; i < PRIMARY; i++)
+      read_in(list[i], i % PORTS, any_free_core(list[i]));
+    wait_quiet();
+    arm_injection(spill, 1'b1, 64'd1 << 33);
+    read_in(list[PRIMARY], 0, any_free_core(list[PRIMARY]));
+    wait_quiet();
+    query_all(list, home_hits, spill_hits, misses, requests);
+    flagged = 0;
+    foreach (requests[i]) begin
+      if (requests[i].issued.fatal)
+        fail("spill single-bit: fatal flag");
+      if (requests[i].issued.corrected) begin
+        flagged++;
+        if (requests[i].issued.result != RESULT_HIT_SPILL)
+          fail("spill single-bit: corrected flag on a line not in spill");
+      end
+    end
+    if (flagged != 1 || spill_hits != 1)
+      fail($sformatf("spill single-bit: %0d corrected flags, %0d spill hits, expected 1 and 1",
+                     flagged, spill_hits));
+    expected_corrected[spill]++;
+    wait_quiet();
+    injection_used(spill);
+    check_counters(spill);
+    check_counters(home);
+
+    // Double-bit error at home
+    fatal_slice = 5;
+    set  = fresh_set();
+    list = lines_of_set(set, fatal_slice, -1, PRIMARY);
+    foreach (list[i])
+      error_lines[list[i]] = 1'b1;
+    line = list[0];
+    read_in(line, 1, 11);
+    wait_quiet();
+    check_status(1'b0);
+    arm_injection(fatal_slice, 1'b0, (64'd1 << 3) | (64'd1 << 45));
+    expect_flags(push(1, OPCODE_QUERY, 12, line), 1'b0, 1'b0, "home double-bit write");
+    request = make_request(OPCODE_QUERY, 13, line);
+    request.lost_before = 1'b1;
+    pending[2].push_back(request);
+    expect_flags(request, 1'b0, 1'b1, "home double-bit read");
+    if (request.issued.result != RESULT_MISS)
+      fail("m2: the lookup that found an uncorrectable entry did not miss");
+    expected_fatal[fatal_slice]++;
+    wait_quiet();
+    injection_used(fatal_slice);
+    check_counters(fatal_slice);
+    ring_read(node_of_slice(fatal_slice), 3, 2, '0, first_fatal);
+    if (!first_fatal[31] || first_fatal[12] || first_fatal[11:8] >= PRIMARY || first_fatal[7:0] != set[7:0])
+      fail($sformatf("m2: FIRST_FATAL 0x%08h, expected valid, home engine, a primary way, set %0d",
+                     first_fatal, set));
+    check_status(1'b1);
+
+    // The bad way is neither matched nor allocated; five usable ways remain
+    read_in(line, 3, 14);
+    for (int i = 1; i < PRIMARY; i++)
+      read_in(list[i], i % PORTS, any_free_core(list[i]));
+    wait_quiet();
+    query_all(list, home_hits, spill_hits, misses, requests);
+    if (misses != 0 || spill_hits != 1)
+      fail($sformatf("m2: six lines over five usable ways gave %0d spill hits, %0d misses",
+                     spill_hits, misses));
+
+    // Double-bit error in an in-place update of the spill engine
+    home  = 1;
+    spill = 3;
+    set   = fresh_set();
+    list  = lines_of_set(set, home, spill, PRIMARY + 1);
+    foreach (list[i])
+      error_lines[list[i]] = 1'b1;
+    for (int i = 0; i < PRIMARY; i++) begin
+      read_in(list[i], i % PORTS, 20);
+      read_in(list[i], i % PORTS, 21);
+    end
+    read_in(list[PRIMARY], 0, 20);
+    wait_quiet();
+    query_all(list, home_hits, spill_hits, misses, requests);
+    spilled = '0;
+    foreach (requests[i])
+      if (requests[i].issued.result == RESULT_HIT_SPILL)
+        spilled = requests[i].line;
+    if (spill_hits != 1 || spilled == list[PRIMARY])
+      fail("spill double-bit: no victim in spill");
+    arm_injection(spill, 1'b1, (64'd1 << 30) | (64'd1 << 31));
+    read_in(spilled, 1, 21, OPCODE_EVICT);
+    request = make_request(OPCODE_QUERY, 22, spilled);
+    request.lost_before = 1'b1;
+    pending[3].push_back(request);
+    expect_flags(request, 1'b0, 1'b1, "spill double-bit read");
+    expected_fatal[spill]++;
+    wait_quiet();
+    injection_used(spill);
+    check_counters(spill);
+    ring_read(node_of_slice(spill), 3, 2, '0, data);
+    if (!data[31] || !data[12] || data[7:0] != set[7:0])
+      fail($sformatf("spill double-bit: FIRST_FATAL 0x%08h, expected valid, spill engine, set %0d",
+                     data, set));
+    ring_read(node_of_slice(fatal_slice), 3, 1, first_fatal, data);
+    check_status(1'b1);
+    case_pass("m2_double_bit");
+  endtask
+
+  // ==========================================================================
+  // Run: disables
+  // ==========================================================================
+
+  task run_disables();
+    logic [9:0]           disables [SLICES];
+    line_list_t           list;
+    Request               requests[$];
+    Request               request;
+    logic [31:0]          data;
+    BackInval             back;
+    int                   refused_slice;
+    int                   narrow_slice;
+    int                   single_slice;
+    int                   no_spill_slice;
+    int                   home_hits;
+    int                   spill_hits;
+    int                   misses;
+    longint               back_before;
+
+    // Unused register bits read as zero
+    write_disable(3, 10'h3ff);
+    void'(ring_post(1'b1, node_of_slice(4), 0, 32'hffff_ffff, 0, '0));
+    ring_drain();
+    ring_read(node_of_slice(4), 0, 1, 32'h0000_033f, data);
+    write_disable(3, '0);
+    write_disable(4, '0);
+    ring_settle();
+
+    refused_slice  = 1;
+    narrow_slice   = 2;
+    single_slice   = 5;
+    no_spill_slice = 7;
+    no_disables(disables);
+    disables[refused_slice]  = PRIMARY_ALL;
+    disables[narrow_slice]   = 10'h03c;
+    disables[single_slice]   = 10'h03e;
+    disables[no_spill_slice] = SPILL_ALL;
+    configure_after_core_reset(disables, 1'b0);
+
+    // Reads refused, queries and evicts only probe
+    list = lines_of_set(fresh_set(), refused_slice, -1, 4);
+    foreach (list[i]) begin
+      requests.push_back(push(i % PORTS, OPCODE_READ_SHARED, any_free_core(list[i]), list[i]));
+      requests.push_back(push((i + 1) % PORTS, OPCODE_READ_OWN, 30, list[i]));
+      requests.push_back(push((i + 2) % PORTS, OPCODE_QUERY, 31, list[i]));
+    end
+    wait_quiet();
+    foreach (requests[i])
+      if (requests[i].opcode == OPCODE_QUERY && requests[i].issued.result != RESULT_MISS)
+        fail("disables: query in a slice with no usable way did not miss");
+
+    // Two usable ways hold two lines at home, the third goes to spill
+    list = lines_of_set(fresh_set(), narrow_slice, -1, 3);
+    read_all(list);
+    wait_quiet();
+    query_all(list, home_hits, spill_hits, misses, requests);
+    if (home_hits != 2 || spill_hits != 1)
+      fail($sformatf("disables: two usable ways gave %0d home and %0d spill hits", home_hits, spill_hits));
+
+    // i5: the victim itself leaves when its spill slice has no usable way
+    list = lines_of_set(fresh_set(), single_slice, no_spill_slice, 2);
+    read_in(list[0], 0, 8);
+    back_before = back_inval_count;
+    request = push(1, OPCODE_READ_SHARED, 9, list[1]);
+    wait_answer(request);
+    wait_quiet();
+    back = request.issued.caused_line(list[0]);
+    if (back == null || back.port != 1 || back_inval_count != back_before + 1)
+      fail("i5: the victim with no usable spill way was not back-invalidated on the read's port");
+    request = push(2, OPCODE_QUERY, 8, list[0]);
+    wait_answer(request);
+    if (request.issued.result != RESULT_MISS)
+      fail("i5: the back-invalidated victim is still present");
+    wait_quiet();
+    case_pass("i5_no_spill_way");
+
+    // Traffic over the disabled slices
+    list = contention_pool(6);
+    foreach (list[i])
+      pool.push_back(list[i]);
+    list = lines_of_set(fresh_set(), refused_slice, -1, 4);
+    foreach (list[i])
+      pool.push_back(list[i]);
+    list = lines_of_set(fresh_set(), single_slice, no_spill_slice, 4);
+    foreach (list[i])
+      pool.push_back(list[i]);
+    list = lines_of_set(fresh_set(), narrow_slice, -1, 4);
+    foreach (list[i])
+      pool.push_back(list[i]);
+    traffic_random(60, 20, 20, 30);
+    tick(3000);
+    traffic_stop();
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Run: table_full
+  // ==========================================================================
+
+  task run_table_full();
+    logic [9:0]           disables [SLICES];
+    line_list_t           first_lines;
+    line_list_t           second_lines;
+    line_list_t           list;
+    int                   set;
+    int                   core;
+    int                   port;
+    longint               start;
+
+    // More home misses than table entries, then hits
+    list = random_pool(32);
+    foreach (list[i])
+      void'(push(i % PORTS, OPCODE_READ_SHARED, any_free_core(list[i]), list[i]));
+    set = fresh_set();
+    for (int i = 0; i < 32; i++)
+      void'(push(i % PORTS, OPCODE_QUERY, rand_below(CORES), find_line(set, i % SLICES, -1)));
+    wait_quiet();
+    foreach (list[i])
+      void'(push((i + 1) % PORTS, OPCODE_READ_OWN, any_free_core(list[i]), list[i]));
+    wait_quiet();
+
+    // One usable way and no spill way everywhere: every new line displaces
+    for (int s = 0; s < SLICES; s++)
+      disables[s] = 10'h33e;
+    configure_after_core_reset(disables, 1'b0);
+    for (int i = 0; i < 24; i++) begin
+      set = fresh_set();
+      first_lines.push_back(find_line(set, i % SLICES, -1));
+      second_lines.push_back(find_line(set, i % SLICES, -1));
+    end
+    foreach (first_lines[i])
+      void'(push(i % PORTS, OPCODE_READ_SHARED, i % CORES, first_lines[i]));
+    wait_quiet();
+
+    // Slow completions hold the displaced lines; queries to them use up every credit
+    completion_delay = 300;
+    statistics_reset();
+    foreach (second_lines[i])
+      void'(push(i % PORTS, OPCODE_READ_SHARED, (i + 8) % CORES, second_lines[i]));
+    start = cycle;
+    core  = 0;
+    while (cycle - start < 1200) begin
+      for (port = 0; port < PORTS; port++)
+        if (pending[port].size() < 2) begin
+          list.delete();
+          list.push_back(first_lines[rand_below(first_lines.size())]);
+          if (!busy.exists(core_key(core, list[0])))
+            void'(push(port, OPCODE_QUERY, core, list[0]));
+          core = (core + 1) % CORES;
+        end
+      tick(1);
+    end
+    if (starved_cycles == 0)
+      fail("table_full: the ports never ran out of lookup credits with completions waiting");
+    wait_quiet(40000);
+    if (completions_without_credit == 0)
+      fail("i4: no completion was sent by a stop holding lookups without credit");
+    case_pass("i4_completion_behind_lookup");
+    case_pass("i6_slow_completions");
+    completion_delay = 24;
+
+    // Back to normal traffic
+    use_pool(random_pool(16));
+    traffic_random(60, 30, 20, 30);
+    tick(2000);
+    traffic_stop();
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Run: credits
+  // ==========================================================================
+
+  task run_credits();
+    logic [9:0]           disables [SLICES];
+    line_list_t           list;
+    Request               first;
+    Request               second;
+    BackInval             back;
+    longint               others_before;
+    longint               credits_mark;
+    longint               start;
+    int                   home;
+    int                   spill;
+
+    // r8 and m4: one port withholds its response credits, then restores them
+    use_pool(random_pool(32));
+    pool_split = 1'b1;
+    traffic_random(70, 20, 15, 25);
+    tick(1000);
+    drain_enable[0] = 1'b0;
+    others_before = completions_sent[1] + lookups_sent[1] + lookups_sent[2] + lookups_sent[3];
+    tick(1000);
+    credits_mark = credits_returned[0];
+    start        = cycle;
+    tick(800);
+    if (credits_returned[0] != credits_mark)
+      fail("m4: the withheld port kept receiving request credits");
+    if (lookups_sent[1] + lookups_sent[2] + lookups_sent[3] + completions_sent[1] - others_before < 500)
+      fail("m4: the other ports stalled while one port withheld its credits");
+    case_pass("m4_one_port_withheld");
+    drain_enable[0] = 1'b1;
+    tick(1000);
+    traffic_stop();
+    wait_quiet();
+    pool_split = 1'b0;
+    case_pass("r8_withheld");
+
+    // i2: a back-invalidation overtakes the grant of a listed core
+    home  = rand_below(SLICES);
+    spill = (home + 1 + rand_below(SLICES - 1)) % SLICES;
+    no_disables(disables);
+    disables[home]  = 10'h03e;
+    disables[spill] = SPILL_ALL;
+    configure_after_core_reset(disables, 1'b0);
+    list = lines_of_set(fresh_set(), home, spill, 2);
+    drain_enable[0] = 1'b0;
+    first = push(0, OPCODE_READ_SHARED, 5, list[0]);
+    wait_answer(first);
+    second = push(1, OPCODE_READ_SHARED, 9, list[1]);
+    wait_answer(second);
+    tick(100);
+    back = second.issued.caused_line(list[0]);
+    if (back == null || back.line != list[0] || !back.sharers[5])
+      fail("i2: the read did not back-invalidate the line listing the waiting core");
+    if (back.completion_sent)
+      fail("i2: completion sent before the listed core received its own read's response");
+    drain_enable[0] = 1'b1;
+    wait_quiet();
+    if (!back.completion_sent || back.completion_cycle <= first.issued.delivered_cycle ||
+        rule3_waits == 0)
+      fail("i2: completion order");
+    case_pass("i2_back_inval_overtakes_grant");
+  endtask
+
+  // ==========================================================================
+  // Run: ring
+  // ==========================================================================
+
+  function RingOp forced_op(logic [RING_FLIT_BITS-1:0] flit);
+    RingOp op;
+    op            = new();
+    op.flit       = flit;
+    op.check_mode = 0;
+    op.optional   = 1'b0;
+    op.done       = 1'b0;
+    op.lost       = 1'b0;
+    return op;
+  endfunction
+
+  task run_ring();
+    logic [31:0]          patterns [4] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a5a};
+    int                   undefined [4] = '{7, 8, 64, 127};
+    RingOp                last;
+    RingOp                op;
+    logic [31:0]          data;
+    int                   node;
+
+    // Reset values after power-up
+    ring_tick(20);
+    check_reset_registers();
+
+    // Every writable register, back to back
+    foreach (patterns[k]) begin
+      for (node = 0; node <= SLICES; node++)
+        for (int r = 0; r < 7; r++)
+          if (node == 0 ? r < 6 : (r == 0 || r >= 4)) begin
+            void'(ring_post(1'b1, node, r, patterns[k] ^ (node * 32'h0101_0101) ^ r, 0, '0));
+            void'(ring_post(1'b0, node, r, rand32(), 0, '0));
+          end
+      ring_drain();
+    end
+
+    // Writes to read-only and undefined registers are ignored
+    for (node = 0; node <= SLICES; node++) begin
+      if (node == 0)
+        void'(ring_post(1'b1, 0, 6, 32'hffff_ffff, 0, '0));
+      else
+        for (int r = 1; r <= 3; r++)
+          void'(ring_post(1'b1, node, r, 32'hffff_ffff, 0, '0));
+      foreach (undefined[u]) begin
+        void'(ring_post(1'b1, node, undefined[u], rand32(), 0, '0));
+        void'(ring_post(1'b0, node, undefined[u], rand32(), 0, '0));
+      end
+    end
+    for (node = 1; node <= SLICES; node++)
+      for (int r = 1; r <= 3; r++)
+        void'(ring_post(1'b0, node, r, rand32(), 1, '0));
+    ring_drain();
+    check_status(1'b0);
+
+    // Undefined nodes pass the flit unchanged
+    for (node = SLICES + 1; node < 16; node++) begin
+      void'(ring_post(1'b1, node, rand_below(128), rand32(), 0, '0));
+      void'(ring_post(1'b0, node, rand_below(128), rand32(), 0, '0));
+    end
+    ring_drain();
+
+    // Disarm injection, then masks and disables that the core must use
+    for (int s = 0; s < SLICES; s++)
+      void'(ring_post(1'b1, node_of_slice(s), 6, 32'd0, 0, '0));
+    write_masks_random();
+    for (int s = 0; s < SLICES; s++)
+      write_disable(s, s == 6 ? PRIMARY_ALL : 10'h000);
+    ring_settle();
+    check_ring_config();
+    check_core_config();
+    use_pool(random_pool(24));
+    traffic_random(50, 20, 20, 30);
+    tick(1500);
+    traffic_stop();
+    wait_quiet();
+
+    // m5: flits at the third and fourth ring edges after ring_rst_n rises
+    ring_drain();
+    fork
+      ring_reset_pulse(RING_RESET_NS);
+      begin
+        ring_tick(2);
+        ring_forced = forced_op(ring_flit(1'b1, 0, 1, 32'h0000_1234));
+      end
+    join
+    while (ring_edges_since_rise != 1)
+      ring_tick(1);
+    op          = forced_op(ring_flit(1'b1, 0, 0, ~{1'b0, core_mask[0]}));
+    ring_forced = op;
+    ring_tick(1);
+    last        = forced_op(ring_flit(1'b0, 0, 100, 32'hdead_beef));
+    ring_forced = last;
+    ring_tick(1);
+    if (!op.done || !op.lost)
+      fail("m5: flit at the third ring edge after reset was taken");
+    if (last.done || last.drive_edge != ring_cycle || ring_edges_since_rise != 3)
+      fail("m5: flit at the fourth ring edge after reset was not taken");
+    ring_wait(last);
+    if (last.lost)
+      fail("m5: flit at the fourth ring edge after reset did not leave the ring");
+    ring_tick(20);
+    check_ring_config();
+    check_core_config();
+    wait_quiet();
+    case_pass("m5_first_flit");
+  endtask
+
+  // ==========================================================================
+  // Run: reset_core
+  // ==========================================================================
+
+  // The lookup pushed during reset must leave in the cycle after the first credit
+  task first_access_after_reset(Request requests [PORTS]);
+    wait_credits();
+    for (int p = 0; p < PORTS; p++) begin
+      wait_answer(requests[p]);
+      if (requests[p].issued.sent_cycle != first_credit_cycle[p] + 1)
+        fail($sformatf("port %0d: first lookup sampled at %0d, first credit seen at %0d",
+                       p, requests[p].issued.sent_cycle, first_credit_cycle[p]));
+    end
+  endtask
+
+  task run_reset_core();
+    logic [9:0]           disables [SLICES];
+    Request               firsts [PORTS];
+    RingOp                op;
+    logic [LINE_BITS-1:0] line;
+    logic [31:0]          data;
+    logic [9:0]           toggled;
+    int                   target;
+    int                   counted;
+    real                  phase;
+
+    no_disables(disables);
+    disables[3] = PRIMARY_ALL;
+    disables[6] = SPILL_ALL;
+    disables[0] = 10'h10c;
+    configure_after_core_reset(disables, 1'b1);
+    use_pool(random_pool(32));
+
+    // Core reset alone in mid-traffic; credits, reload and first access
+    for (int round = 0; round < 4; round++) begin
+      traffic_random(80, 20, 15, 25);
+      tick(300 + rand_below(300));
+      phase = real'(rand_below(1000)) * period_ns / 1000.0;
+      #(phase);
+      fork
+        core_reset_pulse(CORE_RESET_NS, 1'b1);
+        begin
+          #(1.0);
+          if (round == 0)
+            traffic_stop();
+          for (int p = 0; p < PORTS; p++) begin
+            line      = pool[rand_below(pool.size())];
+            firsts[p] = push(p, OPCODE_QUERY, 8 * p + rand_below(8), line);
+          end
+        end
+      join
+      first_access_after_reset(firsts);
+      if (round == 0) begin
+        tick(200);
+        for (int p = 0; p < PORTS; p++)
+          if (credits_returned[p] != REQ_CREDITS + lookups_sent[p])
+            fail($sformatf("r6: port %0d returned %0d credits for %0d lookups after reset",
+                           p, credits_returned[p], lookups_sent[p]));
+      end
+      check_ring_config();
+      check_core_config();
+    end
+    traffic_stop();
+    wait_quiet();
+    case_pass("r6_credits");
+
+    // Core reset placed across the crossing of a way-disable write
+    target = 4;
+    for (int step = 0; step < 28; step++) begin
+      toggled = (step % 2 == 0) ? PRIMARY_ALL : 10'h000;
+      op = ring_post(1'b1, node_of_slice(target), 0, {22'd0, toggled}, 0, '0);
+      while (op.drive_edge == 0 && !op.done)
+        #(0.5);
+      #(real'(step) * 5.9 + 0.3);
+      core_reset_pulse(CORE_RESET_NS, 1'b1);
+      wait_credits();
+      ring_settle();
+      check_core_disable(target);
+      check_ring_config();
+      wait_quiet();
+    end
+    case_pass("r7_config_reload");
+
+    // Counters read during a core reset return the last completed snapshot
+    line = find_line(fresh_set(), 2, -1);
+    error_lines[line] = 1'b1;
+    read_in(line, 0, 1);
+    arm_injection(2, 1'b0, 64'd1 << 7);
+    read_in(line, 0, 2);
+    read_in(line, 0, 3);
+    expected_corrected[2]++;
+    wait_quiet();
+    injection_used(2);
+    check_counters(2);
+    counted = expected_corrected[2];
+    fork
+      core_reset_pulse(300.0, 1'b0);
+      begin
+        #(60.0);
+        ring_read(node_of_slice(2), 1, 1, counted, data);
+      end
+    join
+    wait_credits();
+    ring_tick(20);
+    check_counters(2);
+  endtask
+
+  // ==========================================================================
+  // Run: reset_ring
+  // ==========================================================================
+
+  task run_reset_ring();
+    logic [9:0]           disables [SLICES];
+    logic [LINE_BITS-1:0] line;
+    RingOp                op;
+    RingOp                first;
+    logic [31:0]          data;
+    logic [9:0]           previous;
+    logic [9:0]           toggled;
+    longint               answered;
+    int                   target;
+    int                   count_slice;
+
+    no_disables(disables);
+    disables[5] = PRIMARY_ALL;
+    disables[2] = 10'h201;
+    configure_after_core_reset(disables, 1'b1);
+
+    // Corrected count of three in one slice, for the snapshot sweep
+    count_slice = 7;
+    for (int i = 0; i < 3; i++) begin
+      line = find_line(fresh_set(), count_slice, -1);
+      error_lines[line] = 1'b1;
+      read_in(line, i % PORTS, 1);
+      arm_injection(count_slice, 1'b0, 64'd1 << (10 + i));
+      read_in(line, i % PORTS, 2);
+      read_in(line, i % PORTS, 3);
+      expected_corrected[count_slice]++;
+      wait_quiet();
+      injection_used(count_slice);
+    end
+    check_counters(count_slice);
+
+    // Ring reset alone in mid-traffic; lookups go on, configuration agrees
+    use_pool(random_pool(32));
+    traffic_random(70, 20, 15, 25);
+    for (int round = 0; round < 4; round++) begin
+      tick(200 + rand_below(200));
+      answered = result_count[RESULT_HIT_HOME] + result_count[RESULT_HIT_SPILL] + result_count[RESULT_MISS];
+      ring_reset_pulse(RING_RESET_NS);
+      first = ring_post(1'b0, 0, 9, rand32(), 0, '0);
+      ring_wait(first);
+      if (first.lost || first.drive_edge != ring_rise_cycle + 3)
+        fail("first ring flit after ring reset not taken at the fourth edge");
+      if (result_count[RESULT_HIT_HOME] + result_count[RESULT_HIT_SPILL] + result_count[RESULT_MISS] == answered)
+        fail("lookups stopped during a ring reset");
+      ring_tick(20);
+      check_ring_config();
+    end
+    traffic_stop();
+    wait_quiet();
+    check_core_config();
+
+    // m3: ring reset in each cycle of a counter snapshot
+    for (int step = 0; step < 40; step++) begin
+      op = ring_post(1'b0, node_of_slice(count_slice), 1, rand32(), 1, 32'd3);
+      while (op.due_edge == 0 && !op.done)
+        #(0.5);
+      #(real'(step) * 2.9 + 0.2);
+      ring_reset_pulse(RING_RESET_NS);
+      ring_wait(op);
+      ring_tick(2);
+      ring_read(node_of_slice(count_slice), 1, 1, 32'd3, data);
+    end
+    case_pass("m3_snapshot_each_cycle");
+
+    // Ring reset across the crossing of a way-disable write; both sides must agree
+    target = 4;
+    for (int step = 0; step < 12; step++) begin
+      core_reset_pulse(CORE_RESET_NS, 1'b0);
+      wait_credits();
+      previous  = core_disable[target];
+      toggled = (previous == PRIMARY_ALL) ? 10'h000 : PRIMARY_ALL;
+      op = ring_post(1'b1, node_of_slice(target), 0, {22'd0, toggled}, 0, '0);
+      while (op.drive_edge == 0 && !op.done)
+        #(0.5);
+      #(60.0 + real'(step) * 11.3);
+      ring_reset_pulse(RING_RESET_NS);
+      ring_tick(40);
+      ring_read(node_of_slice(target), 0, 2, '0, data);
+      if (data[9:0] != previous && data[9:0] != toggled)
+        fail($sformatf("WAY_DISABLE reads 0x%03h after ring reset, neither old nor new", data[9:0]));
+      ring_disable[target] = data[9:0];
+      core_disable[target] = data[9:0];
+      check_core_disable(target);
+      wait_quiet();
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: reset_both
+  // ==========================================================================
+
+  task run_reset_both();
+    RingOp                op;
+    logic [31:0]          data;
+    Request               firsts [PORTS];
+    int                   target;
+
+    // Power-up state is random; both resets must leave every register at reset
+    ring_tick(20);
+    check_reset_registers();
+    check_core_config();
+    wait_quiet();
+
+    target = 6;
+    use_pool(random_pool(32));
+    for (int step = 0; step < 24; step++) begin
+      if (step % 2 == 0) begin
+        // Configuration write in flight
+        write_masks_random();
+        op = ring_post(1'b1, node_of_slice(target), 0, {22'd0, PRIMARY_ALL}, 0, '0);
+        while (op.drive_edge == 0 && !op.done)
+          #(0.5);
+        #(real'(step) * 6.9 + 0.4);
+      end else begin
+        // Traffic and a counter read in flight
+        traffic_random(80, 20, 15, 25);
+        tick(150 + rand_below(150));
+        op = ring_post(1'b0, node_of_slice(target), 1, rand32(), 2, '0);
+        while (op.drive_edge == 0 && !op.done)
+          #(0.5);
+        #(real'(step) * 6.9 + 0.4);
+      end
+      traffic_stop();
+      fork
+        both_reset_pulse(RING_RESET_NS, 1'b1);
+        begin
+          #(1.0);
+          for (int p = 0; p < PORTS; p++)
+            firsts[p] = push(p, OPCODE_QUERY, 8 * p + rand_below(8), pool[rand_below(pool.size())]);
+        end
+      join
+      first_access_after_reset(firsts);
+      wait_quiet();
+      for (int p = 0; p < PORTS; p++)
+        if (credits_returned[p] != REQ_CREDITS + lookups_sent[p])
+          fail($sformatf("port %0d returned %0d credits for %0d lookups after both resets",
+                         p, credits_returned[p], lookups_sent[p]));
+      ring_drain();
+      check_ring_config();
+      ring_read(node_of_slice(step % SLICES), 1, 1, '0, data);
+      ring_read(node_of_slice(step % SLICES), 2, 1, '0, data);
+      ring_read(node_of_slice(step % SLICES), 3, 1, '0, data);
+      check_status(1'b0);
+      check_core_disable(target);
+      wait_quiet();
+    end
+
+    traffic_random(70, 20, 15, 25);
+    tick(3000);
+    traffic_stop();
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+
+  task run_test(string name);
+    case (name)
+      "workload":   run_workload();
+      "latency":    run_latency();
+      "ordering":   run_ordering();
+      "spill":      run_spill();
+      "errors":     run_errors();
+      "disables":   run_disables();
+      "table_full": run_table_full();
+      "credits":    run_credits();
+      "ring":       run_ring();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+    if (!bench_over)
+      wait_quiet();
+  endtask
