@@ -236,7 +236,7 @@ The result field of the response takes the values below.
                             the line and the stop must send a completion
    4      refused           a read found no usable way in its home set
                             (every way disabled or uncorrectable); nothing
-                            was changed
+                            was changed, and state and sharers are zero
    =====  ================  =================================================
 
 4.3 Hashing
@@ -339,7 +339,12 @@ listed below.
    response credits withheld on one port       that port's responses wait in its response queue;
                                                once its reservations are used up its lookups wait
                                                and its credits stop; the other ports go on
-   a read and the back-invalidation it causes  both leave on the read's port, in any order
+   a read and the back-invalidation it causes  both leave on the read's port, in any order; a
+                                               read that is returned and retried can cause more
+                                               than one
+   a read's probe and its own victim meet in   the probe is applied first
+   one spill set
+   a completion                                may arrive on any port
    ==========================================  =====================================================
 
 5.4 Latency and throughput
@@ -412,8 +417,8 @@ The registers of each slice node are listed below.
    1     CORRECTED_COUNT  RO    0      single-bit errors corrected, 16 bits, saturating
    2     FATAL_COUNT      RO    0      uncorrectable errors seen, 16 bits, saturating
    3     FIRST_FATAL      RO    0      bit 31 valid, bit 12 engine (0 home, 1 spill),
-                                       bits 11:8 way, bits 7:0 set of the first
-                                       uncorrectable error
+                                       bits 11:8 way (spill ways 0 and 1), bits 7:0
+                                       set of the first uncorrectable error
    4     INJECT_LOW       RW    0      bits 31:0 of the error-injection mask
    5     INJECT_HIGH      RW    0      bits 63:32 of the error-injection mask
    6     INJECT_CONTROL   RW    0      bit 0 arms the home engine, bit 1 the spill engine;
@@ -458,6 +463,9 @@ fatal to the quadrant because the sharers of that entry are lost. It is
 counted in FATAL_COUNT, flagged in the response, latched in FIRST_FATAL if it
 is the first, and raises STATUS bit 1. The entry is then never matched nor
 allocated over.
+
+A lookup whose own entry is uncorrectable finds its line absent (result
+miss, state and sharers zero), because that entry is never matched again.
 
 A disabled way is neither matched nor allocated. A read whose home set has no
 usable way is answered with the result refused. When both spill ways of a
