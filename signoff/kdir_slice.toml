@@ -12,6 +12,24 @@ synth = "build/kdir_slice/results/asap7/kdir_slice/base/1_2_yosys.v"
 odb   = "build/kdir_slice/results/asap7/kdir_slice/base/6_final.odb"
 gds   = "build/kdir_slice/results/asap7/kdir_slice/base/6_final.gds"
 
+# ring_reset also reaches a core-domain synchroniser under the 1.176 ns
+# crossing bound, so the top drives it from a register beside the slice and
+# its budget outside is 647 ps of the ring period.
+[[timing.port]]
+name       = "ring_reset"
+input_ns   = [0.0, 0.647]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
+# Port budgets of the partition: the top's wiring and registers take 55% of
+# each clock's period outside the slice, until the placed top sets them.
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
