@@ -280,7 +280,6 @@ module kdir
   ) u_north (
     .clk                    (clk),
     .reset                  (core_reset[SLICES + 0]),
-    .reset_n_raw            (rst_n),
     .test_enable            (test_enable),
     .ready                  (ready_q),
     .home_masks             (home_masks),
@@ -373,7 +372,6 @@ module kdir
   ) u_south (
     .clk                    (clk),
     .reset                  (core_reset[SLICES + 1]),
-    .reset_n_raw            (rst_n),
     .test_enable            (test_enable),
     .ready                  (ready_q),
     .home_masks             (home_masks),

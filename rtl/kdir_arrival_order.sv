@@ -9,7 +9,6 @@ module kdir_arrival_order
 (
   input  logic                                  clk,
   input  logic                                  reset,
-  input  logic                                  reset_n_raw,
   input  arrival_t [PORTS-1:0]                  arrivals,
   input  logic [SLICES-1:0]                     admissions,
   output logic [SLICES-1:0][ORDER_BITS-1:0]     serve_order,
@@ -61,10 +60,23 @@ module kdir_arrival_order
 
   assign serve_order = serve_q;
 
+`ifndef SYNTHESIS
+  // Set by the first synchronous reset, so that the random start state
+  // before it is not checked
+  // verilator lint_off PROCASSINIT
+  logic reset_seen_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen_q <= 1'b1;
+  end
+
   // Waiting lookups never exceed the credits of all ports
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset || !reset_n_raw)
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
       ORDER_BITS'(arrive_q[slice] - serve_q[slice]) <= ORDER_BITS'(PORTS * REQ_CREDITS));
   end
+`endif
 
 endmodule

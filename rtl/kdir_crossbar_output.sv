@@ -11,7 +11,7 @@ module kdir_crossbar_output
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
-  input  logic                                  reset_n_raw,
+  input  logic                                  test_enable,
 
   // Crossbar inputs of all home slices
   input  forward_t [SLICES-1:0]                 forwards,
@@ -225,9 +225,9 @@ module kdir_crossbar_output
   end
 
   kdir_result_buffer u_buffer (
-    .clk       (clk),
-    .reset     (reset),
-    .reset_n_raw (reset_n_raw),
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
     .direct    (direct),
     .taken     (candidate_taken),
     .candidate (candidate),
@@ -248,9 +248,22 @@ module kdir_crossbar_output
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(spill_valid) || (!shadow_valid_q[0] && !shadow_valid_q[2]));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) spill_result_valid == shadow_valid_q[3]);
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(spill_result_valid) || ((operation.insert == insert_result)));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(displaced_valid) || (insert_result));
+`ifndef SYNTHESIS
+  // Set by the first synchronous reset, so that the random start state
+  // before it is not checked
+  // verilator lint_off PROCASSINIT
+  logic reset_seen_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen_q <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(spill_valid) || (!shadow_valid_q[0] && !shadow_valid_q[2]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) spill_result_valid == shadow_valid_q[3]);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(spill_result_valid) || ((operation.insert == insert_result)));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(displaced_valid) || (insert_result));
+`endif
 
 endmodule

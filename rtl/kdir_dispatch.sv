@@ -11,7 +11,6 @@ module kdir_dispatch
 ) (
   input  logic                                      clk,
   input  logic                                      reset,
-  input  logic                                      reset_n_raw,
   input  logic                                      test_enable,
 
   // Admission
@@ -80,6 +79,7 @@ module kdir_dispatch
 
   localparam logic [SLICE_BITS-1:0] SLICE_NUMBER = SLICE_BITS'(SLICE);
   localparam int PLACE_BITS = 2;
+  localparam int VICTIM_BITS = $clog2(VICTIM_PLACES);
   localparam int QUEUE_BITS = $clog2(SLICE_QUEUE_DEPTH);
   localparam int ORDER_DEPTH = 8;
 
@@ -109,9 +109,10 @@ module kdir_dispatch
   logic         [LOOKUP_PLACES-1:0]                   place_held_q;
   logic         [LOOKUP_PLACES-1:0]                   place_table_q;
   logic         [LOOKUP_PLACES-1:0]                   place_victim_q;
-  logic         [LOOKUP_PLACES-1:0]                   place_victim_index_q;
+  logic         [LOOKUP_PLACES-1:0][VICTIM_BITS-1:0]  place_victim_index_q;
 
   logic [LOOKUP_PLACES-1:0] place_busy;
+  logic [LOOKUP_PLACES-1:0] place_leaving;
   logic [PLACE_BITS-1:0]    free_place;
   logic                     place_available;
 
@@ -133,15 +134,15 @@ module kdir_dispatch
 
   victim_state_t [VICTIM_PLACES-1:0]                  victim_state_q;
   forward_t      [VICTIM_PLACES-1:0]                  victim_q;
-  logic                                               free_victim;
+  logic          [VICTIM_BITS-1:0]                    free_victim;
   logic                                               victim_available;
 
   always_comb begin
-    free_victim      = 1'b0;
+    free_victim      = '0;
     victim_available = 1'b0;
     for (int place = VICTIM_PLACES - 1; place >= 0; place--) begin
       if (victim_state_q[place] == VICTIM_FREE) begin
-        free_victim      = place[0];
+        free_victim      = VICTIM_BITS'(place);
         victim_available = 1'b1;
       end
     end
@@ -241,7 +242,8 @@ module kdir_dispatch
     bypass_arrival = '0;
     for (int port = 0; port < PORTS; port++) begin
       arrival_mine[port] = arrivals[port].valid && arrival_first[port] && (arrivals[port].home == SLICE_NUMBER);
-      bypass_ready[port] = arrival_mine[port] && queue_empty && (place_busy == '0) && !arrivals[port].held
+      bypass_ready[port] = arrival_mine[port] && queue_empty && ((place_busy & ~place_leaving) == '0) && place_available
+                        && !arrivals[port].held
                         && (!is_read(arrivals[port].lookup.opcode) || victim_available);
       if (bypass_ready[port]) begin
         bypass_found   = 1'b1;
@@ -451,6 +453,14 @@ module kdir_dispatch
   assign result_probe  = result_valid && (home_result_kind == HOME_RESULT_PROBE);
   assign result_victim = result_probe && victim_valid;
 
+  // A place whose home hit arrives now no longer orders a new lookup, because
+  // its write-back has landed before the new lookup can read
+  always_comb begin
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      place_leaving[place] = result_hit && (result_place == PLACE_BITS'(place));
+    end
+  end
+
   always_comb begin
     for (int bit_index = 0; bit_index < 3; bit_index++) begin
       victim_offset[bit_index] = ^(victim_line & spill_masks[bit_index]);
@@ -469,9 +479,9 @@ module kdir_dispatch
   end
 
   kdir_result_buffer u_buffer (
-    .clk       (clk),
-    .reset     (reset),
-    .reset_n_raw (reset_n_raw),
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
     .direct    (direct),
     .taken     (candidate_taken),
     .candidate (candidate),
@@ -543,7 +553,7 @@ module kdir_dispatch
   always_comb begin
     forward_next = '0;
     if (order_head.victim && !direct_forward) begin
-      forward_next       = victim_q[order_head.index[0]];
+      forward_next       = victim_q[order_head.index[VICTIM_BITS-1:0]];
       forward_next.valid = 1'b1;
     end else begin
       forward_next.valid       = 1'b1;
@@ -611,11 +621,11 @@ module kdir_dispatch
       victim_state_q <= '{default: VICTIM_FREE};
     end else begin
       for (int place = 0; place < VICTIM_PLACES; place++) begin
-        if (result_valid && place_victim_q[result_place] && (place_victim_index_q[result_place] == place[0]))
+        if (result_valid && place_victim_q[result_place] && (place_victim_index_q[result_place] == VICTIM_BITS'(place)))
           victim_state_q[place] <= result_victim ? VICTIM_FULL : VICTIM_FREE;
-        if (order_pop && order_head.victim && (order_head.index[0] == place[0]))
+        if (order_pop && order_head.victim && (order_head.index[VICTIM_BITS-1:0] == VICTIM_BITS'(place)))
           victim_state_q[place] <= VICTIM_FREE;
-        if (reserve_victim && (free_victim == place[0]))
+        if (reserve_victim && (free_victim == VICTIM_BITS'(place)))
           victim_state_q[place] <= VICTIM_RESERVED;
       end
     end
@@ -625,7 +635,7 @@ module kdir_dispatch
     logic victim_clk;
     logic victim_write;
 
-    assign victim_write = result_victim && (place_victim_index_q[result_place] == place[0]);
+    assign victim_write = result_victim && (place_victim_index_q[result_place] == VICTIM_BITS'(place));
 
     kdir_clock_gate u_gate (
       .clk         (clk),
@@ -761,26 +771,39 @@ module kdir_dispatch
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Set by the first synchronous reset, so that the random start state
+  // before it is not checked
+  // verilator lint_off PROCASSINIT
+  logic reset_seen_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen_q <= 1'b1;
+  end
+
   // Slot rules of the home engine
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(home_valid && (home_command == HOME_LOOKUP)) || (!shadow_valid_q[0] && !shadow_valid_q[2]));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(home_valid && (home_command != HOME_LOOKUP)) || (!shadow_valid_q[2]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(home_valid && (home_command == HOME_LOOKUP)) || (!shadow_valid_q[0] && !shadow_valid_q[2]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(home_valid && (home_command != HOME_LOOKUP)) || (!shadow_valid_q[2]));
 
   // Results line up with the places that are in the engine
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(home_result_valid) || (shadow_valid_q[3]));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(shadow_valid_q[3]) || (home_result_valid));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(home_result_valid) || ((place_state_q[result_place] == PLACE_ENGINE) && (place_lookup_q[result_place].ticket == home_result_ticket)));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(victim_valid) || (result_probe && place_victim_q[result_place]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(home_result_valid) || (shadow_valid_q[3]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(shadow_valid_q[3]) || (home_result_valid));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(home_result_valid) || ((place_state_q[result_place] == PLACE_ENGINE) && (place_lookup_q[result_place].ticket == home_result_ticket)));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(victim_valid) || (result_probe && place_victim_q[result_place]));
 
   // One place per line
   for (genvar first = 0; first < LOOKUP_PLACES; first++) begin : g_unique
     for (genvar second = first + 1; second < LOOKUP_PLACES; second++) begin : g_pair
-      assert property (@(posedge clk) disable iff (reset || !reset_n_raw)
+      assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
         !(place_busy[first] && place_busy[second]) || (place_lookup_q[first].line != place_lookup_q[second].line));
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) order_count_q <= 4'(LOOKUP_PLACES + VICTIM_PLACES));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) queue_count_q <= (QUEUE_BITS+1)'(SLICE_QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(queue_push && !queue_room));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) order_count_q <= 4'(LOOKUP_PLACES + VICTIM_PLACES));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) queue_count_q <= (QUEUE_BITS+1)'(SLICE_QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(queue_push && !queue_room));
+`endif
 
 endmodule

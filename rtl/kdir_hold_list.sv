@@ -9,7 +9,6 @@ module kdir_hold_list
 (
   input  logic                                      clk,
   input  logic                                      reset,
-  input  logic                                      reset_n_raw,
   input  logic                                      test_enable,
 
   // Reservations by victims forwarded to this row's spill engines
@@ -136,18 +135,31 @@ module kdir_hold_list
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) reserved_q <= COUNT_BITS'(HOLD_PLACES));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) free_q <= COUNT_BITS'(HOLD_PLACES));
+`ifndef SYNTHESIS
+  // Set by the first synchronous reset, so that the random start state
+  // before it is not checked
+  // verilator lint_off PROCASSINIT
+  logic reset_seen_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen_q <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) reserved_q <= COUNT_BITS'(HOLD_PLACES));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) free_q <= COUNT_BITS'(HOLD_PLACES));
 
   for (genvar engine = 0; engine < SLICES_PER_ROW; engine++) begin : g_reserved
-    assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(displaced[engine].valid) || (insert_done[engine]));
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(displaced[engine].valid) || (insert_done[engine]));
   end
 
   for (genvar first = 0; first < HOLD_PLACES; first++) begin : g_unique
     for (genvar second = first + 1; second < HOLD_PLACES; second++) begin : g_pair
-      assert property (@(posedge clk) disable iff (reset || !reset_n_raw)
+      assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
         !(valid_q[first] && valid_q[second]) || (line_q[first] != line_q[second]));
     end
   end
+`endif
 
 endmodule

@@ -11,7 +11,6 @@ module kdir_port
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
-  input  logic                                  reset_n_raw,
   input  logic                                  test_enable,
   input  logic                                  ready,
 
@@ -640,11 +639,24 @@ module kdir_port
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(lookup_valid) || (!busy_q[next_pair_q]));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(lookup_valid) || (!queue_valid_q[write_index]));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) credit_count_q <= ($clog2(RSP_CREDITS+1))'(RSP_CREDITS));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) credits_out_q <= free_pairs);
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(intake.valid && !intake_back) || (busy_q[intake_pair] && !response_ready_q[intake_pair] && !response_done_q[intake_pair]));
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) !(intake.valid && intake_back) || (busy_q[intake_pair] && !back_ready_q[intake_pair]));
+`ifndef SYNTHESIS
+  // Set by the first synchronous reset, so that the random start state
+  // before it is not checked
+  // verilator lint_off PROCASSINIT
+  logic reset_seen_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen_q <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(lookup_valid) || (!busy_q[next_pair_q]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(lookup_valid) || (!queue_valid_q[write_index]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) credit_count_q <= ($clog2(RSP_CREDITS+1))'(RSP_CREDITS));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) credits_out_q <= free_pairs);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(intake.valid && !intake_back) || (busy_q[intake_pair] && !response_ready_q[intake_pair] && !response_done_q[intake_pair]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(intake.valid && intake_back) || (busy_q[intake_pair] && !back_ready_q[intake_pair]));
+`endif
 
 endmodule

@@ -11,9 +11,6 @@ module kdir_strip
 ) (
   input  logic                                              clk,
   input  logic                                              reset,
-  // Raw reset, read only by assertions: they stay quiet until the
-  // synchronised reset has acted on a random start state.
-  input  logic                                              reset_n_raw,
   input  logic                                              test_enable,
   input  logic                                              ready,
   input  logic [2:0][LINE_BITS-1:0]                         home_masks,
@@ -152,7 +149,6 @@ module kdir_strip
   kdir_arrival_order u_order (
     .clk           (clk),
     .reset         (reset),
-    .reset_n_raw   (reset_n_raw),
     .arrivals      (arrivals),
     .admissions    (admissions),
     .serve_order   (serve_order),
@@ -174,7 +170,6 @@ module kdir_strip
     ) u_port (
       .clk              (clk),
       .reset            (reset),
-      .reset_n_raw      (reset_n_raw),
       .test_enable      (test_enable),
       .ready            (ready),
       .req_valid        (req_valid[index]),
@@ -234,7 +229,6 @@ module kdir_strip
     ) u_dispatch (
       .clk                   (clk),
       .reset                 (reset),
-      .reset_n_raw           (reset_n_raw),
       .test_enable           (test_enable),
       .arrivals              (arrivals),
       .arrival_first         (arrival_first),
@@ -308,7 +302,6 @@ module kdir_strip
   ) u_table (
     .clk            (clk),
     .reset          (reset),
-    .reset_n_raw    (reset_n_raw),
     .test_enable    (test_enable),
     .request        (table_request),
     .request_place  (table_request_place),
@@ -352,7 +345,7 @@ module kdir_strip
     ) u_output (
       .clk                    (clk),
       .reset                  (reset),
-      .reset_n_raw            (reset_n_raw),
+      .test_enable            (test_enable),
       .forwards               (forwards),
       .forward_taken          (output_taken[index]),
       .victim_allowed         (victim_allowed[index]),
@@ -402,7 +395,6 @@ module kdir_strip
   kdir_hold_list u_hold_list (
     .clk              (clk),
     .reset            (reset),
-    .reset_n_raw      (reset_n_raw),
     .test_enable      (test_enable),
     .victim_allowed   (victim_allowed),
     .victim_forwarded (victim_forwarded),

@@ -11,7 +11,6 @@ module kdir_table_bank
 ) (
   input  logic                                          clk,
   input  logic                                          reset,
-  input  logic                                          reset_n_raw,
   input  logic                                          test_enable,
 
   // Entry requests from the row's crossbar inputs
@@ -247,14 +246,27 @@ module kdir_table_bank
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Set by the first synchronous reset, so that the random start state
+  // before it is not checked
+  // verilator lint_off PROCASSINIT
+  logic reset_seen_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen_q <= 1'b1;
+  end
+
   // One entry per lookup, and so one entry per line
   for (genvar first = 0; first < BANK_ENTRIES; first++) begin : g_unique
     for (genvar second = first + 1; second < BANK_ENTRIES; second++) begin : g_pair
-      assert property (@(posedge clk) disable iff (reset || !reset_n_raw)
+      assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
         !(valid_q[first] && valid_q[second]) || (owner_q[first].ticket != owner_q[second].ticket));
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset || !reset_n_raw) (request_grant & (request_grant - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (request_grant & (request_grant - 1'b1)) == '0);
+`endif
 
 endmodule
