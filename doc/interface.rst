@@ -29,11 +29,13 @@ active low, and each is synchronised inside the block.
 1.1 Core reset
 --------------
 
-``rst_n`` must be held low for at least 34 cycles of ``clk`` and at least 4
-cycles of ``ring_clk``, whichever is longer. That length lets the reset pass
-its two-stage synchroniser and distribution register, clear every pipeline,
-and lets the ring-side half of every handshake with the core domain return to
-idle.
+``rst_n`` must be held low for at least 8 cycles of ``ring_clk`` (80 ns) and
+at least 34 cycles of ``clk``, whichever is longer. That length lets the reset
+pass its two-stage synchroniser and distribution registers and clear every
+pipeline. It also outlasts the ring domain's own reset latency (up to 5
+``ring_clk`` edges from ``ring_rst_n`` falling to the ring-side handshake
+registers cleared), so that after both resets from a random start the core
+never takes a transfer that the ring side issued before its reset.
 
 While the core domain is in reset the block drives ``meshN_req_credit`` and
 ``meshN_rsp_valid`` low, ignores ``meshN_req_valid`` and ``meshN_rsp_credit``,

@@ -509,8 +509,10 @@ needs four cycles of that side's clock. The terms are listed below.
    distribution register at the top      1 ``clk``               1 ``ring_clk``
    register into the slices              1 ``clk``               1 ``ring_clk``
    other side's handshakes back to idle  4 ``ring_clk`` (40 ns)  4 ``clk`` (4.7 ns)
+   ring side's own reset latency, both   8 ``ring_clk`` (80 ns)  none
+   resets from a random start
    minimum length                        34 ``clk`` and          4 ``ring_clk``
-                                         4 ``ring_clk``
+                                         8 ``ring_clk``
    ====================================  ======================  ==================
 
 For ``rst_n`` the core's own terms are short. The reset reaches every core
@@ -518,9 +520,13 @@ flop after 4 edges, and one edge resets it, because the clock gates open with
 the reset. The binding term is the ring side. While the core is held in
 reset, every handshake that it shares with the ring domain must return to idle
 on the ring side, which takes up to 4 ``ring_clk`` cycles (40 ns). At 1.176 ns
-that is 34 ``clk`` cycles (39.98 ns), so ``rst_n`` must be low for at least 34
-``clk`` cycles and at least 4 ``ring_clk`` cycles, whichever is longer. In
-``shift`` the 34 ``clk`` cycles bind. The core side sees the idle acknowledge
+that is 34 ``clk`` cycles (39.98 ns). When both resets fall together from a
+random start, the ring side's handshake registers hold random requests until
+its own reset arrives, up to 5 ``ring_clk`` edges after ``ring_rst_n`` falls,
+and the core must still be in reset when they clear, or it takes a random
+transfer (the testbench found this at 4 cycles). So ``rst_n`` must be low for
+at least 8 ``ring_clk`` cycles (80 ns) and at least 34 ``clk`` cycles,
+whichever is longer. In ``shift`` the 34 ``clk`` cycles bind. The core side sees the idle acknowledge
 through its own synchroniser after the reset, and it raises a new request only
 while that acknowledge reads low.
 

@@ -201,8 +201,11 @@
   // Completions and the cores behind the stops
   BackInval     completion_queue     [$];
   int           completion_delay;
+  bit           completion_held      [bit [LINE_BITS-1:0]];
   bit           holds                [bit [35:0]];
+  bit           owned_copy           [bit [35:0]];
   Lookup        busy                 [bit [35:0]];
+  BackInval     last_back            [bit [LINE_BITS-1:0]];
 
   // Reference directory
   LineRecord    lines                [bit [LINE_BITS-1:0]];
@@ -227,6 +230,7 @@
   int           query_weight;
   int           evict_weight;
   int           own_weight;
+  int           upgrade_share;
 
   // Error counters expected in each slice
   int           expected_corrected   [SLICES];
@@ -238,6 +242,9 @@
   longint       result_count         [8];
   longint       back_inval_count;
   int           rule3_waits;
+  int           holder_completions;
+  int           stale_grants;
+  int           upgrades_sent;
   int           completions_without_credit;
   int           starved_cycles;
   longint       idle_with_credit;
@@ -495,8 +502,11 @@
       end
     end
     completion_queue.delete();
+    completion_held.delete();
     holds.delete();
+    owned_copy.delete();
     busy.delete();
+    last_back.delete();
     lines.delete();
     open_lookups = 0;
   endfunction
@@ -627,6 +637,7 @@
     back.sharers         = flit[RSP_SHARERS_LSB +: SHARER_BITS];
     back.cause           = cause;
     back.seen_cycle      = cycle;
+    last_back[back.line] = back;
     cause.caused         = back;
     cause.caused_all.push_back(back);
     cause.caused_count++;
@@ -680,11 +691,29 @@
       if (busy.exists(key) && busy[key] == entry)
         busy.delete(key);
       if (entry.is_read() && entry.result != RESULT_REFUSED) begin
-        holds[key] = 1'b1;
-        if (entry.opcode == OPCODE_READ_OWN)
-          for (int c = 0; c < CORES; c++)
-            if (c != entry.core && entry.sharers[c])
+        // Other copies follow the response even when the grant itself is stale
+        for (int c = 0; c < CORES; c++)
+          if (c != entry.core && entry.sharers[c]) begin
+            if (entry.opcode == OPCODE_READ_OWN)
               holds.delete(core_key(c, entry.line));
+            owned_copy.delete(core_key(c, entry.line));
+          end
+
+        // A grant made before the displacement that this core already completed
+        if (entry.dropped && entry.sharers[entry.core]) begin
+          entry.grant_discarded = 1'b1;
+          stale_grants++;
+          entry.reread = make_request(entry.opcode, entry.core, entry.line);
+          pending[port].push_front(entry.reread);
+          if (trace)
+            $display("%0d: port %0d discards stale grant of %s", cycle, port, entry.describe());
+        end else begin
+          holds[key] = 1'b1;
+          if (entry.opcode == OPCODE_READ_OWN)
+            owned_copy[key] = 1'b1;
+          else
+            owned_copy.delete(key);
+        end
       end
     end else begin
       back.delivered       = 1'b1;
@@ -694,15 +723,17 @@
     end
   endfunction
 
-  // A listed core whose own read of the line is still on its way completes later
+  // A listed core with a copy drops it at once; one without a copy but with
+  // a read of the line on its way completes after that read's response
   function bit completion_ready(BackInval back);
     bit [35:0] key;
-    if (!back.delivered || cycle < back.completion_due)
+    if (!back.delivered || cycle < back.completion_due || completion_held.exists(back.line))
       return 1'b0;
     for (int c = 0; c < CORES; c++) begin
       if (back.sharers[c]) begin
         key = core_key(c, back.line);
-        if (busy.exists(key) && busy[key].is_read() && !busy[key].delivered) begin
+        if (!holds.exists(key) && busy.exists(key) && busy[key].is_read() &&
+            !busy[key].delivered) begin
           if (!back.waited_for_read) begin
             back.waited_for_read = 1'b1;
             rule3_waits++;
@@ -719,7 +750,8 @@
   endfunction
 
   function bit send_completion(int port);
-    BackInval back;
+    BackInval  back;
+    bit [35:0] key;
     logic [REQ_FLIT_BITS-1:0] flit;
     for (int i = 0; i < completion_queue.size(); i++) begin
       back = completion_queue[i];
@@ -740,8 +772,15 @@
         if (stop_credits[port] == 0 && pending[port].size() > 0)
           completions_without_credit++;
         for (int c = 0; c < CORES; c++)
-          if (back.sharers[c])
-            holds.delete(core_key(c, back.line));
+          if (back.sharers[c]) begin
+            key = core_key(c, back.line);
+            if (busy.exists(key) && busy[key].is_read() && !busy[key].delivered) begin
+              busy[key].dropped = 1'b1;
+              holder_completions++;
+            end
+            holds.delete(key);
+            owned_copy.delete(key);
+          end
         return 1'b1;
       end
     end
@@ -829,8 +868,12 @@
                request.line);
     if (busy.exists(key))
       return;
-    if ((request.opcode == OPCODE_READ_SHARED || request.opcode == OPCODE_READ_OWN) && holds.exists(key))
+    if (holds.exists(key) &&
+        (request.opcode == OPCODE_READ_SHARED ||
+         (request.opcode == OPCODE_READ_OWN && owned_copy.exists(key))))
       fail($sformatf("bench: core %0d reads line 0x%08h that it holds", request.core, request.line));
+    if (request.opcode == OPCODE_READ_OWN && holds.exists(key))
+      upgrades_sent++;
     if (request.opcode == OPCODE_EVICT && !holds.exists(key))
       fail($sformatf("bench: core %0d evicts line 0x%08h that it does not hold",
                      request.core, request.line));
@@ -860,6 +903,10 @@
     bit [35:0] key;
     key = core_key(core, line);
     return !busy.exists(key) && holds.exists(key);
+  endfunction
+
+  function bit core_upgrader(int core, logic [LINE_BITS-1:0] line);
+    return core_holder(core, line) && !owned_copy.exists(core_key(core, line));
   endfunction
 
 
@@ -913,11 +960,34 @@
       if (core >= 0)
         return make_request(OPCODE_EVICT, core, line);
     end
+    if (rand_below(100) < own_weight) begin
+      if (rand_below(100) < upgrade_share) begin
+        core = pick_upgrader(line);
+        if (core >= 0)
+          return make_request(OPCODE_READ_OWN, core, line);
+      end
+      core = pick_core(line, 1'b0, 0, 1, CORES);
+      if (core < 0)
+        return null;
+      return make_request(OPCODE_READ_OWN, core, line);
+    end
     core = pick_core(line, 1'b0, 0, 1, CORES);
     if (core < 0)
       return null;
-    return make_request(rand_below(100) < own_weight ? OPCODE_READ_OWN : OPCODE_READ_SHARED,
-                        core, line);
+    return make_request(OPCODE_READ_SHARED, core, line);
+  endfunction
+
+  // A core holding a shared copy, for an upgrade
+  function int pick_upgrader(logic [LINE_BITS-1:0] line);
+    int start;
+    int core;
+    start = rand_below(CORES);
+    for (int i = 0; i < CORES; i++) begin
+      core = (start + i) % CORES;
+      if (core_upgrader(core, line))
+        return core;
+    end
+    return -1;
   endfunction
 
   // Power virus: pairs A, ~A, a quarter of the pairs from the cold stream,
@@ -1330,12 +1400,20 @@
     ring_reset_begin();
     junk_during_reset    = junk;
     core_rise_planned_ns = $realtime + length_ns;
-    #(length_ns);
-    rst_n_value           = 1'b1;
-    ring_rst_n_value      = 1'b1;
+    if (length_ns > RING_RESET_NS) begin
+      #(RING_RESET_NS);
+      ring_rst_n_value = 1'b1;
+      -> pins_changed;
+      ring_rise_cycle = ring_cycle;
+      #(length_ns - RING_RESET_NS);
+    end else begin
+      #(length_ns);
+      ring_rst_n_value = 1'b1;
+      ring_rise_cycle  = ring_cycle;
+    end
+    rst_n_value = 1'b1;
     -> pins_changed;
     core_rise_cycle = cycle;
-    ring_rise_cycle = ring_cycle;
     config_reset_values();
   endtask
 
@@ -1491,6 +1569,7 @@
     core_fall_cycle       = 0;
     core_rise_cycle       = 0;
     completion_delay      = 24;
+    upgrade_share         = 40;
     pool_split            = 1'b0;
     set_cursor            = 0;
     junk_during_reset     = 1'b0;
@@ -1530,7 +1609,7 @@
 
     // Both resets from the power-up state
     #(0.3);
-    both_reset_pulse(RING_RESET_NS, 1'b0);
+    both_reset_pulse(CORE_RESET_NS, 1'b0);
     wait_credits();
 
     run_test(test_name);

@@ -14,10 +14,11 @@ package kdir_tb_pkg;
   // Bench constants
   // ==========================================================================
 
-  // Minimum reset lengths: 34 clk and 4 ring_clk cycles, 40 ns, and a hair
-  // more so that no reset edge meets a clock edge
+  // Minimum reset lengths: rst_n 8 ring_clk cycles (80 ns), ring_rst_n 4
+  // ring_clk cycles (40 ns), and a hair more so that no reset edge meets a
+  // clock edge
   localparam real    RING_PERIOD_NS      = 10.0;
-  localparam real    CORE_RESET_NS       = 40.01;
+  localparam real    CORE_RESET_NS       = 80.01;
   localparam real    RING_RESET_NS       = 40.01;
   localparam real    DRIVE_DELAY_NS      = 0.1;
   localparam real    RING_DRIVE_DELAY_NS = 1.0;
@@ -45,6 +46,7 @@ package kdir_tb_pkg;
   localparam int          RING_SLICE [8] = '{0, 4, 5, 1, 2, 6, 7, 3};
 
   typedef class BackInval;
+  typedef class Request;
 
   typedef logic [LINE_BITS-1:0] line_list_t [$];
 
@@ -77,6 +79,11 @@ package kdir_tb_pkg;
     // Delivery to the core behind the stop
     bit                      delivered;
     longint                  delivered_cycle;
+
+    // Copy dropped for a back-invalidation while this read was out
+    bit                      dropped;
+    bit                      grant_discarded;
+    Request                  reread;
 
     BackInval                caused;
     BackInval                caused_all[$];

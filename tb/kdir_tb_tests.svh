@@ -1581,7 +1581,7 @@
       end
       traffic_stop();
       fork
-        both_reset_pulse(RING_RESET_NS, 1'b1);
+        both_reset_pulse(CORE_RESET_NS, 1'b1);
         begin
           #(1.0);
           for (int p = 0; p < PORTS; p++)
