@@ -7,7 +7,7 @@
 SHELL         := /bin/bash
 
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_OUT   ?= build/signoff-runs
@@ -46,5 +46,11 @@ signoff-early-top:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci
-ci: reference signoff-function flow-ci check-cases signoff-early-slice
+# The slice goes through global placement with its own checks, and on through
+# detailed placement so that the top can be synthesised against its abstract.
+.PHONY: ci ci-flow ci-top
+ci: reference signoff-function ci-flow ci-top
+
+ci-flow: flow-ci check-cases signoff-early-slice
+
+ci-top: abstract-slice synth-top signoff-early-top

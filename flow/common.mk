@@ -1,0 +1,71 @@
+# ============================================================================
+# common.mk
+# ORFS settings shared by the slice and the top
+# ============================================================================
+
+KDIR_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+KDIR_ROOT := $(abspath $(KDIR_FLOW)/..)
+
+export PLATFORM            = asap7
+export SYNTH_HDL_FRONTEND  = slang
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# LVT comes first, so flops, clock buffers, ties and fill are LVT.
+export ASAP7_USE_VT        = LVT SLVT
+export CORNER              = WC
+export SYNTH_HIERARCHICAL  = 0
+
+# Yosys's own mapping without the full adder map, then ABC's area script,
+# which still maps for delay. At placement this gave the slice a WNS of
+# -34 ps against -104 ps for the stock script, for 9% more cells.
+export SYNTH_ARGS          = -noabc
+export ABC_AREA            = 1
+export ADDER_MAP_FILE      =
+
+# ----------------------------------------------------------------------------
+# Corners for implementation
+# ----------------------------------------------------------------------------
+export SRAM_LIB            = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SRAM_LEF            = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(KDIR_SLOW_BLOCK_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(KDIR_FAST_BLOCK_LIBS)
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER   = M2
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 0
+export TNS_END_PERCENT     = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Port budgets follow the built tree, so timing repair after CTS runs from a
+# hook that reads the SDC again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(KDIR_FLOW)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export POST_FLOORPLAN_TCL            = $(KDIR_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KDIR_FLOW)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Packages first, then every module. Each level elaborates from its own top.
+# KDIR_RTL_DIR may name a frozen copy of rtl/, so a long run sees one version.
+KDIR_RTL_DIR  ?= $(KDIR_ROOT)/rtl
+KDIR_RTL_FILES = $(sort $(wildcard $(KDIR_RTL_DIR)/*_pkg.sv)) \
+                 $(filter-out %_pkg.sv,$(sort $(wildcard $(KDIR_RTL_DIR)/*.sv)))
+
+# ----------------------------------------------------------------------------
+# Placement hooks
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_TCL         = $(KDIR_FLOW)/post_global_place.tcl

@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan_top.py
+# Sizes the top die and writes slice, pin and bump files
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import floorplan_lib as fp
+
+SLICE = "kdir_slice"
+TRACK = 0.048
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs and the slice abstract")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--strip", type=float, default=30.0, help="least strip height, um")
+    parser.add_argument("--strip-utilisation", type=float, default=0.60,
+                        help="share of the strips that the top's cells may take")
+    parser.add_argument("--channel", type=float, default=12.0, help="channel between slices, um")
+    parser.add_argument("--margin", type=float, default=2.16)
+    parser.add_argument("--bump-pitch", type=float, default=50.0)
+    args = parser.parse_args()
+
+    sizes = fp.read_lef_sizes(args.lef)
+    instances = fp.read_netlist_instances(args.netlist, "kdir")
+    census = fp.cell_census(instances, sizes, {SLICE})
+    slices = sorted(census["macros"].get(SLICE, []))
+    wanted = ["u_slice%d" % index for index in range(8)]
+    if slices != wanted:
+        sys.exit("floorplan_top: slices %s, expected %s" % (slices, wanted))
+    slice_width, slice_height, _ = sizes[SLICE]
+
+    # ------------------------------------------------------------------------
+    # Die
+    # ------------------------------------------------------------------------
+    # Two rows of four slices with channels between them, a strip for the
+    # top's logic along the north and south edges, and the slices flush with
+    # the west and east core edges, so no short rows stand beside them.
+    # Each strip starts at the least height and grows until the top's cells,
+    # after the scan swap, fill the two strips to the given share.
+    channel = args.channel - 2 * TRACK
+    core_width = fp.snap_up(4 * slice_width + 3 * channel, 0.054 * 20)
+    top_area = census["cell_area"] + census["scan_area"]
+    strip = max(args.strip, top_area / (args.strip_utilisation * 2 * core_width))
+    strip = fp.snap_up(strip, 2.16)
+    core_height = fp.snap_up(2 * strip + 2 * slice_height + channel, 2.16)
+    core = (args.margin, args.margin, args.margin + core_width, args.margin + core_height)
+    die = (0.0, 0.0, core[2] + args.margin, core[3] + args.margin)
+
+    # ------------------------------------------------------------------------
+    # Slice slots
+    # ------------------------------------------------------------------------
+    # u_slice0 to 3 form the north row, west to east, with pins north (R0).
+    # u_slice4 to 7 form the south row, mirrored (MX) so that pins face south.
+    # Corners sit on the M5 track grid, where place_macro would move them, so
+    # every channel stays within its limit after snapping.
+    spare = core_width - 4 * slice_width - 3 * channel
+    south_y = fp.snap_up(core[1] + strip, TRACK)
+    north_y = fp.snap_down(south_y + slice_height + channel, TRACK)
+    slots = []
+    for row, (y, orientation) in enumerate(((north_y, "R0"), (south_y, "MX"))):
+        for column in range(4):
+            x = fp.snap_down(core[0] + spare / 2 + column * (slice_width + channel), TRACK)
+            slots.append(("u_slice%d" % (4 * row + column), round(x, 3), round(y, 3), orientation))
+
+    channel_between_rows = north_y - (south_y + slice_height)
+    strips = {"north": (core[3] - (north_y + slice_height)), "south": south_y - core[1]}
+    strip_area = (strips["north"] + strips["south"] + channel_between_rows) * core_width
+    utilisation = (census["cell_area"] + census["scan_area"] + census["macro_area"]) / (core_width * core_height)
+
+    # ------------------------------------------------------------------------
+    # Bumps
+    # ------------------------------------------------------------------------
+    # A 50 um grid over the die, VDD and VSS alternating along rows and
+    # columns, so each rail's bumps stand 100 um apart along a row.
+    pitch = args.bump_pitch
+    bumps = []
+    columns = int((die[2] - die[0]) // pitch)
+    rows = int((die[3] - die[1]) // pitch)
+    x0 = die[0] + ((die[2] - die[0]) - (columns - 1) * pitch) / 2
+    y0 = die[1] + ((die[3] - die[1]) - (rows - 1) * pitch) / 2
+    for row in range(rows):
+        for column in range(columns):
+            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            bumps.append((net, round(x0 + column * pitch, 3), round(y0 + row * pitch, 3)))
+
+    os.makedirs(args.out, exist_ok=True)
+    fp.write_if_changed(os.path.join(args.out, "floorplan.mk"), (
+        "# Written by flow/floorplan_top.py from the synthesised netlist and the slice abstract\n"
+        "export DIE_AREA  = %.3f %.3f %.3f %.3f\n"
+        "export CORE_AREA = %.3f %.3f %.3f %.3f\n"
+        "export KDIR_BUMP_X0 = %.3f\n"
+        "export KDIR_BUMP_Y0 = %.3f\n") % (die + core + (x0, y0)))
+
+    slot_lines = "\n".join("  {%s %.3f %.3f %s}" % slot for slot in slots)
+    fp.write_if_changed(os.path.join(args.out, "macros.tcl"), MACRO_SCRIPT % {"slots": slot_lines})
+    fp.write_if_changed(os.path.join(args.out, "pins.tcl"), PIN_SCRIPT)
+    fp.write_if_changed(os.path.join(args.out, "bumps.csv"),
+                        "net,x_um,y_um,layer\n" + "".join("%s,%.3f,%.3f,M9\n" % bump for bump in bumps))
+
+    fp.write_json(os.path.join(args.out, "floorplan.json"), {
+        "design": "kdir",
+        "die": die,
+        "core": core,
+        "slice_size": (slice_width, slice_height),
+        "slots": slots,
+        "channel_um": channel,
+        "channel_between_rows_um": round(channel_between_rows, 3),
+        "strips_um": {side: round(height, 3) for side, height in strips.items()},
+        "top_cells": census["cells"],
+        "top_flops": census["flops"],
+        "top_cell_area_um2": round(census["cell_area"] + census["scan_area"], 2),
+        "strip_utilisation": round((census["cell_area"] + census["scan_area"]) / strip_area, 4),
+        "utilisation": round(utilisation, 4),
+        "bumps": len(bumps),
+        "bump_pitch_um": pitch,
+        "max_routing_layer": "M7",
+    })
+    print("floorplan_top: %d cells, %d flops, die %.2f x %.2f um, strips %.1f um, "
+          "channels %.2f um, %d bumps" % (census["cells"], census["flops"], die[2], die[3],
+                                          strip, channel, len(bumps)))
+
+
+MACRO_SCRIPT = """\
+# Written by flow/floorplan_top.py; slots are {instance x y orientation}
+set slots {
+%(slots)s
+}
+
+foreach slot $slots {
+  lassign $slot name x y orientation
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+    error "macros.tcl: no $name"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+"""
+
+PIN_SCRIPT = """\
+# Written by flow/floorplan_top.py: mesh ports 0 and 1 north, 2 and 3 south,
+# the ring west to east, and each scan chain beside its slice's row
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+set half  [expr {$width / 2}]
+
+set groups [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  switch -glob -- $name {
+    mesh0_*    { set region "top:0-$half" }
+    mesh1_*    { set region "top:$half-$width" }
+    mesh2_*    { set region "bottom:0-$half" }
+    mesh3_*    { set region "bottom:$half-$width" }
+    ring_in_*  -
+    ring_clk   -
+    ring_rst_n { set region "left:*" }
+    ring_out_* { set region "right:*" }
+    scan_in*   -
+    scan_out*  {
+      regexp {\\[(\\d+)\\]} $name -> chain
+      set region [expr {$chain < 16 ? "top:*" : "bottom:*"}]
+    }
+    default    { set region "top:*" }
+  }
+  dict lappend groups $region $name
+}
+
+dict for {region names} $groups {
+  set_io_pin_constraint -region $region -pin_names $names
+}
+"""
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,158 @@
+# ============================================================================
+# flow.mk
+# Synthesis to placement targets for kdir_slice and kdir
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+KDIR_BUILD   ?= $(CURDIR)/build
+KDIR_VARIANT ?= base
+KDIR_PYTHON  ?= python3
+OPENROAD     ?= openroad
+
+# Every run is pinned to four threads, so results repeat.
+KDIR_CORES   := 4
+
+# The platform assigns DONT_USE_CELLS outright, so it is set on the command line.
+# DFFHQx4 has no scan twin. ICG* may stay: the RTL instantiates its own gates.
+KDIR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# KDIR_ORFS_ARGS carries settings of a trial variant, for example
+# KDIR_VARIANT=noabc KDIR_ORFS_ARGS="SYNTH_ARGS=-noabc ABC_AREA=1 ADDER_MAP_FILE=".
+KDIR_ORFS_ARGS ?=
+
+KDIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            NUM_CORES=$(KDIR_CORES) FLOW_VARIANT=$(KDIR_VARIANT) \
+            DONT_USE_CELLS='$(KDIR_DONT_USE)' $(KDIR_ORFS_ARGS)
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+SLICE_WORK    = $(KDIR_BUILD)/kdir_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/kdir_slice/$(KDIR_VARIANT)
+SLICE_ORFS    = $(KDIR_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kdir_slice/config.mk $(if $(KDIR_RTL_DIR),KDIR_RTL_DIR=$(KDIR_RTL_DIR)) \
+                WORK_HOME=$(SLICE_WORK) KDIR_FLOORPLAN_DIR=$(SLICE_WORK)/floorplan-$(KDIR_VARIANT)
+SLICE_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+.PHONY: synth-slice floorplan-slice place-slice abstract-slice
+synth-slice:
+	$(SLICE_ORFS) synth
+
+floorplan-slice: synth-slice
+	$(KDIR_PYTHON) flow/floorplan_slice.py --netlist $(SLICE_RESULTS)/1_2_yosys.v \
+	  --lef $(SLICE_LEFS) --out $(SLICE_WORK)/floorplan-$(KDIR_VARIANT)
+	$(SLICE_ORFS) floorplan
+
+place-slice: floorplan-slice
+	$(SLICE_ORFS) place
+
+# The top reads the placed slice through an abstract, one corner a session, so
+# the fast view keeps its own clock-to-output.
+abstract-slice: place-slice
+	$(MAKE) --no-print-directory -f flow/flow.mk $(SLICE_RESULTS)/kdir_slice_fast.lib
+
+$(SLICE_RESULTS)/kdir_slice_fast.lib: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+TOP_WORK    = $(KDIR_BUILD)/kdir
+TOP_RESULTS = $(TOP_WORK)/results/asap7/kdir/$(KDIR_VARIANT)
+TOP_ORFS    = $(KDIR_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kdir/config.mk $(if $(KDIR_RTL_DIR),KDIR_RTL_DIR=$(KDIR_RTL_DIR)) \
+              WORK_HOME=$(TOP_WORK) KDIR_FLOORPLAN_DIR=$(TOP_WORK)/floorplan-$(KDIR_VARIANT) \
+              KDIR_SLICE_RESULTS=$(SLICE_RESULTS)
+
+.PHONY: synth-top floorplan-top place-top
+# KDIR_SLICE_DEPS= lets the top run on the slice views already built.
+KDIR_SLICE_DEPS ?= abstract-slice
+
+synth-top: $(KDIR_SLICE_DEPS)
+	$(TOP_ORFS) synth
+
+floorplan-top: synth-top
+	$(KDIR_PYTHON) flow/floorplan_top.py --netlist $(TOP_RESULTS)/1_2_yosys.v \
+	  --lef $(SLICE_LEFS) $(SLICE_RESULTS)/kdir_slice.lef --out $(TOP_WORK)/floorplan-$(KDIR_VARIANT)
+	$(TOP_ORFS) floorplan
+
+place-top: floorplan-top
+	$(TOP_ORFS) place
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+KDIR_NLDM      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KDIR_SLOW_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,LVT SLVT, \
+                   $(wildcard $(KDIR_NLDM)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*))) \
+                 $(KDIR_NLDM)/fakeram_256x64.lib
+
+CHECK_PLACED    = KDIR_LIBS="$(KDIR_SLOW_LIBS)" KDIR_SDC=flow/kdir_slice_func.sdc \
+                  KDIR_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+                  $(OPENROAD) -no_splash -exit flow/check_placed.tcl
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py
+
+.PHONY: gp-slice flow-ci check-placed-slice check-floorplan-slice check-floorplan-top
+.PHONY: vt-mix-slice vt-mix-top report-slice report-top check-cases
+
+gp-slice: floorplan-slice
+	$(SLICE_ORFS) 3_3_place_gp
+
+check-placed-slice:
+	$(CHECK_PLACED)
+
+# CI: the slice through global placement, then its constraints, macros,
+# supplies, floorplan, scan chains and Vt mix.
+flow-ci: gp-slice
+	$(CHECK_PLACED)
+	$(CHECK_FLOORPLAN) --level kdir_slice --global-placement --config flow/kdir_slice/config.mk \
+	  --odb $(SLICE_RESULTS)/3_3_place_gp.odb --floorplan-odb $(SLICE_RESULTS)/2_floorplan.odb
+	$(KDIR_PYTHON) scripts/vt_mix.py $(SLICE_RESULTS)/3_3_place_gp.odb
+
+check-floorplan-slice:
+	$(CHECK_FLOORPLAN) --level kdir_slice --config flow/kdir_slice/config.mk \
+	  --odb $(SLICE_RESULTS)/3_place.odb --floorplan-odb $(SLICE_RESULTS)/2_floorplan.odb
+
+check-floorplan-top:
+	$(CHECK_FLOORPLAN) --level kdir --config flow/kdir/config.mk \
+	  --odb $(TOP_RESULTS)/3_place.odb --floorplan-odb $(TOP_RESULTS)/2_floorplan.odb \
+	  --slice-chains $(SLICE_RESULTS)/scan_chains.json
+
+vt-mix-slice:
+	$(KDIR_PYTHON) scripts/vt_mix.py $(SLICE_RESULTS)/3_place.odb
+
+vt-mix-top:
+	$(KDIR_PYTHON) scripts/vt_mix.py $(TOP_RESULTS)/3_place.odb
+
+report-slice:
+	KDIR_LIBS="$(KDIR_SLOW_LIBS)" KDIR_SDC=flow/kdir_slice_func.sdc KDIR_ODB=$(SLICE_RESULTS)/3_place.odb \
+	  $(OPENROAD) -no_splash -exit flow/report_placed.tcl | grep -v STA-1212 > $(SLICE_WORK)/report_placed-$(KDIR_VARIANT).txt
+
+report-top:
+	KDIR_LIBS="$(KDIR_SLOW_LIBS) $(SLICE_RESULTS)/kdir_slice_slow.lib" KDIR_SDC=flow/kdir_func.sdc \
+	  KDIR_ODB=$(TOP_RESULTS)/3_place.odb \
+	  $(OPENROAD) -no_splash -exit flow/report_placed.tcl | grep -v STA-1212 > $(TOP_WORK)/report_placed-$(KDIR_VARIANT).txt
+
+# Each case in tests/cases damages one input, and its check must fail with the
+# message named here. Run after flow-ci has built the placed slice.
+KDIR_EXPECT_FAIL = $(KDIR_PYTHON) flow/expect_failure.py
+
+check-cases:
+	$(KDIR_EXPECT_FAIL) "constraint matches nothing" -- env KDIR_CASE=tests/cases/sdc_unmatched_port.tcl $(CHECK_PLACED)
+	$(KDIR_EXPECT_FAIL) "has no delay" -- env KDIR_CASE=tests/cases/sdc_output_unconstrained.tcl $(CHECK_PLACED)
+	$(KDIR_EXPECT_FAIL) "overlap" -- env KDIR_CASE=tests/cases/macro_overlap.tcl $(CHECK_PLACED)
+	$(KDIR_EXPECT_FAIL) "is not on a POWER net" -- env KDIR_CASE=tests/cases/sram_supply_open.tcl $(CHECK_PLACED)
+	$(KDIR_EXPECT_FAIL) "not MY" -- $(CHECK_FLOORPLAN) --level kdir_slice --global-placement \
+	  --config flow/kdir_slice/config.mk --odb $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  --case tests/cases/floorplan_west_macro_r0.py
+	$(KDIR_EXPECT_FAIL) "scan chain 2" -- $(CHECK_FLOORPLAN) --level kdir_slice --global-placement \
+	  --config flow/kdir_slice/config.mk --odb $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  --case tests/cases/scan_chain_broken.py
+	$(KDIR_EXPECT_FAIL) "MAX_ROUTING_LAYER M7" -- $(CHECK_FLOORPLAN) --level kdir_slice --global-placement \
+	  --config tests/cases/slice_config_m7.mk --odb $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(KDIR_EXPECT_FAIL) "utilisation" -- $(CHECK_FLOORPLAN) --level kdir_slice --global-placement \
+	  --config flow/kdir_slice/config.mk --odb $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  --floorplan-odb $(SLICE_RESULTS)/2_floorplan.odb --case tests/cases/floorplan_sram_removed.py
+	$(KDIR_EXPECT_FAIL) "SLVT" -- $(KDIR_PYTHON) scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v
+	$(KDIR_EXPECT_FAIL) "no standard cells" -- $(KDIR_PYTHON) scripts/vt_mix.py tests/cases/vt_mix_no_cells.v

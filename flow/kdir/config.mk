@@ -1,0 +1,54 @@
+# ============================================================================
+# config.mk
+# ORFS configuration of the kdir top level
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME         = kdir
+export DESIGN_NICKNAME     = kdir
+
+# The slice's own source is left out, so the top instantiates the hardened
+# block as its Liberty cell, which carries no PRIMARY_WAYS parameter.
+export VERILOG_FILES       = $(filter-out %/kdir_slice.sv,$(KDIR_RTL_FILES))
+export SDC_FILE            = $(KDIR_FLOW)/kdir_func.sdc
+export KDIR_SDC            = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Hardened slice
+# ----------------------------------------------------------------------------
+# The slice comes from its own run as an abstract with one timing view a
+# corner. KDIR_SLICE_RESULTS points at that run's results.
+KDIR_SLICE_RESULTS        ?= $(KDIR_ROOT)/build/kdir_slice/results/asap7/kdir_slice/base
+export KDIR_SLICE_CHAINS   = $(KDIR_SLICE_RESULTS)/scan_chains.json
+export KDIR_SLOW_BLOCK_LIBS = $(KDIR_SLICE_RESULTS)/kdir_slice_slow.lib
+export KDIR_FAST_BLOCK_LIBS = $(KDIR_SLICE_RESULTS)/kdir_slice_fast.lib
+
+# The SRAM views stay in, because every RTL file is read and kdir_sram names
+# the macro even where the slice is a black box.
+export ADDITIONAL_LEFS     = $(KDIR_SLICE_RESULTS)/kdir_slice.lef $(SRAM_LEF)
+export ADDITIONAL_LIBS     = $(KDIR_SLICE_RESULTS)/kdir_slice_slow.lib $(SRAM_LIB)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# DIE_AREA, CORE_AREA and the slice, pin and bump files come from
+# floorplan_top.py. Rows in the 12 um channels between slices would be too
+# short for taps, so the 6 um row halo removes them.
+KDIR_FLOORPLAN_DIR        ?= $(WORK_HOME)/floorplan
+-include $(KDIR_FLOORPLAN_DIR)/floorplan.mk
+
+export MACRO_PLACEMENT_TCL = $(KDIR_FLOORPLAN_DIR)/macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(KDIR_FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 6
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(KDIR_FLOW)/kdir/pdn.tcl
+export MAX_ROUTING_LAYER   = M7
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY       = 0.55

@@ -1,0 +1,50 @@
+# ============================================================================
+# pdn.tcl
+# Top power grid, M1 to M9, over the hardened slices
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M8 and M9 carry power only. The M9 straps run in VDD and VSS pairs under the
+# bump columns, which stand on a 50 um pitch from KDIR_BUMP_X0. Offsets count
+# from the core's corner.
+set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set bump_offset [expr {$::env(KDIR_BUMP_X0) - $core_x0 - 2.4}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.60
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 50.0 -offset $bump_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default V6 arrays break the via spacing rule; this pitch passed the deck.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# Default V8 arrays break the GDS check; this pitch passed it.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+# Each slice brings its supply pins on its M6 straps, met from the M7 straps
+# that cross it.
+define_pdn_grid -name slices -macro -cells kdir_slice -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,39 @@
+# ============================================================================
+# config.mk
+# ORFS configuration of the kdir_slice partition
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME         = kdir_slice
+export DESIGN_NICKNAME     = kdir_slice
+
+export VERILOG_FILES       = $(KDIR_RTL_FILES)
+export SDC_FILE            = $(KDIR_FLOW)/kdir_slice_func.sdc
+export KDIR_SDC            = $(SDC_FILE)
+
+export ADDITIONAL_LEFS     = $(SRAM_LEF)
+export ADDITIONAL_LIBS     = $(SRAM_LIB)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# DIE_AREA, CORE_AREA and the macro and pin scripts come from floorplan_slice.py,
+# which sizes the core from the synthesised netlist.
+KDIR_FLOORPLAN_DIR        ?= $(WORK_HOME)/floorplan
+-include $(KDIR_FLOORPLAN_DIR)/floorplan.mk
+
+export MACRO_PLACEMENT_TCL = $(KDIR_FLOORPLAN_DIR)/macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(KDIR_FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(KDIR_FLOW)/kdir_slice/pdn.tcl
+export MAX_ROUTING_LAYER   = M6
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY       = 0.62
