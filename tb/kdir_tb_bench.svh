@@ -699,7 +699,7 @@
             owned_copy.delete(core_key(c, entry.line));
           end
 
-        // A grant made before the displacement that this core already completed
+        // Stale grant, read again
         if (entry.dropped && entry.sharers[entry.core]) begin
           entry.grant_discarded = 1'b1;
           stale_grants++;
@@ -723,8 +723,8 @@
     end
   endfunction
 
-  // A listed core with a copy drops it at once; one without a copy but with
-  // a read of the line on its way completes after that read's response
+  // A listed core with a copy drops it at once. One without a copy completes
+  // after the response of its own read of the line.
   function bit completion_ready(BackInval back);
     bit [35:0] key;
     if (!back.delivered || cycle < back.completion_due || completion_held.exists(back.line))
@@ -977,7 +977,7 @@
     return make_request(OPCODE_READ_SHARED, core, line);
   endfunction
 
-  // A core holding a shared copy, for an upgrade
+  // Holder of a shared copy
   function int pick_upgrader(logic [LINE_BITS-1:0] line);
     int start;
     int core;

@@ -237,6 +237,7 @@ package kdir_tb_pkg;
   class Bench;
 `include "kdir_tb_bench.svh"
 `include "kdir_tb_tests.svh"
+`include "kdir_tb_sweeps.svh"
   endclass
 
 endpackage

@@ -690,6 +690,9 @@
 
     case_r5_victim_then_probe();
     case_i1_home_miss_waiting();
+    case_mc_lru_forward();
+    case_mc_fill_forward();
+    case_mc_fill_slot();
 
     // Random traffic on few lines, many displacements
     back_before = back_inval_count;
@@ -700,6 +703,9 @@
     wait_quiet();
     if (back_inval_count == back_before)
       fail("ordering: contention traffic made no back-invalidation");
+
+    case_mc_return_order();
+    sweep_lru(rand_below(SLICES));
   endtask
 
   // ==========================================================================
@@ -790,6 +796,8 @@
     int                   spill_hits;
     int                   misses;
     int                   core;
+    int                   second_home;
+    int                   second_spill;
     longint               back_before;
 
     // Allocation, victims and back-invalidation of a full spill set
@@ -846,6 +854,23 @@
     tick(3000);
     traffic_stop();
     wait_quiet();
+
+    // Reads out while their line is displaced
+    home  = rand_below(SLICES);
+    spill = (home + 1 + rand_below(SLICES - 1)) % SLICES;
+    second_home  = (spill + 1 + rand_below(SLICES - 1)) % SLICES;
+    while (second_home == home || second_home == spill)
+      second_home = (second_home + 1) % SLICES;
+    second_spill = second_home;
+    while (second_spill == home || second_spill == spill || second_spill == second_home)
+      second_spill = (second_spill + 1) % SLICES;
+    no_disables(disables);
+    disables[home]         = 10'h03e;
+    disables[spill]        = SPILL_ALL;
+    disables[second_spill] = 10'h200;
+    configure_after_core_reset(disables, 1'b0);
+    case_mc_upgrade_after_displacement(home, spill);
+    case_mc_release_placeholder(second_home, second_spill);
   endtask
 
   // ==========================================================================
@@ -998,6 +1023,10 @@
     ring_read(node_of_slice(fatal_slice), 3, 1, first_fatal, data);
     check_status(1'b1);
     case_pass("m2_double_bit");
+
+    sweep_ecc(0, 3, 1'b1);
+    fatal_spill_way(0);
+    fatal_spill_way(1);
   endtask
 
   // ==========================================================================
@@ -1053,7 +1082,7 @@
         fail("disables: query in a slice with no usable way did not miss");
 
     // Two usable ways hold two lines at home, the third goes to spill
-    list = lines_of_set(fresh_set(), narrow_slice, -1, 3);
+    list = lines_of_set(fresh_set(), narrow_slice, (narrow_slice + 1) % SLICES, 3);
     read_all(list);
     wait_quiet();
     query_all(list, home_hits, spill_hits, misses, requests);
@@ -1076,6 +1105,7 @@
       fail("i5: the back-invalidated victim is still present");
     wait_quiet();
     case_pass("i5_no_spill_way");
+    case_mc_victim_no_usable_way(0, no_spill_slice);
 
     // Traffic over the disabled slices
     list = contention_pool(6);
@@ -1094,6 +1124,7 @@
     tick(3000);
     traffic_stop();
     wait_quiet();
+    sweep_ecc(3, 3, 1'b0);
   endtask
 
   // ==========================================================================
@@ -1109,6 +1140,8 @@
     int                   core;
     int                   port;
     longint               start;
+
+    case_mc_probe_place();
 
     // More home misses than table entries, then hits
     list = random_pool(32);
@@ -1168,6 +1201,8 @@
     tick(2000);
     traffic_stop();
     wait_quiet();
+
+    case_mc_retry_two_victims();
   endtask
 
   // ==========================================================================
@@ -1234,6 +1269,7 @@
         rule3_waits == 0)
       fail("i2: completion order");
     case_pass("i2_back_inval_overtakes_grant");
+    case_mc_stale_upgrade(home, spill);
   endtask
 
   // ==========================================================================
@@ -1611,6 +1647,824 @@
   endtask
 
   // ==========================================================================
+  // Protocol model cases: shared steps
+  // ==========================================================================
+
+  int hold_capacity;
+
+  // Pseudo-LRU tree of a home set
+  function int plru_victim(logic [7:0] bits);
+    int node;
+    int low;
+    int count;
+    int half;
+    node  = 0;
+    low   = 0;
+    count = PRIMARY;
+    while (count > 1) begin
+      half = (count + 1) / 2;
+      if (!bits[node]) begin
+        node  = node + 1;
+        count = half;
+      end else begin
+        node  = node + half;
+        low   = low + half;
+        count = count - half;
+      end
+    end
+    return low;
+  endfunction
+
+  function logic [7:0] plru_touch(logic [7:0] bits, int way);
+    int node;
+    int low;
+    int count;
+    int half;
+    node  = 0;
+    low   = 0;
+    count = PRIMARY;
+    while (count > 1) begin
+      half = (count + 1) / 2;
+      if (way < low + half) begin
+        bits[node] = 1'b1;
+        node       = node + 1;
+        count      = half;
+      end else begin
+        bits[node] = 1'b0;
+        node       = node + half;
+        low        = low + half;
+        count      = count - half;
+      end
+    end
+    return bits;
+  endfunction
+
+  // One spill slice for each line
+  function line_list_t lines_own_spill(int set, int home, int count);
+    line_list_t list;
+    int         spills [$];
+    int         pick;
+    for (int s = 0; s < SLICES; s++)
+      if (s != home)
+        spills.push_back(s);
+    while (list.size() < count) begin
+      pick = rand_below(spills.size());
+      list.push_back(find_line(set, home, spills[pick]));
+      spills.delete(pick);
+    end
+    return list;
+  endfunction
+
+  function logic [LINE_BITS-1:0] line_spill_not(int set, int home, int avoid);
+    logic [LINE_BITS-1:0] line;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      line = find_line(set, home, -1);
+      if (spill_slice(line) != avoid)
+        return line;
+    end
+    fail($sformatf("bench: no line for set %0d home %0d avoiding spill %0d", set, home, avoid));
+    return '0;
+  endfunction
+
+  function bit [31:0] core_bit(int core);
+    return 32'd1 << core;
+  endfunction
+
+  task expect_result(Request request, int result, logic [1:0] state,
+                     logic [SHARER_BITS-1:0] sharers, string label);
+    bit result_ok;
+    wait_answer(request);
+    if (result < 0)
+      result_ok = request.issued.result == RESULT_HIT_HOME ||
+                  request.issued.result == RESULT_HIT_SPILL;
+    else
+      result_ok = request.issued.result == 3'(result);
+    if (!result_ok || request.issued.state != state || request.issued.sharers != sharers)
+      fail($sformatf("%s: lookup %s gave result %0d %s, expected result %0d %s", label,
+                     request.issued.describe(), request.issued.result,
+                     state_text(request.issued.state, request.issued.sharers), result,
+                     state_text(state, sharers)));
+  endtask
+
+  task wait_back_inval(logic [LINE_BITS-1:0] line, longint after, int limit, string label,
+                       output BackInval back);
+    longint start;
+    start = cycle;
+    while (!(last_back.exists(line) && last_back[line].seen_cycle >= after)) begin
+      if (cycle - start > limit)
+        fail($sformatf("%s: no back-invalidation of line 0x%08h within %0d cycles", label, line,
+                       limit));
+      tick(1);
+    end
+    back = last_back[line];
+  endtask
+
+  task wait_completion(BackInval back, int limit, string label);
+    longint start;
+    start = cycle;
+    while (!back.completion_sent) begin
+      if (cycle - start > limit)
+        fail($sformatf("%s: %s not completed within %0d cycles", label, back.describe(), limit));
+      tick(1);
+    end
+  endtask
+
+  // Evict every holder, expect absent
+  task clear_lines(line_list_t list, string label);
+    Request requests[$];
+    int     core;
+    foreach (list[i])
+      while (reference_sharers(list[i]) != '0) begin
+        core = listed_holder(list[i]);
+        if (core < 0)
+          fail($sformatf("bench: line 0x%08h lists no core that holds it", list[i]));
+        read_in(list[i], i % PORTS, core, OPCODE_EVICT);
+        wait_quiet();
+      end
+    foreach (list[i])
+      requests.push_back(push(i % PORTS, OPCODE_QUERY, any_idle_core(list[i]), list[i]));
+    foreach (requests[i])
+      expect_result(requests[i], RESULT_MISS, STATE_INVALID, '0, label);
+    wait_quiet();
+  endtask
+
+  // Home or spill place of each line
+  task expect_places(line_list_t list, bit in_spill [$], string label);
+    Request requests[$];
+    foreach (list[i])
+      requests.push_back(push(i % PORTS, OPCODE_QUERY, any_idle_core(list[i]), list[i]));
+    foreach (requests[i]) begin
+      wait_answer(requests[i]);
+      if (requests[i].issued.result != (in_spill[i] ? RESULT_HIT_SPILL : RESULT_HIT_HOME))
+        fail($sformatf("%s: line 0x%08h gave result %0d, expected %0d", label, list[i],
+                       requests[i].issued.result,
+                       in_spill[i] ? RESULT_HIT_SPILL : RESULT_HIT_HOME));
+    end
+    wait_quiet();
+  endtask
+
+  function line_list_t new_lines(int set, int home, int spill, int count, line_list_t taken);
+    line_list_t           list;
+    logic [LINE_BITS-1:0] line;
+    bit                   seen;
+    while (list.size() < count) begin
+      line = find_line(set, home, spill);
+      seen = 1'b0;
+      foreach (taken[i])
+        if (taken[i] == line)
+          seen = 1'b1;
+      foreach (list[i])
+        if (list[i] == line)
+          seen = 1'b1;
+      if (!seen)
+        list.push_back(line);
+    end
+    return list;
+  endfunction
+
+  // ==========================================================================
+  // Protocol model cases: home pipeline
+  // ==========================================================================
+
+  // Back-to-back victims of one set
+  task case_mc_lru_forward();
+    line_list_t ways;
+    line_list_t fresh;
+    line_list_t all;
+    bit         in_spill [$];
+    logic [7:0] bits;
+    int         victims [3];
+    int         set;
+    int         home;
+    longint     start;
+    for (int gap = 0; gap < 4; gap++) begin
+      set   = fresh_set();
+      home  = rand_below(SLICES);
+      ways  = lines_own_spill(set, home, PRIMARY);
+      fresh = new_lines(set, home, -1, 3, ways);
+      bits  = '0;
+      foreach (ways[i]) begin
+        read_in(ways[i], i % PORTS, any_free_core(ways[i]));
+        bits = plru_touch(bits, i);
+      end
+      wait_quiet();
+
+      start = cycle + 2;
+      void'(push(0, OPCODE_READ_SHARED, any_free_core(fresh[0]), fresh[0], start));
+      void'(push(1, OPCODE_READ_SHARED, any_free_core(fresh[1]), fresh[1], start + gap));
+      wait_quiet();
+      read_in(fresh[2], 2, any_free_core(fresh[2]));
+      wait_quiet();
+      for (int v = 0; v < 3; v++) begin
+        victims[v] = plru_victim(bits);
+        bits       = plru_touch(bits, victims[v]);
+      end
+
+      all = ways;
+      in_spill.delete();
+      foreach (ways[i])
+        in_spill.push_back(i == victims[0] || i == victims[1] || i == victims[2]);
+      foreach (fresh[i]) begin
+        all.push_back(fresh[i]);
+        in_spill.push_back(1'b0);
+      end
+      expect_places(all, in_spill, $sformatf("mc_lru_forward, reads %0d cycles apart", gap));
+    end
+    case_pass("mc_lru_forward");
+  endtask
+
+  // Lookup around the fill of a read
+  task case_mc_fill_forward();
+    line_list_t ways;
+    line_list_t fresh;
+    line_list_t all;
+    bit         in_spill [$];
+    logic [7:0] bits;
+    int         victims [2];
+    int         set;
+    int         home;
+    longint     start;
+    for (int offset = 2; offset <= 14; offset++) begin
+      set   = fresh_set();
+      home  = rand_below(SLICES);
+      ways  = lines_own_spill(set, home, PRIMARY - 1);
+      fresh = new_lines(set, home, -1, 3, ways);
+      bits  = '0;
+      foreach (ways[i]) begin
+        read_in(ways[i], i % PORTS, any_free_core(ways[i]));
+        bits = plru_touch(bits, i);
+      end
+      wait_quiet();
+
+      // Free way, then a lookup near its fill
+      start = cycle + 2;
+      void'(push(0, OPCODE_READ_SHARED, any_free_core(fresh[0]), fresh[0], start));
+      void'(push(1, OPCODE_READ_SHARED, any_free_core(fresh[1]), fresh[1], start + offset));
+      wait_quiet();
+      read_in(fresh[2], 2, any_free_core(fresh[2]));
+      wait_quiet();
+      bits = plru_touch(bits, PRIMARY - 1);
+      for (int v = 0; v < 2; v++) begin
+        victims[v] = plru_victim(bits);
+        bits       = plru_touch(bits, victims[v]);
+      end
+
+      all = ways;
+      in_spill.delete();
+      foreach (ways[i])
+        in_spill.push_back(i == victims[0] || i == victims[1]);
+      foreach (fresh[i]) begin
+        all.push_back(fresh[i]);
+        in_spill.push_back(1'b0);
+      end
+      expect_places(all, in_spill, $sformatf("mc_fill_forward, offset %0d", offset));
+    end
+    case_pass("mc_fill_forward");
+  endtask
+
+  // Fill against a write-back
+  task case_mc_fill_slot();
+    logic [LINE_BITS-1:0]   shared_line;
+    logic [LINE_BITS-1:0]   filled;
+    logic [LINE_BITS-1:0]   other;
+    logic [SHARER_BITS-1:0] shared_sharers;
+    logic [SHARER_BITS-1:0] other_sharers;
+    Request                 query_filled;
+    Request                 query_other;
+    int                     home;
+    int                     filled_core;
+    int                     other_core;
+    longint                 start;
+    home        = rand_below(SLICES);
+    shared_line = find_line(fresh_set(), home, -1);
+    other_core  = any_free_core(shared_line);
+    read_in(shared_line, 0, other_core);
+    shared_sharers = core_bit(other_core);
+    wait_quiet();
+
+    for (int offset = 2; offset <= 16; offset++) begin
+      filled = find_line(fresh_set(), home, -1);
+      other  = (offset % 2 == 0) ? shared_line : find_line(fresh_set(), home, -1);
+      filled_core = any_free_core(filled);
+      other_core  = any_free_core(other);
+      start = cycle + 2;
+      void'(push(0, OPCODE_READ_SHARED, filled_core, filled, start));
+      void'(push(1, OPCODE_READ_SHARED, other_core, other, start + offset));
+      wait_quiet();
+      if (other == shared_line) begin
+        shared_sharers = shared_sharers | core_bit(other_core);
+        other_sharers  = shared_sharers;
+      end else begin
+        other_sharers  = core_bit(other_core);
+      end
+      query_filled = push(2, OPCODE_QUERY, any_idle_core(filled), filled);
+      query_other  = push(3, OPCODE_QUERY, any_idle_core(other), other);
+      expect_result(query_filled, RESULT_HIT_HOME, STATE_SHARED, core_bit(filled_core),
+                    $sformatf("mc_fill_slot, offset %0d", offset));
+      expect_result(query_other, RESULT_HIT_HOME, STATE_SHARED, other_sharers,
+                    $sformatf("mc_fill_slot, offset %0d", offset));
+      wait_quiet();
+    end
+    case_pass("mc_fill_slot");
+  endtask
+
+  // ==========================================================================
+  // Protocol model cases: messages
+  // ==========================================================================
+
+  // Returned read keeps its place
+  task case_mc_return_order();
+    logic [9:0]           disables [SLICES];
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] blocker;
+    Request               displacing;
+    Request               first;
+    Request               second;
+    BackInval             back;
+    longint               start;
+    int                   home;
+    int                   spill;
+    int                   set;
+    int                   holder;
+    int                   first_core;
+    int                   second_core;
+    int                   provoked [$];
+
+    home  = rand_below(SLICES);
+    spill = (home + 1 + rand_below(SLICES - 1)) % SLICES;
+    no_disables(disables);
+    disables[home]  = 10'h03e;
+    disables[spill] = SPILL_ALL;
+    configure_after_core_reset(disables, 1'b0);
+
+    for (int offset = 1; offset <= 6; offset++) begin
+      set     = fresh_set();
+      line    = find_line(set, home, spill);
+      blocker = line_spill_not(set, home, spill);
+      holder  = any_free_core(line);
+      read_in(line, 2, holder);
+      wait_quiet();
+
+      completion_held[line] = 1'b1;
+      first_core  = any_free_core(line, core_bit(holder));
+      second_core = any_free_core(line, core_bit(holder) | core_bit(first_core));
+      start       = cycle + 2;
+      displacing  = push(3, OPCODE_READ_SHARED, any_free_core(blocker), blocker, start);
+      first       = push(0, OPCODE_READ_SHARED, first_core, line, start + offset);
+      second      = push(1, OPCODE_READ_OWN, second_core, line, start + offset + offset % 2);
+      wait_back_inval(line, start, 2000, "mc_return_order", back);
+      tick(60);
+      completion_held.delete(line);
+      wait_quiet();
+
+      if (back.cause == displacing.issued && back.sharers == core_bit(holder) &&
+          first.issued.response_cycle > back.completion_cycle) begin
+        provoked.push_back(offset);
+        expect_result(first, RESULT_MISS, STATE_INVALID, '0, "mc_return_order");
+        expect_result(second, RESULT_HIT_HOME, STATE_SHARED, core_bit(first_core),
+                      "mc_return_order");
+      end
+    end
+    $display("mc_return_order: %0d of 6 rounds with both reads behind the completion",
+             provoked.size());
+    if (provoked.size() == 0)
+      fail("mc_return_order: in no round did both reads wait for the completion");
+    case_pass("mc_return_order");
+  endtask
+
+  // Upgrade of a displaced line
+  task case_mc_upgrade_after_displacement(int home, int spill);
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] blocker;
+    Request               displacing;
+    Request               upgrade;
+    BackInval             back;
+    longint               start;
+    int                   set;
+    int                   holder;
+    for (int round = 0; round < 2; round++) begin
+      set     = fresh_set();
+      line    = find_line(set, home, spill);
+      blocker = line_spill_not(set, home, spill);
+      holder  = any_free_core(line);
+      read_in(line, round, holder);
+      wait_quiet();
+
+      start      = cycle;
+      displacing = push(round + 1, OPCODE_READ_SHARED, any_free_core(blocker, core_bit(holder)),
+                        blocker);
+      wait_back_inval(line, start, 2000, "mc_upgrade_after_displacement", back);
+      upgrade = push(round, OPCODE_READ_OWN, holder, line);
+      wait_answer(upgrade);
+      wait_quiet();
+
+      if (back.cause != displacing.issued || back.state != STATE_SHARED ||
+          back.sharers != core_bit(holder))
+        fail($sformatf("mc_upgrade_after_displacement: %s, expected caused by %s, %s",
+                       back.describe(), displacing.issued.describe(),
+                       state_text(STATE_SHARED, core_bit(holder))));
+      if (upgrade.issued.sent_cycle >= back.completion_cycle)
+        fail("bench: mc_upgrade_after_displacement sent its read-own after the completion");
+      if (back.completion_cycle > back.completion_due + 4)
+        fail("bench: the stop held the completion behind the holder's own read-own");
+      if (upgrade.issued.response_cycle <= back.completion_cycle)
+        fail($sformatf("mc_upgrade_after_displacement: read-own answered at %0d, completion at %0d",
+                       upgrade.issued.response_cycle, back.completion_cycle));
+      expect_result(upgrade, RESULT_MISS, STATE_INVALID, '0, "mc_upgrade_after_displacement");
+      if (upgrade.issued.grant_discarded)
+        fail("mc_upgrade_after_displacement: the grant of the read-own was stale");
+    end
+    case_pass("mc_upgrade_after_displacement");
+  endtask
+
+  // Placeholder of a returned read
+  task case_mc_release_placeholder(int home, int spill);
+    line_list_t           ways;
+    line_list_t           again;
+    bit                   at_home [$];
+    logic [LINE_BITS-1:0] line;
+    logic [7:0]           bits;
+    Request               displacing;
+    Request               read;
+    Request               query;
+    BackInval             back;
+    longint               start;
+    int                   set;
+    int                   victim;
+    int                   provoked [$];
+    bit                   returned;
+
+    // Offsets are kept in a queue, because Verilator 5.046 folds a counter
+    // incremented in this loop to zero.
+    for (int offset = 0; offset < 8; offset++) begin
+      set  = fresh_set();
+      ways = lines_of_set(set, home, spill, PRIMARY + 2);
+      bits = '0;
+      for (int i = 0; i < PRIMARY; i++) begin
+        read_in(ways[i], i % PORTS, any_free_core(ways[i]));
+        bits = plru_touch(bits, i);
+      end
+      read_in(ways[PRIMARY], 0, any_free_core(ways[PRIMARY]));
+      victim = plru_victim(bits);
+      line   = ways[victim];
+      wait_quiet();
+      query = push(1, OPCODE_QUERY, any_idle_core(line), line);
+      wait_answer(query);
+      if (query.issued.result != RESULT_HIT_SPILL)
+        fail($sformatf("mc_release_placeholder: way %0d, the pseudo-LRU victim of a set filled in way order, was not displaced",
+                       victim));
+      wait_quiet();
+
+      // Displacement and a racing read
+      completion_held[line] = 1'b1;
+      start      = cycle + 2;
+      displacing = push(1, OPCODE_READ_SHARED, any_free_core(ways[PRIMARY + 1]), ways[PRIMARY + 1],
+                        start);
+      read       = push(2, OPCODE_READ_SHARED, any_free_core(line), line, start + offset);
+      wait_back_inval(line, start, 2000, "mc_release_placeholder", back);
+      tick(80);
+      returned = read.issued != null && read.issued.caused_all.size() > 0;
+      if (read.issued != null && read.issued.responded)
+        fail($sformatf("mc_release_placeholder: %s answered before the completion of its line",
+                       read.issued.describe()));
+      completion_held.delete(line);
+      wait_quiet();
+      if (back.cause != displacing.issued)
+        fail($sformatf("mc_release_placeholder: %s, expected caused by %s", back.describe(),
+                       displacing.issued.describe()));
+      expect_result(read, RESULT_MISS, STATE_INVALID, '0, "mc_release_placeholder");
+      if (returned)
+        provoked.push_back(offset);
+
+      // Every way usable again
+      clear_lines(ways, "mc_release_placeholder");
+      again = new_lines(set, home, -1, PRIMARY, ways);
+      at_home.delete();
+      foreach (again[i]) begin
+        read_in(again[i], i % PORTS, any_free_core(again[i]));
+        at_home.push_back(1'b0);
+      end
+      wait_quiet();
+      expect_places(again, at_home, $sformatf("mc_release_placeholder, offset %0d", offset));
+    end
+    $display("mc_release_placeholder: %0d of 8 reads returned behind their displaced line",
+             provoked.size());
+    if (provoked.size() == 0)
+      fail("mc_release_placeholder: no read of the displaced line was dispatched before it was held");
+    case_pass("mc_release_placeholder");
+  endtask
+
+  // Victim with no usable spill way
+  task case_mc_victim_no_usable_way(int home, int no_spill);
+    line_list_t             ways;
+    logic [LINE_BITS-1:0]   newcomer;
+    logic [1:0]             states  [$];
+    logic [SHARER_BITS-1:0] sharers [$];
+    Request                 request;
+    Request                 again;
+    BackInval               back;
+    longint                 back_before;
+    int                     core;
+    int                     second;
+    int                     index;
+    int                     port;
+
+    ways     = lines_of_set(fresh_set(), home, no_spill, PRIMARY + 1);
+    newcomer = ways.pop_back();
+    foreach (ways[i]) begin
+      core = any_free_core(ways[i]);
+      if (i % 3 == 1) begin
+        read_in(ways[i], i % PORTS, core, OPCODE_READ_OWN);
+        states.push_back(STATE_OWNED);
+        sharers.push_back(core_bit(core));
+      end else begin
+        read_in(ways[i], i % PORTS, core);
+        states.push_back(STATE_SHARED);
+        sharers.push_back(core_bit(core));
+        if (i % 3 == 0) begin
+          second = any_free_core(ways[i], core_bit(core));
+          read_in(ways[i], (i + 1) % PORTS, second);
+          sharers[i] = sharers[i] | core_bit(second);
+        end
+      end
+    end
+    wait_quiet();
+
+    port        = 3;
+    back_before = back_inval_count;
+    request     = push(port, OPCODE_READ_SHARED, any_free_core(newcomer), newcomer);
+    wait_answer(request);
+    wait_quiet();
+    back = request.issued.caused;
+    if (back == null || back_inval_count != back_before + 1)
+      fail($sformatf("mc_victim_no_usable_way: %0d back-invalidations for one victim",
+                     back_inval_count - back_before));
+    if (back.port != port)
+      fail($sformatf("mc_victim_no_usable_way: back-invalidation on port %0d, the read came on %0d",
+                     back.port, port));
+    index = -1;
+    foreach (ways[i])
+      if (ways[i] == back.line)
+        index = i;
+    if (index < 0)
+      fail($sformatf("mc_victim_no_usable_way: %s is not a line of the full set", back.describe()));
+    if (back.state != states[index] || back.sharers != sharers[index])
+      fail($sformatf("mc_victim_no_usable_way: %s, expected %s", back.describe(),
+                     state_text(states[index], sharers[index])));
+    expect_result(request, RESULT_MISS, STATE_INVALID, '0, "mc_victim_no_usable_way");
+
+    again = push(1, OPCODE_READ_SHARED, any_free_core(back.line), back.line);
+    expect_result(again, RESULT_MISS, STATE_INVALID, '0, "mc_victim_no_usable_way");
+    wait_quiet();
+    case_pass("mc_victim_no_usable_way");
+  endtask
+
+  // Two reads behind a full table bank
+  task case_mc_probe_place();
+    int                   query_homes [3] = '{0, 1, 3};
+    int                   spill;
+    int                   set;
+    int                   first_core;
+    int                   second_core;
+    int                   longest;
+    logic [LINE_BITS-1:0] line;
+    Request               first;
+    Request               second;
+    Request               query;
+    longint               start;
+
+    spill   = 5;
+    longest = 0;
+    for (int round = 0; round < 3; round++) begin
+      line = find_line(fresh_set(), 2, spill);
+      set  = fresh_set();
+      start = cycle + 2;
+      for (int i = 0; i < 2 * REQ_CREDITS; i++)
+        void'(push(2 + i % 2, OPCODE_QUERY, rand_below(CORES), find_line(set, query_homes[i % 3], spill),
+                   start + i / 2));
+      first_core  = any_free_core(line);
+      second_core = any_free_core(line, core_bit(first_core));
+      first  = push(0, OPCODE_READ_SHARED, first_core, line, start + 6 + 2 * round);
+      second = push(1, OPCODE_READ_SHARED, second_core, line, start + 7 + 2 * round);
+      wait_quiet();
+      expect_result(first, RESULT_MISS, STATE_INVALID, '0, "mc_probe_place");
+      expect_result(second, -1, STATE_SHARED, core_bit(first_core), "mc_probe_place");
+      query = push(2, OPCODE_QUERY, any_idle_core(line), line);
+      expect_result(query, -1, STATE_SHARED, core_bit(first_core) | core_bit(second_core),
+                    "mc_probe_place");
+      wait_quiet();
+      if (first.issued.latency() > longest)
+        longest = first.issued.latency();
+    end
+    $display("mc_probe_place: longest first read %0d cycles", longest);
+    if (longest <= 15)
+      fail($sformatf("mc_probe_place: the first read took at most %0d cycles, so it never waited for a table entry",
+                     longest));
+    case_pass("mc_probe_place");
+  endtask
+
+  // Two victims of one returned read
+  task case_mc_retry_two_victims();
+    logic [9:0]           disables [SLICES];
+    line_list_t           ways;
+    line_list_t           pair;
+    line_list_t           first_lines;
+    line_list_t           second_lines;
+    logic [LINE_BITS-1:0] held_line;
+    logic [LINE_BITS-1:0] newcomer;
+    logic [LINE_BITS-1:0] taker;
+    logic [7:0]           bits;
+    Request               displacing;
+    Request               retried;
+    Request               taking;
+    BackInval             back;
+    longint               start;
+    bit                   early;
+    bit                   all_seen;
+    int                   home;
+    int                   filler_home;
+    int                   spill;
+    int                   set;
+
+    home        = 0;
+    filler_home = 1;
+    spill       = 5;
+    no_disables(disables);
+    disables[filler_home] = 10'h03e;
+    disables[spill]       = SPILL_ALL;
+    configure_after_core_reset(disables, 1'b0);
+
+    set      = fresh_set();
+    ways     = lines_of_set(set, home, spill, PRIMARY + 2);
+    taker    = ways.pop_back();
+    newcomer = ways.pop_back();
+    bits     = '0;
+    foreach (ways[i]) begin
+      read_in(ways[i], i % PORTS, any_free_core(ways[i]));
+      bits = plru_touch(bits, i);
+    end
+    wait_quiet();
+
+    // Lines are displaced one at a time until a victim waits, because the
+    // number of hold places cannot be seen at the ports.
+    for (int i = 0; i <= HOLD_PLACES; i++) begin
+      pair = lines_of_set(fresh_set(), filler_home, spill, 2);
+      first_lines.push_back(pair[0]);
+      second_lines.push_back(pair[1]);
+    end
+    foreach (first_lines[i])
+      void'(push(i % PORTS, OPCODE_READ_SHARED, any_free_core(first_lines[i]), first_lines[i]));
+    wait_quiet();
+    foreach (first_lines[i])
+      completion_held[first_lines[i]] = 1'b1;
+    hold_capacity = -1;
+    foreach (second_lines[i]) begin
+      void'(push(i % PORTS, OPCODE_READ_SHARED, any_free_core(second_lines[i]), second_lines[i]));
+      start = cycle;
+      while (!last_back.exists(first_lines[i]) && cycle - start < 200)
+        tick(1);
+      if (!last_back.exists(first_lines[i])) begin
+        hold_capacity = i;
+        break;
+      end
+    end
+    $display("mc_retry_two_victims: the hold list of row 0 took %0d displaced lines (cycle %0d)",
+             hold_capacity, cycle);
+    if (hold_capacity < 2)
+      fail($sformatf("mc_retry_two_victims: hold list of row 0 full after %0d lines", hold_capacity));
+
+    // Waiting filler takes a freed place
+    completion_held.delete(first_lines[0]);
+    wait_back_inval(first_lines[hold_capacity], 0, 2000, "mc_retry_two_victims", back);
+    start = cycle;
+    while (open_lookups != 0) begin
+      if (cycle - start > 2000)
+        fail("bench: mc_retry_two_victims fillers not answered");
+      tick(1);
+    end
+    tick(20);
+
+    // Victim waits, its line is read
+    held_line = ways[plru_victim(bits)];
+    completion_held[held_line] = 1'b1;
+    start      = cycle;
+    displacing = push(0, OPCODE_READ_SHARED, any_free_core(newcomer), newcomer);
+    tick(40);
+    retried = push(1, OPCODE_READ_SHARED, any_free_core(held_line), held_line);
+    tick(60);
+    if (last_back.exists(held_line))
+      fail($sformatf("mc_retry_two_victims: line 0x%08h displaced while the hold list was full",
+                     held_line));
+
+    // One place freed
+    completion_held.delete(first_lines[1]);
+    wait_back_inval(held_line, start, 2000, "mc_retry_two_victims", back);
+    tick(80);
+    taking = push(2, OPCODE_READ_SHARED, any_free_core(taker), taker);
+    tick(80);
+    foreach (first_lines[i])
+      completion_held.delete(first_lines[i]);
+    wait_answer(taking);
+    tick(40);
+    completion_held.delete(held_line);
+    wait_quiet();
+
+    if (back.cause != displacing.issued)
+      fail($sformatf("mc_retry_two_victims: %s, expected caused by %s", back.describe(),
+                     displacing.issued.describe()));
+    early = 1'b0;
+    foreach (retried.issued.caused_all[i])
+      if (retried.issued.caused_all[i].seen_cycle < back.completion_cycle)
+        early = 1'b1;
+    if (!early)
+      fail("mc_retry_two_victims: the read of the held line made no pass before its completion, so it was never returned");
+    if (retried.issued.caused_all.size() != 2)
+      fail($sformatf("mc_retry_two_victims: %s caused %0d back-invalidations, expected 2",
+                     retried.issued.describe(), retried.issued.caused_all.size()));
+    foreach (retried.issued.caused_all[i])
+      if (retried.issued.caused_all[i].port != retried.issued.port)
+        fail($sformatf("mc_retry_two_victims: %s left on another port than its read",
+                       retried.issued.caused_all[i].describe()));
+    expect_result(retried, RESULT_MISS, STATE_INVALID, '0, "mc_retry_two_victims");
+    expect_result(taking, RESULT_MISS, STATE_INVALID, '0, "mc_retry_two_victims");
+    ways.push_back(newcomer);
+    ways.push_back(taker);
+    clear_lines(ways, "mc_retry_two_victims");
+    case_pass("mc_retry_two_victims");
+  endtask
+
+  // Stale grant of an upgrade
+  task case_mc_stale_upgrade(int home, int spill);
+    line_list_t           list;
+    Request               upgrade;
+    Request               displacing;
+    Request               reread;
+    BackInval             back;
+    longint               start;
+    longint               credit_mark;
+    int                   holder;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      list   = lines_of_set(fresh_set(), home, spill, 2);
+      holder = any_free_core(list[0]);
+      read_in(list[0], 0, holder);
+      wait_quiet();
+
+      // Variant 1 uses up the response credits of port 0, so that the answer
+      // waits inside the block.
+      drain_enable[0] = 1'b0;
+      if (variant == 1) begin
+        for (int i = 0; i < RSP_CREDITS; i++)
+          void'(push(0, OPCODE_QUERY, rand_below(CORES), find_line(fresh_set(), rand_below(SLICES), -1)));
+        start = cycle;
+        while (block_rsp_credits[0] != 0 || pending[0].size() != 0) begin
+          if (cycle - start > 1000)
+            fail("bench: mc_stale_upgrade could not use up the response credits of port 0");
+          tick(1);
+        end
+      end
+      credit_mark = credits_returned[0];
+      upgrade     = push(0, OPCODE_READ_OWN, holder, list[0]);
+      start       = cycle;
+      if (variant == 0) begin
+        wait_answer(upgrade);
+      end else begin
+        while (credits_returned[0] == credit_mark || upgrade.issued == null) begin
+          if (cycle - start > 1000)
+            fail("mc_stale_upgrade: the read-own was not taken while port 0 had no response credit");
+          tick(1);
+        end
+        tick(20);
+      end
+
+      displacing = push(1, OPCODE_READ_SHARED, any_free_core(list[1], core_bit(holder)), list[1]);
+      wait_back_inval(list[0], start, 2000, "mc_stale_upgrade", back);
+      wait_completion(back, 400, "mc_stale_upgrade");
+      if (upgrade.issued.delivered)
+        fail("bench: mc_stale_upgrade delivered the read-own before the completion");
+      if (back.cause != displacing.issued || back.port != 1 || back.state != STATE_OWNED ||
+          back.sharers != core_bit(holder))
+        fail($sformatf("mc_stale_upgrade: %s, expected on port 1 with %s", back.describe(),
+                       state_text(STATE_OWNED, core_bit(holder))));
+
+      drain_enable[0] = 1'b1;
+      start = cycle;
+      while (upgrade.issued.reread == null || upgrade.issued.reread.issued == null ||
+             !upgrade.issued.reread.issued.responded) begin
+        if (cycle - start > 3000)
+          fail($sformatf("mc_stale_upgrade: %s, grant discarded %0d, no second read-own answered",
+                         upgrade.issued.describe(), upgrade.issued.grant_discarded));
+        tick(1);
+      end
+      wait_quiet();
+      expect_result(upgrade, RESULT_HIT_HOME, STATE_SHARED, core_bit(holder), "mc_stale_upgrade");
+      reread = upgrade.issued.reread;
+      expect_result(reread, RESULT_MISS, STATE_INVALID, '0, "mc_stale_upgrade");
+    end
+    case_pass("mc_stale_upgrade");
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
 
@@ -1632,4 +2486,6 @@
     endcase
     if (!bench_over)
       wait_quiet();
+    $display("stop: %0d upgrades, %0d completions by holders with a read out, %0d stale grants discarded",
+             upgrades_sent, holder_completions, stale_grants);
   endtask
