@@ -10,6 +10,15 @@ export PLATFORM            = asap7
 export SYNTH_HDL_FRONTEND  = slang
 
 # ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Packages first, then every module. Each level elaborates from its own top.
+# KDIR_RTL_DIR may name a frozen copy of rtl/, so a long run sees one version.
+KDIR_RTL_DIR  ?= $(KDIR_ROOT)/rtl
+KDIR_RTL_FILES = $(sort $(wildcard $(KDIR_RTL_DIR)/*_pkg.sv)) \
+                 $(filter-out %_pkg.sv,$(sort $(wildcard $(KDIR_RTL_DIR)/*.sv)))
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 # LVT comes first, so flops, clock buffers, ties and fill are LVT.
@@ -33,6 +42,13 @@ export SRAM_LEF            = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export CORNERS             = slow fast
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(KDIR_SLOW_BLOCK_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(KDIR_FAST_BLOCK_LIBS)
+export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export POST_FLOORPLAN_TCL            = $(KDIR_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KDIR_FLOW)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Placement and repair
@@ -42,6 +58,11 @@ export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
 export TNS_END_PERCENT     = 100
 
+# Cells that placement adds are tied to the supplies at once.
+export POST_GLOBAL_PLACE_TCL         = $(KDIR_FLOW)/global_connect.tcl
+export POST_RESIZE_TCL               = $(KDIR_FLOW)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL         = $(KDIR_FLOW)/global_connect.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -49,23 +70,3 @@ export TNS_END_PERCENT     = 100
 # hook that reads the SDC again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(KDIR_FLOW)/post_cts.tcl
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-export POST_FLOORPLAN_TCL            = $(KDIR_FLOW)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KDIR_FLOW)/scan_stitch.tcl
-
-# ----------------------------------------------------------------------------
-# Sources
-# ----------------------------------------------------------------------------
-# Packages first, then every module. Each level elaborates from its own top.
-# KDIR_RTL_DIR may name a frozen copy of rtl/, so a long run sees one version.
-KDIR_RTL_DIR  ?= $(KDIR_ROOT)/rtl
-KDIR_RTL_FILES = $(sort $(wildcard $(KDIR_RTL_DIR)/*_pkg.sv)) \
-                 $(filter-out %_pkg.sv,$(sort $(wildcard $(KDIR_RTL_DIR)/*.sv)))
-
-# ----------------------------------------------------------------------------
-# Placement hooks
-# ----------------------------------------------------------------------------
-export POST_GLOBAL_PLACE_TCL         = $(KDIR_FLOW)/post_global_place.tcl

@@ -55,6 +55,7 @@ abstract-slice: place-slice
 $(SLICE_RESULTS)/kdir_slice_fast.lib: $(SLICE_RESULTS)/3_place.odb
 	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
 	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
 
 # ----------------------------------------------------------------------------
 # Top

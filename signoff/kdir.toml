@@ -12,6 +12,38 @@ synth = "build/kdir/results/asap7/kdir/base/1_2_yosys.v"
 odb   = "build/kdir/results/asap7/kdir/base/6_final.odb"
 gds   = "build/kdir/results/asap7/kdir/base/6_final.gds"
 
+# Scan shift runs every port at 10 ns with the same shares of the period as
+# the functional budgets: 65% outside for the mesh ports, 45% for the ring.
+[[timing.port]]
+name       = "mesh*"
+modes      = ["shift"]
+input_pct  = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = "ring_in_*"
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = "ring_out_*"
+modes      = ["shift"]
+output_pct = [0.0, 45.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
+# Clocks, resets and test ports
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
@@ -20,7 +52,7 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "kdir_slice"
 lef  = "build/kdir_slice/results/asap7/kdir_slice/base/kdir_slice.lef"
 gds  = "build/kdir_slice/results/asap7/kdir_slice/base/6_final.gds"
-lib  = { slow = "build/kdir_slice/results/asap7/kdir_slice/base/kdir_slice_slow.lib", fast = "build/kdir_slice/results/asap7/kdir_slice/base/kdir_slice_fast.lib" }
+lib  = { slow = "build/kdir_slice/results/asap7/kdir_slice/base/kdir_slice_slow.lib", fast = "build/kdir_slice/results/asap7/kdir_slice/base/kdir_slice_fast.lib", typical = "build/kdir_slice/results/asap7/kdir_slice/base/kdir_slice_typical.lib" }
 
 [[mode]]
 name = "func"

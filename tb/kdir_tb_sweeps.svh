@@ -47,6 +47,8 @@
     logic [7:0]           bits      [SWEEP_SETS];
     int                   older     [SWEEP_SETS];
     Request               reads     [SWEEP_SETS][SWEEP_LINES];
+    logic [LINE_BITS-1:0] last_home  [SWEEP_SETS];
+    logic [LINE_BITS-1:0] last_spill [SWEEP_SETS];
     Request               step[$];
     BackInval             back;
     int                   way;
@@ -77,6 +79,19 @@
           step.push_back(reads[k][i]);
         end
         answer_all(step);
+
+        // Before the last read, a hit in the set one below, which shares the
+        // pseudo-LRU group of both arrays and leaves its spill way 1 newer,
+        // so a tested set must hold its bits while its neighbours are written
+        if (i == SWEEP_LINES - 2 && batch > 0) begin
+          wait_quiet();
+          step.delete();
+          for (int k = 0; k < SWEEP_SETS; k++) begin
+            step.push_back(sweep_query((k + 1) % PORTS, last_home[k]));
+            step.push_back(sweep_query((k + 2) % PORTS, last_spill[k]));
+          end
+          answer_all(step);
+        end
 
         // Expected home victim and spill placement
         for (int k = 0; k < SWEEP_SETS; k++) begin
@@ -130,6 +145,10 @@
         expect_place(step[i], RESULT_HIT_SPILL,
                      $sformatf("lru sweep, set %0d", batch + SWEEP_BATCHES * (i / SPILL_WAYS)));
       wait_quiet();
+      for (int k = 0; k < SWEEP_SETS; k++) begin
+        last_home[k]  = in_way[k][0];
+        last_spill[k] = in_spill[k][1];
+      end
     end
     case_pass("lru_sweep");
   endtask
