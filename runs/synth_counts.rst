@@ -74,3 +74,14 @@ without ABC's default mapping were kept.
 
 In both runs the failing endpoints were reached from slice input ports, whose
 budget leaves 529 ps inside the slice, and not from registers.
+
+4. Way count
+============
+
+``PRIMARY_WAYS`` stays at 6. The slice's 26,380 cells lie within 6% of its
+planned 25,000, and a generic synthesis of the slice RTL gave about 14,700
+cells at four ways and 23,400 at eight against 19,100 at six, so four or
+five ways would move the slice away from its plan. The top's excess over its
+15,000 cells does not depend on the way count and is not corrected by it, so
+the block total (8 x 26,380 + 171,100, about 382,000 cells) stays far above
+the planned 215,000 until the top is restructured.
