@@ -107,6 +107,11 @@ set_output_delay {*}$outside -min 0            $ring_scan_out
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
+# The resets start at the edge of their own domain, so that their paths have
+# a start point. The bounds below then take the place of their setup checks.
+set_input_delay -clock clk      0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+
 # rst_n is asynchronous and lands on a two-stage synchroniser, so it is bounded
 # rather than timed to a clock.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]

@@ -13,4 +13,5 @@ estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose

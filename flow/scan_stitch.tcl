@@ -325,7 +325,9 @@ if {$design eq "kdir_slice"} {
     }
   }
 
-  # Top flops join the segments of the row of slices nearest to them.
+  # Top flops are ordered north row first, each row west to east, and cut
+  # into equal segments for slices 0 to 7 in turn. The rows rarely hold equal
+  # counts, so a segment may cross from one strip to the other.
   set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
   foreach domain {clk ring_clk} {
     set rows [dict create north {} south {}]
@@ -333,30 +335,29 @@ if {$design eq "kdir_slice"} {
       dict lappend rows [expr {[lindex [scan_center $flop] 1] >= $middle ? "north" : "south"}] $flop
     }
     set slice_chains [expr {$domain eq "clk" ? {0 1 2} : {3}}]
-    foreach row {north south} slices {{0 1 2 3} {4 5 6 7}} {
-      set parts [scan_split [dict get $rows $row] [expr {4 * [llength $slice_chains]}]]
-      set part 0
-      foreach slice $slices {
-        foreach slice_chain $slice_chains {
-          set chain [expr {4 * $slice + $slice_chain}]
-          set order [lindex $parts $part]
-          incr part
-          set length [expr {[llength $order] + [lindex $slice_lengths $slice_chain]}]
-          if {$length > $::scan_limit} {
-            error "scan_stitch: chain $chain holds $length flops, over $::scan_limit"
-          }
-          set instance [$block findInst "u_slice$slice"]
-          if {$instance eq "NULL"} {
-            error "scan_stitch: no u_slice$slice"
-          }
-          set source [scan_port_net $block "scan_in\[$chain\]"]
-          set last [scan_chain_flops $block $order $source $chain]
-          scan_move_iterm [$instance findITerm "scan_in\[$slice_chain\]"] $last
-          set slice_out [scan_net_of [$instance findITerm "scan_out\[$slice_chain\]"] $block "scan_out_${chain}_net"]
-          scan_move_port $block [$block findBTerm "scan_out\[$chain\]"] $slice_out
-          lappend report [dict create chain $chain domain $domain length $length \
-            top_flops [llength $order] slice u_slice$slice slice_chain $slice_chain]
+    set ordered [concat [dict get $rows north] [dict get $rows south]]
+    set parts [scan_split $ordered [expr {8 * [llength $slice_chains]}]]
+    set part 0
+    foreach slice {0 1 2 3 4 5 6 7} {
+      foreach slice_chain $slice_chains {
+        set chain [expr {4 * $slice + $slice_chain}]
+        set order [lindex $parts $part]
+        incr part
+        set length [expr {[llength $order] + [lindex $slice_lengths $slice_chain]}]
+        if {$length > $::scan_limit} {
+          error "scan_stitch: chain $chain holds $length flops, over $::scan_limit"
         }
+        set instance [$block findInst "u_slice$slice"]
+        if {$instance eq "NULL"} {
+          error "scan_stitch: no u_slice$slice"
+        }
+        set source [scan_port_net $block "scan_in\[$chain\]"]
+        set last [scan_chain_flops $block $order $source $chain]
+        scan_move_iterm [$instance findITerm "scan_in\[$slice_chain\]"] $last
+        set slice_out [scan_net_of [$instance findITerm "scan_out\[$slice_chain\]"] $block "scan_out_${chain}_net"]
+        scan_move_port $block [$block findBTerm "scan_out\[$chain\]"] $slice_out
+        lappend report [dict create chain $chain domain $domain length $length \
+          top_flops [llength $order] slice u_slice$slice slice_chain $slice_chain]
       }
     }
   }

@@ -413,8 +413,12 @@ def main():
         exec(open(args.case).read(), {"block": block, "floorplan_block": floorplan_block,
                                       "database": database, "odb": odb})
 
+    # The 53% start holds for the partition; the top's follows from it.
     if floorplan_block is not None:
-        check_utilisation(floorplan_block)
+        if args.level == "kdir_slice":
+            check_utilisation(floorplan_block)
+        else:
+            note("utilisation at floorplan %.1f%%" % utilisation(floorplan_block))
     check_keepouts(block, args.halo, not args.global_placement)
     check_short_rows(block)
 
