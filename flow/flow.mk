@@ -128,12 +128,12 @@ vt-mix-top:
 
 report-slice:
 	KDIR_LIBS="$(KDIR_SLOW_LIBS)" KDIR_SDC=flow/kdir_slice_func.sdc KDIR_ODB=$(SLICE_RESULTS)/3_place.odb \
-	  $(OPENROAD) -no_splash -exit flow/report_placed.tcl | grep -v STA-1212 > $(SLICE_WORK)/report_placed-$(KDIR_VARIANT).txt
+	  $(OPENROAD) -no_splash -exit flow/report_placed.tcl > $(SLICE_WORK)/report_placed-$(KDIR_VARIANT).txt 2>&1
 
 report-top:
 	KDIR_LIBS="$(KDIR_SLOW_LIBS) $(SLICE_RESULTS)/kdir_slice_slow.lib" KDIR_SDC=flow/kdir_func.sdc \
 	  KDIR_ODB=$(TOP_RESULTS)/3_place.odb \
-	  $(OPENROAD) -no_splash -exit flow/report_placed.tcl | grep -v STA-1212 > $(TOP_WORK)/report_placed-$(KDIR_VARIANT).txt
+	  $(OPENROAD) -no_splash -exit flow/report_placed.tcl > $(TOP_WORK)/report_placed-$(KDIR_VARIANT).txt 2>&1
 
 # Each case in tests/cases damages one input, and its check must fail with the
 # message named here. Run after flow-ci has built the placed slice.
