@@ -47,6 +47,7 @@ module kdir_home_engine
 
   // Memory clear
   input  logic                      clear_active,
+  input  logic                      clear_pending,
   input  logic [SET_BITS-1:0]       clear_set,
 
   // Error report
@@ -70,18 +71,10 @@ module kdir_home_engine
   logic [CORE_BITS-1:0]   s1_core;
   logic [TICKET_BITS-1:0] s1_ticket;
   logic [WAY_BITS-1:0]    s1_way;
-  logic [63:0]            s1_fill_word;
+  logic [DATA_BITS-1:0]   s1_fill_data;
   logic [DATA_BITS-1:0]   fill_data;
-  logic [63:0]            fill_word;
 
-  // Fill word encoded ahead of the register, so the write and its forward are
-  // a single XOR away from flops.
   assign fill_data = (home_command == HOME_FILL) ? {home_fill_sharers, home_fill_state, home_line[LINE_BITS-1:SET_BITS]} : '0;
-
-  kdir_slice_ecc_encode u_fill_encode (
-    .data (fill_data),
-    .word (fill_word)
-  );
 
   always_ff @(posedge clk) begin
     if (core_reset)
@@ -105,7 +98,7 @@ module kdir_home_engine
     s1_core      <= home_core;
     s1_ticket    <= home_ticket;
     s1_way       <= home_way;
-    s1_fill_word <= fill_word;
+    s1_fill_data <= fill_data;
   end
 
   // ==========================================================================
@@ -116,13 +109,21 @@ module kdir_home_engine
   logic                fill_now;
   logic [SET_BITS-1:0] s1_set;
   logic                fill_inject;
+  logic [63:0]         fill_word;
   logic [63:0]         fill_write_word;
 
   assign read_now        = s1_valid & (s1_command == HOME_LOOKUP);
   assign fill_now        = s1_valid & ((s1_command == HOME_FILL) | (s1_command == HOME_RELEASE));
   assign s1_set          = s1_line[SET_BITS-1:0];
   assign fill_inject     = fill_now & inject_armed;
-  assign fill_write_word = fill_inject ? (s1_fill_word ^ inject_mask) : s1_fill_word;
+  assign fill_write_word = fill_inject ? (fill_word ^ inject_mask) : fill_word;
+
+  // Check bits are made after the input register, since the fill fields
+  // arrive late in cycle t from the top.
+  kdir_slice_ecc_encode u_fill_encode (
+    .data (s1_fill_data),
+    .word (fill_word)
+  );
 
   logic                   s2_valid;
   logic                   s2_clk;
@@ -166,7 +167,10 @@ module kdir_home_engine
   logic [SET_BITS-1:0] sram_address;
 
   assign writeback_now = s4_valid & (|s4_write_ways);
-  assign sram_address  = clear_active ? clear_set : (writeback_now ? s4_set : s1_set);
+  // Address and data select on clear_pending, a flop, and not on clear_active,
+  // which waits for core_reset to fall. They differ only during reset, when
+  // every write is overwritten by the clear that follows.
+  assign sram_address  = clear_pending ? clear_set : (writeback_now ? s4_set : s1_set);
 
   for (genvar way = 0; way < WAYS; way++) begin : u_way
     logic        fill_this_way;
@@ -179,7 +183,7 @@ module kdir_home_engine
     assign writeback_this_way = writeback_now & s4_write_ways[way];
     assign chip_enable        = clear_active | (read_now & ~way_disable[way]) | fill_this_way | writeback_this_way;
     assign write_enable       = clear_active | fill_this_way | writeback_this_way;
-    assign write_data         = clear_active ? '0 : (writeback_now ? writeback_word[way] : fill_write_word);
+    assign write_data         = clear_pending ? '0 : (writeback_now ? writeback_word[way] : fill_write_word);
 
     kdir_sram u_sram (
       .clk          (clk),

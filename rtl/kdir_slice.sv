@@ -98,6 +98,7 @@ module kdir_slice
   logic [1:0]                   inject_used;
   logic                         core_loaded;
   logic                         clear_active;
+  logic                         clear_pending;
   logic [SET_BITS-1:0]          clear_set;
   logic [15:0]                  corrected_count;
   logic [15:0]                  fatal_count;
@@ -131,12 +132,13 @@ module kdir_slice
   );
 
   kdir_slice_clear u_clear (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .core_loaded  (core_loaded),
-    .clear_active (clear_active),
-    .clear_set    (clear_set),
-    .slice_ready  (slice_ready)
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .core_loaded   (core_loaded),
+    .clear_active  (clear_active),
+    .clear_pending (clear_pending),
+    .clear_set     (clear_set),
+    .slice_ready   (slice_ready)
   );
 
   // ==========================================================================
@@ -181,6 +183,7 @@ module kdir_slice
     .inject_armed          (inject_armed[0]),
     .inject_used           (inject_used[0]),
     .clear_active          (clear_active),
+    .clear_pending         (clear_pending),
     .clear_set             (clear_set),
     .error_valid           (home_error_valid),
     .error_set             (home_error_set),
@@ -227,6 +230,7 @@ module kdir_slice
     .inject_armed           (inject_armed[1]),
     .inject_used            (inject_used[1]),
     .clear_active           (clear_active),
+    .clear_pending          (clear_pending),
     .clear_set              (clear_set),
     .error_valid            (spill_error_valid),
     .error_set              (spill_error_set),

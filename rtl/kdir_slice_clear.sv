@@ -10,6 +10,7 @@ module kdir_slice_clear
   input  logic                core_reset,
   input  logic                core_loaded,
   output logic                clear_active,
+  output logic                clear_pending,
   output logic [SET_BITS-1:0] clear_set,
   output logic                slice_ready
 );
@@ -32,7 +33,8 @@ module kdir_slice_clear
     end
   end
 
-  assign clear_active = clear_running & ~core_reset;
+  assign clear_active  = clear_running & ~core_reset;
+  assign clear_pending = clear_running;
 
   always_ff @(posedge clk) begin
     if (core_reset)

@@ -44,6 +44,7 @@ module kdir_spill_engine
 
   // Memory clear
   input  logic                      clear_active,
+  input  logic                      clear_pending,
   input  logic [SET_BITS-1:0]       clear_set,
 
   // Error report
@@ -153,7 +154,10 @@ module kdir_spill_engine
   logic [SET_BITS-1:0] sram_address;
 
   assign writeback_now = s4_valid & (|s4_write_ways);
-  assign sram_address  = clear_active ? clear_set : (writeback_now ? s4_set : s1_set);
+  // Address and data select on clear_pending, a flop, and not on clear_active,
+  // which waits for core_reset to fall. They differ only during reset, when
+  // every write is overwritten by the clear that follows.
+  assign sram_address  = clear_pending ? clear_set : (writeback_now ? s4_set : s1_set);
 
   for (genvar way = 0; way < WAYS; way++) begin : u_way
     logic writeback_this_way;
@@ -169,7 +173,7 @@ module kdir_spill_engine
       .chip_enable  (chip_enable),
       .write_enable (write_enable),
       .address      (sram_address),
-      .write_data   (clear_active ? 64'd0 : writeback_word[way]),
+      .write_data   (clear_pending ? 64'd0 : writeback_word[way]),
       .read_data    (read_word[way])
     );
   end
