@@ -13,10 +13,13 @@ SIGNOFF       ?= signoff
 SIGNOFF_OUT   ?= build/signoff-runs
 
 # ----------------------------------------------------------------------------
-# Hand-off views (placement is the last stage built so far)
+# Hand-off views
 # ----------------------------------------------------------------------------
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels. The
+# top is built against the routed slice's views.
 .PHONY: all
-all: place-slice abstract-slice place-top
+all:
+	$(MAKE) -f flow/flow.mk views-top KDIR_SLICE_DEPS=views-slice
 
 # ----------------------------------------------------------------------------
 # Testbench and models
@@ -28,6 +31,10 @@ bench:
 reference:
 	python3 model/reference.py --selftest
 	python3 model/dispatch_model.py --check
+
+.PHONY: four-state
+four-state:
+	tb/four_state/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off command

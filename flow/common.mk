@@ -69,4 +69,15 @@ export POST_DETAIL_PLACE_TCL         = $(KDIR_FLOW)/global_connect.tcl
 # Port budgets follow the built tree, so timing repair after CTS runs from a
 # hook that reads the SDC again.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL         = $(KDIR_FLOW)/pre_cts.tcl
 export POST_CTS_TCL        = $(KDIR_FLOW)/post_cts.tcl
+
+# Large LVT buffers keep the insertion delay and its spread between corners
+# short.
+export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

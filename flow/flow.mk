@@ -57,6 +57,23 @@ $(SLICE_RESULTS)/kdir_slice_fast.lib: $(SLICE_RESULTS)/3_place.odb
 	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
 	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
 
+# Clock tree, routing and the final GDS, then the views from the routed
+# database, each corner in a session of its own.
+.PHONY: cts-slice route-slice final-slice views-slice
+cts-slice: place-slice
+	$(SLICE_ORFS) cts
+
+route-slice: cts-slice
+	$(SLICE_ORFS) route
+
+final-slice: route-slice
+	$(SLICE_ORFS) finish
+
+views-slice: final-slice
+	$(foreach corner,slow fast typical,KDIR_VIEWS=1 KDIR_CORNER=$(corner) KDIR_DESIGN=kdir_slice \
+	  KDIR_RESULTS=$(SLICE_RESULTS) KDIR_SDC=flow/kdir_slice_func.sdc KDIR_LIBS="$(KDIR_$(corner)_LIBS)" \
+	  $(OPENROAD) -no_splash -exit flow/write_views.tcl > $(SLICE_WORK)/views_$(corner).log 2>&1 && ) true
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
@@ -81,13 +98,33 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(TOP_ORFS) place
 
+.PHONY: cts-top route-top final-top views-top
+cts-top: place-top
+	$(TOP_ORFS) cts
+
+route-top: cts-top
+	$(TOP_ORFS) route
+
+final-top: route-top
+	$(TOP_ORFS) finish
+
+views-top: final-top
+	$(foreach corner,slow fast typical,KDIR_VIEWS=1 KDIR_CORNER=$(corner) KDIR_DESIGN=kdir \
+	  KDIR_RESULTS=$(TOP_RESULTS) KDIR_SDC=flow/kdir_func.sdc \
+	  KDIR_LIBS="$(KDIR_$(corner)_LIBS) $(SLICE_RESULTS)/kdir_slice_$(corner).lib" \
+	  $(OPENROAD) -no_splash -exit flow/write_views.tcl > $(TOP_WORK)/views_$(corner).log 2>&1 && ) true
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 KDIR_NLDM      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-KDIR_SLOW_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,LVT SLVT, \
-                   $(wildcard $(KDIR_NLDM)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*))) \
+kdir_libs      = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,LVT SLVT, \
+                   $(wildcard $(KDIR_NLDM)/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_2*.lib*))) \
                  $(KDIR_NLDM)/fakeram_256x64.lib
+KDIR_SLOW_LIBS    = $(call kdir_libs,SS)
+KDIR_slow_LIBS    = $(KDIR_SLOW_LIBS)
+KDIR_fast_LIBS    = $(call kdir_libs,FF)
+KDIR_typical_LIBS = $(call kdir_libs,TT)
 
 CHECK_PLACED    = KDIR_LIBS="$(KDIR_SLOW_LIBS)" KDIR_SDC=flow/kdir_slice_func.sdc \
                   KDIR_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \

@@ -44,7 +44,10 @@ set_case_analysis 1 [get_ports test_mode]
 # ----------------------------------------------------------------------------
 # Port electrical environment
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Left out of timing views, since write_timing_model adds it into every arc
+if {![info exists ::env(KDIR_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ----------------------------------------------------------------------------

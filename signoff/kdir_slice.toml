@@ -47,3 +47,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in before placement and stitched after it"
+
+# A register whose clock gate opens only on its own load condition, or on a
+# reset, takes its else arm only while scan_en holds the gate open. Functional
+# use keeps scan_en low, so no functional test reaches these arms.
+[[coverage.exclude]]
+module = "kdir_slice_core_config"
+text   = ["end else if (config_load) begin", "if (snapshot_arrived) begin"]
+reason = "the clock gate opens only on the load condition or core_reset, so the else arm runs only while scan_en forces the gate open"
+
+[[coverage.exclude]]
+module = "kdir_slice_ring_node"
+text   = ["if (snapshot_done)", "if (push_start) begin", "else if (ring_in_valid)"]
+reason = "the clock gate opens only on the load condition or ring_reset, so the else arm runs only while scan_en forces the gate open"

@@ -880,6 +880,7 @@
   task run_errors();
     int                   positions [4] = '{5, 24, 40, 60};
     line_list_t           list;
+    line_list_t           absent;
     Request               requests[$];
     Request               request;
     logic [LINE_BITS-1:0] line;
@@ -928,19 +929,27 @@
     arm_injection(spill, 1'b1, 64'd1 << 33);
     read_in(list[PRIMARY], 0, any_free_core(list[PRIMARY]));
     wait_quiet();
+
+    // The victim took spill way 0. A probe that misses in that set reads the
+    // bad entry, so it is flagged and writes the way back corrected.
+    absent = new_lines(set, home, spill, 1, list);
+    error_lines[absent[0]] = 1'b1;
+    request = push(1, OPCODE_QUERY, 4, absent[0]);
+    expect_flags(request, 1'b1, 1'b0, "spill single-bit read by a missing probe");
+    if (request.issued.result != RESULT_MISS)
+      fail("spill single-bit: the probe of an absent line did not miss");
+    wait_quiet();
+
     query_all(list, home_hits, spill_hits, misses, requests);
     flagged = 0;
     foreach (requests[i]) begin
       if (requests[i].issued.fatal)
         fail("spill single-bit: fatal flag");
-      if (requests[i].issued.corrected) begin
+      if (requests[i].issued.corrected)
         flagged++;
-        if (requests[i].issued.result != RESULT_HIT_SPILL)
-          fail("spill single-bit: corrected flag on a line not in spill");
-      end
     end
-    if (flagged != 1 || spill_hits != 1)
-      fail($sformatf("spill single-bit: %0d corrected flags, %0d spill hits, expected 1 and 1",
+    if (flagged != 0 || spill_hits != 1)
+      fail($sformatf("spill single-bit: %0d corrected flags after the write-back, %0d spill hits, expected 0 and 1",
                      flagged, spill_hits));
     expected_corrected[spill]++;
     wait_quiet();
@@ -1503,6 +1512,7 @@
     longint               answered;
     int                   target;
     int                   count_slice;
+    int                   kept;
 
     no_disables(disables);
     disables[5] = PRIMARY_ALL;
@@ -1578,6 +1588,43 @@
       check_core_disable(target);
       wait_quiet();
     end
+
+    // Ring reset in each ring cycle of the core's reload. A ring reset that
+    // starts before the core holds its copy may leave both sides at reset
+    // values; once credits are back the core's copy must win.
+    target = 0;
+    kept   = 0;
+    for (int step = 0; step < 16; step++) begin
+      if (ring_disable[target] != PRIMARY_ALL) begin
+        core_reset_pulse(CORE_RESET_NS, 1'b0);
+        wait_credits();
+        write_disable(target, PRIMARY_ALL);
+        ring_settle();
+      end
+      core_reset_pulse(CORE_RESET_NS, 1'b0);
+      #(real'(step) * 6.1 + 0.3);
+      ring_reset_pulse(RING_RESET_NS);
+      wait_credits();
+      ring_tick(20);
+      ring_read(node_of_slice(target), 0, 2, '0, data);
+      if (data[9:0] != PRIMARY_ALL && data[9:0] != 10'h000)
+        fail($sformatf("WAY_DISABLE reads 0x%03h after a ring reset in the core's reload", data[9:0]));
+      ring_disable[target] = data[9:0];
+      core_disable[target] = data[9:0];
+      check_core_disable(target);
+      wait_quiet();
+      if (data[9:0] == PRIMARY_ALL)
+        kept++;
+    end
+    $display("ring reset in the core's reload: %0d of 16 steps kept the copy", kept);
+
+    // After the credits the core holds its copy, and a ring reset takes it
+    ring_reset_pulse(RING_RESET_NS);
+    ring_tick(20);
+    ring_read(node_of_slice(target), 0, 1, {22'd0, ring_disable[target]}, data);
+    check_core_disable(target);
+    wait_quiet();
+    case_pass("ring_reset_in_core_reload");
   endtask
 
   // ==========================================================================

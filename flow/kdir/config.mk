@@ -52,3 +52,10 @@ export IO_PLACER_V         = M5
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY       = 0.55
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The slices' own layouts go into the merged GDS.
+export ADDITIONAL_GDS      = $(KDIR_SLICE_RESULTS)/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(KDIR_FLOW)/kdir/pre_final_report.tcl
