@@ -16,6 +16,9 @@
     "rtl/kdir_home_engine.sv",
     "rtl/kdir_mask_core.sv",
     "rtl/kdir_port.sv",
+    "rtl/kdir_port_queue.sv",
+    "rtl/kdir_port_places.sv",
+    "rtl/kdir_port_arbiter.sv",
     "rtl/kdir_reset_sync.sv",
     "rtl/kdir_result_buffer.sv",
     "rtl/kdir_ring_node.sv",

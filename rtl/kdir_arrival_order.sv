@@ -21,18 +21,26 @@ module kdir_arrival_order
   logic [SLICES-1:0][ORDER_BITS-1:0] arrive_q;
   logic [SLICES-1:0][ORDER_BITS-1:0] serve_q;
   logic [SLICES-1:0][2:0]            arriving;
+  logic [SLICES-1:0][ORDER_BITS-1:0] arrive_next;
+  logic [SLICES-1:0][ORDER_BITS-1:0] serve_next;
+  logic [SLICES-1:0]                 caught_up_q;
 
+  // A slice whose lookups have all been admitted is caught up, kept as a
+  // flag so that the first arrival needs no compare of order numbers
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       logic [ORDER_BITS-1:0] earlier;
+      logic                  shared;
       earlier = '0;
+      shared  = 1'b0;
       for (int other = 0; other < port; other++) begin
-        if (arrivals[other].valid && (arrivals[other].home == arrivals[port].home))
+        if (arrivals[other].valid && (arrivals[other].home == arrivals[port].home)) begin
           earlier = earlier + 1'b1;
+          shared  = 1'b1;
+        end
       end
       arrival_order[port] = arrive_q[arrivals[port].home] + earlier;
-      arrival_first[port] = arrivals[port].valid && (earlier == '0)
-                         && (arrive_q[arrivals[port].home] == serve_q[arrivals[port].home]);
+      arrival_first[port] = arrivals[port].valid && !shared && caught_up_q[arrivals[port].home];
     end
   end
 
@@ -46,14 +54,23 @@ module kdir_arrival_order
     end
   end
 
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      arrive_next[slice] = arrive_q[slice] + ORDER_BITS'(arriving[slice]);
+      serve_next[slice]  = serve_q[slice] + ORDER_BITS'(admissions[slice]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      arrive_q <= '0;
-      serve_q  <= '0;
+      arrive_q    <= '0;
+      serve_q     <= '0;
+      caught_up_q <= '1;
     end else begin
+      arrive_q <= arrive_next;
+      serve_q  <= serve_next;
       for (int slice = 0; slice < SLICES; slice++) begin
-        arrive_q[slice] <= arrive_q[slice] + ORDER_BITS'(arriving[slice]);
-        serve_q[slice]  <= serve_q[slice] + ORDER_BITS'(admissions[slice]);
+        caught_up_q[slice] <= (arrive_next[slice] == serve_next[slice]);
       end
     end
   end

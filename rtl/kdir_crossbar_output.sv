@@ -17,6 +17,7 @@ module kdir_crossbar_output
   input  forward_t [SLICES-1:0]                 forwards,
   output logic [SLICES-1:0]                     forward_taken,
   input  logic                                  victim_allowed,
+  input  logic [HOLD_PLACE_BITS-1:0]            victim_place,
   output logic                                  victim_forwarded,
 
   // Spill engine
@@ -43,8 +44,9 @@ module kdir_crossbar_output
   input  logic [SHARER_BITS-1:0]                displaced_sharers,
 
   // Hold list of this row
-  input  hold_entry_t [HOLD_PLACES-1:0]         holds,
+  input  hold_key_t [HOLD_PLACES-1:0]           holds,
   output logic                                  insert_done,
+  output logic [HOLD_PLACE_BITS-1:0]            insert_place,
   output hold_entry_t                           displaced,
 
   // Results
@@ -61,11 +63,12 @@ module kdir_crossbar_output
   // ==========================================================================
 
   typedef struct packed {
-    logic                   insert;
-    logic [LINE_BITS-1:0]   line;
-    logic [1:0]             opcode;
-    logic [CORE_BITS-1:0]   core;
-    logic                   held;
+    logic                       insert;
+    logic [HOLD_KEY_BITS-1:0]   key;
+    logic [HOLD_PLACE_BITS-1:0] place;
+    logic [1:0]                 opcode;
+    logic [CORE_BITS-1:0]       core;
+    logic                       held;
   } shadow_t;
 
   logic    [3:0] shadow_valid_q;
@@ -112,6 +115,15 @@ module kdir_crossbar_output
     end
   end
 
+  logic [SLICE_BITS-1:0] source;
+
+  always_comb begin
+    source = '0;
+    for (int home = 0; home < SLICES; home++) begin
+      source = source | (grant[home] ? SLICE_BITS'(home) : '0);
+    end
+  end
+
   assign present          = (grant != '0);
   assign forward_taken    = grant;
   assign victim_forwarded = present && selected.insert;
@@ -120,37 +132,41 @@ module kdir_crossbar_output
   assign spill_valid          = present;
   assign spill_command        = selected.insert;
   assign spill_line           = selected.line;
-  assign spill_opcode         = selected.opcode;
-  assign spill_core           = selected.core;
+  assign spill_opcode         = selected.data[CORE_BITS +: 2];
+  assign spill_core           = selected.data[CORE_BITS-1:0];
   assign spill_ticket         = selected.ticket;
-  assign spill_home           = selected.home;
-  assign spill_insert_state   = selected.state;
-  assign spill_insert_sharers = selected.sharers;
+  assign spill_home           = source;
+  assign spill_insert_state   = selected.data[SHARER_BITS +: 2];
+  assign spill_insert_sharers = selected.data[SHARER_BITS-1:0];
 
   // ==========================================================================
   // Held check
   // ==========================================================================
 
-  // A probe's line is checked against the hold list when it is presented and
-  // then against each displacement this engine reports before the probe's
-  // own result, so a displacement reported earlier is never missed.
-  logic held_now;
+  // A probe's key is checked against the hold list one cycle after it is
+  // presented, from registers, and then against each displacement this
+  // engine reports before the probe's own result. A displacement reported
+  // in the cycle of presentation is already on the list by then.
+  logic [HOLD_KEY_BITS-1:0] displaced_key;
+  logic                     listed;
+  shadow_t                  presented;
+
+  assign displaced_key = hold_key(displaced_line);
 
   always_comb begin
-    held_now = displaced_valid && (displaced_line == selected.line);
+    listed = 1'b0;
     for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-      if (holds[entry].valid && (holds[entry].line == selected.line))
-        held_now = 1'b1;
+      if (holds[entry].valid && (holds[entry].key == shadow_q[0].key))
+        listed = 1'b1;
     end
   end
 
-  shadow_t presented;
-
   assign presented.insert = selected.insert;
-  assign presented.line   = selected.line;
-  assign presented.opcode = selected.opcode;
-  assign presented.core   = selected.core;
-  assign presented.held   = held_now;
+  assign presented.key    = hold_key(selected.line);
+  assign presented.place  = victim_place;
+  assign presented.opcode = spill_opcode;
+  assign presented.core   = spill_core;
+  assign presented.held   = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -163,8 +179,8 @@ module kdir_crossbar_output
     shadow_q[0] <= presented;
     for (int stage = 1; stage < 4; stage++) begin
       shadow_q[stage]      <= shadow_q[stage-1];
-      shadow_q[stage].held <= shadow_q[stage-1].held
-                           || (displaced_valid && (displaced_line == shadow_q[stage-1].line));
+      shadow_q[stage].held <= shadow_q[stage-1].held || ((stage == 1) && listed)
+                           || (displaced_valid && (displaced_key == shadow_q[stage-1].key));
     end
   end
 
@@ -187,20 +203,42 @@ module kdir_crossbar_output
   assign returned      = probe_result && !hit && operation.held;
   assign requester     = SHARER_BITS'(1) << operation.core;
 
-  // Entry that a read's fill writes home
+  // Entry that a read's fill writes home, registered on its way to the home
+  // row because the fill has cycles to spare
+  probe_event_t probe_next;
+  probe_event_t probe_event_q;
+  logic         probe_valid_q;
+
   always_comb begin
-    probe_event          = '0;
-    probe_event.valid    = probe_result;
-    probe_event.home     = spill_result_home;
-    probe_event.ticket   = spill_result_ticket;
-    probe_event.returned = returned;
+    probe_next          = '0;
+    probe_next.valid    = probe_result;
+    probe_next.home     = spill_result_home;
+    probe_next.ticket   = spill_result_ticket;
+    probe_next.returned = returned;
     if (operation.opcode == OPCODE_READ_OWN) begin
-      probe_event.state   = STATE_OWNED;
-      probe_event.sharers = requester;
+      probe_next.state   = STATE_OWNED;
+      probe_next.sharers = requester;
     end else begin
-      probe_event.state   = STATE_SHARED;
-      probe_event.sharers = hit ? (spill_result_sharers | requester) : requester;
+      probe_next.state   = STATE_SHARED;
+      probe_next.sharers = hit ? (spill_result_sharers | requester) : requester;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      probe_valid_q <= 1'b0;
+    else
+      probe_valid_q <= probe_result;
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_result)
+      probe_event_q <= probe_next;
+  end
+
+  always_comb begin
+    probe_event       = probe_event_q;
+    probe_event.valid = probe_valid_q;
   end
 
   always_comb begin
@@ -235,6 +273,7 @@ module kdir_crossbar_output
   );
 
   assign insert_done     = insert_result;
+  assign insert_place    = operation.place;
   assign displaced.valid = insert_result && displaced_valid;
   assign displaced.line  = displaced_line;
 

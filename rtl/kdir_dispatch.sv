@@ -47,20 +47,11 @@ module kdir_dispatch
   input  logic [SHARER_BITS-1:0]                    victim_sharers,
   input  logic [2:0][LINE_BITS-1:0]                 spill_masks,
 
-  // Probe-ordering table bank
-  input  logic                                      fill_valid,
-  input  logic                                      fill_release,
-  input  logic [1:0]                                fill_place,
-  input  logic [1:0]                                fill_state,
-  input  logic [SHARER_BITS-1:0]                    fill_sharers,
-  output logic                                      fill_taken,
+  // Probe-ordering table bank and spill results
   output logic                                      table_request,
-  output logic [1:0]                                table_request_place,
-  output logic [TICKET_BITS-1:0]                    table_request_ticket,
-  output logic                                      table_request_fills,
   input  logic                                      table_grant,
-  input  logic [LOOKUP_PLACES-1:0]                  place_done,
-  input  logic [LOOKUP_PLACES-1:0]                  place_returned,
+  output logic [1:0]                                table_release,
+  input  probe_event_t [SLICES-1:0]                 probe_events,
 
   // Hold checks
   output hold_entry_t [LOOKUP_PLACES:0]             held_lines,
@@ -83,11 +74,13 @@ module kdir_dispatch
   localparam int QUEUE_BITS = $clog2(SLICE_QUEUE_DEPTH);
   localparam int ORDER_DEPTH = 8;
 
-  typedef enum logic [1:0] {
-    PLACE_FREE    = 2'd0,
-    PLACE_ENGINE  = 2'd1,
-    PLACE_FORWARD = 2'd2,
-    PLACE_RETRY   = 2'd3
+  typedef enum logic [2:0] {
+    PLACE_FREE    = 3'd0,
+    PLACE_ENGINE  = 3'd1,
+    PLACE_FORWARD = 3'd2,
+    PLACE_RETRY   = 3'd3,
+    PLACE_FILL    = 3'd4,
+    PLACE_RELEASE = 3'd5
   } place_state_t;
 
   typedef enum logic [1:0] {
@@ -95,6 +88,38 @@ module kdir_dispatch
     VICTIM_RESERVED = 2'd1,
     VICTIM_FULL     = 2'd2
   } victim_state_t;
+
+  // ==========================================================================
+  // Stored lookups
+  // ==========================================================================
+
+  // A lookup's ticket always has its place bit and top bit clear, so queue
+  // and place entries keep only the port and pair.
+  typedef struct packed {
+    logic [LINE_BITS-1:0]   line;
+    logic [1:0]             opcode;
+    logic [CORE_BITS-1:0]   core;
+    logic [1:0]             port;
+    logic [PAIR_BITS-1:0]   pair;
+    logic [SLICE_BITS-1:0]  spill;
+  } stored_t;
+
+  function automatic stored_t store(input lookup_t lookup);
+    store.line   = lookup.line;
+    store.opcode = lookup.opcode;
+    store.core   = lookup.core;
+    store.port   = ticket_port(lookup.ticket);
+    store.pair   = ticket_pair(lookup.ticket);
+    store.spill  = lookup.spill;
+  endfunction
+
+  function automatic lookup_t restore(input stored_t stored);
+    restore.line   = stored.line;
+    restore.opcode = stored.opcode;
+    restore.core   = stored.core;
+    restore.ticket = {1'b0, stored.port, stored.pair, 1'b0};
+    restore.spill  = stored.spill;
+  endfunction
 
   // ==========================================================================
   // Lookup places
@@ -124,6 +149,97 @@ module kdir_dispatch
       if (place_state_q[place] == PLACE_FREE) begin
         free_place      = PLACE_BITS'(place);
         place_available = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Spill results of this slice's probes
+  // ==========================================================================
+
+  // Probes of one home slice reach the spill engines in distinct cycles, and
+  // every engine answers after the same delay, so at most one result in a
+  // cycle belongs to this slice.
+  probe_event_t             probe_event;
+  logic [LOOKUP_PLACES-1:0] place_fills;
+  logic [LOOKUP_PLACES-1:0] place_matched;
+  logic [LOOKUP_PLACES-1:0] place_done;
+  logic [LOOKUP_PLACES-1:0] place_returned;
+
+  always_comb begin
+    probe_event = '0;
+    for (int source = 0; source < SLICES; source++) begin
+      if (probe_events[source].valid && (probe_events[source].home == SLICE_NUMBER))
+        probe_event = probe_event | probe_events[source];
+    end
+  end
+
+  always_comb begin
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      place_fills[place]    = is_read(place_lookup_q[place].opcode) && place_allocated_q[place];
+      place_matched[place]  = probe_event.valid && place_table_q[place] && (place_state_q[place] == PLACE_FORWARD)
+                           && (place_lookup_q[place].ticket == probe_event.ticket);
+      place_done[place]     = place_matched[place] && !place_fills[place] && !probe_event.returned;
+      place_returned[place] = place_matched[place] && !place_fills[place] && probe_event.returned;
+    end
+  end
+
+  // Fill data, kept until the fill or release is presented
+  logic [LOOKUP_PLACES-1:0][1:0]             place_fill_state_q;
+  logic [LOOKUP_PLACES-1:0][SHARER_BITS-1:0] place_fill_sharers_q;
+
+  for (genvar place = 0; place < LOOKUP_PLACES; place++) begin : g_fill
+    logic fill_clk;
+
+    kdir_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (place_matched[place] && place_fills[place]),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (fill_clk)
+    );
+
+    logic [1:0]             state_q;
+    logic [SHARER_BITS-1:0] sharers_q;
+
+    always_ff @(posedge fill_clk) begin
+      state_q   <= probe_event.state;
+      sharers_q <= probe_event.sharers;
+    end
+
+    assign place_fill_state_q[place]   = state_q;
+    assign place_fill_sharers_q[place] = sharers_q;
+  end
+
+  // Lowest place with a fill or release to present
+  logic [LOOKUP_PLACES-1:0] fill_ready;
+  logic [LOOKUP_PLACES-1:0] fill_select;
+  logic                     fill_valid;
+  logic                     fill_release;
+  logic [WAY_BITS-1:0]      fill_way;
+  logic [1:0]               fill_state;
+  logic [SHARER_BITS-1:0]   fill_sharers;
+
+  always_comb begin
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      fill_ready[place] = (place_state_q[place] == PLACE_FILL) || (place_state_q[place] == PLACE_RELEASE);
+    end
+  end
+
+  assign fill_select = fill_ready & ~(fill_ready - 1'b1);
+  assign fill_valid  = (fill_ready != '0);
+
+  always_comb begin
+    fill_release = 1'b0;
+    fill_way     = '0;
+    fill_state   = '0;
+    fill_sharers = '0;
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      if (fill_select[place]) begin
+        fill_release = fill_release | (place_state_q[place] == PLACE_RELEASE);
+        fill_way     = fill_way | place_way_q[place];
+        fill_state   = fill_state | place_fill_state_q[place];
+        fill_sharers = fill_sharers | place_fill_sharers_q[place];
       end
     end
   end
@@ -198,21 +314,50 @@ module kdir_dispatch
 
   // Retry
   logic [LOOKUP_PLACES-1:0] retry_ready;
+  logic [LOOKUP_PLACES-1:0] retry_select;
   logic [PLACE_BITS-1:0]    retry_place;
   logic                     retry_found;
 
+  // Back-invalidation place of each returned read's own pair
+  logic [LOOKUP_PLACES-1:0] place_back_busy;
+
+  always_comb begin
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      logic [RESPONSE_PAIRS-1:0] port_busy;
+      logic [RESPONSE_PAIRS-1:0] pair_select;
+      port_busy   = back_busy[ticket_port(place_lookup_q[place].ticket)];
+      pair_select = RESPONSE_PAIRS'(1) << ticket_pair(place_lookup_q[place].ticket);
+      place_back_busy[place] = ((port_busy & pair_select) != '0);
+    end
+  end
+
+  always_comb begin
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      retry_ready[place] = (place_state_q[place] == PLACE_RETRY) && !place_held_q[place]
+                        && (!is_read(place_lookup_q[place].opcode) || (victim_available && !place_back_busy[place]));
+    end
+  end
+
+  assign retry_select = retry_ready & ~(retry_ready - 1'b1);
+  assign retry_found  = (retry_ready != '0);
+
   always_comb begin
     retry_place = '0;
-    retry_found = 1'b0;
-    for (int place = LOOKUP_PLACES - 1; place >= 0; place--) begin
-      retry_ready[place] = (place_state_q[place] == PLACE_RETRY) && !place_held_q[place]
-                        && (!is_read(place_lookup_q[place].opcode)
-                            || (victim_available
-                                && !back_busy[ticket_port(place_lookup_q[place].ticket)][ticket_pair(place_lookup_q[place].ticket)]));
-      if (retry_ready[place]) begin
-        retry_place = PLACE_BITS'(place);
-        retry_found = 1'b1;
-      end
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      retry_place = retry_place | (retry_select[place] ? PLACE_BITS'(place) : '0);
+    end
+  end
+
+  // One read port serves fills and retries, which never go out together
+  logic [LOOKUP_PLACES-1:0] read_select;
+  lookup_t                  read_lookup;
+
+  assign read_select = fill_valid ? fill_select : retry_select;
+
+  always_comb begin
+    read_lookup = '0;
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      read_lookup = read_lookup | (place_lookup_q[place] & {$bits(lookup_t){read_select[place]}});
     end
   end
 
@@ -231,26 +376,34 @@ module kdir_dispatch
   assign head_ready = !queue_empty && !head_held_q && !head_conflict && place_available
                    && (!is_read(head.lookup.opcode) || victim_available);
 
-  // Bypass from a pin register into an idle slice
+  // Lookups with this slice's serve order, at most one in a cycle
   logic [PORTS-1:0] arrival_mine;
-  logic [PORTS-1:0] bypass_ready;
-  logic             bypass_found;
-  arrival_t         bypass_arrival;
+  logic [PORTS-1:0] offer_mine;
+  lookup_t          arrival_lookup;
+  logic             arrival_held;
+  lookup_t          offer_lookup;
+  logic             offer_held;
 
   always_comb begin
-    bypass_found   = 1'b0;
-    bypass_arrival = '0;
+    arrival_lookup = '0;
+    arrival_held   = 1'b0;
+    offer_lookup   = '0;
+    offer_held     = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
       arrival_mine[port] = arrivals[port].valid && arrival_first[port] && (arrivals[port].home == SLICE_NUMBER);
-      bypass_ready[port] = arrival_mine[port] && queue_empty && ((place_busy & ~place_leaving) == '0) && place_available
-                        && !arrivals[port].held
-                        && (!is_read(arrivals[port].lookup.opcode) || victim_available);
-      if (bypass_ready[port]) begin
-        bypass_found   = 1'b1;
-        bypass_arrival = arrivals[port];
-      end
+      offer_mine[port]   = offers[port].valid && (offers[port].home == SLICE_NUMBER) && (offers[port].order == serve_order);
+      arrival_lookup     = arrival_lookup | (arrivals[port].lookup & {$bits(lookup_t){arrival_mine[port]}});
+      arrival_held       = arrival_held | (arrivals[port].held && arrival_mine[port]);
+      offer_lookup       = offer_lookup | (offers[port].lookup & {$bits(lookup_t){offer_mine[port]}});
+      offer_held         = offer_held | (offers[port].held && offer_mine[port]);
     end
   end
+
+  // Bypass from a pin register into an idle slice
+  logic bypass_found;
+
+  assign bypass_found = (arrival_mine != '0) && queue_empty && ((place_busy & ~place_leaving) == '0) && place_available
+                     && !arrival_held && (!is_read(arrival_lookup.opcode) || victim_available);
 
   // Fills and returned lookups go before new lookups
   logic dispatch_fill;
@@ -266,17 +419,17 @@ module kdir_dispatch
   assign dispatch_head   = !dispatch_fill && !retry_found && head_ready && slot_lookup && throttle;
   assign dispatch_bypass = !dispatch_fill && !retry_found && queue_empty && bypass_found && slot_lookup && throttle;
   assign dispatch_lookup = dispatch_retry || dispatch_head || dispatch_bypass;
-  assign fill_taken      = dispatch_fill;
+  assign table_release   = {(place_done != '0) || (place_returned != '0), dispatch_fill};
 
   always_comb begin
     if (dispatch_retry) begin
-      dispatch_lookup_data = place_lookup_q[retry_place];
+      dispatch_lookup_data = read_lookup;
       dispatch_place       = retry_place;
     end else if (dispatch_head) begin
       dispatch_lookup_data = head.lookup;
       dispatch_place       = free_place;
     end else begin
-      dispatch_lookup_data = bypass_arrival.lookup;
+      dispatch_lookup_data = arrival_lookup;
       dispatch_place       = free_place;
     end
   end
@@ -285,32 +438,24 @@ module kdir_dispatch
   // Admission
   // ==========================================================================
 
-  logic [PORTS-1:0] offer_mine;
-  logic             queue_room;
-  logic             queue_push;
-  queued_t          queue_entry;
+  logic    queue_room;
+  logic    queue_push;
+  queued_t queue_entry;
 
-  assign queue_room = (queue_count_q < (QUEUE_BITS+1)'(SLICE_QUEUE_DEPTH)) || dispatch_head;
+  assign queue_room = (queue_count_q < (QUEUE_BITS+1)'(SLICE_QUEUE_DEPTH));
+
+  // A bypass finds the queue empty, so the registered room covers it too
+  assign arrival_admitted = arrival_mine & {PORTS{queue_room}};
+  assign offer_accepted   = offer_mine & {PORTS{queue_room}};
+  assign queue_push       = ((arrival_mine != '0) && queue_room && !dispatch_bypass) || ((offer_mine != '0) && queue_room);
 
   always_comb begin
-    queue_push       = 1'b0;
-    queue_entry      = '0;
-    arrival_admitted = '0;
-    offer_accepted   = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      offer_mine[port] = offers[port].valid && (offers[port].home == SLICE_NUMBER) && (offers[port].order == serve_order);
-      if (arrival_mine[port] && (dispatch_bypass || queue_room)) begin
-        arrival_admitted[port] = 1'b1;
-        queue_push             = !dispatch_bypass;
-        queue_entry.lookup     = arrivals[port].lookup;
-        queue_entry.held       = arrivals[port].held;
-      end
-      if (offer_mine[port] && queue_room) begin
-        offer_accepted[port] = 1'b1;
-        queue_push           = 1'b1;
-        queue_entry.lookup   = offers[port].lookup;
-        queue_entry.held     = offers[port].held;
-      end
+    if (offer_mine != '0) begin
+      queue_entry.lookup = offer_lookup;
+      queue_entry.held   = offer_held;
+    end else begin
+      queue_entry.lookup = arrival_lookup;
+      queue_entry.held   = arrival_held;
     end
   end
 
@@ -353,13 +498,16 @@ module kdir_dispatch
       .gated_clk   (entry_clk)
     );
 
-    queued_t entry_q;
+    stored_t entry_q;
+    logic    held_q;
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= queue_entry;
+      entry_q <= store(queue_entry.lookup);
+      held_q  <= queue_entry.held;
     end
 
-    assign queue_q[entry] = entry_q;
+    assign queue_q[entry].lookup = restore(entry_q);
+    assign queue_q[entry].held   = held_q;
   end
 
   // ==========================================================================
@@ -385,17 +533,27 @@ module kdir_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic dispatch_clk;
+
+  kdir_clock_gate u_gate_dispatch (
+    .clk         (clk),
+    .enable      (dispatch_fill || dispatch_lookup),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
     if (dispatch_fill) begin
       dispatch_command_q <= fill_release ? HOME_RELEASE : HOME_FILL;
-      dispatch_line_q    <= place_lookup_q[fill_place].line;
-      dispatch_opcode_q  <= place_lookup_q[fill_place].opcode;
-      dispatch_core_q    <= place_lookup_q[fill_place].core;
-      dispatch_ticket_q  <= place_lookup_q[fill_place].ticket;
-      dispatch_way_q     <= place_way_q[fill_place];
+      dispatch_line_q    <= read_lookup.line;
+      dispatch_opcode_q  <= read_lookup.opcode;
+      dispatch_core_q    <= read_lookup.core;
+      dispatch_ticket_q  <= read_lookup.ticket;
+      dispatch_way_q     <= fill_way;
       dispatch_state_q   <= fill_release ? STATE_INVALID : fill_state;
       dispatch_sharers_q <= fill_release ? '0 : fill_sharers;
-    end else if (dispatch_lookup) begin
+    end else begin
       dispatch_command_q <= HOME_LOOKUP;
       dispatch_line_q    <= dispatch_lookup_data.line;
       dispatch_opcode_q  <= dispatch_lookup_data.opcode;
@@ -478,7 +636,9 @@ module kdir_dispatch
     direct.fatal     = home_result_fatal;
   end
 
-  kdir_result_buffer u_buffer (
+  kdir_result_buffer #(
+    .CARRY_LINE (1'b0)
+  ) u_buffer (
     .clk         (clk),
     .reset       (reset),
     .test_enable (test_enable),
@@ -533,18 +693,14 @@ module kdir_dispatch
   assign order_head        = order_q[order_head_q];
   assign order_push_probe  = result_probe && !direct_forward;
   assign order_push_victim = result_victim;
-  assign forward_free      = !forward_valid_q || forward_taken;
+  // A forward taken by the crossbar frees the register a cycle later, so
+  // the crossbar's choice reaches no further than this flag.
+  assign forward_free      = !forward_valid_q;
 
   assign order_pop = forward_free && (order_count_q != '0)
                   && (order_head.victim || place_table_q[order_head.index] || head_grant);
 
-  always_comb begin
-    table_request        = direct_request || head_request;
-    table_request_place  = direct_request ? result_place : order_head.index;
-    table_request_ticket = place_lookup_q[table_request_place].ticket;
-    table_request_fills  = direct_request ? (is_read(place_lookup_q[result_place].opcode) && home_result_allocated)
-                                          : (is_read(place_lookup_q[order_head.index].opcode) && place_allocated_q[order_head.index]);
-  end
+  assign table_request = direct_request || head_request;
 
   logic [PLACE_BITS-1:0] probe_place;
 
@@ -559,10 +715,8 @@ module kdir_dispatch
       forward_next.valid       = 1'b1;
       forward_next.insert      = SPILL_PROBE;
       forward_next.destination = place_lookup_q[probe_place].spill;
-      forward_next.home        = SLICE_NUMBER;
       forward_next.line        = place_lookup_q[probe_place].line;
-      forward_next.opcode      = place_lookup_q[probe_place].opcode;
-      forward_next.core        = place_lookup_q[probe_place].core;
+      forward_next.data        = FORWARD_DATA_BITS'({place_lookup_q[probe_place].opcode, place_lookup_q[probe_place].core});
       forward_next.ticket      = place_lookup_q[probe_place].ticket;
     end
   end
@@ -594,13 +748,24 @@ module kdir_dispatch
   always_ff @(posedge clk) begin
     if (reset)
       forward_valid_q <= 1'b0;
-    else if (forward_free)
+    else if (forward_valid_q)
+      forward_valid_q <= !forward_taken;
+    else
       forward_valid_q <= order_pop || direct_forward;
   end
 
-  always_ff @(posedge clk) begin
-    if (order_pop || direct_forward)
-      forward_q <= forward_next;
+  logic forward_clk;
+
+  kdir_clock_gate u_gate_forward (
+    .clk         (clk),
+    .enable      (order_pop || direct_forward),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_q <= forward_next;
   end
 
   always_comb begin
@@ -651,13 +816,9 @@ module kdir_dispatch
       entry_q.valid       <= 1'b1;
       entry_q.insert      <= SPILL_INSERT;
       entry_q.destination <= SLICE_NUMBER ^ ((victim_offset == 3'd0) ? 3'd1 : victim_offset);
-      entry_q.home        <= SLICE_NUMBER;
       entry_q.line        <= victim_line;
-      entry_q.opcode      <= '0;
-      entry_q.core        <= '0;
       entry_q.ticket      <= home_result_ticket | TICKET_BITS'(1 << TICKET_PLACE_BIT);
-      entry_q.state       <= victim_state;
-      entry_q.sharers     <= victim_sharers;
+      entry_q.data        <= {victim_state, victim_sharers};
     end
 
     assign victim_q[place] = entry_q;
@@ -672,8 +833,8 @@ module kdir_dispatch
 
   always_comb begin
     for (int place = 0; place < LOOKUP_PLACES; place++) begin
-      place_fill_done[place]    = dispatch_fill && !fill_release && (fill_place == PLACE_BITS'(place));
-      place_fill_release[place] = dispatch_fill && fill_release && (fill_place == PLACE_BITS'(place));
+      place_fill_done[place]    = dispatch_fill && fill_select[place] && (place_state_q[place] == PLACE_FILL);
+      place_fill_release[place] = dispatch_fill && fill_select[place] && (place_state_q[place] == PLACE_RELEASE);
     end
   end
 
@@ -699,6 +860,9 @@ module kdir_dispatch
 
         if ((head_grant && (order_head.index == PLACE_BITS'(place))) || (direct_forward && (result_place == PLACE_BITS'(place))))
           place_table_q[place] <= 1'b1;
+
+        if (place_matched[place] && place_fills[place])
+          place_state_q[place] <= probe_event.returned ? PLACE_RELEASE : PLACE_FILL;
 
         if (place_done[place] || place_fill_done[place]) begin
           place_state_q[place] <= PLACE_FREE;
@@ -748,13 +912,13 @@ module kdir_dispatch
       .gated_clk   (place_clk)
     );
 
-    lookup_t entry_q;
+    stored_t entry_q;
 
     always_ff @(posedge place_clk) begin
-      entry_q <= dispatch_lookup_data;
+      entry_q <= store(dispatch_lookup_data);
     end
 
-    assign place_lookup_q[place] = entry_q;
+    assign place_lookup_q[place] = restore(entry_q);
   end
 
   // Lines waiting on the hold lists
@@ -802,6 +966,18 @@ module kdir_dispatch
   end
 
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) order_count_q <= 4'(LOOKUP_PLACES + VICTIM_PLACES));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(probe_event.valid) || ((place_matched & (place_matched - 1'b1)) == '0 && place_matched != '0));
+
+  // One spill result a cycle for this slice
+  logic [SLICES-1:0] event_mine;
+
+  always_comb begin
+    for (int source = 0; source < SLICES; source++) begin
+      event_mine[source] = probe_events[source].valid && (probe_events[source].home == SLICE_NUMBER);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (event_mine & (event_mine - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) queue_count_q <= (QUEUE_BITS+1)'(SLICE_QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(queue_push && !queue_room));
 `endif

@@ -1,6 +1,6 @@
 // ============================================================================
 // kdir_hold_check.sv
-// Exact hold check of waiting lookups, one per cycle
+// Hold check of waiting lookups, one per cycle
 // ============================================================================
 
 module kdir_hold_check
@@ -10,52 +10,111 @@ module kdir_hold_check
   input  logic                                                  clk,
   input  logic                                                  reset,
   input  hold_entry_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0]     waiting,
-  input  hold_entry_t [2*HOLD_PLACES-1:0]                       holds,
+  input  hold_key_t [2*HOLD_PLACES-1:0]                         holds,
   output logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0]            clear
 );
 
-  localparam int CANDIDATES = SLICES_PER_ROW * (LOOKUP_PLACES + 1);
+  localparam int HEAD       = LOOKUP_PLACES;
+  localparam int CANDIDATES = SLICES_PER_ROW * LOOKUP_PLACES;
 
-  logic [CANDIDATES-1:0]  requests;
-  logic [CANDIDATES-1:0]  grant;
-  logic [LINE_BITS-1:0]   line;
-  logic                   held;
+  // ==========================================================================
+  // Choice of one waiting lookup
+  // ==========================================================================
+
+  // Queue heads and returned places take turns when both wait, so a head
+  // whose line stays held cannot shut out the places. Heads are chosen in
+  // the cycle they are checked; places, which wait for completions anyway,
+  // are chosen a cycle ahead.
+  logic [CANDIDATES-1:0]     place_grant_q;
+  logic [CANDIDATES-1:0]     place_chosen;
+  logic [SLICES_PER_ROW-1:0] head_requests;
+  logic [SLICES_PER_ROW-1:0] head_grant;
+  logic [HOLD_KEY_BITS-1:0]  head_key;
+  logic [CANDIDATES-1:0]     place_requests;
+  logic [CANDIDATES-1:0]     place_grant;
+  logic [HOLD_KEY_BITS-1:0]  place_key;
+  logic                      place_turn_q;
+  logic                      check_head;
 
   always_comb begin
+    for (int slice = 0; slice < SLICES_PER_ROW; slice++) begin
+      head_requests[slice] = waiting[slice][HEAD].valid;
+    end
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      requests[candidate] = waiting[candidate / (LOOKUP_PLACES + 1)][candidate % (LOOKUP_PLACES + 1)].valid;
+      place_requests[candidate] = waiting[candidate / LOOKUP_PLACES][candidate % LOOKUP_PLACES].valid;
     end
   end
+
+  assign place_chosen = place_grant_q & place_requests;
+  assign check_head   = (head_requests != '0) && ((place_chosen == '0) || !place_turn_q);
+
+  kdir_arbiter #(
+    .REQUESTERS (SLICES_PER_ROW)
+  ) u_head_arbiter (
+    .clk      (clk),
+    .reset    (reset),
+    .requests (head_requests),
+    .advance  (check_head),
+    .grant    (head_grant)
+  );
 
   kdir_arbiter #(
     .REQUESTERS (CANDIDATES)
-  ) u_arbiter (
+  ) u_place_arbiter (
     .clk      (clk),
     .reset    (reset),
-    .requests (requests),
+    .requests (place_requests),
     .advance  (1'b1),
-    .grant    (grant)
+    .grant    (place_grant)
   );
 
-  always_comb begin
-    line = '0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      if (grant[candidate])
-        line = line | waiting[candidate / (LOOKUP_PLACES + 1)][candidate % (LOOKUP_PLACES + 1)].line;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      place_grant_q <= '0;
+      place_turn_q  <= 1'b0;
+    end else begin
+      place_grant_q <= place_grant;
+      if ((head_requests != '0) && (place_chosen != '0))
+        place_turn_q <= check_head;
     end
   end
+
+  always_comb begin
+    head_key = '0;
+    for (int slice = 0; slice < SLICES_PER_ROW; slice++) begin
+      if (head_grant[slice])
+        head_key = head_key | hold_key(waiting[slice][HEAD].line);
+    end
+    place_key = '0;
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      if (place_chosen[candidate])
+        place_key = place_key | hold_key(waiting[candidate / LOOKUP_PLACES][candidate % LOOKUP_PLACES].line);
+    end
+  end
+
+  // ==========================================================================
+  // Compare
+  // ==========================================================================
+
+  logic [HOLD_KEY_BITS-1:0] key;
+  logic                     held;
+
+  assign key = check_head ? head_key : place_key;
 
   always_comb begin
     held = 1'b0;
     for (int entry = 0; entry < 2*HOLD_PLACES; entry++) begin
-      if (holds[entry].valid && (holds[entry].line == line))
+      if (holds[entry].valid && (holds[entry].key == key))
         held = 1'b1;
     end
   end
 
   always_comb begin
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      clear[candidate / (LOOKUP_PLACES + 1)][candidate % (LOOKUP_PLACES + 1)] = grant[candidate] && !held;
+    for (int slice = 0; slice < SLICES_PER_ROW; slice++) begin
+      for (int place = 0; place < LOOKUP_PLACES; place++) begin
+        clear[slice][place] = !check_head && place_chosen[slice * LOOKUP_PLACES + place] && !held;
+      end
+      clear[slice][HEAD] = check_head && head_grant[slice] && !held;
     end
   end
 

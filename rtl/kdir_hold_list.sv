@@ -7,128 +7,152 @@ module kdir_hold_list
   import kdir_pkg::*;
   import kdir_top_pkg::*;
 (
-  input  logic                                      clk,
-  input  logic                                      reset,
-  input  logic                                      test_enable,
+  input  logic                                             clk,
+  input  logic                                             reset,
+  input  logic                                             test_enable,
 
   // Reservations by victims forwarded to this row's spill engines
-  output logic [SLICES_PER_ROW-1:0]                 victim_allowed,
-  input  logic [SLICES_PER_ROW-1:0]                 victim_forwarded,
+  output logic [SLICES_PER_ROW-1:0]                        victim_allowed,
+  output logic [SLICES_PER_ROW-1:0][HOLD_PLACE_BITS-1:0]   victim_place,
+  input  logic [SLICES_PER_ROW-1:0]                        victim_forwarded,
 
   // Insert results of this row's spill engines
-  input  logic [SLICES_PER_ROW-1:0]                 insert_done,
-  input  hold_entry_t [SLICES_PER_ROW-1:0]          displaced,
+  input  logic [SLICES_PER_ROW-1:0]                        insert_done,
+  input  logic [SLICES_PER_ROW-1:0][HOLD_PLACE_BITS-1:0]   insert_place,
+  input  hold_entry_t [SLICES_PER_ROW-1:0]                 displaced,
 
-  input  hold_entry_t [PORTS-1:0]                   completions,
-  output hold_entry_t [HOLD_PLACES-1:0]             entries
+  input  hold_entry_t [PORTS-1:0]                          completions,
+  output hold_entry_t [HOLD_PLACES-1:0]                    entries,
+  output hold_key_t [HOLD_PLACES-1:0]                      keys
 );
 
-  localparam int COUNT_BITS = $clog2(HOLD_PLACES + 1);
+  localparam int BANK_BITS = $clog2(HOLD_BANKS);
 
-  logic [HOLD_PLACES-1:0]                  valid_q;
-  logic [HOLD_PLACES-1:0][LINE_BITS-1:0]   line_q;
-  logic [COUNT_BITS-1:0]                   reserved_q;
-  logic [COUNT_BITS-1:0]                   free_q;
+  logic [HOLD_PLACES-1:0]                          held_q;
+  logic [HOLD_PLACES-1:0]                          reserved_q;
+  logic [HOLD_PLACES-1:0][LINE_BITS-1:0]           line_q;
+  logic [BANK_BITS-1:0]                            rotation_q;
+  logic [HOLD_PLACES-1:0]                          pending;
+  logic [SLICES_PER_ROW-1:0]                       forwarded_q;
+  logic [SLICES_PER_ROW-1:0][HOLD_PLACE_BITS-1:0]  forwarded_place_q;
 
   // ==========================================================================
-  // Entry writes
+  // Offers, from registered state
   // ==========================================================================
 
-  logic [HOLD_PLACES-1:0]                  write;
-  logic [HOLD_PLACES-1:0][LINE_BITS-1:0]   write_line;
-  logic [HOLD_PLACES-1:0]                  complete;
-  logic [HOLD_PLACES-1:0]                  valid_next;
+  logic [HOLD_BANKS-1:0]                       bank_free;
+  logic [HOLD_BANKS-1:0][HOLD_PLACE_BITS-1:0]  bank_place;
 
-  // Each displacement takes the lowest place not taken by an earlier engine
   always_comb begin
-    logic [HOLD_PLACES-1:0] taken;
-    taken      = valid_q;
-    write      = '0;
-    write_line = '0;
-    for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
-      logic placed;
-      placed = 1'b0;
-      for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-        if (displaced[engine].valid && !placed && !taken[entry]) begin
-          placed            = 1'b1;
-          taken[entry]      = 1'b1;
-          write[entry]      = 1'b1;
-          write_line[entry] = displaced[engine].line;
+    for (int bank = 0; bank < HOLD_BANKS; bank++) begin
+      bank_free[bank]  = 1'b0;
+      bank_place[bank] = '0;
+      for (int slot = HOLD_BANK_PLACES - 1; slot >= 0; slot--) begin
+        if (!held_q[bank * HOLD_BANK_PLACES + slot] && !reserved_q[bank * HOLD_BANK_PLACES + slot]
+            && !pending[bank * HOLD_BANK_PLACES + slot]) begin
+          bank_free[bank]  = 1'b1;
+          bank_place[bank] = HOLD_PLACE_BITS'(bank * HOLD_BANK_PLACES + slot);
         end
       end
     end
   end
 
   always_comb begin
-    for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-      complete[entry] = 1'b0;
-      for (int port = 0; port < PORTS; port++) begin
-        if (completions[port].valid && (completions[port].line == line_q[entry]))
-          complete[entry] = valid_q[entry];
+    for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
+      logic [BANK_BITS-1:0] bank;
+      bank                   = BANK_BITS'(engine) + rotation_q;
+      victim_allowed[engine] = bank_free[bank];
+      victim_place[engine]   = bank_place[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      rotation_q <= '0;
+    else
+      rotation_q <= rotation_q + 1'b1;
+  end
+
+  // ==========================================================================
+  // Place updates
+  // ==========================================================================
+
+  // A reservation is recorded a cycle after the victim leaves, so the
+  // crossbar's choice stops at a register. Its place is kept out of the
+  // offers in the meantime.
+
+  logic [HOLD_PLACES-1:0]                 settle;
+  logic [HOLD_PLACES-1:0]                 write;
+  logic [HOLD_PLACES-1:0][LINE_BITS-1:0]  write_line;
+  logic [HOLD_PLACES-1:0]                 complete;
+
+  always_comb begin
+    for (int place = 0; place < HOLD_PLACES; place++) begin
+      pending[place]    = 1'b0;
+      settle[place]     = 1'b0;
+      write[place]      = 1'b0;
+      write_line[place] = '0;
+      for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
+        if (forwarded_q[engine] && (forwarded_place_q[engine] == HOLD_PLACE_BITS'(place)))
+          pending[place] = 1'b1;
+        if (insert_done[engine] && (insert_place[engine] == HOLD_PLACE_BITS'(place))) begin
+          settle[place]     = 1'b1;
+          write[place]      = displaced[engine].valid;
+          write_line[place] = displaced[engine].line;
+        end
       end
     end
   end
 
-  assign valid_next = (valid_q & ~complete) | write;
-
-  // ==========================================================================
-  // Reservations
-  // ==========================================================================
-
-  logic [COUNT_BITS-1:0] reserved_next;
-  logic [COUNT_BITS-1:0] used_next;
-
   always_comb begin
-    reserved_next = reserved_q;
-    for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
-      reserved_next = reserved_next + COUNT_BITS'(victim_forwarded[engine]) - COUNT_BITS'(insert_done[engine]);
-    end
-    used_next = reserved_next;
-    for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-      used_next = used_next + COUNT_BITS'(valid_next[entry]);
+    for (int place = 0; place < HOLD_PLACES; place++) begin
+      complete[place] = 1'b0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (completions[port].valid && (completions[port].line == line_q[place]))
+          complete[place] = held_q[place];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_q    <= '0;
-      reserved_q <= '0;
-      free_q     <= COUNT_BITS'(HOLD_PLACES);
+      held_q      <= '0;
+      reserved_q  <= '0;
+      forwarded_q <= '0;
     end else begin
-      valid_q    <= valid_next;
-      reserved_q <= reserved_next;
-      free_q     <= COUNT_BITS'(HOLD_PLACES) - used_next;
+      held_q      <= (held_q & ~complete) | write;
+      reserved_q  <= (reserved_q & ~settle) | pending;
+      forwarded_q <= victim_forwarded;
     end
   end
 
-  // Engine i may take a place only if one is left after engines below it
-  always_comb begin
-    for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
-      victim_allowed[engine] = (free_q > COUNT_BITS'(engine));
-    end
+  always_ff @(posedge clk) begin
+    forwarded_place_q <= victim_place;
   end
 
-  for (genvar entry = 0; entry < HOLD_PLACES; entry++) begin : g_entry
-    logic entry_clk;
+  for (genvar place = 0; place < HOLD_PLACES; place++) begin : g_place
+    logic place_clk;
 
     kdir_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write[entry]),
+      .enable      (write[place]),
       .reset       (reset),
       .test_enable (test_enable),
-      .gated_clk   (entry_clk)
+      .gated_clk   (place_clk)
     );
 
-    logic [LINE_BITS-1:0] entry_q;
+    logic [LINE_BITS-1:0] place_q;
 
-    always_ff @(posedge entry_clk) begin
-      entry_q <= write_line[entry];
+    always_ff @(posedge place_clk) begin
+      place_q <= write_line[place];
     end
 
-    assign line_q[entry] = entry_q;
+    assign line_q[place] = place_q;
 
-    assign entries[entry].valid = valid_q[entry];
-    assign entries[entry].line  = line_q[entry];
+    assign entries[place].valid = held_q[place];
+    assign entries[place].line  = line_q[place];
+    assign keys[place].valid    = held_q[place];
+    assign keys[place].key      = hold_key(line_q[place]);
   end
 
   // ==========================================================================
@@ -147,17 +171,19 @@ module kdir_hold_list
       reset_seen_q <= 1'b1;
   end
 
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) reserved_q <= COUNT_BITS'(HOLD_PLACES));
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) free_q <= COUNT_BITS'(HOLD_PLACES));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (held_q & reserved_q) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (settle & ~reserved_q) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (pending & (held_q | reserved_q)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (settle & pending) == '0);
 
-  for (genvar engine = 0; engine < SLICES_PER_ROW; engine++) begin : g_reserved
+  for (genvar engine = 0; engine < SLICES_PER_ROW; engine++) begin : g_engine
     assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(displaced[engine].valid) || (insert_done[engine]));
   end
 
   for (genvar first = 0; first < HOLD_PLACES; first++) begin : g_unique
     for (genvar second = first + 1; second < HOLD_PLACES; second++) begin : g_pair
       assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
-        !(valid_q[first] && valid_q[second]) || (line_q[first] != line_q[second]));
+        !(held_q[first] && held_q[second]) || (line_q[first] != line_q[second]));
     end
   end
 `endif

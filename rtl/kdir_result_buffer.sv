@@ -6,7 +6,10 @@
 module kdir_result_buffer
   import kdir_pkg::*;
   import kdir_top_pkg::*;
-(
+#(
+  // Home results never carry a line, so their entries leave it out
+  parameter bit CARRY_LINE = 1'b1
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        test_enable,
@@ -50,11 +53,23 @@ module kdir_result_buffer
   // Entries, clocked only when written
   // ==========================================================================
 
+  localparam int LINE_WIDTH = CARRY_LINE ? LINE_BITS : 1;
+
+  typedef struct packed {
+    logic [2:0]             result;
+    logic [TICKET_BITS-1:0] ticket;
+    logic [1:0]             state;
+    logic [SHARER_BITS-1:0] sharers;
+    logic                   corrected;
+    logic                   fatal;
+    logic [LINE_WIDTH-1:0]  line;
+  } stored_t;
+
   response_t [RESULT_BUFFER_DEPTH-1:0] entry_q;
 
   for (genvar slot = 0; slot < RESULT_BUFFER_DEPTH; slot++) begin : g_entry
-    logic      entry_clk;
-    response_t stored_q;
+    logic    entry_clk;
+    stored_t stored_q;
 
     kdir_clock_gate u_gate (
       .clk         (clk),
@@ -65,10 +80,26 @@ module kdir_result_buffer
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_q <= direct;
+      stored_q.result    <= direct.result;
+      stored_q.ticket    <= direct.ticket;
+      stored_q.state     <= direct.state;
+      stored_q.sharers   <= direct.sharers;
+      stored_q.corrected <= direct.corrected;
+      stored_q.fatal     <= direct.fatal;
+      stored_q.line      <= CARRY_LINE ? LINE_WIDTH'(direct.line) : '0;
     end
 
-    assign entry_q[slot] = stored_q;
+    always_comb begin
+      entry_q[slot]           = '0;
+      entry_q[slot].valid     = 1'b1;
+      entry_q[slot].result    = stored_q.result;
+      entry_q[slot].ticket    = stored_q.ticket;
+      entry_q[slot].state     = stored_q.state;
+      entry_q[slot].sharers   = stored_q.sharers;
+      entry_q[slot].corrected = stored_q.corrected;
+      entry_q[slot].fatal     = stored_q.fatal;
+      entry_q[slot].line      = CARRY_LINE ? LINE_BITS'(stored_q.line) : '0;
+    end
   end
 
   // The buffered result is older than the engine's current one

@@ -112,31 +112,43 @@ module kdir_strip
   // Hold lists seen by this strip
   // ==========================================================================
 
-  // The other strip's list arrives one cycle late. A line it entered in the
-  // last cycle can pass a dispatch check here, and is then caught when the
-  // probe result is checked against that strip's own list.
-  hold_entry_t [HOLD_PLACES-1:0]   other_holds_q;
+  // The other strip's list arrives one cycle late, as keys. A line it
+  // entered in the last cycle can pass a dispatch check here, and is then
+  // caught when the probe is checked against that strip's own list.
+  hold_key_t   [HOLD_PLACES-1:0]   own_keys;
+  hold_key_t   [HOLD_PLACES-1:0]   other_keys_q;
+  hold_key_t   [2*HOLD_PLACES-1:0] all_keys;
   hold_entry_t [2*HOLD_PLACES-1:0] all_holds;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-        other_holds_q[entry].valid <= 1'b0;
+        other_keys_q[entry].valid <= 1'b0;
       end
     end else begin
       for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-        other_holds_q[entry].valid <= other_holds[entry].valid;
+        other_keys_q[entry].valid <= other_holds[entry].valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-      other_holds_q[entry].line <= other_holds[entry].line;
+      other_keys_q[entry].key <= hold_key(other_holds[entry].line);
     end
   end
 
-  assign all_holds = {other_holds_q, own_holds};
+  assign all_keys = {other_keys_q, own_keys};
+
+  // The mesh ports compare set indices only
+  always_comb begin
+    for (int entry = 0; entry < HOLD_PLACES; entry++) begin
+      all_holds[entry]                     = own_holds[entry];
+      all_holds[HOLD_PLACES + entry]       = '0;
+      all_holds[HOLD_PLACES + entry].valid = other_keys_q[entry].valid;
+      all_holds[HOLD_PLACES + entry].line  = LINE_BITS'(other_keys_q[entry].key);
+    end
+  end
 
   // ==========================================================================
   // Arrival order
@@ -205,19 +217,9 @@ module kdir_strip
 
   logic [SLICES_PER_ROW-1:0][PORTS-1:0]              slice_arrival_admitted;
   logic [SLICES_PER_ROW-1:0][PORTS-1:0]              slice_offer_accepted;
-  logic [SLICES_PER_ROW-1:0]                         fill_valid;
-  logic [SLICES_PER_ROW-1:0]                         fill_release;
-  logic [SLICES_PER_ROW-1:0][1:0]                    fill_place;
-  logic [SLICES_PER_ROW-1:0][1:0]                    fill_state;
-  logic [SLICES_PER_ROW-1:0][SHARER_BITS-1:0]        fill_sharers;
-  logic [SLICES_PER_ROW-1:0]                         fill_taken;
   logic [SLICES_PER_ROW-1:0]                         table_request;
-  logic [SLICES_PER_ROW-1:0][1:0]                    table_request_place;
-  logic [SLICES_PER_ROW-1:0][TICKET_BITS-1:0]        table_request_ticket;
-  logic [SLICES_PER_ROW-1:0]                         table_request_fills;
   logic [SLICES_PER_ROW-1:0]                         table_grant;
-  logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0]      place_done;
-  logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0]      place_returned;
+  logic [SLICES_PER_ROW-1:0][1:0]                    table_release;
   hold_entry_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0] held_lines;
   logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0]        held_clear;
 
@@ -260,19 +262,10 @@ module kdir_strip
       .victim_state          (victim_state[index]),
       .victim_sharers        (victim_sharers[index]),
       .spill_masks           (spill_masks),
-      .fill_valid            (fill_valid[index]),
-      .fill_release          (fill_release[index]),
-      .fill_place            (fill_place[index]),
-      .fill_state            (fill_state[index]),
-      .fill_sharers          (fill_sharers[index]),
-      .fill_taken            (fill_taken[index]),
       .table_request         (table_request[index]),
-      .table_request_place   (table_request_place[index]),
-      .table_request_ticket  (table_request_ticket[index]),
-      .table_request_fills   (table_request_fills[index]),
       .table_grant           (table_grant[index]),
-      .place_done            (place_done[index]),
-      .place_returned        (place_returned[index]),
+      .table_release         (table_release[index]),
+      .probe_events          (probe_events),
       .held_lines            (held_lines[index]),
       .held_clear            (held_clear[index]),
       .back_busy             (back_busy),
@@ -297,33 +290,19 @@ module kdir_strip
   // Probe-ordering table bank
   // ==========================================================================
 
-  kdir_table_bank #(
-    .ROW (ROW)
-  ) u_table (
-    .clk            (clk),
-    .reset          (reset),
-    .test_enable    (test_enable),
-    .request        (table_request),
-    .request_place  (table_request_place),
-    .request_ticket (table_request_ticket),
-    .request_fills  (table_request_fills),
-    .grant          (table_grant),
-    .probe_events   (probe_events),
-    .fill_valid     (fill_valid),
-    .fill_release   (fill_release),
-    .fill_place     (fill_place),
-    .fill_state     (fill_state),
-    .fill_sharers   (fill_sharers),
-    .fill_taken     (fill_taken),
-    .place_done     (place_done),
-    .place_returned (place_returned)
+  kdir_table_bank u_table (
+    .clk           (clk),
+    .reset         (reset),
+    .request       (table_request),
+    .grant         (table_grant),
+    .release_entry (table_release)
   );
 
   kdir_hold_check u_hold_check (
     .clk     (clk),
     .reset   (reset),
     .waiting (held_lines),
-    .holds   (all_holds),
+    .holds   (all_keys),
     .clear   (held_clear)
   );
 
@@ -333,6 +312,8 @@ module kdir_strip
 
   logic [SLICES_PER_ROW-1:0][SLICES-1:0]  output_taken;
   logic [SLICES_PER_ROW-1:0]              victim_allowed;
+  logic [SLICES_PER_ROW-1:0][HOLD_PLACE_BITS-1:0] victim_place;
+  logic [SLICES_PER_ROW-1:0][HOLD_PLACE_BITS-1:0] insert_place;
   logic [SLICES_PER_ROW-1:0]              victim_forwarded;
   logic [SLICES_PER_ROW-1:0]              insert_done;
   hold_entry_t [SLICES_PER_ROW-1:0]       displaced;
@@ -349,6 +330,7 @@ module kdir_strip
       .forwards               (forwards),
       .forward_taken          (output_taken[index]),
       .victim_allowed         (victim_allowed[index]),
+      .victim_place           (victim_place[index]),
       .victim_forwarded       (victim_forwarded[index]),
       .spill_valid            (spill_valid[index]),
       .spill_command          (spill_command[index]),
@@ -371,8 +353,9 @@ module kdir_strip
       .displaced_line         (displaced_line[index]),
       .displaced_state        (displaced_state[index]),
       .displaced_sharers      (displaced_sharers[index]),
-      .holds                  (own_holds),
+      .holds                  (own_keys),
       .insert_done            (insert_done[index]),
+      .insert_place           (insert_place[index]),
       .displaced              (displaced[index]),
       .candidate              (own_spill_candidates[index]),
       .candidate_taken        (own_taken[SLICES + SLICE] || other_taken[SLICES + SLICE]),
@@ -397,11 +380,14 @@ module kdir_strip
     .reset            (reset),
     .test_enable      (test_enable),
     .victim_allowed   (victim_allowed),
+    .victim_place     (victim_place),
     .victim_forwarded (victim_forwarded),
     .insert_done      (insert_done),
+    .insert_place     (insert_place),
     .displaced        (displaced),
     .completions      (completions),
-    .entries          (own_holds)
+    .entries          (own_holds),
+    .keys             (own_keys)
   );
 
 endmodule

@@ -30,6 +30,17 @@ package kdir_top_pkg;
   // Arrival order numbers per slice, wide enough for every credit in flight
   localparam int ORDER_BITS          = 6;
 
+  // Hold places of a row stand in four banks, and each engine is offered the
+  // lowest free place of one bank, rotating every cycle.
+  localparam int HOLD_BANKS          = 4;
+  localparam int HOLD_BANK_PLACES    = HOLD_PLACES / HOLD_BANKS;
+  localparam int HOLD_PLACE_BITS     = $clog2(HOLD_PLACES);
+
+  // Membership checks of the hold lists compare the set index and the low
+  // tag bits only. A false match returns or delays a lookup, never more;
+  // completions free a place on the whole line.
+  localparam int HOLD_KEY_BITS       = 20;
+
   // ==========================================================================
   // Ticket layout
   // ==========================================================================
@@ -59,18 +70,18 @@ package kdir_top_pkg;
     logic                   held;
   } arrival_t;
 
-  // Probe or victim registered at a home slice's crossbar input
+  // Probe or victim registered at a home slice's crossbar input. A victim's
+  // data is its state and sharers, a probe's its opcode and core in the low
+  // bits; the home slice is the crossbar input's own number.
+  localparam int FORWARD_DATA_BITS   = 2 + SHARER_BITS;
+
   typedef struct packed {
-    logic                   valid;
-    logic                   insert;
-    logic [SLICE_BITS-1:0]  destination;
-    logic [SLICE_BITS-1:0]  home;
-    logic [LINE_BITS-1:0]   line;
-    logic [1:0]             opcode;
-    logic [CORE_BITS-1:0]   core;
-    logic [TICKET_BITS-1:0] ticket;
-    logic [1:0]             state;
-    logic [SHARER_BITS-1:0] sharers;
+    logic                         valid;
+    logic                         insert;
+    logic [SLICE_BITS-1:0]        destination;
+    logic [LINE_BITS-1:0]         line;
+    logic [TICKET_BITS-1:0]       ticket;
+    logic [FORWARD_DATA_BITS-1:0] data;
   } forward_t;
 
   // Result for a mesh port: a response, or a back-invalidation with its line
@@ -110,6 +121,12 @@ package kdir_top_pkg;
     logic [LINE_BITS-1:0]   line;
   } hold_entry_t;
 
+  // Held line as seen by the membership checks
+  typedef struct packed {
+    logic                     valid;
+    logic [HOLD_KEY_BITS-1:0] key;
+  } hold_key_t;
+
   // ==========================================================================
   // Ticket helpers
   // ==========================================================================
@@ -121,6 +138,12 @@ package kdir_top_pkg;
   function automatic logic [PAIR_BITS-1:0] ticket_pair(input logic [TICKET_BITS-1:0] ticket);
     return ticket[TICKET_PAIR_LSB +: PAIR_BITS];
   endfunction
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic [HOLD_KEY_BITS-1:0] hold_key(input logic [LINE_BITS-1:0] line);
+    return line[HOLD_KEY_BITS-1:0];
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   function automatic logic is_read(input logic [1:0] opcode);
     return (opcode == OPCODE_READ_SHARED) || (opcode == OPCODE_READ_OWN);
