@@ -61,3 +61,59 @@ ci: reference signoff-function ci-flow ci-top
 ci-flow: flow-ci check-cases signoff-early-slice
 
 ci-top: abstract-slice synth-top signoff-early-top
+
+# ----------------------------------------------------------------------------
+# Own measurements
+# ----------------------------------------------------------------------------
+# MEASURE_LEVEL is kdir_slice or kdir, MEASURE_RESULTS its results folder and
+# MEASURE_STAGE the database read. At the top the slice's own database stands
+# in for the module kdir_slice in the scan simulation. Nothing here runs the flow.
+MEASURE_LEVEL         ?= kdir_slice
+MEASURE_RESULTS       ?= $(if $(filter kdir,$(MEASURE_LEVEL)),$(TOP_RESULTS),$(SLICE_RESULTS))
+MEASURE_STAGE         ?= 6_final
+MEASURE_SLICE_RESULTS ?= $(SLICE_RESULTS)
+MEASURE_SLICE_STAGE   ?= 6_final
+MEASURE_SDC           ?= flow/$(MEASURE_LEVEL)_func.sdc
+MEASURE_SPEF_SLOW     ?=
+MEASURE_SPEF_FAST     ?=
+MEASURE_OUT           ?= $(KDIR_BUILD)/measure
+
+MEASURE_ODB       = $(MEASURE_RESULTS)/$(MEASURE_STAGE).odb
+MEASURE_SLOW_LIBS = $(KDIR_SLOW_LIBS) $(if $(filter kdir,$(MEASURE_LEVEL)),$(MEASURE_SLICE_RESULTS)/kdir_slice_slow.lib)
+MEASURE_FAST_LIBS = $(KDIR_fast_LIBS) $(if $(filter kdir,$(MEASURE_LEVEL)),$(MEASURE_SLICE_RESULTS)/kdir_slice_fast.lib)
+
+SCAN_SHIFT    = $(KDIR_PYTHON) scripts/scan_shift.py --threads $(KDIR_CORES)
+CLOCK_REPORT  = KDIR_ODB=$(MEASURE_ODB) KDIR_SDC=$(MEASURE_SDC) $(OPENROAD) -no_splash -exit \
+                -threads $(KDIR_CORES) scripts/clock_report.tcl
+LAYOUT_REPORT = $(KDIR_PYTHON) scripts/layout_report.py
+
+.PHONY: measure measure-scan measure-clock measure-layout measure-cases
+
+measure: measure-scan measure-clock measure-layout
+
+measure-scan:
+	$(SCAN_SHIFT) $(MEASURE_ODB) --out $(MEASURE_OUT)/scan_shift/$(MEASURE_LEVEL)-$(KDIR_VARIANT) \
+	  $(if $(filter kdir,$(MEASURE_LEVEL)),--slice-odb $(MEASURE_SLICE_RESULTS)/$(MEASURE_SLICE_STAGE).odb \
+	  --slice-chains $(MEASURE_SLICE_RESULTS)/scan_chains.json)
+
+# One corner a session, so each corner's arrivals stand alone.
+measure-clock:
+	KDIR_CORNER=slow KDIR_LIBS="$(MEASURE_SLOW_LIBS)" KDIR_SPEF="$(MEASURE_SPEF_SLOW)" $(CLOCK_REPORT)
+	KDIR_CORNER=fast KDIR_LIBS="$(MEASURE_FAST_LIBS)" KDIR_SPEF="$(MEASURE_SPEF_FAST)" $(CLOCK_REPORT)
+
+measure-layout:
+	$(LAYOUT_REPORT) $(MEASURE_ODB)
+
+# Each case damages one input of a slice database, and its script must fail
+# with the message named here. MEASURE_STAGE must be built for the slice.
+measure-cases:
+	$(KDIR_EXPECT_FAIL) "mismatches" -- $(SCAN_SHIFT) $(MEASURE_ODB) \
+	  --case tests/cases/scan_shift_enable_tied_low.tcl --out $(MEASURE_OUT)/cases/scan_enable
+	$(KDIR_EXPECT_FAIL) "scan_chains.json says" -- $(SCAN_SHIFT) $(MEASURE_ODB) \
+	  --case tests/cases/scan_shift_flop_bypassed.tcl --out $(MEASURE_OUT)/cases/scan_bypass
+	$(KDIR_EXPECT_FAIL) "has no scan_in[4]" -- $(SCAN_SHIFT) $(MEASURE_ODB) \
+	  --chains tests/cases/scan_shift_extra_chain.json --out $(MEASURE_OUT)/cases/scan_extra
+	$(KDIR_EXPECT_FAIL) "the tree is not built" -- env KDIR_CASE=tests/cases/clock_tree_bypassed.tcl \
+	  KDIR_CORNER=slow KDIR_LIBS="$(MEASURE_SLOW_LIBS)" $(CLOCK_REPORT)
+	$(KDIR_EXPECT_FAIL) "3 rows" -- $(LAYOUT_REPORT) $(TOP_RESULTS)/3_place.odb \
+	  --case tests/cases/layout_slice_off_row.py

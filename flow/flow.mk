@@ -9,8 +9,10 @@ KDIR_VARIANT ?= base
 KDIR_PYTHON  ?= python3
 OPENROAD     ?= openroad
 
-# Every run is pinned to four threads, so results repeat.
-KDIR_CORES   := 4
+# Every run is pinned to a thread count, so results repeat: four for the
+# slice and eight for the top.
+KDIR_CORES     := 4
+KDIR_TOP_CORES := 8
 
 # The platform assigns DONT_USE_CELLS outright, so it is set on the command line.
 # DFFHQx4 has no scan twin. ICG* may stay: the RTL instantiates its own gates.
@@ -79,7 +81,7 @@ views-slice: final-slice
 # ----------------------------------------------------------------------------
 TOP_WORK    = $(KDIR_BUILD)/kdir
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kdir/$(KDIR_VARIANT)
-TOP_ORFS    = $(KDIR_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kdir/config.mk $(if $(KDIR_RTL_DIR),KDIR_RTL_DIR=$(KDIR_RTL_DIR)) \
+TOP_ORFS    = $(KDIR_ORFS) NUM_CORES=$(KDIR_TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/kdir/config.mk $(if $(KDIR_RTL_DIR),KDIR_RTL_DIR=$(KDIR_RTL_DIR)) \
               WORK_HOME=$(TOP_WORK) KDIR_FLOORPLAN_DIR=$(TOP_WORK)/floorplan-$(KDIR_VARIANT) \
               KDIR_SLICE_RESULTS=$(SLICE_RESULTS)
 
