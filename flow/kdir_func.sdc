@@ -36,10 +36,14 @@ if {[llength $sram_cells]} {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Functional mode: scan shift and test clock gate bypass are off
-set_case_analysis 0 [get_ports scan_en]
-# Functional mode: scan shift and test clock gate bypass are off
-set_case_analysis 0 [get_ports test_mode]
+# The flow leaves both test inputs free (KDIR_FLOW), so that it buffers their nets and
+# repairs hold on the shift paths as well.
+if {![info exists ::env(KDIR_FLOW)]} {
+  # Functional mode: scan shift is off
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: the clock gates' test bypass is off
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # ----------------------------------------------------------------------------
 # Port electrical environment
@@ -49,6 +53,12 @@ if {![info exists ::env(KDIR_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
+
+# The flow builds and repairs clock nets to a tighter slew than the
+# platform's, so that the typical corner stays under 60 ps at the clock pins.
+if {[info exists ::env(KDIR_FLOW)]} {
+  set_max_transition -clock_path 60 [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Mesh stops (clk)

@@ -61,8 +61,13 @@ set status        [get_ports {slice_ready slice_fatal}]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 
-set_input_delay  {*}$outside -max $slice_share [concat $home_inputs $spill_inputs [get_ports core_reset] $core_scan_in]
-set_input_delay  {*}$outside -min 0            [concat $home_inputs $spill_inputs [get_ports core_reset] $core_scan_in]
+set_input_delay  {*}$outside -max $slice_share [concat $home_inputs $spill_inputs $core_scan_in]
+set_input_delay  {*}$outside -min 0            [concat $home_inputs $spill_inputs $core_scan_in]
+
+# core_reset also feeds a ring domain synchroniser under the 1176 ps crossing
+# bound, so it keeps its functional 647 ps outside in this mode too.
+set_input_delay  {*}$outside -max 647 [get_ports core_reset]
+set_input_delay  {*}$outside -min 0   [get_ports core_reset]
 set_output_delay {*}$outside -max $slice_share [concat $home_outputs $spill_outputs $status $core_scan_out]
 set_output_delay {*}$outside -min 0            [concat $home_outputs $spill_outputs $status $core_scan_out]
 

@@ -186,7 +186,7 @@ module kdir
   logic [SLICES-1:0][1:0]                  home_fill_state;
   logic [SLICES-1:0][SHARER_BITS-1:0]      home_fill_sharers;
   logic [SLICES-1:0]                       home_result_valid;
-  logic [SLICES-1:0][2:0]                  home_result_kind;
+  logic [SLICES-1:0][1:0]                  home_result_kind;
   logic [SLICES-1:0][TICKET_BITS-1:0]      home_result_ticket;
   logic [SLICES-1:0]                       home_result_allocated;
   logic [SLICES-1:0][WAY_BITS-1:0]         home_result_way;

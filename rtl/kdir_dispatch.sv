@@ -33,7 +33,7 @@ module kdir_dispatch
   output logic [1:0]                                home_fill_state,
   output logic [SHARER_BITS-1:0]                    home_fill_sharers,
   input  logic                                      home_result_valid,
-  input  logic [2:0]                                home_result_kind,
+  input  logic [1:0]                                home_result_kind,
   input  logic [TICKET_BITS-1:0]                    home_result_ticket,
   input  logic                                      home_result_allocated,
   input  logic [WAY_BITS-1:0]                       home_result_way,

@@ -26,7 +26,7 @@ module kdir_home_engine
 
   // Results
   output logic                      home_result_valid,
-  output logic [2:0]                home_result_kind,
+  output logic [1:0]                home_result_kind,
   output logic [TICKET_BITS-1:0]    home_result_ticket,
   output logic                      home_result_allocated,
   output logic [WAY_BITS-1:0]       home_result_way,
@@ -217,9 +217,9 @@ module kdir_home_engine
   logic [SET_BITS-1:0] lru_write_set;
   logic [NODES-1:0]    lru_write_bits;
 
-  assign lru_write_enable = clear_active | lru_update;
-  assign lru_write_set    = clear_active ? clear_set : s4_set;
-  assign lru_write_bits   = clear_active ? '0 : lru_update_bits;
+  assign lru_write_enable = clear_pending | lru_update;
+  assign lru_write_set    = clear_pending ? clear_set : s4_set;
+  assign lru_write_bits   = clear_pending ? '0 : lru_update_bits;
 
   kdir_slice_lru_array #(
     .WIDTH      (NODES),
@@ -337,7 +337,7 @@ module kdir_home_engine
   logic [WAYS-1:0]        allocate_way;
   logic [WAYS-1:0]        target_way;
   logic [WAY_BITS-1:0]    target_index;
-  logic [2:0]             result_kind;
+  logic [1:0]             result_kind;
   logic [1:0]             prior_state;
   logic [SHARER_BITS-1:0] prior_sharers;
   logic [DATA_BITS-1:0]   replace_data;

@@ -92,10 +92,10 @@ package kdir_pkg;
   localparam logic [1:0] HOME_RELEASE = 2'd2;
 
   // Home engine results
-  localparam logic [2:0] HOME_RESULT_HIT     = 3'd0;
-  localparam logic [2:0] HOME_RESULT_PROBE   = 3'd1;
-  localparam logic [2:0] HOME_RESULT_RETRY   = 3'd2;
-  localparam logic [2:0] HOME_RESULT_REFUSED = 3'd3;
+  localparam logic [1:0] HOME_RESULT_HIT     = 2'd0;
+  localparam logic [1:0] HOME_RESULT_PROBE   = 2'd1;
+  localparam logic [1:0] HOME_RESULT_RETRY   = 2'd2;
+  localparam logic [1:0] HOME_RESULT_REFUSED = 2'd3;
 
   // Spill engine commands and results
   localparam logic       SPILL_PROBE  = 1'b0;

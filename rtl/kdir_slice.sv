@@ -33,7 +33,7 @@ module kdir_slice
 
   // Home engine results
   output logic                          home_result_valid,
-  output logic [2:0]                    home_result_kind,
+  output logic [1:0]                    home_result_kind,
   output logic [TICKET_BITS-1:0]        home_result_ticket,
   output logic                          home_result_allocated,
   output logic [WAY_BITS-1:0]           home_result_way,

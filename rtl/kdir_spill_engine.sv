@@ -198,9 +198,9 @@ module kdir_spill_engine
   logic [SET_BITS-1:0] lru_write_set;
   logic                lru_write_bit;
 
-  assign lru_write_enable = clear_active | lru_update;
-  assign lru_write_set    = clear_active ? clear_set : s4_set;
-  assign lru_write_bit    = clear_active ? 1'b0 : lru_update_bit;
+  assign lru_write_enable = clear_pending | lru_update;
+  assign lru_write_set    = clear_pending ? clear_set : s4_set;
+  assign lru_write_bit    = clear_pending ? 1'b0 : lru_update_bit;
 
   kdir_slice_lru_array #(
     .WIDTH      (1),

@@ -69,7 +69,7 @@ module kdir_strip
   output logic [SLICES_PER_ROW-1:0][1:0]                    home_fill_state,
   output logic [SLICES_PER_ROW-1:0][SHARER_BITS-1:0]        home_fill_sharers,
   input  logic [SLICES_PER_ROW-1:0]                         home_result_valid,
-  input  logic [SLICES_PER_ROW-1:0][2:0]                    home_result_kind,
+  input  logic [SLICES_PER_ROW-1:0][1:0]                    home_result_kind,
   input  logic [SLICES_PER_ROW-1:0][TICKET_BITS-1:0]        home_result_ticket,
   input  logic [SLICES_PER_ROW-1:0]                         home_result_allocated,
   input  logic [SLICES_PER_ROW-1:0][WAY_BITS-1:0]           home_result_way,

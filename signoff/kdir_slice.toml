@@ -21,6 +21,15 @@ input_ns   = [0.0, 0.647]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 4.0
 
+# core_reset reaches a ring-domain synchroniser under the same bound, so in
+# scan shift it keeps the functional 647 ps outside rather than 55% of 10 ns.
+[[timing.port]]
+name       = "core_reset"
+modes      = ["shift"]
+input_ns   = [0.0, 0.647]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
 # Port budgets of the partition: the top's wiring and registers take 55% of
 # each clock's period outside the slice, until the placed top sets them.
 [[timing.port]]
@@ -29,6 +38,38 @@ input_pct  = [0.0, 55.0]
 output_pct = [0.0, 55.0]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 4.0
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings between clk and ring_clk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.core_loaded", "u_config.push_acknowledge", "u_config.snapshot_acknowledge", "u_ring.push_request", "u_ring.snapshot_request"]
+reason = "request and acknowledge levels of the push and snapshot handshakes, each into a two-stage kdir_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_reset"]
+to     = ["u_ring.u_sync.stage1_q"]
+reason = "the core reset clears the ring side's handshake synchronisers through their own two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_reset"]
+to     = ["u_config.u_sync.stage1_q"]
+reason = "the ring reset clears the core side's handshake synchronisers through their own two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.snapshot_payload"]
+to     = ["u_ring.ring_loaded", "u_ring.snapshot_q", "u_ring.way_disable_q"]
+reason = "counter snapshot and core copy held steady while the synchronised snapshot request and acknowledge complete; the ring side loads them only on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.push_payload"]
+to     = ["u_config.g_arm[*].arm_count_q", "u_config.g_arm[*].done_count_q", "u_config.inject_mask", "u_config.u_config_gate.u_icg.ENA", "u_config.way_disable"]
+reason = "configuration held steady from the push request until its acknowledge; the core side loads it only on the synchronised request"
 
 [[macro]]
 name  = "fakeram_256x64"
