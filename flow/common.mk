@@ -9,7 +9,7 @@ KDIR_ROOT := $(abspath $(KDIR_FLOW)/..)
 export PLATFORM            = asap7
 
 # The SDCs leave scan_en and test_mode free and tighten clock slew in the flow
-export KDIR_FLOW           = 1
+export KDIR_IN_FLOW        = 1
 export SYNTH_HDL_FRONTEND  = slang
 
 # ----------------------------------------------------------------------------

@@ -36,9 +36,9 @@ if {[llength $sram_cells]} {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# The flow leaves both test inputs free (KDIR_FLOW), so that it buffers their nets and
+# The flow leaves both test inputs free (KDIR_IN_FLOW), so that it buffers their nets and
 # repairs hold on the shift paths as well.
-if {![info exists ::env(KDIR_FLOW)]} {
+if {![info exists ::env(KDIR_IN_FLOW)]} {
   # Functional mode: scan shift is off
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode: the clock gates' test bypass is off
@@ -56,7 +56,7 @@ set_load 4 [all_outputs]
 
 # The flow builds and repairs clock nets to a tighter slew than the
 # platform's, so that the typical corner stays under 60 ps at the clock pins.
-if {[info exists ::env(KDIR_FLOW)]} {
+if {[info exists ::env(KDIR_IN_FLOW)]} {
   set_max_transition -clock_path 60 [all_clocks]
 }
 
