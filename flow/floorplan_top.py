@@ -21,7 +21,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs and the slice abstract")
     parser.add_argument("--out", required=True)
     parser.add_argument("--strip", type=float, default=30.0, help="least strip height, um")
-    parser.add_argument("--strip-utilisation", type=float, default=0.60,
+    # Placement repair added 21% to the top's cell area and the clock tree
+    # more, and at a 60% start the tree's legalisation found no room.
+    parser.add_argument("--strip-utilisation", type=float, default=0.45,
                         help="share of the strips that the top's cells may take")
     parser.add_argument("--channel", type=float, default=12.0, help="channel between slices, um")
     parser.add_argument("--margin", type=float, default=2.16)

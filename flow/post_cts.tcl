@@ -11,7 +11,13 @@ read_sdc $::env(KDIR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# KDIR_HOLD_ONLY marks a trial pass to the layout that repairs hold alone,
+# for a design whose setup misses are left to the RTL.
+if {[info exists ::env(KDIR_HOLD_ONLY)]} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 global_connect
 check_placement -verbose

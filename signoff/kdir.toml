@@ -7,10 +7,14 @@ include = "signoff/kdir.limits.toml"
 design  = "designs/kdir.json"
 patience = 4
 
+# The flow variant whose results are judged (KDIR_VARIANT of the flow)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/kdir/results/asap7/kdir/base/1_2_yosys.v"
-odb   = "build/kdir/results/asap7/kdir/base/6_final.odb"
-gds   = "build/kdir/results/asap7/kdir/base/6_final.gds"
+synth = "build/kdir/results/asap7/kdir/$variant/1_2_yosys.v"
+odb   = "build/kdir/results/asap7/kdir/$variant/6_final.odb"
+gds   = "build/kdir/results/asap7/kdir/$variant/6_final.gds"
 
 # Scan shift runs every port at 10 ns with the same shares of the period as
 # the functional budgets: 65% outside for the mesh ports, 45% for the ring.
@@ -50,9 +54,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "kdir_slice"
-lef  = "build/kdir_slice/results/asap7/kdir_slice/base/kdir_slice.lef"
-gds  = "build/kdir_slice/results/asap7/kdir_slice/base/6_final.gds"
-lib  = { slow = "build/kdir_slice/results/asap7/kdir_slice/base/kdir_slice_slow.lib", fast = "build/kdir_slice/results/asap7/kdir_slice/base/kdir_slice_fast.lib", typical = "build/kdir_slice/results/asap7/kdir_slice/base/kdir_slice_typical.lib" }
+lef  = "build/kdir_slice/results/asap7/kdir_slice/$variant/kdir_slice.lef"
+gds  = "build/kdir_slice/results/asap7/kdir_slice/$variant/6_final.gds"
+lib  = { slow = "build/kdir_slice/results/asap7/kdir_slice/$variant/kdir_slice_slow.lib", fast = "build/kdir_slice/results/asap7/kdir_slice/$variant/kdir_slice_fast.lib", typical = "build/kdir_slice/results/asap7/kdir_slice/$variant/kdir_slice_typical.lib" }
 
 [[mode]]
 name = "func"

@@ -7,10 +7,14 @@ include = "signoff/kdir_slice.limits.toml"
 design  = "designs/kdir_slice.json"
 patience = 3
 
+# The flow variant whose results are judged (KDIR_VARIANT of the flow)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/kdir_slice/results/asap7/kdir_slice/base/1_2_yosys.v"
-odb   = "build/kdir_slice/results/asap7/kdir_slice/base/6_final.odb"
-gds   = "build/kdir_slice/results/asap7/kdir_slice/base/6_final.gds"
+synth = "build/kdir_slice/results/asap7/kdir_slice/$variant/1_2_yosys.v"
+odb   = "build/kdir_slice/results/asap7/kdir_slice/$variant/6_final.odb"
+gds   = "build/kdir_slice/results/asap7/kdir_slice/$variant/6_final.gds"
 
 # ring_reset also reaches a core-domain synchroniser under the 1.176 ns
 # crossing bound, so the top drives it from a register beside the slice and
