@@ -1,6 +1,6 @@
 // ============================================================================
 // kdir_tb_sweeps.svh
-// Pseudo-LRU, ECC column and FIRST_FATAL sweeps
+// Pseudo-LRU, ECC, FIRST_FATAL and response place sweeps
 // ============================================================================
 
   // ==========================================================================
@@ -33,123 +33,139 @@
   // Pseudo-LRU sweep
   // ==========================================================================
 
-  // Every set of one home slice and of one spill slice. A batch holds one set
-  // of each group of 32, so a write that lands in another set of the same
-  // group of pseudo-LRU flops leaves a tested set constant for its whole
-  // batch, and a constant tree or spill bit picks the same way twice.
-  task sweep_lru(int home);
+  // Every set of every home slice and every spill slice. Home slice h sends
+  // its victims to spill slice h XOR offset, so that each spill set takes
+  // victims of one home set only. A batch holds one set of each group of 32,
+  // so a write that lands in another set of the same group of pseudo-LRU
+  // flops leaves a tested set constant for its whole batch, and a constant
+  // tree or spill bit picks the same way twice. The batches are split
+  // between two runs to keep each run short.
+  task sweep_lru(int first_batch, int batches);
     logic [9:0]           disables  [SLICES];
-    line_list_t           lines     [SWEEP_SETS];
-    logic [LINE_BITS-1:0] in_way    [SWEEP_SETS][PRIMARY];
-    logic [LINE_BITS-1:0] in_spill  [SWEEP_SETS][SPILL_WAYS];
-    logic [LINE_BITS-1:0] displaced [SWEEP_SETS][SWEEP_LINES];
+    line_list_t           lines     [SLICES][SWEEP_SETS];
+    logic [LINE_BITS-1:0] in_way    [SLICES][SWEEP_SETS][PRIMARY];
+    logic [LINE_BITS-1:0] in_spill  [SLICES][SWEEP_SETS][SPILL_WAYS];
+    logic [LINE_BITS-1:0] displaced [SLICES][SWEEP_SETS][SWEEP_LINES];
     logic [LINE_BITS-1:0] victim;
-    logic [7:0]           bits      [SWEEP_SETS];
-    int                   older     [SWEEP_SETS];
-    Request               reads     [SWEEP_SETS][SWEEP_LINES];
-    logic [LINE_BITS-1:0] last_home  [SWEEP_SETS];
-    logic [LINE_BITS-1:0] last_spill [SWEEP_SETS];
+    logic [7:0]           bits      [SLICES][SWEEP_SETS];
+    int                   older     [SLICES][SWEEP_SETS];
+    Request               reads     [SLICES][SWEEP_SETS][SWEEP_LINES];
+    logic [LINE_BITS-1:0] last_home  [SLICES][SWEEP_SETS];
+    logic [LINE_BITS-1:0] last_spill [SLICES][SWEEP_SETS];
     Request               step[$];
     BackInval             back;
+    int                   offset;
     int                   way;
     int                   set;
-    int                   spill;
 
-    spill = (home + 1 + rand_below(SLICES - 1)) % SLICES;
+    offset = 1 + rand_below(SLICES - 1);
     no_disables(disables);
     configure_after_core_reset(disables, 1'b0);
 
-    for (int batch = 0; batch < SWEEP_BATCHES; batch++) begin
-      for (int k = 0; k < SWEEP_SETS; k++) begin
-        set          = batch + SWEEP_BATCHES * k;
-        lines[k]     = lines_of_set(set, home, spill, SWEEP_LINES);
-        bits[k]      = '0;
-        older[k]     = 0;
-        in_spill[k][0] = '0;
-        in_spill[k][1] = '0;
-        foreach (lines[k][i])
-          displaced[k][i] = '0;
-      end
+    // Prompt completions keep the displacing steps short
+    completion_delay = 2;
+
+    for (int batch = first_batch; batch < first_batch + batches; batch++) begin
+      for (int h = 0; h < SLICES; h++)
+        for (int k = 0; k < SWEEP_SETS; k++) begin
+          set               = batch + SWEEP_BATCHES * k;
+          lines[h][k]       = lines_of_set(set, h, h ^ offset, SWEEP_LINES);
+          bits[h][k]        = '0;
+          older[h][k]       = 0;
+          in_spill[h][k][0] = '0;
+          in_spill[h][k][1] = '0;
+          foreach (lines[h][k][i])
+            displaced[h][k][i] = '0;
+        end
 
       // Fill the ways in order, then four reads that each displace one entry
       for (int i = 0; i < SWEEP_LINES; i++) begin
         step.delete();
-        for (int k = 0; k < SWEEP_SETS; k++) begin
-          reads[k][i] = push(k % PORTS, OPCODE_READ_SHARED, any_free_core(lines[k][i]), lines[k][i]);
-          step.push_back(reads[k][i]);
-        end
+        for (int h = 0; h < SLICES; h++)
+          for (int k = 0; k < SWEEP_SETS; k++) begin
+            reads[h][k][i] = push((h + k) % PORTS, OPCODE_READ_SHARED,
+                                  any_free_core(lines[h][k][i]), lines[h][k][i]);
+            step.push_back(reads[h][k][i]);
+          end
         answer_all(step);
 
         // Before the last read, a hit in the set one below, which shares the
         // pseudo-LRU group of both arrays and leaves its spill way 1 newer,
         // so a tested set must hold its bits while its neighbours are written
-        if (i == SWEEP_LINES - 2 && batch > 0) begin
+        if (i == SWEEP_LINES - 2 && batch > first_batch) begin
           wait_quiet();
           step.delete();
-          for (int k = 0; k < SWEEP_SETS; k++) begin
-            step.push_back(sweep_query((k + 1) % PORTS, last_home[k]));
-            step.push_back(sweep_query((k + 2) % PORTS, last_spill[k]));
-          end
+          for (int h = 0; h < SLICES; h++)
+            for (int k = 0; k < SWEEP_SETS; k++) begin
+              step.push_back(sweep_query((h + k + 1) % PORTS, last_home[h][k]));
+              step.push_back(sweep_query((h + k + 2) % PORTS, last_spill[h][k]));
+            end
           answer_all(step);
         end
 
         // Expected home victim and spill placement
-        for (int k = 0; k < SWEEP_SETS; k++) begin
-          if (i < PRIMARY) begin
-            in_way[k][i] = lines[k][i];
-            bits[k]      = plru_touch(bits[k], i);
-            continue;
+        for (int h = 0; h < SLICES; h++)
+          for (int k = 0; k < SWEEP_SETS; k++) begin
+            if (i < PRIMARY) begin
+              in_way[h][k][i] = lines[h][k][i];
+              bits[h][k]      = plru_touch(bits[h][k], i);
+              continue;
+            end
+            way                = plru_victim(bits[h][k]);
+            victim             = in_way[h][k][way];
+            in_way[h][k][way]  = lines[h][k][i];
+            bits[h][k]         = plru_touch(bits[h][k], way);
+            if (in_spill[h][k][0] == '0)
+              way = 0;
+            else if (in_spill[h][k][1] == '0)
+              way = 1;
+            else
+              way = older[h][k];
+            displaced[h][k][i]  = in_spill[h][k][way];
+            in_spill[h][k][way] = victim;
+            older[h][k]         = 1 - way;
           end
-          way          = plru_victim(bits[k]);
-          victim       = in_way[k][way];
-          in_way[k][way] = lines[k][i];
-          bits[k]      = plru_touch(bits[k], way);
-          if (in_spill[k][0] == '0)
-            way = 0;
-          else if (in_spill[k][1] == '0)
-            way = 1;
-          else
-            way = older[k];
-          displaced[k][i] = in_spill[k][way];
-          in_spill[k][way] = victim;
-          older[k]         = 1 - way;
-        end
       end
       wait_quiet();
 
       // The two displaced spill entries left as back-invalidations
-      for (int k = 0; k < SWEEP_SETS; k++)
-        for (int i = PRIMARY; i < SWEEP_LINES; i++) begin
-          if (displaced[k][i] == '0) begin
-            if (reads[k][i].issued.caused_all.size() != 0)
-              fail($sformatf("lru sweep, set %0d: %s displaced %s from a spill set with a free way",
-                             batch + SWEEP_BATCHES * k, reads[k][i].issued.describe(),
-                             reads[k][i].issued.caused_all[0].describe()));
-            continue;
+      for (int h = 0; h < SLICES; h++)
+        for (int k = 0; k < SWEEP_SETS; k++)
+          for (int i = PRIMARY; i < SWEEP_LINES; i++) begin
+            if (displaced[h][k][i] == '0) begin
+              if (reads[h][k][i].issued.caused_all.size() != 0)
+                fail($sformatf("lru sweep, home %0d set %0d: %s displaced %s from a spill set with a free way",
+                               h, batch + SWEEP_BATCHES * k, reads[h][k][i].issued.describe(),
+                               reads[h][k][i].issued.caused_all[0].describe()));
+              continue;
+            end
+            back = reads[h][k][i].issued.caused_line(displaced[h][k][i]);
+            if (back == null || reads[h][k][i].issued.caused_all.size() != 1)
+              fail($sformatf("lru sweep, home %0d set %0d: %s caused %0d back-invalidations, expected one of line 0x%08h%s",
+                             h, batch + SWEEP_BATCHES * k, reads[h][k][i].issued.describe(),
+                             reads[h][k][i].issued.caused_all.size(), displaced[h][k][i],
+                             reads[h][k][i].issued.caused_all.size() > 0 ?
+                               $sformatf(" (saw %s)", reads[h][k][i].issued.caused_all[0].describe()) : ""));
           end
-          back = reads[k][i].issued.caused_line(displaced[k][i]);
-          if (back == null || reads[k][i].issued.caused_all.size() != 1)
-            fail($sformatf("lru sweep, set %0d: %s caused %0d back-invalidations, expected one of line 0x%08h%s",
-                           batch + SWEEP_BATCHES * k, reads[k][i].issued.describe(),
-                           reads[k][i].issued.caused_all.size(), displaced[k][i],
-                           reads[k][i].issued.caused_all.size() > 0 ?
-                             $sformatf(" (saw %s)", reads[k][i].issued.caused_all[0].describe()) : ""));
-        end
 
       // The last two victims sit in spill
       step.delete();
-      for (int k = 0; k < SWEEP_SETS; k++)
-        for (int w = 0; w < SPILL_WAYS; w++)
-          step.push_back(sweep_query((k + w) % PORTS, in_spill[k][w]));
+      for (int h = 0; h < SLICES; h++)
+        for (int k = 0; k < SWEEP_SETS; k++)
+          for (int w = 0; w < SPILL_WAYS; w++)
+            step.push_back(sweep_query((h + k + w) % PORTS, in_spill[h][k][w]));
       foreach (step[i])
         expect_place(step[i], RESULT_HIT_SPILL,
-                     $sformatf("lru sweep, set %0d", batch + SWEEP_BATCHES * (i / SPILL_WAYS)));
+                     $sformatf("lru sweep, home %0d set %0d", i / (SWEEP_SETS * SPILL_WAYS),
+                               batch + SWEEP_BATCHES * ((i / SPILL_WAYS) % SWEEP_SETS)));
       wait_quiet();
-      for (int k = 0; k < SWEEP_SETS; k++) begin
-        last_home[k]  = in_way[k][0];
-        last_spill[k] = in_spill[k][1];
-      end
+      for (int h = 0; h < SLICES; h++)
+        for (int k = 0; k < SWEEP_SETS; k++) begin
+          last_home[h][k]  = in_way[h][k][0];
+          last_spill[h][k] = in_spill[h][k][1];
+        end
     end
+    completion_delay = 24;
     case_pass("lru_sweep");
   endtask
 
@@ -314,33 +330,76 @@
   endtask
 
   // ==========================================================================
+  // Ring steps for every slice at once
+  // ==========================================================================
+
+  // INJECT_LOW and INJECT_HIGH of every slice, then the arm bits of the
+  // chosen slices
+  task arm_slices(bit [SLICES-1:0] chosen, bit spill_engine, logic [63:0] mask, bit new_mask);
+    for (int s = 0; s < SLICES; s++) begin
+      if (new_mask) begin
+        void'(ring_post(1'b1, node_of_slice(s), 4, mask[31:0], 0, '0));
+        void'(ring_post(1'b1, node_of_slice(s), 5, mask[63:32], 0, '0));
+      end
+      if (chosen[s])
+        void'(ring_post(1'b1, node_of_slice(s), 6, spill_engine ? 32'd2 : 32'd1, 0, '0));
+    end
+    ring_settle();
+    for (int s = 0; s < SLICES; s++)
+      if (chosen[s])
+        inject_control_known[s] = 1'b0;
+  endtask
+
+  // Arm bits read back clear, then both counters of every slice
+  task check_all_slices();
+    RingOp ops[$];
+    ring_tick(20);
+    for (int s = 0; s < SLICES; s++) begin
+      ops.push_back(ring_post(1'b0, node_of_slice(s), 6, rand32(), 1, '0));
+      ops.push_back(ring_post(1'b0, node_of_slice(s), 1, rand32(), 1, expected_corrected[s]));
+      ops.push_back(ring_post(1'b0, node_of_slice(s), 2, rand32(), 1, expected_fatal[s]));
+    end
+    foreach (ops[i])
+      ring_wait(ops[i]);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_inject_control[s]  = '0;
+      inject_control_known[s] = 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
   // FIRST_FATAL of each spill way
   // ==========================================================================
 
-  // A core reset first, because FIRST_FATAL keeps only the first error
+  // Every slice at once, spill slice s fed by home slice s XOR offset. A core
+  // reset first, because FIRST_FATAL keeps only the first error.
   task fatal_spill_way(int way);
     logic [9:0]           disables [SLICES];
-    line_list_t           list;
-    logic [LINE_BITS-1:0] target;
+    line_list_t           list     [SLICES];
+    logic [LINE_BITS-1:0] target   [SLICES];
     logic [7:0]           bits;
-    logic [31:0]          data;
-    Request               request;
-    int                   home;
-    int                   spill;
+    Request               step[$];
+    Request               reads[SLICES];
+    RingOp                ops[$];
+    int                   offset;
     int                   set;
     int                   victim;
 
     no_disables(disables);
     configure_after_core_reset(disables, 1'b0);
-    home  = (way == 0) ? 3 : 6;
-    spill = (way == 0) ? 7 : 0;
-    set   = fresh_set();
-    list  = lines_of_set(set, home, spill, PRIMARY + way + 1);
-    foreach (list[i])
-      error_lines[list[i]] = 1'b1;
+    offset = 1 + rand_below(SLICES - 1);
+    set    = fresh_set();
+    for (int s = 0; s < SLICES; s++) begin
+      list[s] = lines_of_set(set, s ^ offset, s, PRIMARY + way + 1);
+      foreach (list[s][i])
+        error_lines[list[s][i]] = 1'b1;
+    end
     bits = '0;
-    foreach (list[i]) begin
-      read_in(list[i], i % PORTS, any_free_core(list[i]));
+    for (int i = 0; i < PRIMARY + way + 1; i++) begin
+      step.delete();
+      for (int s = 0; s < SLICES; s++)
+        step.push_back(push(s % PORTS, OPCODE_READ_SHARED, any_free_core(list[s][i]), list[s][i]));
+      answer_all(step);
       if (i < PRIMARY) begin
         bits = plru_touch(bits, i);
       end else begin
@@ -349,23 +408,127 @@
       end
     end
     wait_quiet();
-    target = list[victim];
+    for (int s = 0; s < SLICES; s++)
+      target[s] = list[s][victim];
     check_status(1'b0);
 
-    arm_injection(spill, 1'b1, (64'd1 << 9) | (64'd1 << 50));
-    request = sweep_query(1, target);
-    expect_flags(request, 1'b0, 1'b0, "spill fatal write");
-    expect_place(request, RESULT_HIT_SPILL, "spill fatal write");
-    request = make_request(OPCODE_QUERY, any_idle_core(target), target);
-    request.lost_before = 1'b1;
-    pending[2].push_back(request);
-    expect_flags(request, 1'b0, 1'b1, "spill fatal read");
-    expect_place(request, RESULT_MISS, "spill fatal read");
-    expected_fatal[spill]++;
+    // Two bits flipped by a probe hit, found by the next one
+    arm_slices('1, 1'b1, (64'd1 << (9 + way)) | (64'd1 << (50 - way)), 1'b1);
+    step.delete();
+    for (int s = 0; s < SLICES; s++)
+      step.push_back(sweep_query((s + 1) % PORTS, target[s]));
+    foreach (step[s]) begin
+      expect_flags(step[s], 1'b0, 1'b0, "spill fatal write");
+      expect_place(step[s], RESULT_HIT_SPILL, "spill fatal write");
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      reads[s] = make_request(OPCODE_QUERY, any_idle_core(target[s]), target[s]);
+      reads[s].lost_before = 1'b1;
+      pending[(s + 2) % PORTS].push_back(reads[s]);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      expect_flags(reads[s], 1'b0, 1'b1, "spill fatal read");
+      expect_place(reads[s], RESULT_MISS, "spill fatal read");
+      expected_fatal[s]++;
+    end
     wait_quiet();
-    injection_used(spill);
-    check_counters(spill);
-    ring_read(node_of_slice(spill), 3, 1, 32'h8000_1000 | (32'(way) << 8) | 32'(set[7:0]), data);
+    check_all_slices();
+    for (int s = 0; s < SLICES; s++)
+      ops.push_back(ring_post(1'b0, node_of_slice(s), 3, rand32(), 1,
+                              32'h8000_1000 | (32'(way) << 8) | 32'(set[7:0])));
+    foreach (ops[i])
+      ring_wait(ops[i]);
     check_status(1'b1);
     case_pass($sformatf("first_fatal_spill_way%0d", way));
+  endtask
+
+  // ==========================================================================
+  // Corrected flag through every response place
+  // ==========================================================================
+
+  // A query of an absent line reads a home set that holds a single-bit
+  // error, so its miss answer carries the flag found at home. Each port in
+  // turn holds back its response credits, so that up to eleven earlier
+  // lookups wait inside the block when the flagged one arrives.
+  task sweep_corrected_places();
+    logic [LINE_BITS-1:0] present [SLICES];
+    line_list_t           used    [SLICES];
+    line_list_t           fresh;
+    line_list_t           filler;
+    Request               flagged [$];
+    Request               step[$];
+    bit [SLICES-1:0]      chosen;
+    longint               start;
+    int                   set;
+    int                   waiting;
+    int                   count;
+
+    set    = fresh_set();
+    filler = lines_of_set(fresh_set(), rand_below(SLICES), -1, 2 * RSP_CREDITS);
+    for (int s = 0; s < SLICES; s++) begin
+      present[s] = find_line(set, s, -1);
+      used[s].push_back(present[s]);
+      error_lines[present[s]] = 1'b1;
+      read_in(present[s], s % PORTS, any_free_core(present[s]));
+    end
+    wait_quiet();
+
+    for (int port = 0; port < PORTS; port++)
+      for (int round = 0; round < 2; round++) begin
+        waiting = round * RSP_CREDITS;
+        count   = (round == 0) ? SLICES : REQ_CREDITS - RSP_CREDITS;
+        chosen  = '0;
+        for (int s = 0; s < count; s++)
+          chosen[(s + port) % SLICES] = 1'b1;
+        arm_slices(chosen, 1'b0, 64'd1 << 40, port == 0 && round == 0);
+
+        // The error is written back by a hit
+        step.delete();
+        for (int s = 0; s < SLICES; s++)
+          if (chosen[s])
+            step.push_back(sweep_query(s % PORTS, present[s]));
+        foreach (step[i])
+          expect_flags(step[i], 1'b0, 1'b0, "corrected place sweep, write");
+
+        // Eight answers fill the stop's buffer, the rest wait in the block
+        drain_enable[port] = 1'b0;
+        for (int i = 0; i < RSP_CREDITS; i++)
+          void'(sweep_query(port, filler[i]));
+        start = cycle;
+        while (block_rsp_credits[port] != 0) begin
+          if (cycle - start > 2000)
+            fail("bench: corrected place sweep could not use up the response credits");
+          tick(1);
+        end
+        for (int i = 0; i < waiting; i++)
+          void'(sweep_query(port, filler[RSP_CREDITS + i]));
+        flagged.delete();
+        for (int s = 0; s < SLICES; s++)
+          if (chosen[s]) begin
+            fresh = new_lines(set, s, -1, 1, used[s]);
+            used[s].push_back(fresh[0]);
+            error_lines[fresh[0]] = 1'b1;
+            flagged.push_back(sweep_query(port, fresh[0]));
+          end
+        start = cycle;
+        while (pending[port].size() != 0) begin
+          if (cycle - start > 2000)
+            fail("bench: corrected place sweep could not fill the response places");
+          tick(1);
+        end
+        tick(60);
+        drain_enable[port] = 1'b1;
+        foreach (flagged[i]) begin
+          expect_flags(flagged[i], 1'b1, 1'b0,
+                       $sformatf("corrected place sweep, port %0d, %0d lookups ahead", port,
+                                 waiting + i));
+          expect_place(flagged[i], RESULT_MISS, "corrected place sweep");
+        end
+        for (int s = 0; s < SLICES; s++)
+          if (chosen[s])
+            expected_corrected[s]++;
+        wait_quiet();
+      end
+    check_all_slices();
+    case_pass("corrected_place_sweep");
   endtask

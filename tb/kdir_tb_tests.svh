@@ -9,6 +9,9 @@
 
   function real watchdog_ns(string name);
     case (name)
+      "table_full": return 60000.0;
+      "ordering":   return 60000.0;
+      "errors":     return 60000.0;
       "reset_core": return 90000.0;
       "reset_ring": return 80000.0;
       "reset_both": return 150000.0;
@@ -705,7 +708,7 @@
       fail("ordering: contention traffic made no back-invalidation");
 
     case_mc_return_order();
-    sweep_lru(rand_below(SLICES));
+    sweep_lru(SWEEP_BATCHES / 2, SWEEP_BATCHES / 2);
   endtask
 
   // ==========================================================================
@@ -782,6 +785,101 @@
     if (returned == 0)
       fail("i3: no read was returned behind its own displaced line");
     case_pass("i3_returned_read_release");
+  endtask
+
+  // A read returned behind its own displaced line, in the row of a queue
+  // head that waits for another displaced line. The read must go again once
+  // its own completion is in, while the other line stays held.
+  task case_returned_beside_held(int row);
+    logic [9:0]           disables [SLICES];
+    line_list_t           list;
+    line_list_t           feed;
+    logic [LINE_BITS-1:0] other;
+    Request               request;
+    Request               head;
+    Request               earlier;
+    Request               held;
+    BackInval             back;
+    longint               start;
+    int                   home;
+    int                   neighbour;
+    int                   spill;
+    int                   feed_spill;
+    int                   returned;
+
+    home       = SLICES_PER_ROW * row + rand_below(SLICES_PER_ROW);
+    neighbour  = SLICES_PER_ROW * row + (home + 1 + rand_below(SLICES_PER_ROW - 1)) % SLICES_PER_ROW;
+    spill      = SLICES_PER_ROW * (1 - row) + rand_below(SLICES_PER_ROW);
+    feed_spill = (spill + 1) % SLICES;
+    while (feed_spill == home || feed_spill == neighbour)
+      feed_spill = (feed_spill + 1) % SLICES;
+    no_disables(disables);
+    disables[home]  = 10'h03e;
+    disables[spill] = 10'h200;
+    configure_after_core_reset(disables, 1'b0);
+
+    // Nine reads in one set of the neighbour displace a line, kept held
+    feed = lines_of_set(fresh_set(), neighbour, feed_spill, PRIMARY + SPILL_WAYS + 1);
+    foreach (feed[i])
+      completion_held[feed[i]] = 1'b1;
+    foreach (feed[i]) begin
+      request = push(i % PORTS, OPCODE_READ_SHARED, any_free_core(feed[i]), feed[i]);
+      wait_answer(request);
+    end
+    start = cycle;
+    while (request.issued.caused == null) begin
+      if (cycle - start > 200)
+        fail("returned_beside_held: the ninth read of a set displaced nothing");
+      tick(1);
+    end
+    other = request.issued.caused.line;
+    foreach (feed[i])
+      if (feed[i] != other)
+        completion_held.delete(feed[i]);
+    head = push(3, OPCODE_QUERY, any_idle_core(other), other);
+
+    returned = 0;
+    for (int offset = -2; offset <= 3; offset++) begin
+      list = lines_of_set(fresh_set(), home, spill, 3);
+      read_in(list[0], 0, 1);
+      read_in(list[1], 1, 5);
+      tick(60);
+
+      completion_delay = 150;
+      start   = cycle + 4;
+      earlier = push(0, OPCODE_READ_SHARED, 6, list[2], start + (offset < 0 ? -offset : 0));
+      held    = push(1, OPCODE_READ_OWN, 3, list[0], start + (offset > 0 ? offset : 0));
+
+      // The read-own may find its line at once, or wait for its completion
+      back = null;
+      while (held.issued == null || !held.issued.responded) begin
+        if (back == null && last_back.exists(list[0]) && last_back[list[0]].seen_cycle >= start)
+          back = last_back[list[0]];
+        if (back != null && back.completion_sent && cycle > back.completion_cycle + 300)
+          fail($sformatf("returned_beside_held: %s still waits 300 cycles after the completion of its line, while line 0x%08h stays held",
+                         held.issued.describe(), other));
+        if (cycle > start + 3000)
+          fail("returned_beside_held: the read-own was never answered");
+        tick(1);
+      end
+      completion_delay = 24;
+      wait_answer(earlier);
+      if (back != null)
+        foreach (held.issued.caused_all[i])
+          if (held.issued.caused_all[i].seen_cycle < back.completion_cycle)
+            returned++;
+      tick(200);
+      if (head.issued.responded)
+        fail($sformatf("returned_beside_held: %s answered before the completion of its line",
+                       head.issued.describe()));
+    end
+    if (returned == 0)
+      fail("returned_beside_held: no read was returned behind its own displaced line");
+
+    completion_held.delete(other);
+    expect_result(head, RESULT_MISS, STATE_INVALID, '0, "returned_beside_held");
+    wait_quiet();
+    case_pass($sformatf("returned_beside_held_row%0d", row));
   endtask
 
   task run_spill();
@@ -871,6 +969,8 @@
     configure_after_core_reset(disables, 1'b0);
     case_mc_upgrade_after_displacement(home, spill);
     case_mc_release_placeholder(second_home, second_spill);
+    case_returned_beside_held(0);
+    case_returned_beside_held(1);
   endtask
 
   // ==========================================================================
@@ -1036,6 +1136,7 @@
     sweep_ecc(0, 3, 1'b1);
     fatal_spill_way(0);
     fatal_spill_way(1);
+    sweep_corrected_places();
   endtask
 
   // ==========================================================================
@@ -1212,11 +1313,157 @@
     wait_quiet();
 
     case_mc_retry_two_victims();
+
+    // Half the home sets of every slice at once. Each displacing step moves
+    // 32 lines out of a row, more than its hold list takes.
+    sweep_lru(0, SWEEP_BATCHES / 2);
   endtask
 
   // ==========================================================================
   // Run: credits
   // ==========================================================================
+
+  // Lookups and completions sent by every port but one
+  function longint sent_by_others(int port);
+    longint sum;
+    sum = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (p != port)
+        sum += lookups_sent[p] + completions_sent[p];
+    return sum;
+  endfunction
+
+  // Answers wait in the block behind eleven lookups of a held line, and the
+  // stop returns its response credits one at a time
+  task case_answers_behind_held(int home, int spill);
+    line_list_t           pair;
+    line_list_t           others;
+    Request               held [$];
+    Request               quick [2];
+    BackInval             back;
+    longint               start;
+    bit [31:0]            avoid;
+    int                   core;
+
+    for (int port = 0; port < PORTS; port++) begin
+      pair   = lines_of_set(fresh_set(), home, spill, 2);
+      others = lines_of_set(fresh_set(), spill, -1, RSP_CREDITS + 2);
+      read_in(pair[0], port, any_free_core(pair[0]));
+      completion_held[pair[0]] = 1'b1;
+      read_in(pair[1], (port + 1) % PORTS, any_free_core(pair[1]));
+      wait_back_inval(pair[0], 0, 400, "answers_behind_held", back);
+
+      // Eight answers fill the stop's buffer
+      drain_enable[port] = 1'b0;
+      for (int i = 0; i < RSP_CREDITS; i++)
+        void'(sweep_query(port, others[i]));
+      start = cycle;
+      while (block_rsp_credits[port] != 0) begin
+        if (cycle - start > 1000)
+          fail("bench: answers_behind_held could not use up the response credits");
+        tick(1);
+      end
+
+      // Eleven lookups wait for the completion, two others are answered
+      held.delete();
+      avoid = '0;
+      for (int i = 0; i < REQ_CREDITS - 1; i++) begin
+        core        = any_idle_core(pair[0], avoid);
+        avoid[core] = 1'b1;
+        held.push_back(push(port, OPCODE_QUERY, core, pair[0]));
+      end
+      for (int i = 0; i < 2; i++) begin
+        quick[i] = sweep_query(port, others[RSP_CREDITS + i]);
+        start    = cycle;
+        while (quick[i].issued == null) begin
+          if (cycle - start > 1000)
+            fail("bench: answers_behind_held could not send its lookups");
+          tick(1);
+        end
+        tick(40);
+        if (quick[i].issued.responded)
+          fail($sformatf("answers_behind_held: %s answered without a response credit",
+                         quick[i].issued.describe()));
+
+        // One credit back, one answer out
+        drain_enable[port] = 1'b1;
+        tick(1);
+        drain_enable[port] = 1'b0;
+        tick(20);
+        if (!quick[i].issued.responded)
+          fail($sformatf("answers_behind_held: %s not sent on the returned credit",
+                         quick[i].issued.describe()));
+      end
+      foreach (held[i])
+        if (held[i].issued.responded)
+          fail($sformatf("answers_behind_held: %s answered before the completion of its line",
+                         held[i].issued.describe()));
+
+      drain_enable[port] = 1'b1;
+      completion_held.delete(pair[0]);
+      foreach (held[i])
+        expect_result(held[i], RESULT_MISS, STATE_INVALID, '0, "answers_behind_held");
+      wait_quiet();
+    end
+    case_pass("answers_behind_held");
+  endtask
+
+  // With one usable way at home and no spill way, every read of a new line
+  // in a set displaces the line before it. Each port in turn holds back its
+  // response credits while twelve such reads are answered, so every answer
+  // and back-invalidation waits in the block.
+  task case_back_invals_stored(int home, int spill);
+    line_list_t           sets;
+    line_list_t           used;
+    line_list_t           fresh;
+    Request               reads [$];
+    longint               start;
+    longint               back_before;
+
+    for (int i = 0; i < REQ_CREDITS; i++)
+      sets.push_back(find_line(fresh_set(), home, spill));
+    used = sets;
+    read_all(sets);
+    wait_quiet();
+
+    for (int port = 0; port < PORTS; port++) begin
+      drain_enable[port] = 1'b0;
+      for (int i = 0; i < RSP_CREDITS; i++)
+        void'(sweep_query(port, sets[i]));
+      start = cycle;
+      while (block_rsp_credits[port] != 0) begin
+        if (cycle - start > 1000)
+          fail("bench: back_invals_stored could not use up the response credits");
+        tick(1);
+      end
+
+      back_before = back_inval_count;
+      reads.delete();
+      foreach (sets[i]) begin
+        fresh = new_lines(int'(sets[i][SET_BITS-1:0]), home, spill, 1, used);
+        used.push_back(fresh[0]);
+        reads.push_back(push(port, OPCODE_READ_SHARED, any_free_core(fresh[0]), fresh[0]));
+      end
+      start = cycle;
+      while (pending[port].size() != 0) begin
+        if (cycle - start > 1000)
+          fail("bench: back_invals_stored could not send its reads");
+        tick(1);
+      end
+      tick(80);
+      if (back_inval_count != back_before)
+        fail($sformatf("back_invals_stored: port %0d sent a back-invalidation without a response credit",
+                       port));
+      drain_enable[port] = 1'b1;
+      foreach (reads[i])
+        expect_result(reads[i], RESULT_MISS, STATE_INVALID, '0, "back_invals_stored");
+      wait_quiet();
+      if (back_inval_count - back_before != REQ_CREDITS)
+        fail($sformatf("back_invals_stored: %0d back-invalidations on port %0d, expected %0d",
+                       back_inval_count - back_before, port, REQ_CREDITS));
+    end
+    case_pass("back_invals_stored");
+  endtask
 
   task run_credits();
     logic [9:0]           disables [SLICES];
@@ -1226,28 +1473,29 @@
     BackInval             back;
     longint               others_before;
     longint               credits_mark;
-    longint               start;
     int                   home;
     int                   spill;
 
-    // r8 and m4: one port withholds its response credits, then restores them
+    // r8 and m4: each port in turn withholds its response credits, then
+    // restores them
     use_pool(random_pool(32));
     pool_split = 1'b1;
     traffic_random(70, 20, 15, 25);
-    tick(1000);
-    drain_enable[0] = 1'b0;
-    others_before = completions_sent[1] + lookups_sent[1] + lookups_sent[2] + lookups_sent[3];
-    tick(1000);
-    credits_mark = credits_returned[0];
-    start        = cycle;
-    tick(800);
-    if (credits_returned[0] != credits_mark)
-      fail("m4: the withheld port kept receiving request credits");
-    if (lookups_sent[1] + lookups_sent[2] + lookups_sent[3] + completions_sent[1] - others_before < 500)
-      fail("m4: the other ports stalled while one port withheld its credits");
+    tick(600);
+    for (int port = 0; port < PORTS; port++) begin
+      drain_enable[port] = 1'b0;
+      others_before = sent_by_others(port);
+      tick(600);
+      credits_mark = credits_returned[port];
+      tick(500);
+      if (credits_returned[port] != credits_mark)
+        fail($sformatf("m4: withheld port %0d kept receiving request credits", port));
+      if (sent_by_others(port) - others_before < 300)
+        fail($sformatf("m4: the other ports stalled while port %0d withheld its credits", port));
+      drain_enable[port] = 1'b1;
+      tick(400);
+    end
     case_pass("m4_one_port_withheld");
-    drain_enable[0] = 1'b1;
-    tick(1000);
     traffic_stop();
     wait_quiet();
     pool_split = 1'b0;
@@ -1279,6 +1527,8 @@
       fail("i2: completion order");
     case_pass("i2_back_inval_overtakes_grant");
     case_mc_stale_upgrade(home, spill);
+    case_answers_behind_held(home, spill);
+    case_back_invals_stored(home, spill);
   endtask
 
   // ==========================================================================
@@ -1412,6 +1662,7 @@
     logic [LINE_BITS-1:0] line;
     logic [31:0]          data;
     logic [9:0]           toggled;
+    bit                   ready_seen;
     int                   target;
     int                   counted;
     real                  phase;
@@ -1490,9 +1741,22 @@
       begin
         #(60.0);
         ring_read(node_of_slice(2), 1, 1, counted, data);
+
+        // The block holds no credits while the core is in reset
+        ring_read(0, 6, 1, 32'd0, data);
       end
     join
+
+    // STATUS is not ready until every port has its credits back
+    ring_read(0, 6, 2, '0, data);
+    ready_seen = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      if (credits_since_reset[p] < REQ_CREDITS)
+        ready_seen = 1'b0;
+    if (data[0] && !ready_seen)
+      fail("STATUS reads ready before the request credits were returned");
     wait_credits();
+    check_status(1'b0);
     ring_tick(20);
     check_counters(2);
   endtask
