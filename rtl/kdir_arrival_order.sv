@@ -13,52 +13,118 @@ module kdir_arrival_order
   input  logic [SLICES-1:0]                     admissions,
   output logic [SLICES-1:0][ORDER_BITS-1:0]     serve_order,
   output logic [PORTS-1:0][ORDER_BITS-1:0]      arrival_order,
-  output logic [PORTS-1:0]                      arrival_first
+  output logic [SLICES-1:0]                     caught_up
 );
 
   // Each strip keeps an identical copy, fed by the same arrivals and
   // admissions, so that both see the same numbers in every cycle.
   logic [SLICES-1:0][ORDER_BITS-1:0] arrive_q;
   logic [SLICES-1:0][ORDER_BITS-1:0] serve_q;
-  logic [SLICES-1:0][2:0]            arriving;
-  logic [SLICES-1:0][ORDER_BITS-1:0] arrive_next;
-  logic [SLICES-1:0][ORDER_BITS-1:0] serve_next;
-  logic [SLICES-1:0]                 caught_up_q;
 
   // A slice whose lookups have all been admitted is caught up, kept as a
-  // flag so that the first arrival needs no compare of order numbers
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      logic [ORDER_BITS-1:0] earlier;
-      logic                  shared;
-      earlier = '0;
-      shared  = 1'b0;
-      for (int other = 0; other < port; other++) begin
-        if (arrivals[other].valid && (arrivals[other].home == arrivals[port].home)) begin
-          earlier = earlier + 1'b1;
-          shared  = 1'b1;
-        end
+  // flag so that its first arrival needs no compare of order numbers
+  logic [SLICES-1:0]                 caught_up_q;
+
+  // ==========================================================================
+  // Arrivals per slice
+  // ==========================================================================
+
+  // Homes are one-hot, so each slice sees its own arrivals directly. The
+  // arrivals at lower ports of the same cycle are counted per slice, in
+  // unary.
+  logic [PORTS-1:0][SLICES-1:0] arriving_at;
+  logic [PORTS:0][SLICES-1:0]   ahead_none;
+  logic [PORTS:0][SLICES-1:0]   ahead_one;
+  logic [PORTS:0][SLICES-1:0]   ahead_two;
+  logic [PORTS:0][SLICES-1:0]   ahead_three;
+  logic [SLICES-1:0]            arriving_four;
+
+  assign ahead_none[0]  = '1;
+  assign ahead_one[0]   = '0;
+  assign ahead_two[0]   = '0;
+  assign ahead_three[0] = '0;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_count
+    assign arriving_at[port]   = arrivals[port].home & {SLICES{arrivals[port].valid}};
+    assign ahead_none[port+1]  = ahead_none[port] & ~arriving_at[port];
+    assign ahead_one[port+1]   = (ahead_one[port] & ~arriving_at[port]) | (ahead_none[port] & arriving_at[port]);
+    assign ahead_two[port+1]   = (ahead_two[port] & ~arriving_at[port]) | (ahead_one[port] & arriving_at[port]);
+    assign ahead_three[port+1] = (ahead_three[port] & ~arriving_at[port]) | (ahead_two[port] & arriving_at[port]);
+  end
+
+  assign arriving_four = arriving_at[0] & arriving_at[1] & arriving_at[2] & arriving_at[3];
+
+  // Sums prepared on the registers
+  logic [SLICES-1:0][ORDER_BITS-1:0] arrive_one;
+  logic [SLICES-1:0][ORDER_BITS-1:0] arrive_two;
+  logic [SLICES-1:0][ORDER_BITS-1:0] arrive_three;
+  logic [SLICES-1:0][ORDER_BITS-1:0] arrive_four;
+  logic [SLICES-1:0][ORDER_BITS-1:0] serve_plus;
+  logic [SLICES-1:0]                 one_behind;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_sum
+    assign arrive_one[slice]   = arrive_q[slice] + ORDER_BITS'(1);
+    assign arrive_two[slice]   = arrive_q[slice] + ORDER_BITS'(2);
+    assign arrive_three[slice] = arrive_q[slice] + ORDER_BITS'(3);
+    assign arrive_four[slice]  = arrive_q[slice] + ORDER_BITS'(4);
+    assign serve_plus[slice]   = serve_q[slice] + ORDER_BITS'(1);
+    assign one_behind[slice]   = (arrive_q[slice] == serve_plus[slice]);
+  end
+
+  // Order numbers of the arrivals
+  for (genvar port = 0; port < PORTS; port++) begin : g_arrival
+    logic [SLICES-1:0] at_none;
+    logic [SLICES-1:0] at_one;
+    logic [SLICES-1:0] at_two;
+    logic [SLICES-1:0] at_three;
+
+    assign at_none  = arriving_at[port] & ahead_none[port];
+    assign at_one   = arriving_at[port] & ahead_one[port];
+    assign at_two   = arriving_at[port] & ahead_two[port];
+    assign at_three = arriving_at[port] & ahead_three[port];
+
+    always_comb begin
+      arrival_order[port] = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        arrival_order[port] = arrival_order[port]
+                            | (arrive_q[slice] & {ORDER_BITS{at_none[slice]}})
+                            | (arrive_one[slice] & {ORDER_BITS{at_one[slice]}})
+                            | (arrive_two[slice] & {ORDER_BITS{at_two[slice]}})
+                            | (arrive_three[slice] & {ORDER_BITS{at_three[slice]}});
       end
-      arrival_order[port] = arrive_q[arrivals[port].home] + earlier;
-      arrival_first[port] = arrivals[port].valid && !shared && caught_up_q[arrivals[port].home];
     end
   end
 
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      arriving[slice] = '0;
-      for (int port = 0; port < PORTS; port++) begin
-        if (arrivals[port].valid && (arrivals[port].home == SLICE_BITS'(slice)))
-          arriving[slice] = arriving[slice] + 1'b1;
-      end
-    end
-  end
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
 
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      arrive_next[slice] = arrive_q[slice] + ORDER_BITS'(arriving[slice]);
-      serve_next[slice]  = serve_q[slice] + ORDER_BITS'(admissions[slice]);
-    end
+  // Arrivals of a cycle select a prepared sum, admissions an increment. A
+  // slice is caught up next when it is level now and its arrivals match its
+  // admission, or one behind with that lookup admitted and none arriving.
+  logic [SLICES-1:0][ORDER_BITS-1:0] arrive_next;
+  logic [SLICES-1:0][ORDER_BITS-1:0] serve_next;
+  logic [SLICES-1:0]                 caught_up_next;
+  logic [SLICES-1:0]                 arrive_none;
+  logic [SLICES-1:0]                 arrive_single;
+  logic [SLICES-1:0]                 arrive_pair;
+  logic [SLICES-1:0]                 arrive_triple;
+
+  assign arrive_none   = ahead_none[PORTS];
+  assign arrive_single = ahead_one[PORTS];
+  assign arrive_pair   = ahead_two[PORTS];
+  assign arrive_triple = ahead_three[PORTS];
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_next
+    assign arrive_next[slice] = (arrive_q[slice] & {ORDER_BITS{arrive_none[slice]}})
+                              | (arrive_one[slice] & {ORDER_BITS{arrive_single[slice]}})
+                              | (arrive_two[slice] & {ORDER_BITS{arrive_pair[slice]}})
+                              | (arrive_three[slice] & {ORDER_BITS{arrive_triple[slice]}})
+                              | (arrive_four[slice] & {ORDER_BITS{arriving_four[slice]}});
+    assign serve_next[slice]  = admissions[slice] ? serve_plus[slice] : serve_q[slice];
+    assign caught_up_next[slice] = (arrive_none[slice] && ((caught_up_q[slice] && !admissions[slice])
+                                                           || (one_behind[slice] && admissions[slice])))
+                                || (arrive_single[slice] && caught_up_q[slice] && admissions[slice]);
   end
 
   always_ff @(posedge clk) begin
@@ -67,15 +133,14 @@ module kdir_arrival_order
       serve_q     <= '0;
       caught_up_q <= '1;
     end else begin
-      arrive_q <= arrive_next;
-      serve_q  <= serve_next;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        caught_up_q[slice] <= (arrive_next[slice] == serve_next[slice]);
-      end
+      arrive_q    <= arrive_next;
+      serve_q     <= serve_next;
+      caught_up_q <= caught_up_next;
     end
   end
 
   assign serve_order = serve_q;
+  assign caught_up   = caught_up_q;
 
 `ifndef SYNTHESIS
   // Set by the first synchronous reset, so that the random start state
@@ -93,6 +158,13 @@ module kdir_arrival_order
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
     assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
       ORDER_BITS'(arrive_q[slice] - serve_q[slice]) <= ORDER_BITS'(PORTS * REQ_CREDITS));
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
+      caught_up_q[slice] == (arrive_q[slice] == serve_q[slice]));
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_home
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
+      !arrivals[port].valid || ($countones(arrivals[port].home) == 1));
   end
 `endif
 

@@ -68,32 +68,42 @@ module kdir_crossbar_output
     logic [HOLD_PLACE_BITS-1:0] place;
     logic [1:0]                 opcode;
     logic [CORE_BITS-1:0]       core;
-    logic                       held;
+    logic [TICKET_BITS-1:0]     ticket;
   } shadow_t;
 
   logic    [3:0] shadow_valid_q;
   shadow_t [3:0] shadow_q;
+  logic    [3:0] shadow_held_q;
   logic    [1:0] buffer_count;
+  logic          present_valid_q;
   logic          slot;
   logic          throttle;
 
-  assign slot     = !shadow_valid_q[0] && !shadow_valid_q[2];
-  assign throttle = (3'(buffer_count) + 3'(shadow_valid_q[0]) + 3'(shadow_valid_q[1]) + 3'(shadow_valid_q[2])
-                   + 3'(shadow_valid_q[3])) < 3'(RESULT_BUFFER_DEPTH);
+  // The choice is made a cycle before the spill engine registers it, so
+  // the rules look one cycle ahead. The operation now presented counts
+  // towards the next slot, and the result landing now counts as buffered.
+  assign slot     = !present_valid_q && !shadow_valid_q[1];
+  assign throttle = (4'(buffer_count) + 4'(present_valid_q) + 4'(shadow_valid_q[0]) + 4'(shadow_valid_q[1])
+                   + 4'(shadow_valid_q[2]) + 4'(shadow_valid_q[3])) < 4'(RESULT_BUFFER_DEPTH);
 
   // ==========================================================================
   // Arbitration
   // ==========================================================================
 
+  // Requests come from offers, which are known from registers. A direct
+  // probe's valid follows from its home result late in the cycle, and a
+  // grant that it does not confirm leaves the register empty.
   logic [SLICES-1:0] requests;
   logic [SLICES-1:0] grant;
-  logic              present;
+  logic [SLICES-1:0] confirmed;
+  logic              chosen;
   forward_t          selected;
 
   always_comb begin
     for (int home = 0; home < SLICES; home++) begin
-      requests[home] = forwards[home].valid && (forwards[home].destination == SLICE_NUMBER)
-                    && (!forwards[home].insert || victim_allowed) && slot && throttle;
+      requests[home]  = forwards[home].offered && (forwards[home].destination == SLICE_NUMBER)
+                     && (!forwards[home].insert || victim_allowed) && slot && throttle;
+      confirmed[home] = forwards[home].valid;
     end
   end
 
@@ -124,20 +134,56 @@ module kdir_crossbar_output
     end
   end
 
-  assign present          = (grant != '0);
+  // Victims always wait in a crossbar register, so their grant is certain
+  assign chosen           = (grant != '0);
   assign forward_taken    = grant;
-  assign victim_forwarded = present && selected.insert;
+  assign victim_forwarded = chosen && selected.insert;
 
-  // The slice registers these at the end of the cycle (crossbar path)
-  assign spill_valid          = present;
-  assign spill_command        = selected.insert;
-  assign spill_line           = selected.line;
-  assign spill_opcode         = selected.data[CORE_BITS +: 2];
-  assign spill_core           = selected.data[CORE_BITS-1:0];
-  assign spill_ticket         = selected.ticket;
-  assign spill_home           = source;
-  assign spill_insert_state   = selected.data[SHARER_BITS +: 2];
-  assign spill_insert_sharers = selected.data[SHARER_BITS-1:0];
+  // ==========================================================================
+  // Spill input register
+  // ==========================================================================
+
+  logic                         present_clk;
+  logic                         present_insert_q;
+  logic [LINE_BITS-1:0]         present_line_q;
+  logic [TICKET_BITS-1:0]       present_ticket_q;
+  logic [FORWARD_DATA_BITS-1:0] present_data_q;
+  logic [SLICE_BITS-1:0]        present_home_q;
+  logic [HOLD_PLACE_BITS-1:0]   present_place_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      present_valid_q <= 1'b0;
+    else
+      present_valid_q <= ((grant & confirmed) != '0);
+  end
+
+  kdir_clock_gate u_gate_present (
+    .clk         (clk),
+    .enable      (chosen),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (present_clk)
+  );
+
+  always_ff @(posedge present_clk) begin
+    present_insert_q <= selected.insert;
+    present_line_q   <= selected.line;
+    present_ticket_q <= selected.ticket;
+    present_data_q   <= selected.data;
+    present_home_q   <= source;
+    present_place_q  <= victim_place;
+  end
+
+  assign spill_valid          = present_valid_q;
+  assign spill_command        = present_insert_q;
+  assign spill_line           = present_line_q;
+  assign spill_opcode         = present_data_q[CORE_BITS +: 2];
+  assign spill_core           = present_data_q[CORE_BITS-1:0];
+  assign spill_ticket         = present_ticket_q;
+  assign spill_home           = present_home_q;
+  assign spill_insert_state   = present_data_q[SHARER_BITS +: 2];
+  assign spill_insert_sharers = present_data_q[SHARER_BITS-1:0];
 
   // ==========================================================================
   // Held check
@@ -161,25 +207,25 @@ module kdir_crossbar_output
     end
   end
 
-  assign presented.insert = selected.insert;
-  assign presented.key    = hold_key(selected.line);
-  assign presented.place  = victim_place;
+  assign presented.insert = present_insert_q;
+  assign presented.key    = hold_key(present_line_q);
+  assign presented.place  = present_place_q;
   assign presented.opcode = spill_opcode;
   assign presented.core   = spill_core;
-  assign presented.held   = 1'b0;
+  assign presented.ticket = present_ticket_q;
 
   always_ff @(posedge clk) begin
     if (reset)
       shadow_valid_q <= '0;
     else
-      shadow_valid_q <= {shadow_valid_q[2:0], present};
+      shadow_valid_q <= {shadow_valid_q[2:0], present_valid_q};
   end
 
   always_ff @(posedge clk) begin
-    shadow_q[0] <= presented;
+    shadow_q         <= {shadow_q[2:0], presented};
+    shadow_held_q[0] <= 1'b0;
     for (int stage = 1; stage < 4; stage++) begin
-      shadow_q[stage]      <= shadow_q[stage-1];
-      shadow_q[stage].held <= shadow_q[stage-1].held || ((stage == 1) && listed)
+      shadow_held_q[stage] <= shadow_held_q[stage-1] || ((stage == 1) && listed)
                            || (displaced_valid && (displaced_key == shadow_q[stage-1].key));
     end
   end
@@ -196,11 +242,13 @@ module kdir_crossbar_output
   logic [SHARER_BITS-1:0]  requester;
   response_t               direct;
 
+  // The kind of result is known from the shadow, which keeps the slice's
+  // result valid close to the registers it feeds
   assign operation     = shadow_q[3];
-  assign probe_result  = spill_result_valid && (spill_result_kind != SPILL_RESULT_INSERTED);
-  assign insert_result = spill_result_valid && (spill_result_kind == SPILL_RESULT_INSERTED);
+  assign probe_result  = spill_result_valid && !operation.insert;
+  assign insert_result = spill_result_valid && operation.insert;
   assign hit           = (spill_result_kind == SPILL_RESULT_HIT);
-  assign returned      = probe_result && !hit && operation.held;
+  assign returned      = probe_result && !hit && shadow_held_q[3];
   assign requester     = SHARER_BITS'(1) << operation.core;
 
   // Entry that a read's fill writes home, registered on its way to the home
@@ -243,11 +291,12 @@ module kdir_crossbar_output
 
   always_comb begin
     direct           = '0;
-    direct.ticket    = spill_result_ticket;
+    direct.offered   = shadow_valid_q[3];
+    direct.ticket    = operation.ticket;
     direct.corrected = spill_result_corrected;
     direct.fatal     = spill_result_fatal;
-    if (probe_result) begin
-      direct.valid   = !returned;
+    if (!operation.insert) begin
+      direct.valid   = probe_result && !returned;
       direct.result  = hit ? RESULT_HIT_SPILL : RESULT_MISS;
       direct.state   = hit ? spill_result_state : STATE_INVALID;
       direct.sharers = hit ? spill_result_sharers : '0;
@@ -266,10 +315,12 @@ module kdir_crossbar_output
     .clk         (clk),
     .reset       (reset),
     .test_enable (test_enable),
-    .direct    (direct),
-    .taken     (candidate_taken),
-    .candidate (candidate),
-    .count     (buffer_count)
+    .direct          (direct),
+    .due_next        (shadow_valid_q[2]),
+    .due_ticket_next (shadow_q[2].ticket),
+    .taken           (candidate_taken),
+    .candidate       (candidate),
+    .count           (buffer_count)
   );
 
   assign insert_done     = insert_result;
@@ -278,7 +329,7 @@ module kdir_crossbar_output
   assign displaced.line  = displaced_line;
 
   assign insert_event.valid     = insert_result && !displaced_valid;
-  assign insert_event.ticket    = spill_result_ticket;
+  assign insert_event.ticket    = operation.ticket;
   assign insert_event.victim    = 1'b0;
   assign insert_event.corrected = 1'b0;
   assign insert_event.fatal     = 1'b0;
@@ -301,7 +352,9 @@ module kdir_crossbar_output
 
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(spill_valid) || (!shadow_valid_q[0] && !shadow_valid_q[2]));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) spill_result_valid == shadow_valid_q[3]);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(spill_result_valid) || ((operation.insert == insert_result)));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(spill_result_valid) || (operation.insert == (spill_result_kind == SPILL_RESULT_INSERTED)));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(spill_result_valid) || (operation.ticket == spill_result_ticket));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(chosen && selected.insert) || ((grant & confirmed) != '0));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(displaced_valid) || (insert_result));
 `endif
 

@@ -15,7 +15,7 @@ module kdir_dispatch
 
   // Admission
   input  arrival_t [PORTS-1:0]                      arrivals,
-  input  logic [PORTS-1:0]                          arrival_first,
+  input  logic                                      caught_up,
   input  arrival_t [PORTS-1:0]                      offers,
   input  logic [ORDER_BITS-1:0]                     serve_order,
   output logic [PORTS-1:0]                          arrival_admitted,
@@ -49,7 +49,7 @@ module kdir_dispatch
 
   // Probe-ordering table bank and spill results
   output logic                                      table_request,
-  input  logic                                      table_grant,
+  input  logic                                      table_token,
   output logic [1:0]                                table_release,
   input  probe_event_t [SLICES-1:0]                 probe_events,
 
@@ -376,7 +376,10 @@ module kdir_dispatch
   assign head_ready = !queue_empty && !head_held_q && !head_conflict && place_available
                    && (!is_read(head.lookup.opcode) || victim_available);
 
-  // Lookups with this slice's serve order, at most one in a cycle
+  // Lookups with this slice's serve order, at most one in a cycle. An
+  // arrival has it when the slice is caught up and no lower port arrives.
+  logic [PORTS-1:0] arriving;
+  logic [PORTS-1:0] offered_here;
   logic [PORTS-1:0] arrival_mine;
   logic [PORTS-1:0] offer_mine;
   lookup_t          arrival_lookup;
@@ -384,14 +387,23 @@ module kdir_dispatch
   lookup_t          offer_lookup;
   logic             offer_held;
 
+  for (genvar port = 0; port < PORTS; port++) begin : g_mine
+    assign arriving[port]     = arrivals[port].valid && arrivals[port].home[SLICE];
+    assign offered_here[port] = offers[port].valid && offers[port].home[SLICE];
+  end
+
+  logic [PORTS-1:0] arrival_lowest;
+
+  assign arrival_lowest = arriving & ~(arriving - 1'b1);
+  assign arrival_mine   = arrival_lowest & {PORTS{caught_up}};
+
   always_comb begin
     arrival_lookup = '0;
     arrival_held   = 1'b0;
     offer_lookup   = '0;
     offer_held     = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
-      arrival_mine[port] = arrivals[port].valid && arrival_first[port] && (arrivals[port].home == SLICE_NUMBER);
-      offer_mine[port]   = offers[port].valid && (offers[port].home == SLICE_NUMBER) && (offers[port].order == serve_order);
+      offer_mine[port]   = offered_here[port] && (offers[port].order == serve_order);
       arrival_lookup     = arrival_lookup | (arrivals[port].lookup & {$bits(lookup_t){arrival_mine[port]}});
       arrival_held       = arrival_held | (arrivals[port].held && arrival_mine[port]);
       offer_lookup       = offer_lookup | (offers[port].lookup & {$bits(lookup_t){offer_mine[port]}});
@@ -399,11 +411,19 @@ module kdir_dispatch
     end
   end
 
-  // Bypass from a pin register into an idle slice
-  logic bypass_found;
+  // Bypass from a pin register into an idle slice. Everything but the
+  // arrival itself is settled from registers, and the storage that a bypass
+  // writes is clocked whenever one may happen, because its contents are
+  // unused until the place or register is marked valid.
+  logic [PORTS-1:0] arrival_ready;
+  logic [PORTS-1:0] arrival_reads;
+  logic             bypass_open;
+  logic             bypass_may;
 
-  assign bypass_found = (arrival_mine != '0) && queue_empty && ((place_busy & ~place_leaving) == '0) && place_available
-                     && !arrival_held && (!is_read(arrival_lookup.opcode) || victim_available);
+  for (genvar port = 0; port < PORTS; port++) begin : g_ready
+    assign arrival_reads[port] = is_read(arrivals[port].lookup.opcode);
+    assign arrival_ready[port] = !arrivals[port].held && (!arrival_reads[port] || victim_available);
+  end
 
   // Fills and returned lookups go before new lookups
   logic dispatch_fill;
@@ -417,9 +437,26 @@ module kdir_dispatch
   assign dispatch_fill   = fill_valid && slot_fill;
   assign dispatch_retry  = !dispatch_fill && retry_found && slot_lookup && throttle;
   assign dispatch_head   = !dispatch_fill && !retry_found && head_ready && slot_lookup && throttle;
-  assign dispatch_bypass = !dispatch_fill && !retry_found && queue_empty && bypass_found && slot_lookup && throttle;
+  assign bypass_may      = !dispatch_fill && !retry_found && queue_empty && place_available && slot_lookup && throttle
+                        && (arriving != '0);
+  assign bypass_open     = bypass_may && ((place_busy & ~place_leaving) == '0);
+  assign dispatch_bypass = bypass_open && ((arrival_mine & arrival_ready) != '0);
   assign dispatch_lookup = dispatch_retry || dispatch_head || dispatch_bypass;
   assign table_release   = {(place_done != '0) || (place_returned != '0), dispatch_fill};
+
+  // Place taken by the dispatch, one-hot, so that the late bypass decision
+  // reaches the place state through an AND-OR only
+  logic [LOOKUP_PLACES-1:0] free_select;
+  logic [LOOKUP_PLACES-1:0] dispatch_here;
+
+  always_comb begin
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      free_select[place] = (free_place == PLACE_BITS'(place)) && place_available;
+    end
+  end
+
+  assign dispatch_here = (retry_select & {LOOKUP_PLACES{dispatch_retry}})
+                       | (free_select & {LOOKUP_PLACES{dispatch_head || dispatch_bypass}});
 
   always_comb begin
     if (dispatch_retry) begin
@@ -440,6 +477,7 @@ module kdir_dispatch
 
   logic    queue_room;
   logic    queue_push;
+  logic    queue_write;
   queued_t queue_entry;
 
   assign queue_room = (queue_count_q < (QUEUE_BITS+1)'(SLICE_QUEUE_DEPTH));
@@ -447,7 +485,13 @@ module kdir_dispatch
   // A bypass finds the queue empty, so the registered room covers it too
   assign arrival_admitted = arrival_mine & {PORTS{queue_room}};
   assign offer_accepted   = offer_mine & {PORTS{queue_room}};
-  assign queue_push       = ((arrival_mine != '0) && queue_room && !dispatch_bypass) || ((offer_mine != '0) && queue_room);
+  // An arrival is queued unless it bypasses, decided per port so that the
+  // push does not wait for the bypass
+  logic arrival_push;
+
+  assign arrival_push     = caught_up && queue_room && ((arrival_lowest & ~(arrival_ready & {PORTS{bypass_open}})) != '0);
+  assign queue_push       = arrival_push || ((offer_mine != '0) && queue_room);
+  assign queue_write      = ((arrival_mine != '0) || (offer_mine != '0)) && queue_room;
 
   always_comb begin
     if (offer_mine != '0) begin
@@ -472,12 +516,17 @@ module kdir_dispatch
         queue_tail_q <= queue_tail_q + 1'b1;
       if (dispatch_head)
         queue_head_q <= queue_head_q + 1'b1;
-      queue_count_q <= queue_count_q + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(dispatch_head);
+      case ({queue_push, dispatch_head})
+        2'b10:   queue_count_q <= queue_count_q + 1'b1;
+        2'b01:   queue_count_q <= queue_count_q - 1'b1;
+        default: queue_count_q <= queue_count_q;
+      endcase
 
-      // Held flag of the next head, cleared by the exact hold check
+      // Held flag of the next head, cleared by the exact hold check. It is
+      // unused while the queue is empty, so it follows the entry offered then.
       if (dispatch_head)
         head_held_q <= (queue_count_q == (QUEUE_BITS+1)'(1)) ? queue_entry.held : queue_q[queue_head_q + 1'b1].held;
-      else if (queue_empty && queue_push)
+      else if (queue_empty)
         head_held_q <= queue_entry.held;
       else if (held_clear[LOOKUP_PLACES])
         head_held_q <= 1'b0;
@@ -488,7 +537,7 @@ module kdir_dispatch
     logic entry_clk;
     logic entry_write;
 
-    assign entry_write = queue_push && (queue_tail_q == QUEUE_BITS'(entry));
+    assign entry_write = queue_write && (queue_tail_q == QUEUE_BITS'(entry));
 
     kdir_clock_gate u_gate (
       .clk         (clk),
@@ -537,7 +586,7 @@ module kdir_dispatch
 
   kdir_clock_gate u_gate_dispatch (
     .clk         (clk),
-    .enable      (dispatch_fill || dispatch_lookup),
+    .enable      (dispatch_fill || dispatch_retry || dispatch_head || bypass_may),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (dispatch_clk)
@@ -601,7 +650,6 @@ module kdir_dispatch
   logic                  result_retry;
   logic                  result_probe;
   logic                  result_victim;
-  logic [2:0]            victim_offset;
   response_t             direct;
 
   assign result_valid  = home_result_valid;
@@ -619,17 +667,28 @@ module kdir_dispatch
     end
   end
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 3; bit_index++) begin
-      victim_offset[bit_index] = ^(victim_line & spill_masks[bit_index]);
-    end
+  // The ticket of the result is taken from its place a cycle ahead, so that
+  // the ports can arbitrate on a register before the slice's result arrives.
+  logic [TICKET_BITS-1:0] result_ticket;
+  logic [TICKET_BITS-1:0] result_ticket_next;
+  logic [TICKET_BITS-1:0] result_ticket_q;
+  logic [SLICE_BITS-1:0]  result_spill_q;
+
+  assign result_ticket_next = place_lookup_q[shadow_place_q[2]].ticket;
+
+  always_ff @(posedge clk) begin
+    result_ticket_q <= result_ticket_next;
+    result_spill_q  <= place_lookup_q[shadow_place_q[2]].spill;
   end
+
+  assign result_ticket = result_ticket_q;
 
   always_comb begin
     direct           = '0;
+    direct.offered   = shadow_valid_q[3];
     direct.valid     = result_hit;
     direct.result    = (home_result_kind == HOME_RESULT_REFUSED) ? RESULT_REFUSED : RESULT_HIT_HOME;
-    direct.ticket    = home_result_ticket;
+    direct.ticket    = result_ticket;
     direct.state     = home_result_state;
     direct.sharers   = home_result_sharers;
     direct.corrected = home_result_corrected;
@@ -642,14 +701,16 @@ module kdir_dispatch
     .clk         (clk),
     .reset       (reset),
     .test_enable (test_enable),
-    .direct    (direct),
-    .taken     (candidate_taken),
-    .candidate (candidate),
-    .count     (buffer_count)
+    .direct          (direct),
+    .due_next        (shadow_valid_q[2]),
+    .due_ticket_next (result_ticket_next),
+    .taken           (candidate_taken),
+    .candidate       (candidate),
+    .count           (buffer_count)
   );
 
   assign home_event.valid     = result_retry || result_probe;
-  assign home_event.ticket    = home_result_ticket;
+  assign home_event.ticket    = result_ticket;
   assign home_event.victim    = result_victim;
   assign home_event.corrected = home_result_corrected;
   assign home_event.fatal     = home_result_fatal;
@@ -680,22 +741,32 @@ module kdir_dispatch
 
   logic head_request;
   logic head_grant;
+  logic direct_offer;
   logic direct_request;
   logic direct_forward;
+  logic taken_q;
 
-  // A probe takes its table entry as it enters the crossbar register. With
-  // nothing waiting it goes there straight from the home result.
-  assign direct_request = result_probe && (order_count_q == '0) && !forward_valid_q;
-  assign direct_forward = direct_request && table_grant;
+  // A probe takes its table entry as it enters the crossbar. With nothing
+  // waiting, every home result is offered to the crossbar outputs before its
+  // kind is known, and a probe that wins goes to the spill engine's input
+  // register straight from the home result. It is also kept in the crossbar
+  // register, because a grant is seen here only a cycle later, and that copy
+  // is not offered again.
+  logic direct_ready;
+
+  assign direct_ready   = (order_count_q == '0) && forward_free;
+  assign direct_offer   = shadow_valid_q[3] && direct_ready && table_token;
+  assign direct_request = result_probe && direct_ready;
+  assign direct_forward = result_probe && direct_ready && table_token;
   assign head_request   = (order_count_q != '0) && !order_head.victim && !place_table_q[order_head.index];
-  assign head_grant     = head_request && table_grant;
+  assign head_grant     = head_request && table_token;
 
   assign order_head        = order_q[order_head_q];
   assign order_push_probe  = result_probe && !direct_forward;
   assign order_push_victim = result_victim;
   // A forward taken by the crossbar frees the register a cycle later, so
-  // the crossbar's choice reaches no further than this flag.
-  assign forward_free      = !forward_valid_q;
+  // the crossbar's choice reaches no further than a flop.
+  assign forward_free      = !forward_valid_q || taken_q;
 
   assign order_pop = forward_free && (order_count_q != '0)
                   && (order_head.victim || place_table_q[order_head.index] || head_grant);
@@ -704,14 +775,27 @@ module kdir_dispatch
 
   logic [PLACE_BITS-1:0] probe_place;
 
-  assign probe_place = direct_forward ? result_place : order_head.index;
+  assign probe_place = (order_count_q == '0) ? result_place : order_head.index;
+
+  // Spill slice of a victim, hashed from its stored line
+  forward_t   head_victim;
+  logic [2:0] victim_offset;
+
+  assign head_victim = victim_q[order_head.index[VICTIM_BITS-1:0]];
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      victim_offset[bit_index] = ^(head_victim.line & spill_masks[bit_index]);
+    end
+  end
 
   always_comb begin
     forward_next = '0;
-    if (order_head.victim && !direct_forward) begin
-      forward_next       = victim_q[order_head.index[VICTIM_BITS-1:0]];
-      forward_next.valid = 1'b1;
+    if ((order_count_q != '0) && order_head.victim) begin
+      forward_next             = head_victim;
+      forward_next.destination = SLICE_NUMBER ^ ((victim_offset == 3'd0) ? 3'd1 : victim_offset);
     end else begin
+      forward_next.offered     = 1'b1;
       forward_next.valid       = 1'b1;
       forward_next.insert      = SPILL_PROBE;
       forward_next.destination = place_lookup_q[probe_place].spill;
@@ -719,6 +803,21 @@ module kdir_dispatch
       forward_next.data        = FORWARD_DATA_BITS'({place_lookup_q[probe_place].opcode, place_lookup_q[probe_place].core});
       forward_next.ticket      = place_lookup_q[probe_place].ticket;
     end
+  end
+
+  // Counts for every number of pushes are prepared, and the home result
+  // picks one late
+  logic [3:0] order_kept;
+  logic [3:0] order_count_next;
+
+  assign order_kept = order_count_q - 4'(order_pop);
+
+  always_comb begin
+    case ({order_push_probe, order_push_victim})
+      2'b00:   order_count_next = order_kept;
+      2'b11:   order_count_next = order_kept + 4'd2;
+      default: order_count_next = order_kept + 4'd1;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -729,36 +828,41 @@ module kdir_dispatch
     end else begin
       order_head_q  <= order_head_q + 3'(order_pop);
       order_tail_q  <= order_tail_q + 3'(order_push_probe) + 3'(order_push_victim);
-      order_count_q <= order_count_q + 4'(order_push_probe) + 4'(order_push_victim) - 4'(order_pop);
+      order_count_q <= order_count_next;
     end
   end
 
+  order_t order_probe;
+  order_t order_victim;
+
+  assign order_probe.victim  = 1'b0;
+  assign order_probe.index   = result_place;
+  assign order_victim.victim = 1'b1;
+  assign order_victim.index  = PLACE_BITS'(place_victim_index_q[result_place]);
+
   always_ff @(posedge clk) begin
-    if (order_push_probe) begin
-      order_q[order_tail_q].victim <= 1'b0;
-      order_q[order_tail_q].index  <= result_place;
-    end
-    if (order_push_victim) begin
-      order_q[order_tail_q + 3'(order_push_probe)].victim <= 1'b1;
-      order_q[order_tail_q + 3'(order_push_probe)].index  <= PLACE_BITS'(place_victim_index_q[result_place]);
-    end
+    if (order_push_probe)
+      order_q[order_tail_q] <= order_probe;
+    if (order_push_victim)
+      order_q[order_tail_q + 3'(order_push_probe)] <= order_victim;
   end
 
   // Crossbar register
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       forward_valid_q <= 1'b0;
-    else if (forward_valid_q)
-      forward_valid_q <= !forward_taken;
-    else
-      forward_valid_q <= order_pop || direct_forward;
+      taken_q         <= 1'b0;
+    end else begin
+      forward_valid_q <= (forward_valid_q && !taken_q) || order_pop || direct_forward;
+      taken_q         <= forward_taken;
+    end
   end
 
   logic forward_clk;
 
   kdir_clock_gate u_gate_forward (
     .clk         (clk),
-    .enable      (order_pop || direct_forward),
+    .enable      (order_pop || direct_offer),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (forward_clk)
@@ -768,9 +872,28 @@ module kdir_dispatch
     forward_q <= forward_next;
   end
 
+  // Offer to the crossbar outputs; valid follows the home result late
+  forward_t direct_probe;
+
   always_comb begin
-    forward       = forward_q;
-    forward.valid = forward_valid_q;
+    direct_probe             = '0;
+    direct_probe.insert      = SPILL_PROBE;
+    direct_probe.destination = result_spill_q;
+    direct_probe.line        = place_lookup_q[result_place].line;
+    direct_probe.data        = FORWARD_DATA_BITS'({place_lookup_q[result_place].opcode, place_lookup_q[result_place].core});
+    direct_probe.ticket      = result_ticket;
+  end
+
+  always_comb begin
+    if (forward_valid_q && !taken_q) begin
+      forward         = forward_q;
+      forward.offered = 1'b1;
+      forward.valid   = 1'b1;
+    end else begin
+      forward         = direct_probe;
+      forward.offered = direct_offer;
+      forward.valid   = direct_forward;
+    end
   end
 
   // ==========================================================================
@@ -779,11 +902,12 @@ module kdir_dispatch
 
   logic reserve_victim;
 
-  assign reserve_victim = dispatch_lookup && is_read(dispatch_lookup_data.opcode);
+  assign reserve_victim = (dispatch_retry && is_read(read_lookup.opcode)) || (dispatch_head && is_read(head.lookup.opcode))
+                       || (dispatch_bypass && ((arrival_mine & arrival_reads) != '0));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      victim_state_q <= '{default: VICTIM_FREE};
+      victim_state_q <= {VICTIM_PLACES{VICTIM_FREE}};
     end else begin
       for (int place = 0; place < VICTIM_PLACES; place++) begin
         if (result_valid && place_victim_q[result_place] && (place_victim_index_q[result_place] == VICTIM_BITS'(place)))
@@ -813,9 +937,10 @@ module kdir_dispatch
     forward_t entry_q;
 
     always_ff @(posedge victim_clk) begin
+      entry_q.offered     <= 1'b1;
       entry_q.valid       <= 1'b1;
       entry_q.insert      <= SPILL_INSERT;
-      entry_q.destination <= SLICE_NUMBER ^ ((victim_offset == 3'd0) ? 3'd1 : victim_offset);
+      entry_q.destination <= '0;
       entry_q.line        <= victim_line;
       entry_q.ticket      <= home_result_ticket | TICKET_BITS'(1 << TICKET_PLACE_BIT);
       entry_q.data        <= {victim_state, victim_sharers};
@@ -840,7 +965,7 @@ module kdir_dispatch
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      place_state_q     <= '{default: PLACE_FREE};
+      place_state_q     <= {LOOKUP_PLACES{PLACE_FREE}};
       place_held_q      <= '0;
       place_table_q     <= '0;
       place_victim_q    <= '0;
@@ -878,7 +1003,7 @@ module kdir_dispatch
         if (held_clear[place])
           place_held_q[place] <= 1'b0;
 
-        if (dispatch_lookup && (dispatch_place == PLACE_BITS'(place))) begin
+        if (dispatch_here[place]) begin
           place_state_q[place]  <= PLACE_ENGINE;
           place_held_q[place]   <= 1'b0;
           place_victim_q[place] <= reserve_victim;
@@ -893,7 +1018,7 @@ module kdir_dispatch
         place_way_q[place]       <= home_result_way;
         place_allocated_q[place] <= home_result_allocated;
       end
-      if (dispatch_lookup && (dispatch_place == PLACE_BITS'(place)))
+      if ((dispatch_retry || dispatch_head || bypass_may) && (dispatch_place == PLACE_BITS'(place)))
         place_victim_index_q[place] <= free_victim;
     end
   end
@@ -902,7 +1027,7 @@ module kdir_dispatch
     logic place_clk;
     logic place_write;
 
-    assign place_write = (dispatch_head || dispatch_bypass) && (dispatch_place == PLACE_BITS'(place));
+    assign place_write = (dispatch_head || bypass_may) && (free_place == PLACE_BITS'(place));
 
     kdir_clock_gate u_gate (
       .clk         (clk),
@@ -922,14 +1047,13 @@ module kdir_dispatch
   end
 
   // Lines waiting on the hold lists
-  always_comb begin
-    for (int place = 0; place < LOOKUP_PLACES; place++) begin
-      held_lines[place].valid = (place_state_q[place] == PLACE_RETRY) && place_held_q[place];
-      held_lines[place].line  = place_lookup_q[place].line;
-    end
-    held_lines[LOOKUP_PLACES].valid = !queue_empty && head_held_q;
-    held_lines[LOOKUP_PLACES].line  = head.lookup.line;
+  for (genvar place = 0; place < LOOKUP_PLACES; place++) begin : g_held
+    assign held_lines[place].valid = (place_state_q[place] == PLACE_RETRY) && place_held_q[place];
+    assign held_lines[place].line  = place_lookup_q[place].line;
   end
+
+  assign held_lines[LOOKUP_PLACES].valid = !queue_empty && head_held_q;
+  assign held_lines[LOOKUP_PLACES].line  = head.lookup.line;
 
   // ==========================================================================
   // Assertions
@@ -980,6 +1104,7 @@ module kdir_dispatch
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (event_mine & (event_mine - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) queue_count_q <= (QUEUE_BITS+1)'(SLICE_QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(queue_push && !queue_room));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) arrival_push == ((arrival_mine != '0) && queue_room && !dispatch_bypass));
 `endif
 
 endmodule

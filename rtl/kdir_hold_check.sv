@@ -109,13 +109,9 @@ module kdir_hold_check
     end
   end
 
-  always_comb begin
-    for (int slice = 0; slice < SLICES_PER_ROW; slice++) begin
-      for (int place = 0; place < LOOKUP_PLACES; place++) begin
-        clear[slice][place] = !check_head && place_chosen[slice * LOOKUP_PLACES + place] && !held;
-      end
-      clear[slice][HEAD] = check_head && head_grant[slice] && !held;
-    end
+  for (genvar slice = 0; slice < SLICES_PER_ROW; slice++) begin : g_clear
+    assign clear[slice] = {check_head && head_grant[slice] && !held,
+                           place_chosen[slice*LOOKUP_PLACES +: LOOKUP_PLACES] & {LOOKUP_PLACES{!check_head && !held}}};
   end
 
 endmodule

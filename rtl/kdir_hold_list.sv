@@ -33,23 +33,39 @@ module kdir_hold_list
   logic [HOLD_PLACES-1:0][LINE_BITS-1:0]           line_q;
   logic [BANK_BITS-1:0]                            rotation_q;
   logic [HOLD_PLACES-1:0]                          pending;
-  logic [SLICES_PER_ROW-1:0]                       forwarded_q;
-  logic [SLICES_PER_ROW-1:0][HOLD_PLACE_BITS-1:0]  forwarded_place_q;
+  logic [HOLD_PLACES-1:0]                          pending_q;
 
   // ==========================================================================
-  // Offers, from registered state
+  // Offers, registered
   // ==========================================================================
 
-  logic [HOLD_BANKS-1:0]                       bank_free;
-  logic [HOLD_BANKS-1:0][HOLD_PLACE_BITS-1:0]  bank_place;
+  // Offers for the next cycle are prepared from registered state. Places
+  // offered now may be taken now, so they are left out, as are places that
+  // the current results may change. Each engine is offered the lowest free
+  // place of one bank, rotating every cycle.
+  logic [HOLD_PLACES-1:0]                           offered;
+  logic [HOLD_PLACES-1:0]                           open_next;
+  logic [HOLD_BANKS-1:0]                            bank_free;
+  logic [HOLD_BANKS-1:0][HOLD_PLACE_BITS-1:0]       bank_place;
+  logic [SLICES_PER_ROW-1:0]                        allowed_q;
+  logic [SLICES_PER_ROW-1:0][HOLD_PLACE_BITS-1:0]   offer_place_q;
+
+  always_comb begin
+    offered = '0;
+    for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
+      if (allowed_q[engine])
+        offered = offered | (HOLD_PLACES'(1) << offer_place_q[engine]);
+    end
+  end
+
+  assign open_next = ~(held_q | reserved_q | pending_q | offered);
 
   always_comb begin
     for (int bank = 0; bank < HOLD_BANKS; bank++) begin
       bank_free[bank]  = 1'b0;
       bank_place[bank] = '0;
       for (int slot = HOLD_BANK_PLACES - 1; slot >= 0; slot--) begin
-        if (!held_q[bank * HOLD_BANK_PLACES + slot] && !reserved_q[bank * HOLD_BANK_PLACES + slot]
-            && !pending[bank * HOLD_BANK_PLACES + slot]) begin
+        if (open_next[bank * HOLD_BANK_PLACES + slot]) begin
           bank_free[bank]  = 1'b1;
           bank_place[bank] = HOLD_PLACE_BITS'(bank * HOLD_BANK_PLACES + slot);
         end
@@ -57,21 +73,26 @@ module kdir_hold_list
     end
   end
 
-  always_comb begin
-    for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
-      logic [BANK_BITS-1:0] bank;
-      bank                   = BANK_BITS'(engine) + rotation_q;
-      victim_allowed[engine] = bank_free[bank];
-      victim_place[engine]   = bank_place[bank];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotation_q <= '0;
+      allowed_q  <= '0;
+    end else begin
+      rotation_q <= rotation_q + 1'b1;
+      for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
+        allowed_q[engine] <= bank_free[BANK_BITS'(engine) + rotation_q + 1'b1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
-      rotation_q <= '0;
-    else
-      rotation_q <= rotation_q + 1'b1;
+    for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
+      offer_place_q[engine] <= bank_place[BANK_BITS'(engine) + rotation_q + 1'b1];
+    end
   end
+
+  assign victim_allowed = allowed_q;
+  assign victim_place   = offer_place_q;
 
   // ==========================================================================
   // Place updates
@@ -79,7 +100,20 @@ module kdir_hold_list
 
   // A reservation is recorded a cycle after the victim leaves, so the
   // crossbar's choice stops at a register. Its place is kept out of the
-  // offers in the meantime.
+  // offers in the meantime, as a one-hot pending vector.
+  logic [HOLD_PLACES-1:0] forwarded;
+
+  always_comb begin
+    for (int place = 0; place < HOLD_PLACES; place++) begin
+      forwarded[place] = 1'b0;
+      for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
+        if (victim_forwarded[engine] && (victim_place[engine] == HOLD_PLACE_BITS'(place)))
+          forwarded[place] = 1'b1;
+      end
+    end
+  end
+
+  assign pending = pending_q;
 
   logic [HOLD_PLACES-1:0]                 settle;
   logic [HOLD_PLACES-1:0]                 write;
@@ -88,13 +122,10 @@ module kdir_hold_list
 
   always_comb begin
     for (int place = 0; place < HOLD_PLACES; place++) begin
-      pending[place]    = 1'b0;
       settle[place]     = 1'b0;
       write[place]      = 1'b0;
       write_line[place] = '0;
       for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
-        if (forwarded_q[engine] && (forwarded_place_q[engine] == HOLD_PLACE_BITS'(place)))
-          pending[place] = 1'b1;
         if (insert_done[engine] && (insert_place[engine] == HOLD_PLACE_BITS'(place))) begin
           settle[place]     = 1'b1;
           write[place]      = displaced[engine].valid;
@@ -118,16 +149,12 @@ module kdir_hold_list
     if (reset) begin
       held_q      <= '0;
       reserved_q  <= '0;
-      forwarded_q <= '0;
+      pending_q   <= '0;
     end else begin
       held_q      <= (held_q & ~complete) | write;
       reserved_q  <= (reserved_q & ~settle) | pending;
-      forwarded_q <= victim_forwarded;
+      pending_q   <= forwarded;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    forwarded_place_q <= victim_place;
   end
 
   for (genvar place = 0; place < HOLD_PLACES; place++) begin : g_place

@@ -121,7 +121,7 @@ module kdir_port
   assign arrival.lookup.core   = pin_core;
   assign arrival.lookup.ticket = {1'b0, PORT_NUMBER, next_pair, 1'b0};
   assign arrival.lookup.spill  = pin_spill;
-  assign arrival.home          = pin_home;
+  assign arrival.home          = SLICES'(1) << pin_home;
   assign arrival.order         = '0;
   assign arrival.held          = pin_held;
 
@@ -144,7 +144,7 @@ module kdir_port
     .core             (pin_core),
     .pair             (next_pair),
     .spill            (pin_spill),
-    .home             (pin_home),
+    .home             (arrival.home),
     .order            (arrival_order),
     .held             (pin_held),
     .serve_order      (serve_order),

@@ -45,6 +45,16 @@ module kdir_port_places
     return PAIRS'(1) << ticket_pair(ticket);
   endfunction
 
+  // Bits below the lowest set bit of a vector
+  function automatic logic [PAIRS-1:0] below_first(input logic [PAIRS-1:0] value);
+    logic [PAIRS-1:0] spread;
+    spread = value;
+    for (int step = 1; step < PAIRS; step = step * 2) begin
+      spread = spread | (spread << step);
+    end
+    return ~spread;
+  endfunction
+
   function automatic logic [PAIRS-1:0] first_of(input logic [PAIRS-1:0] value);
     logic [PAIRS-1:0] spread;
     spread = value;
@@ -77,16 +87,23 @@ module kdir_port_places
   // Intake of one result per cycle
   // ==========================================================================
 
-  logic [ENGINES-1:0] intake_requests;
-  logic [ENGINES-1:0] intake_grant;
-  response_t          intake;
-  logic               intake_valid;
-  logic               intake_back;
-  logic [PAIRS-1:0]   intake_pair;
+  // The choice and the pair come from registers. Whether a result straight
+  // from a slice is there, and its data, arrive late, and every decision
+  // below takes them in its last gates.
+  logic [ENGINES-1:0]            intake_requests;
+  logic [ENGINES-1:0]            intake_grant;
+  logic [ENGINES-1:0]            intake_present;
+  logic [ENGINES-1:0][PAIRS-1:0] candidate_pairs;
+  response_t                     intake;
+  logic                          intake_valid;
+  logic                          intake_back;
+  logic [PAIRS-1:0]              intake_pair;
 
   always_comb begin
     for (int engine = 0; engine < ENGINES; engine++) begin
-      intake_requests[engine] = candidates[engine].valid && (ticket_port(candidates[engine].ticket) == PORT_NUMBER);
+      intake_requests[engine] = candidates[engine].offered && (ticket_port(candidates[engine].ticket) == PORT_NUMBER);
+      intake_present[engine]  = candidates[engine].valid;
+      candidate_pairs[engine] = pair_of(candidates[engine].ticket);
     end
   end
 
@@ -102,26 +119,31 @@ module kdir_port_places
 
   assign taken = intake_grant;
 
+  // Pairs are decoded before the choice, in parallel with the arbiter
   always_comb begin
-    intake = '0;
+    intake      = '0;
+    intake_pair = '0;
     for (int engine = 0; engine < ENGINES; engine++) begin
-      intake = intake | (candidates[engine] & {$bits(response_t){intake_grant[engine]}});
+      intake      = intake | (candidates[engine] & {$bits(response_t){intake_grant[engine]}});
+      intake_pair = intake_pair | (candidate_pairs[engine] & {PAIRS{intake_grant[engine]}});
     end
   end
 
-  assign intake_pair = pair_of(intake.ticket);
-
-  assign intake_valid = (intake_requests != '0);
+  assign intake_valid = ((intake_grant & intake_present) != '0);
   assign intake_back  = intake.ticket[TICKET_PLACE_BIT];
 
   // ==========================================================================
   // Home and insert events
   // ==========================================================================
 
+  // A victim is reported before its lookup's response can be done, so the
+  // free pairs of the next cycle do not depend on it. Insert results clear
+  // a victim a cycle late, from a register.
   logic [PAIRS-1:0] victim_set;
   logic [PAIRS-1:0] corrected_set;
   logic [PAIRS-1:0] fatal_set;
   logic [PAIRS-1:0] insert_clear;
+  logic [PAIRS-1:0] insert_clear_q;
 
   always_comb begin
     victim_set    = '0;
@@ -186,13 +208,20 @@ module kdir_port_places
   assign send         = send_stored || send_intake;
   assign store_intake = intake_valid && !send_intake;
 
+  // Both counts are prepared, and the late send picks one
+  logic [CREDIT_BITS-1:0] credit_kept;
+  logic [CREDIT_BITS-1:0] credit_spent;
+
+  assign credit_kept  = credit_count_q + CREDIT_BITS'(credit_in_q);
+  assign credit_spent = credit_kept - 1'b1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_in_q    <= 1'b0;
       credit_count_q <= CREDIT_BITS'(RSP_CREDITS);
     end else begin
       credit_in_q    <= rsp_credit;
-      credit_count_q <= credit_count_q - CREDIT_BITS'(send) + CREDIT_BITS'(credit_in_q);
+      credit_count_q <= send ? credit_spent : credit_kept;
     end
   end
 
@@ -213,7 +242,7 @@ module kdir_port_places
   always_comb begin
     response_store = intake_pair & {PAIRS{store_intake && !intake_back}};
     back_store     = intake_pair & {PAIRS{store_intake && intake_back}};
-    victim_clear   = insert_clear | (intake_pair & {PAIRS{intake_valid && intake_back}});
+    victim_clear   = insert_clear_q | (intake_pair & {PAIRS{intake_valid && intake_back}});
     if (send_stored)
       response_sent = stored_response;
     else
@@ -231,7 +260,6 @@ module kdir_port_places
   // pair is evaluated for no result, a response and a back-invalidation from
   // the intake, and the intake pair picks its case at the end. A pair is free
   // once its response has left and no back-invalidation is pending on it.
-  logic [PAIRS-1:0] intake_hit;
   logic [PAIRS-1:0] stored_response_sent;
   logic [PAIRS-1:0] stored_back_sent;
   logic [PAIRS-1:0] idle_pair;
@@ -243,11 +271,14 @@ module kdir_port_places
   logic [PAIRS-1:0] free_alone;
   logic [PAIRS-1:0] free_with_response;
   logic [PAIRS-1:0] free_with_back;
+  logic [PAIRS-1:0] free_without_intake;
+  logic [PAIRS-1:0] free_with_intake;
   logic [PAIRS-1:0] free_next;
+  logic [PAIRS-1:0] busy_without_intake;
+  logic [PAIRS-1:0] busy_with_intake;
   logic [PAIRS-1:0] back_busy_next;
   logic             direct_if_valid;
 
-  assign intake_hit           = intake_pair & {PAIRS{intake_valid}};
   assign stored_response_sent = stored_response & {PAIRS{send_stored}};
   assign stored_back_sent     = stored_back & {PAIRS{send_stored}};
   assign direct_if_valid      = can_send && !any_stored;
@@ -256,20 +287,37 @@ module kdir_port_places
     idle_pair          = ~busy_q & ~allocate_pair;
     done_alone         = (response_done_q | stored_response_sent) & ~allocate_pair;
     done_with_response = done_alone | ({PAIRS{direct_if_valid}} & ~allocate_pair);
-    victim_alone       = (victim_out_q | victim_set) & ~insert_clear;
+    victim_alone       = victim_out_q & ~insert_clear_q;
     back_alone         = back_ready_q & ~stored_back_sent;
     back_with_back     = (back_ready_q | {PAIRS{!direct_if_valid}}) & ~stored_back_sent;
     free_alone         = idle_pair | (done_alone & ~victim_alone & ~back_alone);
     free_with_response = idle_pair | (done_with_response & ~victim_alone & ~back_alone);
     free_with_back     = idle_pair | (done_alone & ~back_with_back);
-    free_next          = (free_alone & ~intake_hit)
-                       | (intake_hit & (intake_back ? free_with_back : free_with_response));
-    back_busy_next     = ((victim_alone | back_alone) & ~intake_hit)
-                       | (intake_hit & (intake_back ? back_with_back : (victim_alone | back_alone)));
   end
 
-  // With every pair busy the next pair reads as 0, which no lookup can take
-  assign next_pair_hot = (free_next == '0) ? PAIRS'(1) : first_of(free_next);
+  always_comb begin
+    free_without_intake = free_alone;
+    free_with_intake    = (free_alone & ~intake_pair)
+                        | (intake_pair & (intake_back ? free_with_back : free_with_response));
+    busy_without_intake = victim_alone | back_alone;
+    busy_with_intake    = ((victim_alone | back_alone) & ~intake_pair)
+                        | (intake_pair & (intake_back ? back_with_back : (victim_alone | back_alone)));
+    free_next           = intake_valid ? free_with_intake : free_without_intake;
+    back_busy_next      = (intake_valid ? busy_with_intake : busy_without_intake) | victim_set;
+  end
+
+  // With every pair busy the next pair reads as 0, which no lookup can take.
+  // A pair that takes a result is never free without it, so the intake can
+  // only add its own pair, and it is the next pair when it lies below the
+  // others.
+  logic [PAIRS-1:0] hot_without_intake;
+  logic [PAIRS-1:0] intake_freed;
+  logic             intake_first;
+
+  assign hot_without_intake = (free_without_intake == '0) ? PAIRS'(1) : first_of(free_without_intake);
+  assign intake_freed       = free_with_intake & intake_pair;
+  assign intake_first       = ((intake_freed & below_first(free_without_intake)) != '0);
+  assign next_pair_hot      = (intake_valid && intake_first) ? intake_freed : hot_without_intake;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -280,6 +328,7 @@ module kdir_port_places
       back_ready_q     <= '0;
       home_corrected_q <= '0;
       home_fatal_q     <= '0;
+      insert_clear_q   <= '0;
     end else begin
       busy_q           <= ~free_next;
       response_ready_q <= response_ready_next & ~allocate_pair;
@@ -288,6 +337,7 @@ module kdir_port_places
       back_ready_q     <= back_ready_next & ~allocate_pair;
       home_corrected_q <= (home_corrected_q | corrected_set) & ~allocate_pair;
       home_fatal_q     <= (home_fatal_q | fatal_set) & ~allocate_pair;
+      insert_clear_q   <= insert_clear;
     end
   end
 
@@ -367,7 +417,7 @@ module kdir_port_places
     );
 
     always_ff @(posedge lookup_clk) begin
-      requester_entry_q <= '{stop: stop, transaction: transaction, core: core, opcode: opcode};
+      requester_entry_q <= {stop, transaction, core, opcode};
       line_entry_q      <= line;
     end
 
@@ -501,6 +551,8 @@ module kdir_port_places
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) credit_count_q <= CREDIT_BITS'(RSP_CREDITS));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(intake_valid && !intake_back) || ((intake_pair & busy_q & ~response_ready_q & ~response_done_q) != '0));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(intake_valid && intake_back) || ((intake_pair & busy_q & ~back_ready_q) != '0));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (victim_set & (response_ready_q | response_done_q)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !intake_valid || ((free_alone & intake_pair) == '0));
 `endif
 
 endmodule

@@ -20,7 +20,7 @@ module kdir_port_queue
   input  logic [CORE_BITS-1:0]              core,
   input  logic [PAIR_BITS-1:0]              pair,
   input  logic [SLICE_BITS-1:0]             spill,
-  input  logic [SLICE_BITS-1:0]             home,
+  input  logic [SLICES-1:0]                 home,
   input  logic [ORDER_BITS-1:0]             order,
   input  logic                              held,
 
@@ -46,18 +46,6 @@ module kdir_port_queue
     logic                   held;
   } entry_t;
 
-  // Offer register, with the home slice encoded again
-  typedef struct packed {
-    logic [LINE_BITS-1:0]   line;
-    logic [1:0]             opcode;
-    logic [CORE_BITS-1:0]   core;
-    logic [PAIR_BITS-1:0]   pair;
-    logic [SLICE_BITS-1:0]  spill;
-    logic [SLICE_BITS-1:0]  home;
-    logic [ORDER_BITS-1:0]  order;
-    logic                   held;
-  } offered_t;
-
   // Lowest set bit of a vector, in log depth
   function automatic logic [DEPTH-1:0] first_of(input logic [DEPTH-1:0] value);
     logic [DEPTH-1:0] spread;
@@ -78,8 +66,14 @@ module kdir_port_queue
   logic   [DEPTH-1:0] write_place;
   logic   [DEPTH-1:0] entry_write;
 
-  assign written_entry = '{line: line, opcode: opcode, core: core, pair: pair, spill: spill,
-                           home: SLICES'(1) << home, order: order, held: held};
+  assign written_entry.line   = line;
+  assign written_entry.opcode = opcode;
+  assign written_entry.core   = core;
+  assign written_entry.pair   = pair;
+  assign written_entry.spill  = spill;
+  assign written_entry.home   = home;
+  assign written_entry.order  = order;
+  assign written_entry.held   = held;
 
   assign write_place = first_of(~valid_q);
   assign entry_write = write_place & {DEPTH{write}};
@@ -153,10 +147,12 @@ module kdir_port_queue
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
+      logic [SLICES-1:0]     entry_home;
       logic [ORDER_BITS-1:0] serving;
-      serving = '0;
+      entry_home = entries[entry].home;
+      serving    = '0;
       for (int slice = 0; slice < SLICES; slice++) begin
-        serving = serving | (serve_order[slice] & {ORDER_BITS{entries[entry].home[slice]}});
+        serving = serving | (serve_order[slice] & {ORDER_BITS{entry_home[slice]}});
       end
       in_order[entry] = (entries[entry].order == serving);
     end
@@ -173,20 +169,12 @@ module kdir_port_queue
   assign offer_read = {offer_select[DEPTH-1:1], offer_select[0] | !offer_found};
 
   entry_t                offer_entry;
-  logic [SLICE_BITS-1:0] offer_home;
-  offered_t              offer_q;
+  entry_t                offer_q;
 
   always_comb begin
     offer_entry = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       offer_entry = offer_entry | (entries[entry] & {$bits(entry_t){offer_read[entry]}});
-    end
-  end
-
-  always_comb begin
-    offer_home = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      offer_home = offer_home | (SLICE_BITS'(slice) & {SLICE_BITS{offer_entry.home[slice]}});
     end
   end
 
@@ -199,9 +187,7 @@ module kdir_port_queue
 
   always_ff @(posedge clk) begin
     offer_place_q <= offer_read;
-    offer_q       <= '{line: offer_entry.line, opcode: offer_entry.opcode, core: offer_entry.core,
-                       pair: offer_entry.pair, spill: offer_entry.spill, home: offer_home,
-                       order: offer_entry.order, held: offer_entry.held};
+    offer_q       <= offer_entry;
   end
 
   assign offer.valid         = offer_valid_q;

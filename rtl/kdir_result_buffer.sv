@@ -14,10 +14,12 @@ module kdir_result_buffer
   input  logic        reset,
   input  logic        test_enable,
 
-  input  response_t   direct,
-  input  logic        taken,
-  output response_t   candidate,
-  output logic [1:0]  count
+  input  response_t              direct,
+  input  logic                   due_next,
+  input  logic [TICKET_BITS-1:0] due_ticket_next,
+  input  logic                   taken,
+  output response_t              candidate,
+  output logic [1:0]             count
 );
 
   logic [1:0]                     count_q;
@@ -91,6 +93,7 @@ module kdir_result_buffer
 
     always_comb begin
       entry_q[slot]           = '0;
+      entry_q[slot].offered   = 1'b1;
       entry_q[slot].valid     = 1'b1;
       entry_q[slot].result    = stored_q.result;
       entry_q[slot].ticket    = stored_q.ticket;
@@ -110,8 +113,58 @@ module kdir_result_buffer
     end
   end
 
-  assign candidate = (count_q != 2'd0) ? oldest : direct;
-  assign count     = count_q;
+  // ==========================================================================
+  // Offer of the next cycle
+  // ==========================================================================
+
+  // The ports arbitrate on the candidate's offer and ticket, so both are
+  // registered, prepared for every outcome of this cycle.
+  logic                           offered_q;
+  logic [TICKET_BITS-1:0]         ticket_q;
+  logic [RESULT_BUFFER_DEPTH-1:0] second_read;
+  logic [TICKET_BITS-1:0]         second_ticket;
+  logic [1:0]                     count_next;
+  logic [TICKET_BITS-1:0]         ticket_next;
+
+  assign second_read = {read_q[RESULT_BUFFER_DEPTH-2:0], read_q[RESULT_BUFFER_DEPTH-1]};
+  assign count_next  = count_q + 2'(push) - 2'(pop);
+
+  always_comb begin
+    second_ticket = '0;
+    for (int slot = 0; slot < RESULT_BUFFER_DEPTH; slot++) begin
+      second_ticket = second_ticket | (entry_q[slot].ticket & {TICKET_BITS{second_read[slot]}});
+    end
+  end
+
+  always_comb begin
+    if (count_next == 2'd0)
+      ticket_next = due_ticket_next;
+    else if ((count_q == 2'd0) || (pop && (count_q == 2'd1)))
+      ticket_next = direct.ticket;
+    else if (pop)
+      ticket_next = second_ticket;
+    else
+      ticket_next = oldest.ticket;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      offered_q <= 1'b0;
+    else
+      offered_q <= (count_next != 2'd0) || due_next;
+  end
+
+  always_ff @(posedge clk) begin
+    ticket_q <= ticket_next;
+  end
+
+  always_comb begin
+    candidate         = (count_q != 2'd0) ? oldest : direct;
+    candidate.offered = offered_q;
+    candidate.ticket  = ticket_q;
+  end
+
+  assign count = count_q;
 
   // ==========================================================================
   // Assertions
@@ -131,6 +184,12 @@ module kdir_result_buffer
 
   // Engine throttling keeps the buffer within its depth
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(push && !pop && (count_q == 2'(RESULT_BUFFER_DEPTH))));
+
+  // A result is offered to the ports from registers before it arrives
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(direct.valid) || direct.offered);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) offered_q == ((count_q != 2'd0) || direct.offered));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
+    !offered_q || (ticket_q == ((count_q != 2'd0) ? oldest.ticket : direct.ticket)));
 `endif
 
 endmodule

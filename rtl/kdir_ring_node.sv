@@ -33,7 +33,7 @@ module kdir_ring_node
   // Reset values
   // ==========================================================================
 
-  localparam logic [5:0][LINE_BITS-1:0] MASK_RESET = {
+  localparam logic [6*LINE_BITS-1:0] MASK_RESET = {
     31'h4444_4444,
     31'h2222_2222,
     31'h1111_1111,

@@ -116,39 +116,38 @@ module kdir_strip
   // entered in the last cycle can pass a dispatch check here, and is then
   // caught when the probe is checked against that strip's own list.
   hold_key_t   [HOLD_PLACES-1:0]   own_keys;
-  hold_key_t   [HOLD_PLACES-1:0]   other_keys_q;
+  hold_key_t   [HOLD_PLACES-1:0]   other_keys;
   hold_key_t   [2*HOLD_PLACES-1:0] all_keys;
   hold_entry_t [2*HOLD_PLACES-1:0] all_holds;
+  logic [HOLD_PLACES-1:0]          other_valid_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-        other_keys_q[entry].valid <= 1'b0;
-      end
+      other_valid_q <= '0;
     end else begin
       for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-        other_keys_q[entry].valid <= other_holds[entry].valid;
+        other_valid_q[entry] <= other_holds[entry].valid;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-      other_keys_q[entry].key <= hold_key(other_holds[entry].line);
+  for (genvar entry = 0; entry < HOLD_PLACES; entry++) begin : g_other
+    logic [HOLD_KEY_BITS-1:0] key_q;
+
+    always_ff @(posedge clk) begin
+      key_q <= hold_key(other_holds[entry].line);
     end
+
+    assign other_keys[entry].valid = other_valid_q[entry];
+    assign other_keys[entry].key   = key_q;
+
+    // The mesh ports compare set indices only
+    assign all_holds[entry]                     = own_holds[entry];
+    assign all_holds[HOLD_PLACES + entry].valid = other_valid_q[entry];
+    assign all_holds[HOLD_PLACES + entry].line  = LINE_BITS'(key_q);
   end
 
-  assign all_keys = {other_keys_q, own_keys};
-
-  // The mesh ports compare set indices only
-  always_comb begin
-    for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-      all_holds[entry]                     = own_holds[entry];
-      all_holds[HOLD_PLACES + entry]       = '0;
-      all_holds[HOLD_PLACES + entry].valid = other_keys_q[entry].valid;
-      all_holds[HOLD_PLACES + entry].line  = LINE_BITS'(other_keys_q[entry].key);
-    end
-  end
+  assign all_keys = {other_keys, own_keys};
 
   // ==========================================================================
   // Arrival order
@@ -156,7 +155,7 @@ module kdir_strip
 
   logic [SLICES-1:0][ORDER_BITS-1:0] serve_order;
   logic [PORTS-1:0][ORDER_BITS-1:0]  arrival_order;
-  logic [PORTS-1:0]                  arrival_first;
+  logic [SLICES-1:0]                 caught_up;
 
   kdir_arrival_order u_order (
     .clk           (clk),
@@ -165,7 +164,7 @@ module kdir_strip
     .admissions    (admissions),
     .serve_order   (serve_order),
     .arrival_order (arrival_order),
-    .arrival_first (arrival_first)
+    .caught_up     (caught_up)
   );
 
   // ==========================================================================
@@ -218,7 +217,7 @@ module kdir_strip
   logic [SLICES_PER_ROW-1:0][PORTS-1:0]              slice_arrival_admitted;
   logic [SLICES_PER_ROW-1:0][PORTS-1:0]              slice_offer_accepted;
   logic [SLICES_PER_ROW-1:0]                         table_request;
-  logic [SLICES_PER_ROW-1:0]                         table_grant;
+  logic [SLICES_PER_ROW-1:0]                         table_token;
   logic [SLICES_PER_ROW-1:0][1:0]                    table_release;
   hold_entry_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0] held_lines;
   logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0]        held_clear;
@@ -233,7 +232,7 @@ module kdir_strip
       .reset                 (reset),
       .test_enable           (test_enable),
       .arrivals              (arrivals),
-      .arrival_first         (arrival_first),
+      .caught_up             (caught_up[SLICE]),
       .offers                (offers),
       .serve_order           (serve_order[SLICE]),
       .arrival_admitted      (slice_arrival_admitted[index]),
@@ -263,7 +262,7 @@ module kdir_strip
       .victim_sharers        (victim_sharers[index]),
       .spill_masks           (spill_masks),
       .table_request         (table_request[index]),
-      .table_grant           (table_grant[index]),
+      .table_token           (table_token[index]),
       .table_release         (table_release[index]),
       .probe_events          (probe_events),
       .held_lines            (held_lines[index]),
@@ -294,7 +293,7 @@ module kdir_strip
     .clk           (clk),
     .reset         (reset),
     .request       (table_request),
-    .grant         (table_grant),
+    .token         (table_token),
     .release_entry (table_release)
   );
 

@@ -12,7 +12,7 @@ module kdir_table_bank
 
   // Entry requests from the row's crossbar inputs
   input  logic [SLICES_PER_ROW-1:0]             request,
-  output logic [SLICES_PER_ROW-1:0]             grant,
+  output logic [SLICES_PER_ROW-1:0]             token,
 
   // Entries ended by a fill, a release or a spill result
   input  logic [SLICES_PER_ROW-1:0][1:0]        release_entry
@@ -32,7 +32,7 @@ module kdir_table_bank
   logic                      free_found;
 
   assign taken      = request & token_q;
-  assign grant      = taken;
+  assign token      = token_q;
   assign free_found = (used_q != COUNT_BITS'(BANK_ENTRIES));
 
   kdir_arbiter #(
@@ -45,10 +45,14 @@ module kdir_table_bank
     .grant    (hand_out)
   );
 
+  logic [2*SLICES_PER_ROW-1:0] release_bits;
+
+  assign release_bits = release_entry;
+
   always_comb begin
     released = '0;
-    for (int slice = 0; slice < SLICES_PER_ROW; slice++) begin
-      released = released + COUNT_BITS'(release_entry[slice][0]) + COUNT_BITS'(release_entry[slice][1]);
+    for (int index = 0; index < 2*SLICES_PER_ROW; index++) begin
+      released = released + COUNT_BITS'(release_bits[index]);
     end
   end
 

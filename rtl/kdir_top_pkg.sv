@@ -65,7 +65,7 @@ package kdir_top_pkg;
   typedef struct packed {
     logic                   valid;
     lookup_t                lookup;
-    logic [SLICE_BITS-1:0]  home;
+    logic [SLICES-1:0]      home;
     logic [ORDER_BITS-1:0]  order;
     logic                   held;
   } arrival_t;
@@ -75,7 +75,10 @@ package kdir_top_pkg;
   // bits; the home slice is the crossbar input's own number.
   localparam int FORWARD_DATA_BITS   = 2 + SHARER_BITS;
 
+  // An offered forward is known from registers a cycle ahead; valid comes
+  // later in the cycle and confirms it.
   typedef struct packed {
+    logic                         offered;
     logic                         valid;
     logic                         insert;
     logic [SLICE_BITS-1:0]        destination;
@@ -84,8 +87,11 @@ package kdir_top_pkg;
     logic [FORWARD_DATA_BITS-1:0] data;
   } forward_t;
 
-  // Result for a mesh port: a response, or a back-invalidation with its line
+  // Result for a mesh port: a response, or a back-invalidation with its line.
+  // Offered and the ticket come from registers, so the ports arbitrate on
+  // them; valid and the data of a result straight from a slice come late.
   typedef struct packed {
+    logic                   offered;
     logic                   valid;
     logic [2:0]             result;
     logic [TICKET_BITS-1:0] ticket;
