@@ -505,8 +505,9 @@
       fail("latency: no home hit or no spill hit measured");
     if (hit_latency_max > 7)
       fail($sformatf("home hit latency %0d cycles, limit 7", hit_latency_max));
-    if (spill_latency_max > 15)
-      fail($sformatf("spill probe latency %0d cycles, limit 15", spill_latency_max));
+    if (spill_latency_max > 12)
+      fail($sformatf("spill probe latency %0d cycles without contention, specified 12 (limit 15)",
+                     spill_latency_max));
   endtask
 
   // ==========================================================================
@@ -1137,6 +1138,67 @@
     fatal_spill_way(0);
     fatal_spill_way(1);
     sweep_corrected_places();
+    case_placeholder_fill();
+  endtask
+
+  // Corrected placeholder against its fill
+  // A read's placeholder is written with a single-bit error, and a query of
+  // another line of the set reads it near the read's fill. When the fill
+  // lands between the query's read and its write-back, the corrected
+  // placeholder must not be written back over the filled entry. Each slice
+  // takes every gap around the fill once.
+  task case_placeholder_fill();
+    line_list_t           list;
+    logic [LINE_BITS-1:0] filled  [SLICES];
+    int                   readers [SLICES];
+    Request               queries [SLICES];
+    Request               checks  [SLICES];
+    longint               start;
+    int                   offset;
+    int                   set;
+    int                   gap;
+
+    offset = 1 + rand_below(SLICES - 1);
+    for (int round = 0; round < PORTS; round++) begin
+      set = fresh_set();
+      for (int s = 0; s < SLICES; s++) begin
+        list       = lines_of_set(set, s, s ^ offset, 1);
+        filled[s]  = list[0];
+        list       = new_lines(set, s, -1, 1, list);
+        readers[s] = any_free_core(filled[s]);
+        error_lines[filled[s]] = 1'b1;
+        error_lines[list[0]]   = 1'b1;
+        queries[s] = make_request(OPCODE_QUERY, any_idle_core(list[0]), list[0]);
+      end
+      arm_slices('1, 1'b0, 64'd1 << 12, round == 0);
+
+      // Reads on ports s mod 4, queries two ports on, 8 to 11 cycles later
+      start = cycle + 2;
+      for (int s = 0; s < SLICES; s++)
+        void'(push(s % PORTS, OPCODE_READ_SHARED, readers[s], filled[s], start));
+      for (int s = 0; s < SLICES; s++) begin
+        gap = 8 + (s + round) % PORTS;
+        queries[s].not_before = start + gap + s / PORTS;
+        pending[(s + 2) % PORTS].push_back(queries[s]);
+      end
+      wait_quiet();
+      for (int s = 0; s < SLICES; s++) begin
+        ring_inject_control[s] = '0;
+        if (queries[s].issued.corrected)
+          expected_corrected[s]++;
+      end
+
+      // Every read's entry survived
+      for (int s = 0; s < SLICES; s++)
+        checks[s] = push((s + 1) % PORTS, OPCODE_QUERY, any_idle_core(filled[s]), filled[s]);
+      for (int s = 0; s < SLICES; s++)
+        expect_result(checks[s], RESULT_HIT_HOME, STATE_SHARED, core_bit(readers[s]),
+                      $sformatf("placeholder fill, slice %0d, query %0d cycles after the read",
+                                s, 8 + (s + round) % PORTS));
+      wait_quiet();
+    end
+    check_all_slices();
+    case_pass("placeholder_fill");
   endtask
 
   // ==========================================================================
@@ -1313,10 +1375,87 @@
     wait_quiet();
 
     case_mc_retry_two_victims();
+    case_near_held_keys();
 
     // Half the home sets of every slice at once. Each displacing step moves
     // 32 lines out of a row, more than its hold list takes.
     sweep_lru(0, SWEEP_BATCHES / 2);
+  endtask
+
+  // Probes of lines one key bit away from held lines
+  // Each read in a home set with one usable way displaces the line before
+  // it, and with no spill way in its spill slice that line goes straight to
+  // the hold list of the north row. While no completion is sent, a query
+  // whose hold key differs from a held line's in one bit must still be
+  // answered promptly.
+  task case_near_held_keys();
+    logic [9:0]           disables [SLICES];
+    line_list_t           chain;
+    logic [LINE_BITS-1:0] near;
+    logic [31:0]          upper;
+    Request               queries[$];
+    BackInval             back;
+    longint               start;
+    int                   home;
+    int                   spill;
+    int                   target;
+    int                   held;
+
+    home   = 5;
+    spill  = 1;
+    target = 2;
+    no_disables(disables);
+    disables[home]  = 10'h03e;
+    disables[spill] = SPILL_ALL;
+    configure_after_core_reset(disables, 1'b0);
+    chain = lines_of_set(fresh_set(), home, spill, HOLD_PLACES + 1);
+
+    // Fill the hold list, until a victim waits for a place
+    completion_held[chain[0]] = 1'b1;
+    read_in(chain[0], 0, any_free_core(chain[0]));
+    held = 0;
+    for (int i = 1; i <= HOLD_PLACES; i++) begin
+      completion_held[chain[i]] = 1'b1;
+      void'(push(i % PORTS, OPCODE_READ_SHARED, any_free_core(chain[i]), chain[i]));
+      start = cycle;
+      while (!last_back.exists(chain[i - 1]) && cycle - start < 100)
+        tick(1);
+      if (!last_back.exists(chain[i - 1]))
+        break;
+      held = i;
+    end
+    $display("near_held_keys: the hold list of the north row took %0d displaced lines (cycle %0d)",
+             held, cycle);
+    if (held < HOLD_PLACES - SLICES_PER_ROW)
+      fail($sformatf("near_held_keys: hold list of the north row full after %0d lines", held));
+
+    // Bit 10 of each held key flipped, probing a spill slice of the north row
+    for (int i = 0; i < held; i++) begin
+      near = '0;
+      for (int attempt = 0; attempt < 100000; attempt++) begin
+        upper = rand32();
+        near  = {upper[LINE_BITS-21:0], chain[i][19:0] ^ 20'h00400};
+        if (home_slice(near) != home && spill_slice(near) == target)
+          break;
+      end
+      if (spill_slice(near) != target)
+        fail("bench: near_held_keys found no line");
+      queries.push_back(push(i % PORTS, OPCODE_QUERY, any_idle_core(near), near));
+    end
+    foreach (queries[i]) begin
+      wait_answer(queries[i], 400);
+      if (queries[i].issued.result != RESULT_MISS)
+        fail($sformatf("near_held_keys: %s gave result %0d, expected a miss",
+                       queries[i].issued.describe(), queries[i].issued.result));
+    end
+
+    // The waiting victim leaves once places are freed
+    foreach (chain[i])
+      completion_held.delete(chain[i]);
+    if (held < HOLD_PLACES)
+      wait_back_inval(chain[held], 0, 2000, "near_held_keys", back);
+    wait_quiet();
+    case_pass("near_held_keys");
   endtask
 
   // ==========================================================================
@@ -1759,6 +1898,39 @@
     check_status(1'b0);
     ring_tick(20);
     check_counters(2);
+    case_arm_in_reset();
+  endtask
+
+  // Arms written while the core is in reset
+  // The writes reach the first two ring nodes in the second half of the
+  // reset, after every handshake that the reset found open has ended, so a
+  // configuration push taken before the write cannot hide a surviving arm.
+  task case_arm_in_reset();
+    int    chosen [2] = '{0, 4};
+    RingOp ops[$];
+    for (int step = 0; step < 2; step++) begin
+      fork
+        core_reset_pulse(CORE_RESET_NS, 1'b0);
+        begin
+          #(36.0 + 8.0 * real'(step));
+          foreach (chosen[i])
+            void'(ring_post(1'b1, node_of_slice(chosen[i]), 6, 32'd1, 0, '0));
+        end
+      join
+      wait_credits();
+
+      // The arm went with the reset
+      ops.delete();
+      foreach (chosen[i])
+        ops.push_back(ring_post(1'b0, node_of_slice(chosen[i]), 6, rand32(), 1, '0));
+      foreach (ops[i])
+        ring_wait(ops[i]);
+      foreach (chosen[i]) begin
+        ring_inject_control[chosen[i]]  = '0;
+        inject_control_known[chosen[i]] = 1'b1;
+      end
+    end
+    case_pass("arm_in_reset");
   endtask
 
   // ==========================================================================
