@@ -35,14 +35,16 @@ reference:
 .PHONY: four-state
 four-state:
 	tb/four_state/run.sh
+	$(KDIR_EXPECT_FAIL) "ring_out_valid is x" -- tb/four_state/run.sh \
+	  --case tests/cases/four_state_short_ring_reset.args
 
 # ----------------------------------------------------------------------------
 # Sign-off command
 # ----------------------------------------------------------------------------
 .PHONY: signoff-function signoff-early-slice signoff-early-top
 signoff-function:
-	$(SIGNOFF) run signoff/kdir_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/slice-function
-	$(SIGNOFF) run signoff/kdir.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top-function
+	$(SIGNOFF) run signoff/kdir_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/slice-function
+	$(SIGNOFF) run signoff/kdir.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/top-function
 
 signoff-early-slice:
 	$(SIGNOFF) run signoff/kdir_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/slice-early
@@ -50,13 +52,44 @@ signoff-early-slice:
 signoff-early-top:
 	$(SIGNOFF) run signoff/kdir.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/top-early
 
+# Every level from the RTL to GDS and views, then the full sign-off run of
+# each level and the own measurements. A level's run is recorded with
+# SIGNOFF_RECORD=--record.
+.PHONY: signoff signoff-slice signoff-top
+SIGNOFF_RECORD ?=
+
+signoff: all signoff-slice signoff-top four-state flat-timing
+	$(MAKE) measure measure-cases MEASURE_LEVEL=kdir_slice
+	$(MAKE) measure MEASURE_LEVEL=kdir
+
+signoff-slice:
+	$(SIGNOFF) run signoff/kdir_slice.toml -D variant=$(KDIR_VARIANT) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/slice-$(KDIR_VARIANT)
+
+signoff-top:
+	$(SIGNOFF) run signoff/kdir.toml -D variant=$(KDIR_VARIANT) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top-$(KDIR_VARIANT)
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Both levels' final netlists and parasitics in one sta session, one mode and
+# one corner a session.
+FLAT_TIMING = KDIR_TOP_RESULTS=$(TOP_RESULTS) KDIR_SLICE_RESULTS=$(SLICE_RESULTS) sta -no_splash -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(KDIR_BUILD)/flat
+	$(foreach mode,func shift,$(foreach corner,slow fast,KDIR_MODE=$(mode) KDIR_CORNER=$(corner) \
+	  KDIR_LIBS="$(KDIR_$(corner)_LIBS)" $(FLAT_TIMING) > $(KDIR_BUILD)/flat/$(mode)_$(corner).log 2>&1; \
+	  grep -E "^FLAT|^FIGURE" $(KDIR_BUILD)/flat/$(mode)_$(corner).log;)) \
+	! grep -L "^FLAT PASS" $(KDIR_BUILD)/flat/*.log | grep -q .
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The slice goes through global placement with its own checks, and on through
 # detailed placement so that the top can be synthesised against its abstract.
 .PHONY: ci ci-flow ci-top
-ci: reference signoff-function ci-flow ci-top
+ci: reference four-state signoff-function ci-flow ci-top
 
 ci-flow: flow-ci check-cases signoff-early-slice
 

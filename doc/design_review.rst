@@ -109,7 +109,7 @@ in ``runs/`` and summarised in the README, not here.
      - serious
      - The clock gate wrapper ORs the synchronous reset into the functional
        enable.
-     - four-state reset simulation (``scripts/reset_xprop``)
+     - four-state reset simulation (``tb/four_state/run.sh``)
    * - R10
      - A central dispatcher needed about 2,560 wires through the 12 um
        channels, which took 83% of every track of the four channel arms with

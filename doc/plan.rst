@@ -976,7 +976,7 @@ scripts, each run by ``make signoff``:
 
 - a scan shift simulation that flushes a pattern through every chain of both
   levels
-- a four-state reset simulation (``scripts/reset_xprop``, Icarus) that starts
+- a four-state reset simulation (``tb/four_state/run.sh``, Icarus) that starts
   with every flop unknown and fails if any control output is unknown after
   reset
 - flat timing of the top with the slices' netlists and parasitics in place of

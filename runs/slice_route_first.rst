@@ -83,5 +83,5 @@ The sign-off figures of run 6 are listed below.
    Router violations                 0
    ================================  ==============
 
-The fixes went into commits 5f35322 and the next, and run 7 repeats the
-slice on them.
+The fixes went into commits 5f35322 and a33cb8b, and run 9 repeats the
+slice on them (``slice_signoff_second.rst``).

@@ -26,7 +26,6 @@ read_verilog $slice/6_final.v
 read_verilog $top/6_final.v
 link_design kdir
 
-read_sdc flow/kdir_${mode}.sdc
 read_spef $top/6_final.spef
 set slices [get_cells -filter "ref_name == kdir_slice" *]
 if {[llength $slices] != 8} {
@@ -36,6 +35,11 @@ if {[llength $slices] != 8} {
 foreach instance $slices {
   read_spef -path [get_full_name $instance] $slice/6_final.spef
 }
+
+# The port budgets count from the built tree's mean arrival, which here
+# takes in the slices' own registers as well.
+set ::clock_tree_built 1
+read_sdc flow/kdir_${mode}.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

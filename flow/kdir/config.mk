@@ -54,6 +54,13 @@ export IO_PLACER_V         = M5
 export PLACE_DENSITY       = 0.55
 
 # ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# The stock metrics reports at the tree stage had not ended after 35 minutes
+# on the top, so each stage writes its results without them.
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 # The slices' own layouts go into the merged GDS.
