@@ -74,6 +74,7 @@ export POST_DETAIL_PLACE_TCL         = $(KDIR_FLOW)/global_connect.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL         = $(KDIR_FLOW)/pre_cts.tcl
 export POST_CTS_TCL        = $(KDIR_FLOW)/post_cts.tcl
+export KDIR_LEAF_REACH_UM  = 40
 
 # Large LVT buffers keep the insertion delay and its spread between corners
 # short.

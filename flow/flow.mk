@@ -71,26 +71,7 @@ route-slice: cts-slice
 final-slice: route-slice
 	$(SLICE_ORFS) finish
 
-# The clock pin slew limit binds at the typical corner, which the flow does
-# not repair, so leaf buffers over it are moved on the routed database and
-# the finishing steps run again.
-KDIR_ECO_SLEW_PS ?= 57
-SLICE_ECO_MOVES   = $(SLICE_WORK)/eco_moves-$(KDIR_VARIANT).tcl
-
-.PHONY: eco-slice
-eco-slice: final-slice
-	KDIR_RESULTS=$(SLICE_RESULTS) KDIR_SDC=flow/kdir_slice_func.sdc KDIR_LIBS="$(KDIR_typical_LIBS)" \
-	  KDIR_ECO_SLEW_PS=$(KDIR_ECO_SLEW_PS) KDIR_ECO_MOVES=$(SLICE_ECO_MOVES) \
-	  $(OPENROAD) -no_splash -exit flow/eco/clock_slew_find.tcl > $(SLICE_WORK)/eco_find-$(KDIR_VARIANT).log 2>&1
-	grep "^ECO" $(SLICE_WORK)/eco_find-$(KDIR_VARIANT).log
-	if grep -q "^  {" $(SLICE_ECO_MOVES); then \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/clock_slew_apply.tcl RUN_LOG_NAME_STEM=6_eco \
-	    KDIR_ECO_MOVES=$(SLICE_ECO_MOVES) > $(SLICE_WORK)/eco_apply-$(KDIR_VARIANT).log 2>&1 && \
-	  grep -q "^ECO moved" $(SLICE_WORK)/eco_apply-$(KDIR_VARIANT).log && \
-	  $(SLICE_ORFS) do-6_report do-gds; \
-	fi
-
-views-slice: eco-slice
+views-slice: final-slice
 	$(foreach corner,slow fast typical,KDIR_VIEWS=1 KDIR_CORNER=$(corner) KDIR_DESIGN=kdir_slice \
 	  KDIR_RESULTS=$(SLICE_RESULTS) KDIR_SDC=flow/kdir_slice_func.sdc KDIR_LIBS="$(KDIR_$(corner)_LIBS)" \
 	  $(OPENROAD) -no_splash -exit flow/write_views.tcl > $(SLICE_WORK)/views_$(corner).log 2>&1 && ) true

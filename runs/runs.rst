@@ -3,10 +3,12 @@ Kalamazoo-DIR runs
 ==================
 
 Every run that decided something is listed below, newest last. Timing is
-``func`` at SS with 5% derates, 10% on the macros, 35 ps setup uncertainty,
-ideal clocks and placement parasitics, read by ``flow/report_placed.tcl``.
-Routing stages have not been reached, so overflow and DRC counts are not
-available (n/r).
+``func`` at SS with 5% derates, 10% on the macros and 35 ps setup
+uncertainty. For a placed stage it is read by ``flow/report_placed.tcl``
+with ideal clocks and placement parasitics; for a routed stage it is the
+sign-off figure, with the built tree and extracted parasitics. Overflow is
+the global router's, DRC the detailed router's final marker count; n/r marks
+a stage that was not reached.
 
 .. table:: Runs
 
@@ -21,6 +23,11 @@ available (n/r).
                                                                                                          with slices
    5    kdir        detailed placement       -10,663.1     -54,844,072      -270.4      n/r       n/r    181,608 um2  ``placement_first.rst``
                                                                                                          with slices
+   6    kdir_slice  GDS, sign-off            -4.6          -4.6             +3.6        0         0      n/a          ``slice_route_first.rst``
+   7    kdir        detailed placement       -2,091.4      -13.2 us         +7.8        n/r       n/r    n/a          ``top_rework_first.rst``
+   8    kdir        clock tree (failed)      n/r           n/r              n/r         n/r       n/r    n/a          ``top_rework_first.rst``
+   9    kdir_slice  GDS, sign-off            +10.0         0                +6.0        0         0      4,095 um2    ``slice_signoff_second.rst``
+   10   kdir        detailed placement       -1,489.5      -7,140,192       +12.4       n/r       n/r    28,655 um2   ``top_second.rst``
    ===  ==========  =======================  ============  ===============  ==========  ========  =====  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -28,6 +35,14 @@ behind the macros. Run 3 used the slice RTL of commit f5fd5eb, which is also
 the slice RTL of this landing. Run 4 used a working copy of the top RTL taken
 between commits 262b3f7 and c0166c5, which was never committed itself, so
 its figures show the scale of the problem and are not those of a commit.
-Run 5 used the top RTL of commit c0166c5, unchanged since, with the strips
-grown from 30 to 47.5 um for 60% fill and the scan chains stitched (about
-2,350 flops each at the top).
+Run 5 used the top RTL of commit c0166c5 with the strips grown from 30 to
+47.5 um for 60% fill and the scan chains stitched (about 2,350 flops each at
+the top). Run 6 used the slice RTL of commit 732a78f and runs 7 and 8 the top
+RTL of commit 19d8bf2. Run 9 used the slice RTL of commit 5005881, which is
+that of commit 5f35322, and run 10 the top RTL of commit 3221409. Run 10's
+synthesis, floorplan and global placement read the abstract of run 9's
+placed slice, and its repair, detailed placement and report the routed
+views of run 9. A slice run on the RTL of commit 5f35322 was stopped in
+detailed routing when its machine was replaced, and decided nothing.
+Runs 1 to 8 used four threads for the slice; runs 9 and 10 used eight at
+both levels.

@@ -46,8 +46,8 @@ simulation, coverage, power and IR drop. It failed the three below.
    Check        Tool's line                                          Cause and fix
    ===========  ===================================================  ======================================================
    clocks       ``slew/func/TT: 61.457 ps (at most 60),``            one leaf buffer of the gated clock ``u_home.s1_clk``
-                ``u_home.s1_ticket[1]$_DFF_P_/CLK; 7 of 3837``       sits at y = 120 um with sinks up to 62 um away; moved
-                                                                     to its sinks by the ECO stage of section 3
+                ``u_home.s1_ticket[1]$_DFF_P_/CLK; 7 of 3837``       sits at y = 120 um with sinks up to 62 um away; the
+                                                                     tree stage now moves it (section 3)
    mutants      ``83.333 % (at least 85), 25 of 30 caught``          the RTL change of commit 5f35322 changed the draw;
                                                                      new bench cases of commit 165e097 catch 27 of 30
    record       ``runs/signoff.csv has no row for kdir_slice``       written with ``--record`` once the rest passes
@@ -71,26 +71,51 @@ slower than the tree's M5 estimate. The slow corner showed 14 clock pins
 over 60 ps, among them four SRAM clock pins at up to 99.7 ps, which the
 typical corner passes.
 
-3. Clock slew ECO
+3. Clock slew fix
 =================
 
-``flow/eco/clock_slew_find.tcl`` reads the routed database at the typical
-corner alone and lists every clock net with a sink over 57 ps.
-``flow/eco/clock_slew_apply.tcl`` moves each net's leaf buffer to the middle
-of its sinks, locks every other cell while it is legalised, routes the
-changed nets again and writes the filled database back, and the finishing
-steps then run again (``make -f flow/flow.mk eco-slice``).
-
-The first attempt stopped in detailed routing on a pin of a net that the
-ECO had not touched:
+An ECO on the routed database came first. It moved the leaf buffer to the
+middle of its sinks, locked every other cell while it was legalised, and
+routed the changed nets again. Detailed routing stopped on a pin of a net
+that the ECO had not touched:
 
 ::
 
    [ERROR DRT-1231] Pin u_spill.u_lru.g_group\[7\].g_set\[5\].set_bits$_DFFE_PP_/SE
    does not have access point
 
-The script now removes the wire of any net that the router names this way
-and routes again, up to three times.
+A second attempt removed that net's wire as well, and its first two router
+passes ended with 7,562 and 8,311 markers, so it was stopped and the ECO
+stage was dropped. Swapping the leaf buffer and its parent for their SLVT
+twins, which needs no new routing, took the worst pin only from 61.5 to
+60.3 ps in a trial session.
+
+The tree stage was then tried again from run 9's placement, each setting
+judged by the distance from each leaf buffer to its farthest sink pin. The
+table lists the trials.
+
+.. table:: Tree trials from run 9's placement
+
+   ==========================================  ===============  ===============  ============
+   Setting                                     ``s1_clk`` leaf  Worst register   Hold buffers
+                                                                leaf
+   ==========================================  ===============  ===============  ============
+   Run 9 (stock clustering)                    62.9 um          66.6 um          2,529
+   ``CTS_CLUSTER_DIAMETER`` 30, size 12        62.9 um          66.6 um          2,376
+   ``CTS_BUF_DISTANCE`` 30                     57.4 um          58.0 um          2,317
+   Clock wires estimated on M3                 62.9 um          66.6 um          2,453
+   Leaf buffers moved to their sinks           39.6 um          49.6 um          2,544
+   ==========================================  ===============  ===============  ============
+
+The gated branch is built as a small H-tree whose level-3 buffers are not
+sink clusters, so the clustering settings do not reach it. The post-tree
+hook (``flow/post_cts.tcl``) now moves every leaf buffer of registers whose
+farthest sink pin lies over 40 um away to the middle of its sinks, before
+timing repair and legalisation. Branches to the macros keep the builder's
+delay buffers, since a first version that moved those too left hold at an
+SRAM enable 16.6 ps short after repair. Run 11 takes the slice from run 9's
+placement through the changed tree stage, routing and GDS
+(``runs/slice_signoff_third.rst``).
 
 4. Figures
 ==========

@@ -1,0 +1,75 @@
+=====================================
+Top: second rework and first route
+=====================================
+
+Run 10 took the top RTL of commit 3221409 through synthesis and placement
+(``make -f flow/flow.mk place-top``, eight threads) and then on through the
+tree, routing and GDS as a trial pass that repairs hold alone
+(``KDIR_HOLD_ONLY=1``, ``SKIP_INCREMENTAL_REPAIR=1``), since the setup misses
+belong to the RTL. The slice came from run 9.
+
+1. RTL changes
+==============
+
+Each mesh port's result intake now arbitrates on offers that come from
+registers a cycle ahead, and takes whether a result is there and its data in
+the last gates. The crossbar offers its forwards a cycle ahead in the same
+way, the hold-list keys and the strip copies of the other row's keys are
+registered per entry, and the constructs that Icarus could not compile were
+rewritten, so the four-state reset simulation now runs on the committed RTL.
+The twelve bench runs pass at seeds 1 to 5 with the same figures as before.
+
+2. Placement
+============
+
+The table compares run 10 with run 7, the placement of the first rework.
+Timing is ``func`` at SS with ideal clocks and placement parasitics
+(``make -f flow/flow.mk report-top``).
+
+.. table:: Top placement before and after the second rework
+
+   ==============================  ===============  ===============
+   Figure                          Run 7            Run 10
+   ==============================  ===============  ===============
+   Synthesised cells               153,991          160,301
+   Flops                           28,633           29,781
+   Worst setup slack               -2,091.4 ps      -1,489.5 ps
+   Total negative slack            -13.2 us         -7.1 us
+   Worst hold slack (ideal)        +7.8 ps          +12.4 ps
+   Standard cell area              n/a              28,655 um2
+   Die                             n/a              438.5 x 531.4 um
+   Strips, north / south           n/a              63.7 / 62.6 um
+   ==============================  ===============  ===============
+
+The worst path now runs from one dispatcher's result buffer to another's, in
+the same strip, and crosses the die on the way:
+
+::
+
+   Startpoint: u_north.g_dispatch[3].u_dispatch.u_buffer.offered_q$_SDFF_PP0_
+   Endpoint: u_north.g_dispatch[0].u_dispatch.u_buffer.ticket_q[4]$_DFF_P_
+        1    1.4   31.6   59.4   59.4 v .../u_buffer.offered_q$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+        1    3.5   23.9  173.2  273.6 v place158110/Y (BUFx6f_ASAP7_75t_L)
+        2   11.1   40.0  202.6 1189.8 ^ place114794/Y (BUFx6f_ASAP7_75t_L)
+        1   35.5  328.0  141.4 1848.0 v _223467_/Y (AO21x1_ASAP7_75t_L)
+                               2590.2 ^ .../u_buffer.ticket_q[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                              -1489.5   slack (VIOLATED)
+
+Repeaters of 150 to 200 ps each carry the path between the strips, and logic
+accounts for less than a quarter of it. The worst 3,000 endpoints fall into
+path classes that cross between the north and south strips three or four
+times a cycle. The placer keeps neither strip's registers in its own strip,
+and cells of north-only paths were placed in the south strip and in the
+channel between the rows. The next run puts fences on each strip's registers
+and registers the four loops that cross twice in a cycle: the result offer
+and take, the input queue offer and accept, arrival and admission, and
+admission against the far strip's serve order.
+
+3. Clock tree
+=============
+
+The tree step balanced ``clk`` against the slices' insertion delay from their
+views with 471 delay buffers. The stock metrics report of the tree stage had
+not ended after 35 minutes and was stopped; the top now sets
+``SKIP_REPORT_METRICS``. The post-tree hook then found 22,956 endpoints with
+hold misses, the worst -373.5 ps on a scan input, with a total of -639 ns.
