@@ -44,23 +44,40 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0
 
 
 def read_netlist_instances(path, top):
-    """List (master, instance) for every cell instance of module top."""
-    instances = []
-    inside = False
+    """List (master, instance) for every cell instance under module top.
+
+    Instances of modules that the netlist defines itself, as hierarchical
+    synthesis keeps them, are expanded with their path as prefix.
+    """
+    modules = {}
+    current = None
     with open(path) as netlist:
         for line in netlist:
-            if not inside:
+            if current is None:
                 match = re.match(r"^\s*module\s+(\\?\S+?)\s*\(", line)
-                if match and match.group(1).lstrip("\\") == top:
-                    inside = True
+                if match:
+                    current = match.group(1).lstrip("\\")
+                    modules[current] = []
                 continue
             if re.match(r"^\s*endmodule", line):
-                break
+                current = None
+                continue
             match = INSTANCE.match(line)
             if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign", "reg"):
-                instances.append((match.group(1), match.group(2).lstrip("\\")))
-    if not inside:
+                modules[current].append((match.group(1).lstrip("\\"), match.group(2).lstrip("\\")))
+    if top not in modules:
         raise ValueError("%s: module %s not found" % (path, top))
+
+    instances = []
+
+    def expand(module, prefix):
+        for master, name in modules[module]:
+            if master in modules:
+                expand(master, prefix + name + "/")
+            else:
+                instances.append((master, prefix + name))
+
+    expand(top, "")
     return instances
 
 

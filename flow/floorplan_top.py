@@ -28,6 +28,8 @@ def main():
     parser.add_argument("--channel", type=float, default=12.0, help="channel between slices, um")
     parser.add_argument("--margin", type=float, default=2.16)
     parser.add_argument("--bump-pitch", type=float, default=50.0)
+    parser.add_argument("--fences", action="store_true",
+                        help="fence each strip module's cells into its strip (hierarchical netlists)")
     args = parser.parse_args()
 
     sizes = fp.read_lef_sizes(args.lef)
@@ -102,7 +104,13 @@ def main():
         "export KDIR_BUMP_Y0 = %.3f\n") % (die + core + (x0, y0)))
 
     slot_lines = "\n".join("  {%s %.3f %.3f %s}" % slot for slot in slots)
-    fp.write_if_changed(os.path.join(args.out, "macros.tcl"), MACRO_SCRIPT % {"slots": slot_lines})
+    macro_script = MACRO_SCRIPT % {"slots": slot_lines}
+    if args.fences:
+        fences = (("u_north", core[0], north_y + slice_height, core[2], core[3]),
+                  ("u_south", core[0], core[1], core[2], south_y))
+        fence_lines = "\n".join("  {%s %.3f %.3f %.3f %.3f}" % fence for fence in fences)
+        macro_script += FENCE_SCRIPT % {"fences": fence_lines}
+    fp.write_if_changed(os.path.join(args.out, "macros.tcl"), macro_script)
     fp.write_if_changed(os.path.join(args.out, "pins.tcl"), PIN_SCRIPT)
     fp.write_if_changed(os.path.join(args.out, "bumps.csv"),
                         "net,x_um,y_um,layer\n" + "".join("%s,%.3f,%.3f,M9\n" % bump for bump in bumps))
@@ -142,6 +150,36 @@ foreach slot $slots {
     error "macros.tcl: no $name"
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+"""
+
+FENCE_SCRIPT = """
+# Each strip's module is fenced into its strip, so that the placer keeps a
+# row's logic beside its own slices' pins. Cells of the top itself, and the
+# repeaters between the strips, stay outside the fences.
+set fences {
+%(fences)s
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach fence $fences {
+  lassign $fence name x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \\
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$name/*" [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "macros.tcl: no cells of $name to fence"
+  }
+  puts "macros.tcl: $members cells fenced in $name"
 }
 """
 

@@ -80,10 +80,14 @@ views-slice: final-slice
 # Top
 # ----------------------------------------------------------------------------
 TOP_WORK    = $(KDIR_BUILD)/kdir
+# KDIR_SLICE_VARIANT names the slice run whose views the top reads.
+KDIR_SLICE_VARIANT ?= $(KDIR_VARIANT)
+TOP_SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/kdir_slice/$(KDIR_SLICE_VARIANT)
+KDIR_TOP_FLOORPLAN_ARGS ?=
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kdir/$(KDIR_VARIANT)
 TOP_ORFS    = $(KDIR_ORFS) NUM_CORES=$(KDIR_TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/kdir/config.mk $(if $(KDIR_RTL_DIR),KDIR_RTL_DIR=$(KDIR_RTL_DIR)) \
               WORK_HOME=$(TOP_WORK) KDIR_FLOORPLAN_DIR=$(TOP_WORK)/floorplan-$(KDIR_VARIANT) \
-              KDIR_SLICE_RESULTS=$(SLICE_RESULTS)
+              KDIR_SLICE_RESULTS=$(TOP_SLICE_RESULTS)
 
 .PHONY: synth-top floorplan-top place-top
 # KDIR_SLICE_DEPS= lets the top run on the slice views already built.
@@ -93,8 +97,8 @@ synth-top: $(KDIR_SLICE_DEPS)
 	$(TOP_ORFS) synth
 
 floorplan-top: synth-top
-	$(KDIR_PYTHON) flow/floorplan_top.py --netlist $(TOP_RESULTS)/1_2_yosys.v \
-	  --lef $(SLICE_LEFS) $(SLICE_RESULTS)/kdir_slice.lef --out $(TOP_WORK)/floorplan-$(KDIR_VARIANT)
+	$(KDIR_PYTHON) flow/floorplan_top.py --netlist $(TOP_RESULTS)/1_2_yosys.v $(KDIR_TOP_FLOORPLAN_ARGS) \
+	  --lef $(SLICE_LEFS) $(TOP_SLICE_RESULTS)/kdir_slice.lef --out $(TOP_WORK)/floorplan-$(KDIR_VARIANT)
 	$(TOP_ORFS) floorplan
 
 place-top: floorplan-top
@@ -113,7 +117,7 @@ final-top: route-top
 views-top: final-top
 	$(foreach corner,slow fast typical,KDIR_VIEWS=1 KDIR_CORNER=$(corner) KDIR_DESIGN=kdir \
 	  KDIR_RESULTS=$(TOP_RESULTS) KDIR_SDC=flow/kdir_func.sdc \
-	  KDIR_LIBS="$(KDIR_$(corner)_LIBS) $(SLICE_RESULTS)/kdir_slice_$(corner).lib" \
+	  KDIR_LIBS="$(KDIR_$(corner)_LIBS) $(TOP_SLICE_RESULTS)/kdir_slice_$(corner).lib" \
 	  $(OPENROAD) -no_splash -exit flow/write_views.tcl > $(TOP_WORK)/views_$(corner).log 2>&1 && ) true
 
 # ----------------------------------------------------------------------------
@@ -157,7 +161,7 @@ check-floorplan-slice:
 check-floorplan-top:
 	$(CHECK_FLOORPLAN) --level kdir --config flow/kdir/config.mk \
 	  --odb $(TOP_RESULTS)/3_place.odb --floorplan-odb $(TOP_RESULTS)/2_floorplan.odb \
-	  --slice-chains $(SLICE_RESULTS)/scan_chains.json
+	  --slice-chains $(TOP_SLICE_RESULTS)/scan_chains.json
 
 vt-mix-slice:
 	$(KDIR_PYTHON) scripts/vt_mix.py $(SLICE_RESULTS)/3_place.odb
@@ -170,7 +174,7 @@ report-slice:
 	  $(OPENROAD) -no_splash -exit flow/report_placed.tcl > $(SLICE_WORK)/report_placed-$(KDIR_VARIANT).txt 2>&1
 
 report-top:
-	KDIR_LIBS="$(KDIR_SLOW_LIBS) $(SLICE_RESULTS)/kdir_slice_slow.lib" KDIR_SDC=flow/kdir_func.sdc \
+	KDIR_LIBS="$(KDIR_SLOW_LIBS) $(TOP_SLICE_RESULTS)/kdir_slice_slow.lib" KDIR_SDC=flow/kdir_func.sdc \
 	  KDIR_ODB=$(TOP_RESULTS)/3_place.odb \
 	  $(OPENROAD) -no_splash -exit flow/report_placed.tcl > $(TOP_WORK)/report_placed-$(KDIR_VARIANT).txt 2>&1
 

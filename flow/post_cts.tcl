@@ -63,7 +63,11 @@ estimate_parasitics -placement
 # for a design whose setup misses are left to the RTL. Hold repair then may
 # break setup, since otherwise it times the whole design again for every
 # buffer (over 40 minutes on the top without a result).
-if {[info exists ::env(KDIR_HOLD_ONLY)]} {
+# KDIR_NO_REPAIR leaves out repair altogether, for a trial pass whose tree
+# is known to need rework before hold can be judged.
+if {[info exists ::env(KDIR_NO_REPAIR)]} {
+  puts "post_cts: timing repair left out (KDIR_NO_REPAIR)"
+} elseif {[info exists ::env(KDIR_HOLD_ONLY)]} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 } else {
   repair_timing_helper

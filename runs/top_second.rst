@@ -73,3 +73,43 @@ views with 471 delay buffers. The stock metrics report of the tree stage had
 not ended after 35 minutes and was stopped; the top now sets
 ``SKIP_REPORT_METRICS``. The post-tree hook then found 22,956 endpoints with
 hold misses, the worst -373.5 ps on a scan input, with a total of -639 ns.
+Hold repair timed the whole design again for every buffer, and had inserted
+none after 40 minutes; with ``-allow_setup_violations`` it was no faster.
+The trial pass therefore goes on to routing without any repair after the
+tree (``KDIR_NO_REPAIR``), and hold is judged from the tree itself.
+
+The tree was read at the slow corner with placement parasitics. The
+latencies at the top's own registers are binned below, with one register
+of each bin.
+
+::
+
+    latency  registers  example
+    1300 ps       43  u_south.g_dispatch[3].u_dispatch.u_buffer.entry_q[191]$_DFF_P_/CLK
+    1375 ps     3790  ready_q$_SDFF_PP0_/CLK
+    1400 ps     7312  _279736_/CLK
+    1425 ps     7542  u_north.g_dispatch[0].u_dispatch.g_place[1].entry_q[3]$_DFF_P_/CLK
+    1450 ps     4700  u_north.g_dispatch[0].u_dispatch.forward_valid_q$_SDFF_PP0_/CLK
+    1500 ps     2217  _279737_/CLK
+    1600 ps        6  u_north.g_dispatch[2].u_dispatch.g_victim[0].entry_q[17]$_DFF_P_/CLK
+    2000 ps       19  u_north.g_dispatch[2].u_dispatch.u_buffer.count[0]$_SDFF_PP0_/CLK
+    2025 ps       20  u_north.g_output[0].u_output.u_buffer.count[0]$_SDFF_PP0_/CLK
+
+The slices' clock pins sit at 1,000 to 1,050 ps, so with their own 290 ps
+inside, their registers are balanced to the top's at about 1,400 ps. That
+insertion is more than the period. Three causes show in the worst hold path,
+which ends at ``u_north.g_output[3].u_output.shadow_q[105]`` at -598.7 ps
+with these parasitics:
+
+- placement repair buffered the clock input itself (``wire160397``, 232 ps),
+  before the tree was built
+- the register tree waits in a chain of 18 delay buffers (about 430 ps) for
+  the slices, while the clock gates hang on the macro tree with chains of
+  their own
+- several levels of the register tree drive 180 to 290 ps of unbuffered
+  wire, which the tree's M5 wire estimate did not foresee, and the 39
+  registers at 2,000 ps sit behind three of them
+
+The next tree for the top starts at a clock pin in the middle of the north
+edge, keeps placement repair off the clock net, balances the gated branches
+with the free ones, and builds its trunk on the upper layers.
