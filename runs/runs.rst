@@ -29,6 +29,8 @@ a stage that was not reached.
    9    kdir_slice  GDS, sign-off            +10.0         0                +6.0        0         0      4,095 um2    ``slice_signoff_second.rst``
    10   kdir        detailed placement       -1,489.5      -7,140,192       +12.4       n/r       n/r    28,655 um2   ``top_second.rst``
    11   kdir_slice  GDS, sign-off (PASS)     +8.4          0                +5.0        0         0      4,095 um2    ``slice_signoff_third.rst``
+   12   kdir        detailed placement       -1,888.8      -8,851,441       +9.4        n/r       n/r    n/a          ``top_second.rst``
+                    (strip fences)
    ===  ==========  =======================  ============  ===============  ==========  ========  =====  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -46,6 +48,8 @@ placed slice, and its repair, detailed placement and report the routed
 views of run 9. A slice run on the RTL of commit 5f35322 was stopped in
 detailed routing when its machine was replaced, and decided nothing.
 Run 11 took run 9's placement through the tree stage of commit 5c50ec1.
+Run 12 used the top RTL of commit c5908bf (that of commit 3221409) with
+hierarchical synthesis, strip fences and the slice views of run 11.
 Runs 1 to 8 used four threads for the slice; runs 9 to 11 used eight at
 both levels.
 

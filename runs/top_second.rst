@@ -113,3 +113,46 @@ with these parasitics:
 The next tree for the top starts at a clock pin in the middle of the north
 edge, keeps placement repair off the clock net, balances the gated branches
 with the free ones, and builds its trunk on the upper layers.
+
+4. Strip fences
+===============
+
+Run 12 tried to keep each strip's logic in its strip. The top was
+synthesised with its two strip modules kept (``SYNTH_HIERARCHICAL=1``,
+``SYNTH_MINIMUM_KEEP_SIZE=60000``), and ``flow/floorplan_top.py --fences``
+put each module in an exclusive region over its strip, with the top's own
+cells and the repeaters between the strips outside. The slice views were
+those of run 11. The table compares it with run 10.
+
+.. table:: Top placement with and without strip fences
+
+   ==============================  ===============  ===============
+   Figure                          Run 10           Run 12
+   ==============================  ===============  ===============
+   Synthesised cells               160,301          167,210
+   Cells in the north / south      n/a              81,463 / 82,002
+   fence
+   Worst setup slack               -1,489.5 ps      -1,888.8 ps
+   Total negative slack            -7.1 us          -8.9 us
+   Worst hold slack (ideal)        +12.4 ps         +9.4 ps
+   ==============================  ===============  ===============
+
+The worst path now stays inside the north strip, from a mesh port's pin
+register to a dispatcher's victim place, and still runs through five
+repeated wires of 150 to 160 ps:
+
+::
+
+   Startpoint: u_north/g_port[0].u_port.pin_flit_q[6]$_DFF_P_
+   Endpoint: u_north/g_dispatch[2].u_dispatch.place_victim_q[0]$_SDFFE_PP0P_
+        1   36.9   59.3  159.4  303.6 ^ u_north/place131312/Y (BUFx6f_ASAP7_75t_L)
+        1    2.6   21.3  152.4  669.2 v place124549/Y (BUFx6f_ASAP7_75t_L)
+        3    5.5   25.3  160.3  862.2 v place124548/Y (BUFx6f_ASAP7_75t_L)
+                              -1888.8   slack (VIOLATED)
+
+A strip is 434 um long and 64 um high, and each mesh port and each
+dispatcher reaches the whole row in one cycle, so the fences turn trips
+between the strips into trips along them. Fences stay off in the flow. The
+paths need register stages in the RTL between the ports and the
+dispatchers and between the dispatchers and the crossbar outputs, whatever
+the placement.
