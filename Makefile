@@ -61,6 +61,19 @@ SIGNOFF_RECORD ?=
 signoff: all signoff-slice signoff-top four-state flat-timing
 	$(MAKE) measure measure-cases MEASURE_LEVEL=kdir_slice
 	$(MAKE) measure MEASURE_LEVEL=kdir
+	$(MAKE) ir-maps
+
+# Static IR drop maps of each rail from the last full sign-off run of a level
+# (IR_LEVEL slice or top), blue for no drop and red for the worst.
+IR_LEVEL ?= slice
+IR_NAME   = $(if $(filter top,$(IR_LEVEL)),kdir,kdir_slice)
+
+.PHONY: ir-maps
+ir-maps:
+	$(KDIR_PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/$(IR_LEVEL)-$(KDIR_VARIANT)/ir/VDD.voltage.csv --nominal 0.7 \
+	  --pixel 0.5 --out runs/pictures/$(IR_NAME)_ir_vdd.png
+	$(KDIR_PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/$(IR_LEVEL)-$(KDIR_VARIANT)/ir/VSS.voltage.csv --nominal 0.0 \
+	  --pixel 0.5 --out runs/pictures/$(IR_NAME)_ir_vss.png
 
 signoff-slice:
 	$(SIGNOFF) run signoff/kdir_slice.toml -D variant=$(KDIR_VARIANT) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/slice-$(KDIR_VARIANT)

@@ -974,17 +974,22 @@ time, and sets the sizes of section 4.
 The checks that sign-off does not make are covered by the project's own
 scripts, each run by ``make signoff``:
 
-- a scan shift simulation that flushes a pattern through every chain of both
-  levels
+- a scan shift simulation (``scripts/scan_shift.py``) that flushes a pattern
+  through every chain of the final netlist of each level at 100 MHz
 - a four-state reset simulation (``tb/four_state/run.sh``, Icarus) that starts
   with every flop unknown and fails if any control output is unknown after
   reset
 - flat timing of the top with the slices' netlists and parasitics in place of
-  their views
+  their views (``scripts/flat_timing.tcl``)
+- ``scripts/clock_report.tcl``, which measures insertion delay and skew at the
+  port registers and macros of each level, one corner a session
+- ``scripts/layout_report.py``, which measures utilisation and channel widths
 - ``scripts/check_floorplan.py``, which holds the placed design and the flow
   settings to section 5 (utilisation, macro keep-outs and orientation, pin
   sides, channel widths, routing layers and scan chains)
 - ``scripts/vt_mix.py``, which measures the SLVT share
+- ``scripts/ir_map.py``, which draws the static drop of each rail from the
+  sign-off run
 
 7.4 Results
 -----------

@@ -28,14 +28,14 @@ a stage that was not reached.
    8    kdir        clock tree (failed)      n/r           n/r              n/r         n/r       n/r    n/a          ``top_rework_first.rst``
    9    kdir_slice  GDS, sign-off            +10.0         0                +6.0        0         0      4,095 um2    ``slice_signoff_second.rst``
    10   kdir        detailed placement       -1,489.5      -7,140,192       +12.4       n/r       n/r    28,655 um2   ``top_second.rst``
+   10   kdir        global route (stopped)   n/r           n/r              -373.5      73,500+   n/r    n/a          ``top_second.rst``
    11   kdir_slice  GDS, sign-off (PASS)     +8.4          0                +5.0        0         0      4,095 um2    ``slice_signoff_third.rst``
    12   kdir        detailed placement       -1,888.8      -8,851,441       +9.4        n/r       n/r    n/a          ``top_second.rst``
                     (strip fences)
    ===  ==========  =======================  ============  ===============  ==========  ========  =====  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
-behind the macros. Run 3 used the slice RTL of commit f5fd5eb, which is also
-the slice RTL of this landing. Run 4 used a working copy of the top RTL taken
+behind the macros. Run 3 used the slice RTL of commit f5fd5eb. Run 4 used a working copy of the top RTL taken
 between commits 262b3f7 and c0166c5, which was never committed itself, so
 its figures show the scale of the problem and are not those of a commit.
 Run 5 used the top RTL of commit c0166c5 with the strips grown from 30 to
@@ -44,14 +44,18 @@ the top). Run 6 used the slice RTL of commit 732a78f and runs 7 and 8 the top
 RTL of commit 19d8bf2. Run 9 used the slice RTL of commit 5005881, which is
 that of commit 5f35322, and run 10 the top RTL of commit 3221409. Run 10's
 synthesis, floorplan and global placement read the abstract of run 9's
-placed slice, and its repair, detailed placement and report the routed
-views of run 9. A slice run on the RTL of commit 5f35322 was stopped in
+placed slice, and its repair, detailed placement, tree and global routing
+the routed views of run 9. Its tree stage ran without repair
+(``KDIR_NO_REPAIR``), and its global routing was stopped. A slice run on the RTL of commit 5f35322 was stopped in
 detailed routing when its machine was replaced, and decided nothing.
 Run 11 took run 9's placement through the tree stage of commit 5c50ec1.
 Run 12 used the top RTL of commit c5908bf (that of commit 3221409) with
 hierarchical synthesis, strip fences and the slice views of run 11.
-Runs 1 to 8 used four threads for the slice; runs 9 to 11 used eight at
+Runs 1 to 8 used four threads for the slice; runs 9 to 12 used eight at
 both levels.
+
+``top_study.rst`` reads run 10's netlist and placement for the top's size
+and its worst path classes.
 
 The slice RTL is frozen at commit 5f35322, whose slice is the one signed off
 in run 11. The top RTL is not frozen.

@@ -89,3 +89,23 @@ extracted parasitics). Their figures are listed below.
 Each of these scripts was seen to fail on its damaged input in the same
 session (``make measure-cases``): a scan enable tied low, a bypassed flop, an
 extra chain, a bypassed clock tree and a slice moved off its row.
+
+4. IR drop maps
+===============
+
+``scripts/ir_map.py`` draws the static drop at every cell supply pin of the
+sign-off run (``make ir-maps KDIR_VARIANT=leaf``), half a micron a pixel,
+north up, from blue for no drop to red for the rail's worst. The worst drop
+is 1.49 mV on VDD and 1.74 mV on VSS, against 2.8 mV for the slice's 0.4% of
+0.7 V. The macros, which carry no cell supply pins of their own in the map,
+are the dark columns. The grid is fed over its 44 pin shapes on M6 for each
+rail, as the partition sees it; the top's bump map was not used, because
+the top was not routed.
+
+.. image:: pictures/kdir_slice_ir_vdd.png
+   :width: 190
+   :alt: VDD drop map of run 11
+
+.. image:: pictures/kdir_slice_ir_vss.png
+   :width: 190
+   :alt: VSS drop map of run 11

@@ -101,8 +101,9 @@ insertion is more than the period. Three causes show in the worst hold path,
 which ends at ``u_north.g_output[3].u_output.shadow_q[105]`` at -598.7 ps
 with these parasitics:
 
-- placement repair buffered the clock input itself (``wire160397``, 232 ps),
-  before the tree was built
+- the clock pin stands on the north edge, far from the tree's root, and the
+  tree step's own clock-net repair buffered that wire (``wire160397``,
+  232 ps); the placed database still had all 6,355 sinks on the pin's net
 - the register tree waits in a chain of 18 delay buffers (about 430 ps) for
   the slices, while the clock gates hang on the macro tree with chains of
   their own
@@ -110,9 +111,9 @@ with these parasitics:
   wire, which the tree's M5 wire estimate did not foresee, and the 39
   registers at 2,000 ps sit behind three of them
 
-The next tree for the top starts at a clock pin in the middle of the north
-edge, keeps placement repair off the clock net, balances the gated branches
-with the free ones, and builds its trunk on the upper layers.
+The next tree for the top starts from a clock pin placed in the middle of
+the north edge with its trunk on the upper layers, and balances the gated
+branches with the free ones.
 
 4. Strip fences
 ===============
@@ -156,3 +157,39 @@ between the strips into trips along them. Fences stay off in the flow. The
 paths need register stages in the RTL between the ports and the
 dispatchers and between the dispatchers and the crossbar outputs, whatever
 the placement.
+
+5. Early sign-off of the tree
+=============================
+
+``signoff run signoff/kdir.toml --early`` on the database after the tree
+(``4_cts.odb``) passed its five checks (lock, placement, exceptions,
+constrained, sdc) over 124,660 timed endpoints, with 18 exceptions covering
+1,592 endpoints, so the top's constraints hold on the built tree.
+
+6. Global routing
+=================
+
+Global routing of run 10 (no repair after the tree) was stopped twice: once
+after 7 of its 30 overflow iterations at about 3.5 minutes each, and again
+with 5 iterations a round, when the router kept dropping the tree's
+non-default rules and starting new rounds. Its report at the fifth
+iteration lists 10,000 horizontal and 10,000 vertical overflowed cells (the
+report's cap), which fall as below.
+
+.. table:: Overflow of run 10 at the fifth iteration
+
+   ======================  ===================  =================
+   Region                  Horizontal overflow  Vertical overflow
+   ======================  ===================  =================
+   North strip             26,831               1
+   Over the slices         12,691               30,462
+   Channel between rows    403                  0
+   South strip             3,008                130
+   ======================  ===================  =================
+
+Above the slices only M7 carries the top's signals, and the vertical
+overflow there comes from the placement's trips between the strips. The
+north strip's horizontal overflow comes from its crossbar and port buses.
+Both need the register stages and the duplicates removed of
+``top_study.rst`` before the top can route. No detailed routing, GDS, full
+sign-off, flat timing, scan shift or IR map of the top was reached.
