@@ -185,7 +185,8 @@ foreach fence $fences {
 
 PIN_SCRIPT = """\
 # Written by flow/floorplan_top.py: mesh ports 0 and 1 north, 2 and 3 south,
-# the ring west to east, and each scan chain beside its slice's row
+# the ring west to east, each scan chain beside its slice's row, and clk in
+# the middle of the north edge, nearest the tree's root
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
 set half  [expr {$width / 2}]
@@ -201,6 +202,7 @@ foreach bterm [$block getBTerms] {
     mesh1_*    { set region "top:$half-$width" }
     mesh2_*    { set region "bottom:0-$half" }
     mesh3_*    { set region "bottom:$half-$width" }
+    clk        { set region "top:[expr {$half - 4}]-[expr {$half + 4}]" }
     ring_in_*  -
     ring_clk   -
     ring_rst_n { set region "left:*" }

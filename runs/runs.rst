@@ -32,6 +32,8 @@ a stage that was not reached.
    11   kdir_slice  GDS, sign-off (PASS)     +8.4          0                +5.0        0         0      4,095 um2    ``slice_signoff_third.rst``
    12   kdir        detailed placement       -1,888.8      -8,851,441       +9.4        n/r       n/r    n/a          ``top_second.rst``
                     (strip fences)
+   13   kdir        clock tree (clock pin    n/r           n/r              -309.6      n/r       n/r    n/a          ``top_second.rst``
+                    moved)
    ===  ==========  =======================  ============  ===============  ==========  ========  =====  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -50,8 +52,10 @@ the routed views of run 9. Its tree stage ran without repair
 detailed routing when its machine was replaced, and decided nothing.
 Run 11 took run 9's placement through the tree stage of commit 5c50ec1.
 Run 12 used the top RTL of commit c5908bf (that of commit 3221409) with
-hierarchical synthesis, strip fences and the slice views of run 11.
-Runs 1 to 8 used four threads for the slice; runs 9 to 12 used eight at
+hierarchical synthesis, strip fences and the slice views of run 11. Run 13
+repeated run 10 from its netlist with the clock pin in the middle of the
+north edge, through the tree without repair.
+Runs 1 to 8 used four threads for the slice; runs 9 to 13 used eight at
 both levels.
 
 ``top_study.rst`` reads run 10's netlist and placement for the top's size

@@ -193,3 +193,31 @@ north strip's horizontal overflow comes from its crossbar and port buses.
 Both need the register stages and the duplicates removed of
 ``top_study.rst`` before the top can route. No detailed routing, GDS, full
 sign-off, flat timing, scan shift or IR map of the top was reached.
+
+7. Clock pin in the middle of the north edge
+============================================
+
+Run 13 repeated run 10 from its netlist with ``clk`` constrained to the
+middle 8 um of the north edge (``flow/floorplan_top.py``), through placement
+and the tree, again without repair after the tree. The register latencies
+at the slow corner with placement parasitics compare as follows.
+
+.. table:: Top register clock latency with the clock pin moved
+
+   ==============================  ===============  ===============
+   Figure                          Run 10           Run 13
+   ==============================  ===============  ===============
+   First buffer after the pin      232 ps           17 ps
+   Register latency, range         1,300 to         1,200 to
+                                   2,040 ps         1,550 ps
+   Registers beyond 1,600 ps       49               0
+   Slice clock pins                1,000 to         875 to
+                                   1,050 ps         1,175 ps
+   Worst hold, no repair           -625.0 ps        -309.6 ps
+   ==============================  ===============  ===============
+
+The worst hold is now an input port (``mesh0_req_flit[20]`` to its pin
+register), whose budget counts from the mean clock arrival while its
+register's clock arrives about 310 ps after that mean. The pin placement stays in the flow. The spread
+of 350 ps over the top's registers and of 300 ps over the slices' clock pins
+still needs a balanced tree before hold repair can finish.
