@@ -41,6 +41,14 @@ Timing is ``func`` at SS with ideal clocks and placement parasitics
    Strips, north / south           n/a              63.7 / 62.6 um
    ==============================  ===============  ===============
 
+The picture shows the placed top of run 10: the slices in two rows, the
+strips along the north and south edges, and the top's cells in the strips
+and in the channel between the rows.
+
+.. image:: pictures/kdir_placed.png
+   :width: 450
+   :alt: kdir after placement, run 10
+
 The worst path now runs from one dispatcher's result buffer to another's, in
 the same strip, and crosses the die on the way:
 
