@@ -143,10 +143,10 @@ presented to the slice in cycle t, between e2 and e3.
    =====  =======================================  ===========================================
    Edge   Home hit                                 Spill probe
    =====  =======================================  ===========================================
-   e1     pin register at the mesh edge            same
-   e2     hash, ordering check, reservations,      same
-          slot choice, dispatch register in the
-          home row's strip
+   e1     hash, pin register at the mesh edge      same
+   e2     ordering check, reservations, slot       same
+          choice, dispatch register in the home
+          row's strip
    e3     slice input register                     same
    e4     primary macros clocked (read in t+1)     same
    e5     read data registered at the macro pins   same
@@ -170,8 +170,16 @@ the victim choice have the next cycle to themselves, starting from flops. The
 home path has no spare cycle. The step from e6 to e7 is the longest wire of
 the top, about 550 um from a slice to the far edge's port, and it runs on M7
 over the slices (section 5.5), so that cycle holds only the response
-selection and the wire. The spill path has three cycles in hand against its
-limit of 15.
+selection and the wire. Each port chooses among the engines' results with
+requests that it registered in the cycle before, and an engine keeps every
+result until the cycle after its take, so the choice starts from the port's
+own flops. The line is hashed from the pins, ahead of the pin register, and
+the home and spill slices are registered with the flit. The spill path has
+three cycles in hand against its limit of 15. In e7 the probe may also
+cross between the strips to its spill slice's crossbar output. Each crossbar
+input therefore sends its request a cycle ahead, one-hot by destination,
+and the output registers it, so that the grant comes from the output's own
+flops and only the probe's data and late valid cross in that cycle.
 
 1.4 Ordering and flow control
 -----------------------------
@@ -588,13 +596,28 @@ stop's counter starts at zero. The block returns its credits one per cycle
 only after the memory clear and the configuration reload, and afterwards one
 for each lookup that leaves its input queue. The credit loop is about five
 cycles (pin register, input stage, credit register, the stop's counter and
-its next flit). The dispatch cycle model (``model/dispatch_model.py``) gives
-3.06 lookups per cycle with 8 credits and 3.10 with 12 in the nominal mix,
+its next flit), and six for a lookup that waits in the input queue. The
+dispatch cycle model (``model/dispatch_model.py``) gives 3.06 lookups per
+cycle with 8 credits and 3.10 with 12 in the nominal mix,
 and 2.98 and 3.02 when every probe displaces a spill line, so 12 are used.
 The model also shows that the input stage must not block on its oldest
 lookup: it passes on the oldest lookup whose slice queue has room. Per-line
 order is kept, because an older lookup to the same line has the same home
 slice and is blocked too.
+
+A lookup takes its response pair at the pin register, and the pair holds its
+line, opcode and core. The input queue is therefore kept by pair and adds
+only the home and spill slices, the order number and the held flag. A lookup
+that its slice queue does not take from the pin register is offered from the
+input queue once its order number is the slice's next to serve, one offer a
+cycle for each port. The dispatchers register their admissions and accepts,
+and a strip counts the admissions of the other row's slices a cycle late.
+A waiting lookup of the other row is therefore offered a cycle later, and a
+waiting lookup's credit returns a cycle later, than if both strips saw every
+admission in the cycle it happens. The port leaves its current offer and an
+accepted previous offer out of its next choice, and a dispatcher takes an
+offer only at the slice's exact order number, so no lookup is offered early
+or admitted twice.
 
 Completions travel in their own class. They never wait behind a lookup in the
 mesh stop or in the mesh, and the block takes one in any cycle, so a port that
@@ -845,10 +868,11 @@ paragraphs that follow the table.
 
 Mesh ports. The mesh router's arbitration takes 765 ps of the 1,176 ps
 period, so 411 ps remain inside the block on each input and output path,
-before the 35 ps of setup uncertainty. That leaves room for a buffer and a
-short wire only, so the first and last registers of every mesh path stand at
-the pins in the strips, and the budgets count from the mean clock arrival at
-those registers.
+before the 35 ps of setup uncertainty. That leaves room for a buffer, a
+short wire and the hash of the request line (an AND, five XOR levels and the
+one-hot decode, estimated at 250 to 280 ps), so the first and last registers
+of every mesh path stand at the pins in the strips, and the budgets count
+from the mean clock arrival at those registers.
 
 Ring ports. The ring ports have 45% of the 10 ns ring period outside, 4.5 ns,
 and 5.5 ns inside. Node 0 stands at the west end of the north strip, and

@@ -235,7 +235,8 @@ module kdir
   hold_entry_t  [ROWS-1:0][1:0]                      strip_completions;
   hold_entry_t  [ROWS-1:0][HOLD_PLACES-1:0]          strip_holds;
   forward_t     [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_forwards;
-  logic         [ROWS-1:0][SLICES-1:0]               strip_forward_taken;
+  forward_request_t [ROWS-1:0][SLICES_PER_ROW-1:0]   strip_forward_requests;
+  logic         [ROWS-1:0][SLICES_PER_ROW-1:0][SLICES-1:0] strip_forward_taken;
   response_t    [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_home_candidates;
   response_t    [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_spill_candidates;
   logic         [ROWS-1:0][ENGINES-1:0]              strip_taken;
@@ -307,6 +308,8 @@ module kdir
     .other_holds            (strip_holds[1]),
     .own_forwards           (strip_forwards[0]),
     .forwards               (strip_forwards),
+    .own_forward_requests   (strip_forward_requests[0]),
+    .forward_requests       (strip_forward_requests),
     .own_forward_taken      (strip_forward_taken[0]),
     .other_forward_taken    (strip_forward_taken[1]),
     .own_home_candidates    (strip_home_candidates[0]),
@@ -399,6 +402,8 @@ module kdir
     .other_holds            (strip_holds[0]),
     .own_forwards           (strip_forwards[1]),
     .forwards               (strip_forwards),
+    .own_forward_requests   (strip_forward_requests[1]),
+    .forward_requests       (strip_forward_requests),
     .own_forward_taken      (strip_forward_taken[1]),
     .other_forward_taken    (strip_forward_taken[0]),
     .own_home_candidates    (strip_home_candidates[1]),

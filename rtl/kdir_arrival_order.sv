@@ -13,11 +13,15 @@ module kdir_arrival_order
   input  logic [SLICES-1:0]                     admissions,
   output logic [SLICES-1:0][ORDER_BITS-1:0]     serve_order,
   output logic [PORTS-1:0][ORDER_BITS-1:0]      arrival_order,
+  output logic [PORTS-1:0]                      arrival_due,
   output logic [SLICES-1:0]                     caught_up
 );
 
-  // Each strip keeps an identical copy, fed by the same arrivals and
-  // admissions, so that both see the same numbers in every cycle.
+  // Each strip keeps a copy, fed by the same arrivals. A strip counts the
+  // admissions of its own slices in the cycle they happen and those of the
+  // other row a cycle late, so its serve numbers for the other row lag by a
+  // cycle. That only delays offers, and the dispatchers read their own
+  // slice's numbers, which are exact.
   logic [SLICES-1:0][ORDER_BITS-1:0] arrive_q;
   logic [SLICES-1:0][ORDER_BITS-1:0] serve_q;
 
@@ -93,6 +97,18 @@ module kdir_arrival_order
                             | (arrive_three[slice] & {ORDER_BITS{at_three[slice]}});
       end
     end
+  end
+
+  // An arrival is due in the next cycle when its order number is then its
+  // slice's next to serve, from the distance between the counters, the
+  // arrivals ahead of it and the admission of this cycle.
+  for (genvar port = 0; port < PORTS; port++) begin : g_due
+    logic [SLICES-1:0] due_same;
+    logic [SLICES-1:0] due_plus;
+
+    assign due_same          = caught_up_q & ahead_none[port];
+    assign due_plus          = (caught_up_q & ahead_one[port]) | (one_behind & ahead_none[port]);
+    assign arrival_due[port] = ((arriving_at[port] & ((admissions & due_plus) | (~admissions & due_same))) != '0);
   end
 
   // ==========================================================================

@@ -15,6 +15,7 @@ module kdir_crossbar_output
 
   // Crossbar inputs of all home slices
   input  forward_t [SLICES-1:0]                 forwards,
+  input  forward_request_t [SLICES-1:0]         forward_requests,
   output logic [SLICES-1:0]                     forward_taken,
   input  logic                                  victim_allowed,
   input  logic [HOLD_PLACE_BITS-1:0]            victim_place,
@@ -62,22 +63,25 @@ module kdir_crossbar_output
   // Slot mirror and shadow of presented operations
   // ==========================================================================
 
+  // The slice returns the ticket and the kind of each result, so the last
+  // stage keeps only the detail: a probe's opcode and core, or an insert's
+  // hold place.
+  localparam int DETAIL_BITS = 2 + CORE_BITS;
+
   typedef struct packed {
-    logic                       insert;
-    logic [HOLD_KEY_BITS-1:0]   key;
-    logic [HOLD_PLACE_BITS-1:0] place;
-    logic [1:0]                 opcode;
-    logic [CORE_BITS-1:0]       core;
-    logic [TICKET_BITS-1:0]     ticket;
+    logic [HOLD_KEY_BITS-1:0] key;
+    logic [DETAIL_BITS-1:0]   detail;
+    logic [TICKET_BITS-1:0]   ticket;
   } shadow_t;
 
-  logic    [3:0] shadow_valid_q;
-  shadow_t [3:0] shadow_q;
-  logic    [3:0] shadow_held_q;
-  logic    [1:0] buffer_count;
-  logic          present_valid_q;
-  logic          slot;
-  logic          throttle;
+  logic    [3:0]             shadow_valid_q;
+  shadow_t [2:0]             shadow_q;
+  logic    [DETAIL_BITS-1:0] operation_detail_q;
+  logic    [3:0]             shadow_held_q;
+  logic    [1:0]             buffer_count;
+  logic                      present_valid_q;
+  logic                      slot;
+  logic                      throttle;
 
   // The choice is made a cycle before the spill engine registers it, so
   // the rules look one cycle ahead. The operation now presented counts
@@ -90,22 +94,47 @@ module kdir_crossbar_output
   // Arbitration
   // ==========================================================================
 
-  // Requests come from offers, which are known from registers. A direct
-  // probe's valid follows from its home result late in the cycle, and a
-  // grant that it does not confirm leaves the register empty.
+  // Each crossbar input prepares its request a cycle ahead, and it is
+  // registered here, so the grant comes from this output's own flops and
+  // only the forward's data crosses from the input. A grant that the input
+  // does not confirm leaves the register empty: a direct probe's valid
+  // follows from its home result late in the cycle, and an input may
+  // present a forward for another output instead.
+  logic [SLICES-1:0] request_q;
+  logic [SLICES-1:0] request_insert_q;
+  logic [SLICES-1:0] request_registered_q;
+  logic [SLICES-1:0] eligible;
   logic [SLICES-1:0] requests;
   logic [SLICES-1:0] grant;
   logic [SLICES-1:0] confirmed;
   logic              chosen;
   forward_t          selected;
 
-  always_comb begin
-    for (int home = 0; home < SLICES; home++) begin
-      requests[home]  = forwards[home].offered && (forwards[home].destination == SLICE_NUMBER)
-                     && (!forwards[home].insert || victim_allowed) && slot && throttle;
-      confirmed[home] = forwards[home].valid;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_q <= '0;
+    end else begin
+      for (int home = 0; home < SLICES; home++) begin
+        request_q[home] <= forward_requests[home].destination[SLICE];
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int home = 0; home < SLICES; home++) begin
+      request_insert_q[home]     <= forward_requests[home].insert;
+      request_registered_q[home] <= forward_requests[home].registered;
+    end
+  end
+
+  always_comb begin
+    for (int home = 0; home < SLICES; home++) begin
+      eligible[home]  = request_q[home] && (!request_insert_q[home] || victim_allowed) && slot && throttle;
+      confirmed[home] = forwards[home].valid && (forwards[home].destination == SLICE_NUMBER);
+    end
+  end
+
+  assign requests = ((eligible & request_registered_q) != '0) ? (eligible & request_registered_q) : eligible;
 
   kdir_arbiter #(
     .REQUESTERS (SLICES)
@@ -135,9 +164,12 @@ module kdir_crossbar_output
   end
 
   // Victims always wait in a crossbar register, so their grant is certain
+  logic chosen_insert;
+
   assign chosen           = (grant != '0);
+  assign chosen_insert    = ((grant & request_insert_q) != '0);
   assign forward_taken    = grant;
-  assign victim_forwarded = chosen && selected.insert;
+  assign victim_forwarded = chosen_insert;
 
   // ==========================================================================
   // Spill input register
@@ -167,7 +199,7 @@ module kdir_crossbar_output
   );
 
   always_ff @(posedge present_clk) begin
-    present_insert_q <= selected.insert;
+    present_insert_q <= chosen_insert;
     present_line_q   <= selected.line;
     present_ticket_q <= selected.ticket;
     present_data_q   <= selected.data;
@@ -207,11 +239,8 @@ module kdir_crossbar_output
     end
   end
 
-  assign presented.insert = present_insert_q;
   assign presented.key    = hold_key(present_line_q);
-  assign presented.place  = present_place_q;
-  assign presented.opcode = spill_opcode;
-  assign presented.core   = spill_core;
+  assign presented.detail = present_insert_q ? DETAIL_BITS'(present_place_q) : {spill_opcode, spill_core};
   assign presented.ticket = present_ticket_q;
 
   always_ff @(posedge clk) begin
@@ -222,8 +251,9 @@ module kdir_crossbar_output
   end
 
   always_ff @(posedge clk) begin
-    shadow_q         <= {shadow_q[2:0], presented};
-    shadow_held_q[0] <= 1'b0;
+    shadow_q           <= {shadow_q[1:0], presented};
+    operation_detail_q <= shadow_q[2].detail;
+    shadow_held_q[0]   <= 1'b0;
     for (int stage = 1; stage < 4; stage++) begin
       shadow_held_q[stage] <= shadow_held_q[stage-1] || ((stage == 1) && listed)
                            || (displaced_valid && (displaced_key == shadow_q[stage-1].key));
@@ -234,7 +264,9 @@ module kdir_crossbar_output
   // Results
   // ==========================================================================
 
-  shadow_t                 operation;
+  logic                    operation_insert;
+  logic [1:0]              operation_opcode;
+  logic [CORE_BITS-1:0]    operation_core;
   logic                    probe_result;
   logic                    insert_result;
   logic                    hit;
@@ -242,14 +274,14 @@ module kdir_crossbar_output
   logic [SHARER_BITS-1:0]  requester;
   response_t               direct;
 
-  // The kind of result is known from the shadow, which keeps the slice's
-  // result valid close to the registers it feeds
-  assign operation     = shadow_q[3];
-  assign probe_result  = spill_result_valid && !operation.insert;
-  assign insert_result = spill_result_valid && operation.insert;
-  assign hit           = (spill_result_kind == SPILL_RESULT_HIT);
-  assign returned      = probe_result && !hit && shadow_held_q[3];
-  assign requester     = SHARER_BITS'(1) << operation.core;
+  assign operation_insert = (spill_result_kind == SPILL_RESULT_INSERTED);
+  assign operation_opcode = operation_detail_q[CORE_BITS +: 2];
+  assign operation_core   = operation_detail_q[CORE_BITS-1:0];
+  assign probe_result     = spill_result_valid && !operation_insert;
+  assign insert_result    = spill_result_valid && operation_insert;
+  assign hit              = (spill_result_kind == SPILL_RESULT_HIT);
+  assign returned         = probe_result && !hit && shadow_held_q[3];
+  assign requester        = SHARER_BITS'(1) << operation_core;
 
   // Entry that a read's fill writes home, registered on its way to the home
   // row because the fill has cycles to spare
@@ -263,7 +295,7 @@ module kdir_crossbar_output
     probe_next.home     = spill_result_home;
     probe_next.ticket   = spill_result_ticket;
     probe_next.returned = returned;
-    if (operation.opcode == OPCODE_READ_OWN) begin
+    if (operation_opcode == OPCODE_READ_OWN) begin
       probe_next.state   = STATE_OWNED;
       probe_next.sharers = requester;
     end else begin
@@ -292,10 +324,10 @@ module kdir_crossbar_output
   always_comb begin
     direct           = '0;
     direct.offered   = shadow_valid_q[3];
-    direct.ticket    = operation.ticket;
+    direct.ticket    = spill_result_ticket;
     direct.corrected = spill_result_corrected;
     direct.fatal     = spill_result_fatal;
-    if (!operation.insert) begin
+    if (!operation_insert) begin
       direct.valid   = probe_result && !returned;
       direct.result  = hit ? RESULT_HIT_SPILL : RESULT_MISS;
       direct.state   = hit ? spill_result_state : STATE_INVALID;
@@ -324,12 +356,12 @@ module kdir_crossbar_output
   );
 
   assign insert_done     = insert_result;
-  assign insert_place    = operation.place;
+  assign insert_place    = HOLD_PLACE_BITS'(operation_detail_q);
   assign displaced.valid = insert_result && displaced_valid;
   assign displaced.line  = displaced_line;
 
   assign insert_event.valid     = insert_result && !displaced_valid;
-  assign insert_event.ticket    = operation.ticket;
+  assign insert_event.ticket    = spill_result_ticket;
   assign insert_event.victim    = 1'b0;
   assign insert_event.corrected = 1'b0;
   assign insert_event.fatal     = 1'b0;
@@ -352,9 +384,17 @@ module kdir_crossbar_output
 
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(spill_valid) || (!shadow_valid_q[0] && !shadow_valid_q[2]));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) spill_result_valid == shadow_valid_q[3]);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(spill_result_valid) || (operation.insert == (spill_result_kind == SPILL_RESULT_INSERTED)));
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(spill_result_valid) || (operation.ticket == spill_result_ticket));
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(chosen && selected.insert) || ((grant & confirmed) != '0));
+  // A confirmed grant takes a forward for this engine, with the insert bit
+  // of its request. A request left standing after a grant is never granted.
+  logic [SLICES-1:0] grant_seen_q;
+
+  always_ff @(posedge clk) begin
+    grant_seen_q <= grant;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !((grant & confirmed) != '0) || (selected.insert == chosen_insert));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(chosen_insert) || ((grant & confirmed) != '0));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (grant & grant_seen_q) == '0);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(displaced_valid) || (insert_result));
 `endif
 

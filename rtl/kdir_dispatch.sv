@@ -50,6 +50,7 @@ module kdir_dispatch
   // Probe-ordering table bank and spill results
   output logic                                      table_request,
   input  logic                                      table_token,
+  input  logic                                      table_token_next,
   output logic [1:0]                                table_release,
   input  probe_event_t [SLICES-1:0]                 probe_events,
 
@@ -60,7 +61,8 @@ module kdir_dispatch
 
   // Crossbar input
   output forward_t                                  forward,
-  input  logic                                      forward_taken,
+  output forward_request_t                          forward_request,
+  input  logic [SLICES-1:0]                         forward_taken,
 
   // Results for the mesh ports
   output response_t                                 candidate,
@@ -72,6 +74,7 @@ module kdir_dispatch
   localparam int PLACE_BITS = 2;
   localparam int VICTIM_BITS = $clog2(VICTIM_PLACES);
   localparam int QUEUE_BITS = $clog2(SLICE_QUEUE_DEPTH);
+  localparam int COUNT_BITS = $clog2(HOME_RESULT_DEPTH + 1);
   localparam int ORDER_DEPTH = 8;
 
   typedef enum logic [2:0] {
@@ -295,7 +298,7 @@ module kdir_dispatch
   logic                        dispatch_valid_q;
   logic                        dispatch_lookup_q;
   logic [PLACE_BITS-1:0]       dispatch_place_q;
-  logic [1:0]                  buffer_count;
+  logic [COUNT_BITS-1:0]       buffer_count;
   logic                        slot_lookup;
   logic                        slot_fill;
   logic                        throttle;
@@ -305,8 +308,8 @@ module kdir_dispatch
   assign slot_fill   = !shadow_valid_q[1];
 
   // Every earlier result may still need a buffer place when this one lands
-  assign throttle = (3'(buffer_count) + 3'(dispatch_valid_q && dispatch_lookup_q) + 3'(shadow_valid_q[0])
-                   + 3'(shadow_valid_q[1]) + 3'(shadow_valid_q[2]) + 3'(shadow_valid_q[3])) < 3'(RESULT_BUFFER_DEPTH);
+  assign throttle = (4'(buffer_count) + 4'(dispatch_valid_q && dispatch_lookup_q) + 4'(shadow_valid_q[0])
+                   + 4'(shadow_valid_q[1]) + 4'(shadow_valid_q[2]) + 4'(shadow_valid_q[3])) < 4'(HOME_RESULT_DEPTH);
 
   // ==========================================================================
   // Candidates
@@ -318,23 +321,26 @@ module kdir_dispatch
   logic [PLACE_BITS-1:0]    retry_place;
   logic                     retry_found;
 
-  // Back-invalidation place of each returned read's own pair
-  logic [LOOKUP_PLACES-1:0] place_back_busy;
+  // Back-invalidation place of each returned read's own pair, registered
+  // because half of the ports stand in the other strip. The copy lags a
+  // cycle, which only delays a retry: the pass that makes a place busy
+  // ends long before its read can be retried.
+  logic [LOOKUP_PLACES-1:0] place_back_busy_q;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int place = 0; place < LOOKUP_PLACES; place++) begin
       logic [RESPONSE_PAIRS-1:0] port_busy;
       logic [RESPONSE_PAIRS-1:0] pair_select;
       port_busy   = back_busy[ticket_port(place_lookup_q[place].ticket)];
       pair_select = RESPONSE_PAIRS'(1) << ticket_pair(place_lookup_q[place].ticket);
-      place_back_busy[place] = ((port_busy & pair_select) != '0);
+      place_back_busy_q[place] <= ((port_busy & pair_select) != '0);
     end
   end
 
   always_comb begin
     for (int place = 0; place < LOOKUP_PLACES; place++) begin
       retry_ready[place] = (place_state_q[place] == PLACE_RETRY) && !place_held_q[place]
-                        && (!is_read(place_lookup_q[place].opcode) || (victim_available && !place_back_busy[place]));
+                        && (!is_read(place_lookup_q[place].opcode) || (victim_available && !place_back_busy_q[place]));
     end
   end
 
@@ -431,7 +437,10 @@ module kdir_dispatch
   logic dispatch_head;
   logic dispatch_bypass;
   logic dispatch_lookup;
+  // The spill slice is not presented to the home engine
+  // verilator lint_off UNUSEDSIGNAL
   lookup_t dispatch_lookup_data;
+  // verilator lint_on UNUSEDSIGNAL
   logic [PLACE_BITS-1:0] dispatch_place;
 
   assign dispatch_fill   = fill_valid && slot_fill;
@@ -458,15 +467,18 @@ module kdir_dispatch
   assign dispatch_here = (retry_select & {LOOKUP_PLACES{dispatch_retry}})
                        | (free_select & {LOOKUP_PLACES{dispatch_head || dispatch_bypass}});
 
+  // Data and place are selected by what may be dispatched, not by what is,
+  // so that the ordering check stays off these paths
+  lookup_t new_lookup;
+
+  assign new_lookup = queue_empty ? arrival_lookup : head.lookup;
+
   always_comb begin
-    if (dispatch_retry) begin
+    if (retry_found) begin
       dispatch_lookup_data = read_lookup;
       dispatch_place       = retry_place;
-    end else if (dispatch_head) begin
-      dispatch_lookup_data = head.lookup;
-      dispatch_place       = free_place;
     end else begin
-      dispatch_lookup_data = arrival_lookup;
+      dispatch_lookup_data = new_lookup;
       dispatch_place       = free_place;
     end
   end
@@ -482,9 +494,29 @@ module kdir_dispatch
 
   assign queue_room = (queue_count_q < (QUEUE_BITS+1)'(SLICE_QUEUE_DEPTH));
 
-  // A bypass finds the queue empty, so the registered room covers it too
-  assign arrival_admitted = arrival_mine & {PORTS{queue_room}};
-  assign offer_accepted   = offer_mine & {PORTS{queue_room}};
+  // A bypass finds the queue empty, so the registered room covers it too.
+  // The ports see admissions and accepts from registers, a cycle later.
+  logic [PORTS-1:0] arrival_taken;
+  logic [PORTS-1:0] offer_taken;
+  logic [PORTS-1:0] arrival_admitted_q;
+  logic [PORTS-1:0] offer_accepted_q;
+
+  assign arrival_taken = arrival_mine & {PORTS{queue_room}};
+  assign offer_taken   = offer_mine & {PORTS{queue_room}};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_admitted_q <= '0;
+      offer_accepted_q   <= '0;
+    end else begin
+      arrival_admitted_q <= arrival_taken;
+      offer_accepted_q   <= offer_taken;
+    end
+  end
+
+  assign arrival_admitted = arrival_admitted_q;
+  assign offer_accepted   = offer_accepted_q;
+
   // An arrival is queued unless it bypasses, decided per port so that the
   // push does not wait for the bypass
   logic arrival_push;
@@ -503,7 +535,7 @@ module kdir_dispatch
     end
   end
 
-  assign admitted = (arrival_admitted != '0) || (offer_accepted != '0);
+  assign admitted = (arrival_taken != '0) || (offer_taken != '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -582,11 +614,16 @@ module kdir_dispatch
     end
   end
 
+  // Clocked whenever a lookup may be dispatched, because the register is
+  // unused until marked valid
+  logic dispatch_may;
   logic dispatch_clk;
+
+  assign dispatch_may = slot_lookup && throttle && (retry_found || !queue_empty || (arriving != '0));
 
   kdir_clock_gate u_gate_dispatch (
     .clk         (clk),
-    .enable      (dispatch_fill || dispatch_retry || dispatch_head || bypass_may),
+    .enable      (dispatch_fill || dispatch_may),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (dispatch_clk)
@@ -696,7 +733,8 @@ module kdir_dispatch
   end
 
   kdir_result_buffer #(
-    .CARRY_LINE (1'b0)
+    .CARRY_LINE (1'b0),
+    .DEPTH      (HOME_RESULT_DEPTH)
   ) u_buffer (
     .clk         (clk),
     .reset       (reset),
@@ -709,11 +747,26 @@ module kdir_dispatch
     .count           (buffer_count)
   );
 
-  assign home_event.valid     = result_retry || result_probe;
-  assign home_event.ticket    = result_ticket;
-  assign home_event.victim    = result_victim;
-  assign home_event.corrected = home_result_corrected;
-  assign home_event.fatal     = home_result_fatal;
+  // Home events reach the ports of both strips from a register. A victim
+  // or an error flag of a home pass is needed there only when the lookup's
+  // spill result arrives, several cycles later.
+  home_event_t home_event_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      home_event_q.valid <= 1'b0;
+    else
+      home_event_q.valid <= result_retry || result_probe;
+  end
+
+  always_ff @(posedge clk) begin
+    home_event_q.ticket    <= result_ticket;
+    home_event_q.victim    <= result_victim;
+    home_event_q.corrected <= home_result_corrected;
+    home_event_q.fatal     <= home_result_fatal;
+  end
+
+  assign home_event = home_event_q;
 
   // ==========================================================================
   // Forward order
@@ -741,25 +794,33 @@ module kdir_dispatch
 
   logic head_request;
   logic head_grant;
-  logic direct_offer;
   logic direct_request;
   logic direct_forward;
+  logic taken;
   logic taken_q;
 
-  // A probe takes its table entry as it enters the crossbar. With nothing
-  // waiting, every home result is offered to the crossbar outputs before its
-  // kind is known, and a probe that wins goes to the spill engine's input
-  // register straight from the home result. It is also kept in the crossbar
-  // register, because a grant is seen here only a cycle later, and that copy
-  // is not offered again.
-  logic direct_ready;
+  // A probe takes its table entry as it enters the crossbar. With the
+  // crossbar register free and nothing waiting, a home result is offered
+  // to its spill slice's crossbar output before its kind is known, and a
+  // probe that wins goes to the spill engine's input register straight from
+  // the home result. It is also kept in the crossbar register, because a
+  // grant is seen here only a cycle later, and that copy is not offered
+  // again.
+  logic presenting;
+  logic direct_offer;
+  logic direct_offer_q;
+  logic direct_offer_next;
 
-  assign direct_ready   = (order_count_q == '0) && forward_free;
-  assign direct_offer   = shadow_valid_q[3] && direct_ready && table_token;
-  assign direct_request = result_probe && direct_ready;
-  assign direct_forward = result_probe && direct_ready && table_token;
+  assign presenting     = forward_valid_q && !taken_q;
+  assign direct_offer   = direct_offer_q && forward_free;
+  assign direct_forward = direct_offer && result_probe;
+  assign direct_request = direct_forward;
   assign head_request   = (order_count_q != '0) && !order_head.victim && !place_table_q[order_head.index];
   assign head_grant     = head_request && table_token;
+
+  // Results stand two cycles apart, so the cycle before a result pushes
+  // nothing and takes no token, and the token held then is known now.
+  assign direct_offer_next = shadow_valid_q[2] && (order_count_q == '0) && table_token_next;
 
   assign order_head        = order_q[order_head_q];
   assign order_push_probe  = result_probe && !direct_forward;
@@ -777,25 +838,11 @@ module kdir_dispatch
 
   assign probe_place = (order_count_q == '0) ? result_place : order_head.index;
 
-  // Spill slice of a victim, hashed from its stored line
-  forward_t   head_victim;
-  logic [2:0] victim_offset;
-
-  assign head_victim = victim_q[order_head.index[VICTIM_BITS-1:0]];
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < 3; bit_index++) begin
-      victim_offset[bit_index] = ^(head_victim.line & spill_masks[bit_index]);
-    end
-  end
-
   always_comb begin
     forward_next = '0;
     if ((order_count_q != '0) && order_head.victim) begin
-      forward_next             = head_victim;
-      forward_next.destination = SLICE_NUMBER ^ ((victim_offset == 3'd0) ? 3'd1 : victim_offset);
+      forward_next = victim_q[order_head.index[VICTIM_BITS-1:0]];
     end else begin
-      forward_next.offered     = 1'b1;
       forward_next.valid       = 1'b1;
       forward_next.insert      = SPILL_PROBE;
       forward_next.destination = place_lookup_q[probe_place].spill;
@@ -852,9 +899,11 @@ module kdir_dispatch
     if (reset) begin
       forward_valid_q <= 1'b0;
       taken_q         <= 1'b0;
+      direct_offer_q  <= 1'b0;
     end else begin
-      forward_valid_q <= (forward_valid_q && !taken_q) || order_pop || direct_forward;
-      taken_q         <= forward_taken;
+      forward_valid_q <= presenting || order_pop || direct_forward;
+      taken_q         <= taken;
+      direct_offer_q  <= direct_offer_next;
     end
   end
 
@@ -872,11 +921,12 @@ module kdir_dispatch
     forward_q <= forward_next;
   end
 
-  // Offer to the crossbar outputs; valid follows the home result late
+  // Forward presented now; a direct probe's valid follows its home result
   forward_t direct_probe;
 
   always_comb begin
     direct_probe             = '0;
+    direct_probe.valid       = direct_forward;
     direct_probe.insert      = SPILL_PROBE;
     direct_probe.destination = result_spill_q;
     direct_probe.line        = place_lookup_q[result_place].line;
@@ -884,17 +934,51 @@ module kdir_dispatch
     direct_probe.ticket      = result_ticket;
   end
 
+  assign forward = presenting ? forward_q : direct_probe;
+
+  // Request for the next cycle, registered at the crossbar outputs so that
+  // they arbitrate from their own flops. A forward presented now may be
+  // taken now. Its request for the next cycle then stands, but that output
+  // has taken an operation and grants nothing in the next cycle. A probe
+  // presented now also requests for the direct probe due next, which goes
+  // out only if this one is taken, so a grant counts only from the output
+  // that the presented forward names. Outputs serve requests for forwards
+  // in the crossbar register ahead of direct offers, which are often home
+  // hits that leave nothing to forward.
+  logic [SLICE_BITS-1:0] request_destination;
+  logic [SLICE_BITS-1:0] direct_destination;
+  logic                  request_valid;
+  logic                  request_direct;
+
+  assign direct_destination = place_lookup_q[shadow_place_q[2]].spill;
+
   always_comb begin
-    if (forward_valid_q && !taken_q) begin
-      forward         = forward_q;
-      forward.offered = 1'b1;
-      forward.valid   = 1'b1;
+    request_valid          = 1'b1;
+    request_direct         = 1'b0;
+    request_destination    = '0;
+    forward_request.insert = 1'b0;
+    if (presenting) begin
+      request_destination    = forward_q.destination;
+      // The insert bit would cover both destinations, so a victim does not
+      // request for the direct probe as well
+      request_direct         = direct_offer_next && !forward_q.insert;
+      forward_request.insert = forward_q.insert;
+    end else if (order_pop) begin
+      request_destination    = forward_next.destination;
+      forward_request.insert = forward_next.insert;
+    end else if (direct_forward) begin
+      request_destination    = result_spill_q;
+    end else if (direct_offer_next) begin
+      request_destination    = direct_destination;
     end else begin
-      forward         = direct_probe;
-      forward.offered = direct_offer;
-      forward.valid   = direct_forward;
+      request_valid          = 1'b0;
     end
+    forward_request.destination = (SLICES'(request_valid) << request_destination)
+                                | (SLICES'(request_direct) << direct_destination);
+    forward_request.registered  = presenting || order_pop || direct_forward;
   end
+
+  assign taken = forward_taken[forward.destination];
 
   // ==========================================================================
   // Victim place updates
@@ -920,6 +1004,19 @@ module kdir_dispatch
     end
   end
 
+  // Spill slice of the victim, hashed as it arrives so that the crossbar
+  // request needs no hash
+  logic [2:0]            victim_offset;
+  logic [SLICE_BITS-1:0] victim_destination;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      victim_offset[bit_index] = ^(victim_line & spill_masks[bit_index]);
+    end
+  end
+
+  assign victim_destination = SLICE_NUMBER ^ ((victim_offset == 3'd0) ? 3'd1 : victim_offset);
+
   for (genvar place = 0; place < VICTIM_PLACES; place++) begin : g_victim
     logic victim_clk;
     logic victim_write;
@@ -937,10 +1034,9 @@ module kdir_dispatch
     forward_t entry_q;
 
     always_ff @(posedge victim_clk) begin
-      entry_q.offered     <= 1'b1;
       entry_q.valid       <= 1'b1;
       entry_q.insert      <= SPILL_INSERT;
-      entry_q.destination <= '0;
+      entry_q.destination <= victim_destination;
       entry_q.line        <= victim_line;
       entry_q.ticket      <= home_result_ticket | TICKET_BITS'(1 << TICKET_PLACE_BIT);
       entry_q.data        <= {victim_state, victim_sharers};
@@ -1040,7 +1136,7 @@ module kdir_dispatch
     stored_t entry_q;
 
     always_ff @(posedge place_clk) begin
-      entry_q <= store(dispatch_lookup_data);
+      entry_q <= store(new_lookup);
     end
 
     assign place_lookup_q[place] = restore(entry_q);
@@ -1080,6 +1176,11 @@ module kdir_dispatch
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(shadow_valid_q[3]) || (home_result_valid));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(home_result_valid) || ((place_state_q[result_place] == PLACE_ENGINE) && (place_lookup_q[result_place].ticket == home_result_ticket)));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(victim_valid) || (result_probe && place_victim_q[result_place]));
+
+  // Direct offers, predicted a cycle ahead
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(shadow_valid_q[2] && shadow_valid_q[3]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(direct_offer_q) || (order_count_q == '0));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(direct_offer) || table_token);
 
   // One place per line
   for (genvar first = 0; first < LOOKUP_PLACES; first++) begin : g_unique

@@ -30,6 +30,8 @@ module kdir_port
   // Arrival order
   input  logic [ORDER_BITS-1:0]                 arrival_order,
   input  logic [SLICES-1:0][ORDER_BITS-1:0]     serve_order,
+  input  logic [SLICES-1:0]                     serve_advance,
+  input  logic                                  arrival_due,
   input  logic                                  arrival_admitted,
   input  logic                                  offer_accepted,
   output arrival_t                              arrival,
@@ -39,6 +41,7 @@ module kdir_port
   // Results
   input  response_t [ENGINES-1:0]               candidates,
   output logic [ENGINES-1:0]                    taken,
+  input  logic [ENGINES-1:0]                    taken_all,
   input  home_event_t [SLICES-1:0]              home_events,
   input  home_event_t [SLICES-1:0]              insert_events,
   output logic [RESPONSE_PAIRS-1:0]             back_busy,
@@ -51,14 +54,30 @@ module kdir_port
   // Pin register
   // ==========================================================================
 
+  // The line is hashed ahead of the pin register, and the home and spill
+  // slices are registered with the flit, so the arrival leaves the strip
+  // from flops. The hash fits in the input window after the mesh's delay.
   logic                        pin_valid_q;
   logic [REQ_CLASS_BIT:0]      pin_flit_q;
+  logic [SLICE_BITS-1:0]       pin_home_q;
+  logic [SLICES-1:0]           pin_home_hot_q;
+  logic [SLICE_BITS-1:0]       pin_spill_q;
+  logic [SLICE_BITS-1:0]       flit_home;
+  logic [SLICE_BITS-1:0]       flit_spill;
   logic                        lookup_valid;
   logic [LINE_BITS-1:0]        pin_line;
   logic [STOP_BITS-1:0]        pin_stop;
   logic [TRANSACTION_BITS-1:0] pin_transaction;
   logic [CORE_BITS-1:0]        pin_core;
   logic [1:0]                  pin_opcode;
+
+  kdir_hash u_hash (
+    .line        (req_flit[REQ_LINE_LSB +: LINE_BITS]),
+    .home_masks  (home_masks),
+    .spill_masks (spill_masks),
+    .home        (flit_home),
+    .spill       (flit_spill)
+  );
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -68,7 +87,10 @@ module kdir_port
   end
 
   always_ff @(posedge clk) begin
-    pin_flit_q <= req_flit[REQ_CLASS_BIT:0];
+    pin_flit_q     <= req_flit[REQ_CLASS_BIT:0];
+    pin_home_q     <= flit_home;
+    pin_home_hot_q <= SLICES'(1) << flit_home;
+    pin_spill_q    <= flit_spill;
   end
 
   assign pin_line        = pin_flit_q[REQ_LINE_LSB +: LINE_BITS];
@@ -82,21 +104,11 @@ module kdir_port
   assign completion.line  = pin_line;
 
   // ==========================================================================
-  // Hash and hold filter
+  // Hold filter
   // ==========================================================================
 
-  logic [SLICE_BITS-1:0]    pin_home;
-  logic [SLICE_BITS-1:0]    pin_spill;
   logic [2*HOLD_PLACES-1:0] hold_match;
   logic                     pin_held;
-
-  kdir_hash u_hash (
-    .line        (pin_line),
-    .home_masks  (home_masks),
-    .spill_masks (spill_masks),
-    .home        (pin_home),
-    .spill       (pin_spill)
-  );
 
   // Set index only: a false match sends the lookup through its queue, where
   // the held flag is checked again on the full line.
@@ -112,7 +124,8 @@ module kdir_port
   // Arrival
   // ==========================================================================
 
-  logic [PAIR_BITS-1:0] next_pair;
+  logic [PAIR_BITS-1:0]      next_pair;
+  logic [RESPONSE_PAIRS-1:0] next_pair_onehot;
 
   // The order number is local; other units take it from their own copy
   assign arrival.valid         = lookup_valid;
@@ -120,8 +133,8 @@ module kdir_port
   assign arrival.lookup.opcode = pin_opcode;
   assign arrival.lookup.core   = pin_core;
   assign arrival.lookup.ticket = {1'b0, PORT_NUMBER, next_pair, 1'b0};
-  assign arrival.lookup.spill  = pin_spill;
-  assign arrival.home          = SLICES'(1) << pin_home;
+  assign arrival.lookup.spill  = pin_spill_q;
+  assign arrival.home          = pin_home_hot_q;
   assign arrival.order         = '0;
   assign arrival.held          = pin_held;
 
@@ -129,8 +142,11 @@ module kdir_port
   // Input queue
   // ==========================================================================
 
-  logic arrival_left;
-  logic offer_left;
+  logic                                     arrival_left;
+  logic                                     offer_left;
+  logic [RESPONSE_PAIRS-1:0][LINE_BITS-1:0] stored_lines;
+  logic [RESPONSE_PAIRS-1:0][1:0]           stored_opcodes;
+  logic [RESPONSE_PAIRS-1:0][CORE_BITS-1:0] stored_cores;
 
   kdir_port_queue #(
     .PORT (PORT)
@@ -139,15 +155,18 @@ module kdir_port
     .reset            (reset),
     .test_enable      (test_enable),
     .write            (lookup_valid),
-    .line             (pin_line),
-    .opcode           (pin_opcode),
-    .core             (pin_core),
     .pair             (next_pair),
-    .spill            (pin_spill),
-    .home             (arrival.home),
+    .pair_hot         (next_pair_onehot),
+    .spill            (pin_spill_q),
+    .home             (pin_home_q),
     .order            (arrival_order),
     .held             (pin_held),
+    .due              (arrival_due),
+    .lines            (stored_lines),
+    .opcodes          (stored_opcodes),
+    .cores            (stored_cores),
     .serve_order      (serve_order),
+    .serve_advance    (serve_advance),
     .arrival_admitted (arrival_admitted),
     .offer_accepted   (offer_accepted),
     .offer            (offer),
@@ -164,25 +183,30 @@ module kdir_port
   kdir_port_places #(
     .PORT (PORT)
   ) u_places (
-    .clk           (clk),
-    .reset         (reset),
-    .test_enable   (test_enable),
-    .allocate      (lookup_valid),
-    .line          (pin_line),
-    .stop          (pin_stop),
-    .transaction   (pin_transaction),
-    .core          (pin_core),
-    .opcode        (pin_opcode),
-    .next_pair     (next_pair),
-    .busy          (busy),
-    .candidates    (candidates),
-    .taken         (taken),
-    .home_events   (home_events),
-    .insert_events (insert_events),
-    .back_busy     (back_busy),
-    .rsp_valid     (rsp_valid),
-    .rsp_flit      (rsp_flit),
-    .rsp_credit    (rsp_credit)
+    .clk              (clk),
+    .reset            (reset),
+    .test_enable      (test_enable),
+    .allocate         (lookup_valid),
+    .line             (pin_line),
+    .stop             (pin_stop),
+    .transaction      (pin_transaction),
+    .core             (pin_core),
+    .opcode           (pin_opcode),
+    .next_pair        (next_pair),
+    .next_pair_onehot (next_pair_onehot),
+    .busy             (busy),
+    .stored_lines     (stored_lines),
+    .stored_opcodes   (stored_opcodes),
+    .stored_cores     (stored_cores),
+    .candidates       (candidates),
+    .taken            (taken),
+    .taken_all        (taken_all),
+    .home_events      (home_events),
+    .insert_events    (insert_events),
+    .back_busy        (back_busy),
+    .rsp_valid        (rsp_valid),
+    .rsp_flit         (rsp_flit),
+    .rsp_credit       (rsp_credit)
   );
 
   // ==========================================================================

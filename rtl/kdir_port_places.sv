@@ -21,11 +21,18 @@ module kdir_port_places
   input  logic [CORE_BITS-1:0]                  core,
   input  logic [1:0]                            opcode,
   output logic [PAIR_BITS-1:0]                  next_pair,
+  output logic [RESPONSE_PAIRS-1:0]             next_pair_onehot,
   output logic [RESPONSE_PAIRS-1:0]             busy,
+
+  // Lookups held for the input queue
+  output logic [RESPONSE_PAIRS-1:0][LINE_BITS-1:0] stored_lines,
+  output logic [RESPONSE_PAIRS-1:0][1:0]           stored_opcodes,
+  output logic [RESPONSE_PAIRS-1:0][CORE_BITS-1:0] stored_cores,
 
   // Results
   input  response_t [ENGINES-1:0]               candidates,
   output logic [ENGINES-1:0]                    taken,
+  input  logic [ENGINES-1:0]                    taken_all,
   input  home_event_t [SLICES-1:0]              home_events,
   input  home_event_t [SLICES-1:0]              insert_events,
   output logic [RESPONSE_PAIRS-1:0]             back_busy,
@@ -79,31 +86,58 @@ module kdir_port_places
   logic [PAIR_BITS-1:0] next_pair_q;
   logic [PAIRS-1:0] allocate_pair;
 
-  assign allocate_pair = next_pair_hot_q & {PAIRS{allocate}};
-  assign next_pair     = next_pair_q;
-  assign busy          = busy_q;
+  assign allocate_pair    = next_pair_hot_q & {PAIRS{allocate}};
+  assign next_pair        = next_pair_q;
+  assign next_pair_onehot = next_pair_hot_q;
+  assign busy             = busy_q;
 
   // ==========================================================================
   // Intake of one result per cycle
   // ==========================================================================
 
-  // The choice and the pair come from registers. Whether a result straight
-  // from a slice is there, and its data, arrive late, and every decision
-  // below takes them in its last gates.
-  logic [ENGINES-1:0]            intake_requests;
-  logic [ENGINES-1:0]            intake_grant;
-  logic [ENGINES-1:0]            intake_present;
-  logic [ENGINES-1:0][PAIRS-1:0] candidate_pairs;
-  response_t                     intake;
-  logic                          intake_valid;
-  logic                          intake_back;
-  logic [PAIRS-1:0]              intake_pair;
+  // Requests and their pairs are registered here from the engines' offers
+  // of the next cycle, so the choice starts from local flops. Whether a
+  // result straight from a slice is there, and its data, arrive late, and
+  // every decision below takes them in its last gates. After a take by any
+  // port the engine's offer for that outcome is used.
+  logic [ENGINES-1:0]                  request_q;
+  logic [ENGINES-1:0][PAIR_BITS-1:0]   request_pair_q;
+  logic [ENGINES-1:0]                  request_back_q;
+  logic [ENGINES-1:0]                  request_next;
+  logic [ENGINES-1:0][TICKET_BITS-1:0] request_ticket;
+  logic [ENGINES-1:0]                  offer_stays;
+  logic [ENGINES-1:0]                  intake_grant;
+  logic [ENGINES-1:0]                  intake_present;
+  logic [ENGINES-1:0]                  intake_took;
+  logic [ENGINES-1:0][PAIRS-1:0]       candidate_pairs;
+  response_t                           intake;
+  logic                                intake_valid;
+  logic                                intake_back;
+  logic [PAIRS-1:0]                    intake_pair;
 
   always_comb begin
     for (int engine = 0; engine < ENGINES; engine++) begin
-      intake_requests[engine] = candidates[engine].offered && (ticket_port(candidates[engine].ticket) == PORT_NUMBER);
       intake_present[engine]  = candidates[engine].valid;
-      candidate_pairs[engine] = pair_of(candidates[engine].ticket);
+      intake_took[engine]     = taken_all[engine] && intake_present[engine];
+      offer_stays[engine]     = candidates[engine].offered && (!candidates[engine].offered_if_valid || intake_present[engine]);
+      request_ticket[engine]  = intake_took[engine] ? candidates[engine].ticket_after_take : candidates[engine].ticket;
+      request_next[engine]    = (intake_took[engine] ? candidates[engine].offered_after_take : offer_stays[engine])
+                             && (ticket_port(request_ticket[engine]) == PORT_NUMBER);
+      candidate_pairs[engine] = PAIRS'(1) << request_pair_q[engine];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      request_q <= '0;
+    else
+      request_q <= request_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      request_pair_q[engine] <= ticket_pair(request_ticket[engine]);
+      request_back_q[engine] <= ticket_back(request_ticket[engine]);
     end
   end
 
@@ -112,7 +146,7 @@ module kdir_port_places
   ) u_intake_arbiter (
     .clk      (clk),
     .reset    (reset),
-    .requests (intake_requests),
+    .requests (request_q),
     .advance  (1'b1),
     .grant    (intake_grant)
   );
@@ -123,14 +157,15 @@ module kdir_port_places
   always_comb begin
     intake      = '0;
     intake_pair = '0;
+    intake_back = 1'b0;
     for (int engine = 0; engine < ENGINES; engine++) begin
       intake      = intake | (candidates[engine] & {$bits(response_t){intake_grant[engine]}});
       intake_pair = intake_pair | (candidate_pairs[engine] & {PAIRS{intake_grant[engine]}});
+      intake_back = intake_back | (request_back_q[engine] && intake_grant[engine]);
     end
   end
 
   assign intake_valid = ((intake_grant & intake_present) != '0);
-  assign intake_back  = intake.ticket[TICKET_PLACE_BIT];
 
   // ==========================================================================
   // Home and insert events
@@ -439,6 +474,11 @@ module kdir_port_places
     assign line_q[pair]      = line_entry_q;
     assign outcome_q[pair]   = outcome_entry_q;
     assign displaced_q[pair] = displaced_entry_q;
+
+    // The input queue reads its lookups here
+    assign stored_lines[pair]   = line_entry_q;
+    assign stored_opcodes[pair] = requester_entry_q.opcode;
+    assign stored_cores[pair]   = requester_entry_q.core;
   end
 
   // ==========================================================================

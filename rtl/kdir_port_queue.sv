@@ -9,39 +9,42 @@ module kdir_port_queue
 #(
   parameter int PORT = 0
 ) (
-  input  logic                              clk,
-  input  logic                              reset,
-  input  logic                              test_enable,
+  input  logic                                     clk,
+  input  logic                                     reset,
+  input  logic                                     test_enable,
 
   // Lookup at the pin register
-  input  logic                              write,
-  input  logic [LINE_BITS-1:0]              line,
-  input  logic [1:0]                        opcode,
-  input  logic [CORE_BITS-1:0]              core,
-  input  logic [PAIR_BITS-1:0]              pair,
-  input  logic [SLICE_BITS-1:0]             spill,
-  input  logic [SLICES-1:0]                 home,
-  input  logic [ORDER_BITS-1:0]             order,
-  input  logic                              held,
+  input  logic                                     write,
+  input  logic [PAIR_BITS-1:0]                     pair,
+  input  logic [RESPONSE_PAIRS-1:0]                pair_hot,
+  input  logic [SLICE_BITS-1:0]                    spill,
+  input  logic [SLICE_BITS-1:0]                    home,
+  input  logic [ORDER_BITS-1:0]                    order,
+  input  logic                                     held,
+  input  logic                                     due,
+
+  // Lookups held in the response pairs
+  input  logic [RESPONSE_PAIRS-1:0][LINE_BITS-1:0] lines,
+  input  logic [RESPONSE_PAIRS-1:0][1:0]           opcodes,
+  input  logic [RESPONSE_PAIRS-1:0][CORE_BITS-1:0] cores,
 
   // Dispatch
-  input  logic [SLICES-1:0][ORDER_BITS-1:0] serve_order,
-  input  logic                              arrival_admitted,
-  input  logic                              offer_accepted,
-  output arrival_t                          offer,
-  output logic                              arrival_left,
-  output logic                              offer_left
+  input  logic [SLICES-1:0][ORDER_BITS-1:0]        serve_order,
+  input  logic [SLICES-1:0]                        serve_advance,
+  input  logic                                     arrival_admitted,
+  input  logic                                     offer_accepted,
+  output arrival_t                                 offer,
+  output logic                                     arrival_left,
+  output logic                                     offer_left
 );
 
-  localparam int DEPTH = PORT_QUEUE_DEPTH;
+  localparam int DEPTH = RESPONSE_PAIRS;
 
+  // Every lookup owns a response pair from the pin register on, so the
+  // queue is kept by pair and holds only what the pair does not.
   typedef struct packed {
-    logic [LINE_BITS-1:0]   line;
-    logic [1:0]             opcode;
-    logic [CORE_BITS-1:0]   core;
-    logic [PAIR_BITS-1:0]   pair;
     logic [SLICE_BITS-1:0]  spill;
-    logic [SLICES-1:0]      home;
+    logic [SLICE_BITS-1:0]  home;
     logic [ORDER_BITS-1:0]  order;
     logic                   held;
   } entry_t;
@@ -62,21 +65,14 @@ module kdir_port_queue
 
   entry_t [DEPTH-1:0] entries;
   entry_t             written_entry;
-  logic   [DEPTH-1:0] valid_q;
-  logic   [DEPTH-1:0] write_place;
   logic   [DEPTH-1:0] entry_write;
 
-  assign written_entry.line   = line;
-  assign written_entry.opcode = opcode;
-  assign written_entry.core   = core;
-  assign written_entry.pair   = pair;
-  assign written_entry.spill  = spill;
-  assign written_entry.home   = home;
-  assign written_entry.order  = order;
-  assign written_entry.held   = held;
+  assign written_entry.spill = spill;
+  assign written_entry.home  = home;
+  assign written_entry.order = order;
+  assign written_entry.held  = held;
 
-  assign write_place = first_of(~valid_q);
-  assign entry_write = write_place & {DEPTH{write}};
+  assign entry_write = pair_hot & {DEPTH{write}};
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic   entry_clk;
@@ -101,93 +97,143 @@ module kdir_port_queue
   // Leaving entries
   // ==========================================================================
 
-  // A lookup admitted straight from the pins leaves the queue a cycle later
+  // Admissions and accepts are registered at the dispatchers, so both are
+  // seen a cycle after the lookup left.
   logic             written_q;
-  logic             admitted_q;
   logic [DEPTH-1:0] written_place_q;
   logic             offer_valid_q;
   logic [DEPTH-1:0] offer_place_q;
+  logic             previous_valid_q;
+  logic [DEPTH-1:0] previous_place_q;
+  logic [DEPTH-1:0] waiting_q;
+  logic [DEPTH-1:0] waiting_kept;
   logic [DEPTH-1:0] arrival_clear;
   logic [DEPTH-1:0] offer_clear;
 
-  assign arrival_left  = written_q && admitted_q;
-  assign offer_left    = offer_valid_q && offer_accepted;
+  assign arrival_left  = written_q && arrival_admitted;
+  assign offer_left    = previous_valid_q && offer_accepted;
   assign arrival_clear = written_place_q & {DEPTH{arrival_left}};
-  assign offer_clear   = offer_place_q & {DEPTH{offer_left}};
+  assign offer_clear   = previous_place_q & {DEPTH{offer_left}};
+  assign waiting_kept  = waiting_q & ~arrival_clear & ~offer_clear;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_q    <= '0;
-      written_q  <= 1'b0;
-      admitted_q <= 1'b0;
+      waiting_q <= '0;
+      written_q <= 1'b0;
     end else begin
-      valid_q    <= (valid_q & ~arrival_clear & ~offer_clear) | entry_write;
-      written_q  <= write;
-      admitted_q <= arrival_admitted;
+      waiting_q <= waiting_kept | entry_write;
+      written_q <= write;
     end
   end
 
   always_ff @(posedge clk) begin
-    written_place_q <= write_place;
+    written_place_q <= pair_hot;
+  end
+
+  // ==========================================================================
+  // Eligibility
+  // ==========================================================================
+
+  // An entry is eligible when its order number is its slice's next to
+  // serve. The flag is registered, prepared for both outcomes of the
+  // slice's admission in this cycle, and a new lookup brings its own.
+  logic [SLICES-1:0][ORDER_BITS-1:0] serve_plus;
+  logic [DEPTH-1:0]                  match_same;
+  logic [DEPTH-1:0]                  match_plus;
+  logic [DEPTH-1:0]                  advance;
+  logic [DEPTH-1:0]                  eligible_next;
+  logic [DEPTH-1:0]                  eligible_q;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_serve
+    assign serve_plus[slice] = serve_order[slice] + ORDER_BITS'(1);
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      match_same[entry] = (entries[entry].order == serve_order[entries[entry].home]);
+      match_plus[entry] = (entries[entry].order == serve_plus[entries[entry].home]);
+      advance[entry]    = serve_advance[entries[entry].home];
+    end
+  end
+
+  assign eligible_next = (entry_write & {DEPTH{due}})
+                       | (waiting_kept & ~entry_write & ((advance & match_plus) | (~advance & match_same)));
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      eligible_q <= '0;
+    else
+      eligible_q <= eligible_next;
   end
 
   // ==========================================================================
   // Offer selection
   // ==========================================================================
 
-  // Both outcomes of the current offer are ranked ahead of the late accept
-  logic [DEPTH-1:0] in_order;
+  // The entry on offer now and the one offered last, if it was accepted,
+  // are left out, so one offer a cycle continues without waiting for the
+  // accept. Both outcomes of the last offer are ranked ahead of its accept.
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] eligible_rest;
   logic [DEPTH-1:0] first_kept;
   logic [DEPTH-1:0] first_rest;
   logic [DEPTH-1:0] offer_select;
-  logic [DEPTH-1:0] offer_read;
   logic             offer_found;
 
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      logic [SLICES-1:0]     entry_home;
-      logic [ORDER_BITS-1:0] serving;
-      entry_home = entries[entry].home;
-      serving    = '0;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        serving = serving | (serve_order[slice] & {ORDER_BITS{entry_home[slice]}});
-      end
-      in_order[entry] = (entries[entry].order == serving);
-    end
-  end
-
-  assign eligible      = valid_q & ~arrival_clear & in_order;
-  assign eligible_rest = eligible & ~offer_place_q;
+  assign eligible      = eligible_q & ~arrival_clear & ~offer_place_q;
+  assign eligible_rest = eligible & ~previous_place_q;
   assign first_kept    = first_of(eligible);
   assign first_rest    = first_of(eligible_rest);
   assign offer_select  = offer_left ? first_rest : first_kept;
   assign offer_found   = offer_left ? (eligible_rest != '0) : (eligible != '0);
 
-  // With nothing eligible the offer register reads place 0
-  assign offer_read = {offer_select[DEPTH-1:1], offer_select[0] | !offer_found};
+  typedef struct packed {
+    logic [LINE_BITS-1:0]   line;
+    logic [1:0]             opcode;
+    logic [CORE_BITS-1:0]   core;
+    logic [PAIR_BITS-1:0]   pair;
+    logic [SLICE_BITS-1:0]  spill;
+    logic [SLICES-1:0]      home;
+    logic [ORDER_BITS-1:0]  order;
+    logic                   held;
+  } offered_t;
 
-  entry_t                offer_entry;
-  entry_t                offer_q;
+  entry_t   selected;
+  offered_t offer_next;
+  offered_t offer_q;
 
   always_comb begin
-    offer_entry = '0;
+    selected   = '0;
+    offer_next = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      offer_entry = offer_entry | (entries[entry] & {$bits(entry_t){offer_read[entry]}});
+      selected          = selected | (entries[entry] & {$bits(entry_t){offer_select[entry]}});
+      offer_next.line   = offer_next.line | (lines[entry] & {LINE_BITS{offer_select[entry]}});
+      offer_next.opcode = offer_next.opcode | (opcodes[entry] & {2{offer_select[entry]}});
+      offer_next.core   = offer_next.core | (cores[entry] & {CORE_BITS{offer_select[entry]}});
+      offer_next.pair   = offer_next.pair | (PAIR_BITS'(entry) & {PAIR_BITS{offer_select[entry]}});
+    end
+    offer_next.spill = selected.spill;
+    offer_next.home  = SLICES'(1) << selected.home;
+    offer_next.order = selected.order;
+    offer_next.held  = selected.held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_valid_q    <= 1'b0;
+      previous_valid_q <= 1'b0;
+      offer_place_q    <= '0;
+      previous_place_q <= '0;
+    end else begin
+      offer_valid_q    <= offer_found;
+      previous_valid_q <= offer_valid_q;
+      offer_place_q    <= offer_select;
+      previous_place_q <= offer_place_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
-      offer_valid_q <= 1'b0;
-    else
-      offer_valid_q <= offer_found;
-  end
-
-  always_ff @(posedge clk) begin
-    offer_place_q <= offer_read;
-    offer_q       <= offer_entry;
+    offer_q <= offer_next;
   end
 
   assign offer.valid         = offer_valid_q;
@@ -214,7 +260,10 @@ module kdir_port_queue
       reset_seen_q <= 1'b1;
   end
 
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !write || (write_place != '0));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !write || ((pair_hot & waiting_q) == '0));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (eligible_q & ~waiting_q) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !offer_valid_q || ((offer_place_q & waiting_q) != '0));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !write || (pair_hot == (DEPTH'(1) << pair)));
 `endif
 
 endmodule

@@ -8,46 +8,57 @@ module kdir_result_buffer
   import kdir_top_pkg::*;
 #(
   // Home results never carry a line, so their entries leave it out
-  parameter bit CARRY_LINE = 1'b1
+  parameter bit CARRY_LINE = 1'b1,
+  parameter int DEPTH      = RESULT_BUFFER_DEPTH,
+  localparam int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        test_enable,
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   test_enable,
 
   input  response_t              direct,
   input  logic                   due_next,
   input  logic [TICKET_BITS-1:0] due_ticket_next,
   input  logic                   taken,
   output response_t              candidate,
-  output logic [1:0]             count
+  output logic [COUNT_BITS-1:0]  count
 );
 
-  logic [1:0]                     count_q;
-  logic [RESULT_BUFFER_DEPTH-1:0] read_q;
-  logic [RESULT_BUFFER_DEPTH-1:0] write_q;
-  logic                           pop;
-  logic                           push;
-  response_t                      oldest;
+  logic [COUNT_BITS-1:0] count_q;
+  logic [COUNT_BITS-1:0] remaining;
+  logic [DEPTH-1:0]      read_q;
+  logic [DEPTH-1:0]      write_q;
+  logic                  taken_q;
+  logic                  head_valid;
+  logic                  pop;
+  logic                  push;
 
   // ==========================================================================
   // Pointers
   // ==========================================================================
 
-  assign pop  = taken && (count_q != 2'd0);
-  assign push = direct.valid && ((count_q != 2'd0) || !taken);
+  // Every result from the engine is stored, also one taken as it arrives.
+  // The take is registered, and the taken result is dropped a cycle later,
+  // so the ports' choice reaches no further than a flop. The result being
+  // dropped is no longer shown.
+  assign pop        = taken_q;
+  assign push       = direct.valid;
+  assign remaining  = count_q - COUNT_BITS'(pop);
+  assign head_valid = (remaining != '0) || direct.valid;
 
-  // Read and write pointers are one-hot rings
   always_ff @(posedge clk) begin
     if (reset) begin
-      count_q <= 2'd0;
-      read_q  <= RESULT_BUFFER_DEPTH'(1);
-      write_q <= RESULT_BUFFER_DEPTH'(1);
+      count_q <= '0;
+      taken_q <= 1'b0;
+      read_q  <= DEPTH'(1);
+      write_q <= DEPTH'(1);
     end else begin
-      count_q <= count_q + 2'(push) - 2'(pop);
+      count_q <= count_q + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      taken_q <= taken && head_valid;
       if (pop)
-        read_q <= {read_q[RESULT_BUFFER_DEPTH-2:0], read_q[RESULT_BUFFER_DEPTH-1]};
+        read_q <= {read_q[DEPTH-2:0], read_q[DEPTH-1]};
       if (push)
-        write_q <= {write_q[RESULT_BUFFER_DEPTH-2:0], write_q[RESULT_BUFFER_DEPTH-1]};
+        write_q <= {write_q[DEPTH-2:0], write_q[DEPTH-1]};
     end
   end
 
@@ -67,9 +78,9 @@ module kdir_result_buffer
     logic [LINE_WIDTH-1:0]  line;
   } stored_t;
 
-  response_t [RESULT_BUFFER_DEPTH-1:0] entry_q;
+  response_t [DEPTH-1:0] entry_q;
 
-  for (genvar slot = 0; slot < RESULT_BUFFER_DEPTH; slot++) begin : g_entry
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic    entry_clk;
     stored_t stored_q;
 
@@ -105,11 +116,22 @@ module kdir_result_buffer
     end
   end
 
-  // The buffered result is older than the engine's current one
+  // The oldest result still to be taken is shown, ahead of the engine's
+  // current one
+  logic [DEPTH-1:0]       shown_read;
+  logic [DEPTH-1:0]       after_read;
+  response_t              shown;
+  logic [TICKET_BITS-1:0] after_ticket;
+
+  assign shown_read = pop ? {read_q[DEPTH-2:0], read_q[DEPTH-1]} : read_q;
+  assign after_read = {shown_read[DEPTH-2:0], shown_read[DEPTH-1]};
+
   always_comb begin
-    oldest = '0;
-    for (int slot = 0; slot < RESULT_BUFFER_DEPTH; slot++) begin
-      oldest = oldest | (entry_q[slot] & {$bits(response_t){read_q[slot]}});
+    shown        = '0;
+    after_ticket = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      shown        = shown | (entry_q[slot] & {$bits(response_t){shown_read[slot]}});
+      after_ticket = after_ticket | (entry_q[slot].ticket & {TICKET_BITS{after_read[slot]}});
     end
   end
 
@@ -117,54 +139,35 @@ module kdir_result_buffer
   // Offer of the next cycle
   // ==========================================================================
 
-  // The ports arbitrate on the candidate's offer and ticket, so both are
-  // registered, prepared for every outcome of this cycle.
-  logic                           offered_q;
-  logic [TICKET_BITS-1:0]         ticket_q;
-  logic [RESULT_BUFFER_DEPTH-1:0] second_read;
-  logic [TICKET_BITS-1:0]         second_ticket;
-  logic [1:0]                     count_next;
-  logic [TICKET_BITS-1:0]         ticket_next;
+  // Only registers decide which result is shown next, for both outcomes of
+  // this cycle's take. When the buffer runs empty the engine's result of
+  // this cycle is named before its valid is known, and a port that takes
+  // nothing for it has lost no result, because engine results are at least
+  // two cycles apart.
+  logic                   next_offered;
+  logic [TICKET_BITS-1:0] next_ticket;
+  logic                   taken_offered;
+  logic [TICKET_BITS-1:0] taken_ticket;
+  logic [TICKET_BITS-1:0] engine_ticket;
 
-  assign second_read = {read_q[RESULT_BUFFER_DEPTH-2:0], read_q[RESULT_BUFFER_DEPTH-1]};
-  assign count_next  = count_q + 2'(push) - 2'(pop);
-
-  always_comb begin
-    second_ticket = '0;
-    for (int slot = 0; slot < RESULT_BUFFER_DEPTH; slot++) begin
-      second_ticket = second_ticket | (entry_q[slot].ticket & {TICKET_BITS{second_read[slot]}});
-    end
-  end
+  assign engine_ticket = direct.offered ? direct.ticket : due_ticket_next;
+  assign next_offered  = (remaining != '0) || direct.offered || due_next;
+  assign next_ticket   = (remaining != '0) ? shown.ticket : engine_ticket;
+  assign taken_offered = (remaining > COUNT_BITS'(1)) || ((remaining == COUNT_BITS'(1)) && (direct.offered || due_next));
+  assign taken_ticket  = (remaining > COUNT_BITS'(1)) ? after_ticket : engine_ticket;
 
   always_comb begin
-    if (count_next == 2'd0)
-      ticket_next = due_ticket_next;
-    else if ((count_q == 2'd0) || (pop && (count_q == 2'd1)))
-      ticket_next = direct.ticket;
-    else if (pop)
-      ticket_next = second_ticket;
-    else
-      ticket_next = oldest.ticket;
+    candidate                    = (remaining != '0) ? shown : direct;
+    candidate.valid              = head_valid;
+    candidate.offered            = next_offered;
+    candidate.offered_if_valid   = (remaining == '0) && direct.offered;
+    candidate.ticket             = next_ticket;
+    candidate.offered_after_take = taken_offered;
+    candidate.ticket_after_take  = taken_ticket;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      offered_q <= 1'b0;
-    else
-      offered_q <= (count_next != 2'd0) || due_next;
-  end
-
-  always_ff @(posedge clk) begin
-    ticket_q <= ticket_next;
-  end
-
-  always_comb begin
-    candidate         = (count_q != 2'd0) ? oldest : direct;
-    candidate.offered = offered_q;
-    candidate.ticket  = ticket_q;
-  end
-
-  assign count = count_q;
+  // A result dropped in this cycle leaves its place free for the engine
+  assign count = remaining;
 
   // ==========================================================================
   // Assertions
@@ -183,13 +186,12 @@ module kdir_result_buffer
   end
 
   // Engine throttling keeps the buffer within its depth
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(push && !pop && (count_q == 2'(RESULT_BUFFER_DEPTH))));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(push && !pop && (count_q == COUNT_BITS'(DEPTH))));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !pop || (count_q != '0));
 
-  // A result is offered to the ports from registers before it arrives
+  // Engine results are announced from registers and stand two cycles apart
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(direct.valid) || direct.offered);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) offered_q == ((count_q != 2'd0) || direct.offered));
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
-    !offered_q || (ticket_q == ((count_q != 2'd0) ? oldest.ticket : direct.ticket)));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(direct.offered && due_next));
 `endif
 
 endmodule

@@ -42,8 +42,10 @@ module kdir_strip
   input  hold_entry_t [HOLD_PLACES-1:0]                     other_holds,
   output forward_t [SLICES_PER_ROW-1:0]                     own_forwards,
   input  forward_t [SLICES-1:0]                             forwards,
-  output logic [SLICES-1:0]                                 own_forward_taken,
-  input  logic [SLICES-1:0]                                 other_forward_taken,
+  output forward_request_t [SLICES_PER_ROW-1:0]             own_forward_requests,
+  input  forward_request_t [SLICES-1:0]                     forward_requests,
+  output logic [SLICES_PER_ROW-1:0][SLICES-1:0]             own_forward_taken,
+  input  logic [SLICES_PER_ROW-1:0][SLICES-1:0]             other_forward_taken,
   output response_t [SLICES_PER_ROW-1:0]                    own_home_candidates,
   output response_t [SLICES_PER_ROW-1:0]                    own_spill_candidates,
   input  response_t [ENGINES-1:0]                           candidates,
@@ -107,6 +109,7 @@ module kdir_strip
 );
 
   localparam int FIRST_SLICE = ROW * SLICES_PER_ROW;
+  localparam int OTHER_FIRST = (FIRST_SLICE + SLICES_PER_ROW) % SLICES;
 
   // ==========================================================================
   // Hold lists seen by this strip
@@ -153,17 +156,38 @@ module kdir_strip
   // Arrival order
   // ==========================================================================
 
+  // This row's admissions reach the other strip from a register, and that
+  // strip's admissions arrive here from its own register.
+  logic [SLICES_PER_ROW-1:0]         row_admissions;
+  logic [SLICES_PER_ROW-1:0]         row_admissions_q;
+  logic [SLICES-1:0]                 order_admissions;
   logic [SLICES-1:0][ORDER_BITS-1:0] serve_order;
   logic [PORTS-1:0][ORDER_BITS-1:0]  arrival_order;
+  logic [PORTS-1:0]                  arrival_due;
   logic [SLICES-1:0]                 caught_up;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      row_admissions_q <= '0;
+    else
+      row_admissions_q <= row_admissions;
+  end
+
+  assign own_admissions = row_admissions_q;
+
+  always_comb begin
+    order_admissions = admissions;
+    order_admissions[FIRST_SLICE +: SLICES_PER_ROW] = row_admissions;
+  end
 
   kdir_arrival_order u_order (
     .clk           (clk),
     .reset         (reset),
     .arrivals      (arrivals),
-    .admissions    (admissions),
+    .admissions    (order_admissions),
     .serve_order   (serve_order),
     .arrival_order (arrival_order),
+    .arrival_due   (arrival_due),
     .caught_up     (caught_up)
   );
 
@@ -194,6 +218,8 @@ module kdir_strip
       .holds            (all_holds),
       .arrival_order    (arrival_order[PORT]),
       .serve_order      (serve_order),
+      .serve_advance    (order_admissions),
+      .arrival_due      (arrival_due[PORT]),
       .arrival_admitted (own_arrival_admitted[PORT] || other_arrival_admitted[PORT]),
       .offer_accepted   (own_offer_accepted[PORT] || other_offer_accepted[PORT]),
       .arrival          (own_arrivals[index]),
@@ -201,6 +227,7 @@ module kdir_strip
       .completion       (own_completions[index]),
       .candidates       (candidates),
       .taken            (port_taken[index]),
+      .taken_all        (own_taken | other_taken),
       .home_events      (home_events),
       .insert_events    (insert_events),
       .back_busy        (own_back_busy[index]),
@@ -218,9 +245,20 @@ module kdir_strip
   logic [SLICES_PER_ROW-1:0][PORTS-1:0]              slice_offer_accepted;
   logic [SLICES_PER_ROW-1:0]                         table_request;
   logic [SLICES_PER_ROW-1:0]                         table_token;
+  logic [SLICES_PER_ROW-1:0]                         table_token_next;
   logic [SLICES_PER_ROW-1:0][1:0]                    table_release;
   hold_entry_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0] held_lines;
   logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0]        held_clear;
+
+  // Grants of every crossbar output to each of this row's inputs
+  logic [SLICES_PER_ROW-1:0][SLICES-1:0] forward_taken;
+
+  for (genvar index = 0; index < SLICES_PER_ROW; index++) begin : g_taken
+    for (genvar output_index = 0; output_index < SLICES_PER_ROW; output_index++) begin : g_output
+      assign forward_taken[index][FIRST_SLICE + output_index] = own_forward_taken[output_index][FIRST_SLICE + index];
+      assign forward_taken[index][OTHER_FIRST + output_index] = other_forward_taken[output_index][FIRST_SLICE + index];
+    end
+  end
 
   for (genvar index = 0; index < SLICES_PER_ROW; index++) begin : g_dispatch
     localparam int SLICE = FIRST_SLICE + index;
@@ -237,7 +275,7 @@ module kdir_strip
       .serve_order           (serve_order[SLICE]),
       .arrival_admitted      (slice_arrival_admitted[index]),
       .offer_accepted        (slice_offer_accepted[index]),
-      .admitted              (own_admissions[index]),
+      .admitted              (row_admissions[index]),
       .home_valid            (home_valid[index]),
       .home_command          (home_command[index]),
       .home_line             (home_line[index]),
@@ -263,13 +301,15 @@ module kdir_strip
       .spill_masks           (spill_masks),
       .table_request         (table_request[index]),
       .table_token           (table_token[index]),
+      .table_token_next      (table_token_next[index]),
       .table_release         (table_release[index]),
       .probe_events          (probe_events),
       .held_lines            (held_lines[index]),
       .held_clear            (held_clear[index]),
       .back_busy             (back_busy),
       .forward               (own_forwards[index]),
-      .forward_taken         (own_forward_taken[SLICE] || other_forward_taken[SLICE]),
+      .forward_request       (own_forward_requests[index]),
+      .forward_taken         (forward_taken[index]),
       .candidate             (own_home_candidates[index]),
       .candidate_taken       (own_taken[SLICE] || other_taken[SLICE]),
       .home_event            (own_home_events[index])
@@ -294,6 +334,7 @@ module kdir_strip
     .reset         (reset),
     .request       (table_request),
     .token         (table_token),
+    .token_next    (table_token_next),
     .release_entry (table_release)
   );
 
@@ -309,7 +350,6 @@ module kdir_strip
   // Crossbar outputs to this row's spill engines
   // ==========================================================================
 
-  logic [SLICES_PER_ROW-1:0][SLICES-1:0]  output_taken;
   logic [SLICES_PER_ROW-1:0]              victim_allowed;
   logic [SLICES_PER_ROW-1:0][HOLD_PLACE_BITS-1:0] victim_place;
   logic [SLICES_PER_ROW-1:0][HOLD_PLACE_BITS-1:0] insert_place;
@@ -327,7 +367,8 @@ module kdir_strip
       .reset                  (reset),
       .test_enable            (test_enable),
       .forwards               (forwards),
-      .forward_taken          (output_taken[index]),
+      .forward_requests       (forward_requests),
+      .forward_taken          (own_forward_taken[index]),
       .victim_allowed         (victim_allowed[index]),
       .victim_place           (victim_place[index]),
       .victim_forwarded       (victim_forwarded[index]),
@@ -361,13 +402,6 @@ module kdir_strip
       .probe_event            (own_probe_events[index]),
       .insert_event           (own_insert_events[index])
     );
-  end
-
-  always_comb begin
-    own_forward_taken = '0;
-    for (int index = 0; index < SLICES_PER_ROW; index++) begin
-      own_forward_taken = own_forward_taken | output_taken[index];
-    end
   end
 
   // ==========================================================================

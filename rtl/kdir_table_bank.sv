@@ -13,6 +13,7 @@ module kdir_table_bank
   // Entry requests from the row's crossbar inputs
   input  logic [SLICES_PER_ROW-1:0]             request,
   output logic [SLICES_PER_ROW-1:0]             token,
+  output logic [SLICES_PER_ROW-1:0]             token_next,
 
   // Entries ended by a fill, a release or a spill result
   input  logic [SLICES_PER_ROW-1:0][1:0]        release_entry
@@ -33,6 +34,8 @@ module kdir_table_bank
 
   assign taken      = request & token_q;
   assign token      = token_q;
+  // A token in hand now or handed out now, for a slice that takes none now
+  assign token_next = token_q | hand_out;
   assign free_found = (used_q != COUNT_BITS'(BANK_ENTRIES));
 
   kdir_arbiter #(

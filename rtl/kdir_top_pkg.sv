@@ -17,13 +17,16 @@ package kdir_top_pkg;
   localparam int RESPONSE_PAIRS      = RESPONSE_PLACES / 2;
   localparam int PAIR_BITS           = 4;
 
-  localparam int PORT_QUEUE_DEPTH    = REQ_CREDITS;
   localparam int SLICE_QUEUE_DEPTH   = 4;
   localparam int LOOKUP_PLACES       = 4;
   // Victim places set the sustained rate: the dispatch cycle model gives 2.49
   // lookups per cycle with two and 3.06 with four.
   localparam int VICTIM_PLACES       = 4;
   localparam int RESULT_BUFFER_DEPTH = 3;
+  // A home result stays buffered for a cycle after its take, so a fifth
+  // place keeps the engine from being throttled. With four places the
+  // workload run sustains about 2% fewer lookups.
+  localparam int HOME_RESULT_DEPTH   = 5;
   localparam int BANK_ENTRIES        = TABLE_ENTRIES / ROWS;
   localparam int ENGINES             = 2 * SLICES;
 
@@ -75,10 +78,9 @@ package kdir_top_pkg;
   // bits; the home slice is the crossbar input's own number.
   localparam int FORWARD_DATA_BITS   = 2 + SHARER_BITS;
 
-  // An offered forward is known from registers a cycle ahead; valid comes
-  // later in the cycle and confirms it.
+  // Forward presented at a crossbar input. Valid of a probe straight from
+  // its home result comes late in the cycle and confirms the grant.
   typedef struct packed {
-    logic                         offered;
     logic                         valid;
     logic                         insert;
     logic [SLICE_BITS-1:0]        destination;
@@ -87,14 +89,29 @@ package kdir_top_pkg;
     logic [FORWARD_DATA_BITS-1:0] data;
   } forward_t;
 
+  // Request of a crossbar input for the next cycle, one-hot by destination,
+  // registered at the crossbar outputs
+  typedef struct packed {
+    logic                         insert;
+    logic                         registered;
+    logic [SLICES-1:0]            destination;
+  } forward_request_t;
+
   // Result for a mesh port: a response, or a back-invalidation with its line.
-  // Offered and the ticket come from registers, so the ports arbitrate on
-  // them; valid and the data of a result straight from a slice come late.
+  // The first five fields name the result shown in the next cycle, for the
+  // cases that the one shown now stays or is taken now. They come from
+  // registers, so each port registers its own requests. A result named with
+  // offered_if_valid is the engine's current one, shown next only if valid.
+  // Valid and the data belong to this cycle, and those of a result straight
+  // from a slice come late.
   typedef struct packed {
     logic                   offered;
+    logic                   offered_if_valid;
+    logic [TICKET_BITS-1:0] ticket;
+    logic                   offered_after_take;
+    logic [TICKET_BITS-1:0] ticket_after_take;
     logic                   valid;
     logic [2:0]             result;
-    logic [TICKET_BITS-1:0] ticket;
     logic [1:0]             state;
     logic [SHARER_BITS-1:0] sharers;
     logic                   corrected;
@@ -146,6 +163,10 @@ package kdir_top_pkg;
   endfunction
 
   // verilator lint_off UNUSEDSIGNAL
+  function automatic logic ticket_back(input logic [TICKET_BITS-1:0] ticket);
+    return ticket[TICKET_PLACE_BIT];
+  endfunction
+
   function automatic logic [HOLD_KEY_BITS-1:0] hold_key(input logic [LINE_BITS-1:0] line);
     return line[HOLD_KEY_BITS-1:0];
   endfunction
