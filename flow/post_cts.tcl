@@ -59,6 +59,13 @@ read_sdc $::env(KDIR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# KDIR_PRE_REPAIR_TCL names a level's own step ahead of repair.
+if {[info exists ::env(KDIR_PRE_REPAIR_TCL)]} {
+  source $::env(KDIR_PRE_REPAIR_TCL)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # KDIR_HOLD_ONLY marks a trial pass to the layout that repairs hold alone,
 # for a design whose setup misses are left to the RTL. Hold repair then may
 # break setup, since otherwise it times the whole design again for every

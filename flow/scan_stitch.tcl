@@ -328,14 +328,52 @@ if {$design eq "kdir_slice"} {
   # Top flops are ordered north row first, each row west to east, and cut
   # into equal segments for slices 0 to 7 in turn. The rows rarely hold equal
   # counts, so a segment may cross from one strip to the other.
+  # Within a row the flops go group by group, a group being the flops of one
+  # clock gate, or the ungated flops of one 40 um column. Each gate's flops
+  # share a small branch of the tree, so neighbours on a chain see little
+  # skew and their scan inputs keep hold at the fast corner without delay
+  # cells. Groups follow their centres from west to east, and each group is
+  # laid out as a snake.
   set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set column_width [expr {40 * [$block getDbUnitsPerMicron]}]
   foreach domain {clk ring_clk} {
     set rows [dict create north {} south {}]
-    foreach flop [scan_sort_x [dict get $domains $domain]] {
-      dict lappend rows [expr {[lindex [scan_center $flop] 1] >= $middle ? "north" : "south"}] $flop
+    foreach flop [dict get $domains $domain] {
+      lassign [scan_center $flop] x y
+      set row [expr {$y >= $middle ? "north" : "south"}]
+      set clock_net [[$flop findITerm CLK] getNet]
+      set driver [scan_driver $clock_net]
+      if {$driver ne "" && ![string match "*dbBTerm*" $driver] && \
+          [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+        set group [$clock_net getName]
+      } else {
+        set group "free [expr {$x / $column_width}]"
+      }
+      dict lappend rows $row [list $group $x $flop]
+    }
+    set ordered {}
+    foreach row {north south} {
+      set groups [dict create]
+      foreach entry [dict get $rows $row] {
+        lassign $entry group x flop
+        dict lappend groups $group [list $x $flop]
+      }
+      set keyed {}
+      dict for {group members} $groups {
+        set sum 0.0
+        set flops {}
+        foreach member $members {
+          lassign $member x flop
+          set sum [expr {$sum + $x}]
+          lappend flops $flop
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] $flops]
+      }
+      foreach entry [lsort -real -index 0 $keyed] {
+        set ordered [concat $ordered [scan_snake [lindex $entry 1]]]
+      }
     }
     set slice_chains [expr {$domain eq "clk" ? {0 1 2} : {3}}]
-    set ordered [concat [dict get $rows north] [dict get $rows south]]
     set parts [scan_split $ordered [expr {8 * [llength $slice_chains]}]]
     set part 0
     foreach slice {0 1 2 3 4 5 6 7} {

@@ -34,6 +34,8 @@ a stage that was not reached.
                     (strip fences)
    13   kdir        clock tree (clock pin    n/r           n/r              -309.6      n/r       n/r    n/a          ``top_second.rst``
                     moved)
+   14   kdir        clock tree (slices off   n/r           n/r              +10.0       n/r       n/r    n/a          ``top_tree.rst``
+                    the tree, scan by gate)
    ===  ==========  =======================  ============  ===============  ==========  ========  =====  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -54,7 +56,9 @@ Run 11 took run 9's placement through the tree stage of commit 5c50ec1.
 Run 12 used the top RTL of commit c5908bf (that of commit 3221409) with
 hierarchical synthesis, strip fences and the slice views of run 11. Run 13
 repeated run 10 from its netlist with the clock pin in the middle of the
-north edge, through the tree without repair.
+north edge, through the tree without repair. Run 14 placed the netlist of
+run 13 again with the scan chains ordered by clock gate, built the tree with
+the slices off it and repaired hold alone.
 Runs 1 to 8 used four threads for the slice; runs 9 to 13 used eight at
 both levels.
 

@@ -54,6 +54,18 @@ export IO_PLACER_V         = M5
 export PLACE_DENSITY       = 0.55
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The slices are fed from taps after the tree is built, and scan inputs that
+# miss hold get delay cells ahead of repair. One HB4 cell gives about 32 ps
+# at the fast corner with a scan input's load.
+export PRE_CTS_TCL         = $(KDIR_FLOW)/kdir/pre_cts.tcl
+export POST_CTS_TCL        = $(KDIR_FLOW)/kdir/post_cts.tcl
+export KDIR_PRE_REPAIR_TCL = $(KDIR_FLOW)/kdir/scan_hold.tcl
+export KDIR_SCAN_HOLD_TARGET_PS = 5
+export KDIR_SCAN_HOLD_CELL_PS   = 32
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 # The stock metrics reports at the tree stage had not ended after 35 minutes

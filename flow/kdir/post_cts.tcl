@@ -1,0 +1,130 @@
+# ============================================================================
+# post_cts.tcl
+# Slice clock taps, then the common post-tree repair
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Target arrival at a slice's clock pin
+# ----------------------------------------------------------------------------
+# The slice's own insertion is the middle of the shortest and longest clock
+# paths in its slow view, and its pin should see the clock that much ahead of
+# the median of the top's registers.
+set ::clock_tree_built 1
+read_sdc $::env(KDIR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set view [open $::env(KDIR_SLOW_BLOCK_LIBS)]
+set text [read $view]
+close $view
+set paths [regexp -all -inline {(?:min|max)_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text]
+set slice_insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+
+set arrivals {}
+foreach pin [get_pins -of [get_cells -hierarchical -filter "ref_name =~ *DF*"] -filter "lib_pin_name == CLK"] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set register_median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set target [expr {$register_median - $slice_insertion}]
+puts [format "post_cts: registers' median clock %.1f ps, slice insertion %.1f ps, slice pin target %.1f ps" \
+        $register_median $slice_insertion $target]
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# Each slice gets a BUFx12f beside its clock pin, driven from the clock
+# buffer whose arrival, with about 0.35 ps/um of wire to the pin, comes
+# nearest the target. Distance also counts, so that the tap wire stays short.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set taps  {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  if {$arrival eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend taps [list $net $arrival $x $y]
+}
+
+proc kdir_pick_tap {taps pin_x pin_y target bias dbu} {
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set cost [expr {abs($arrival + 30.0 + 0.35 * $distance + $bias - $target) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best      [concat $tap [list [expr {$arrival + 30.0 + 0.35 * $distance}]]]
+    }
+  }
+  return $best
+}
+
+set master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffers {}
+foreach entry $::kdir_slice_clock_pins {
+  lassign $entry pin root
+  set slice [$pin getInst]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [kdir_pick_tap $taps $pin_x $pin_y $target 0.0 $dbu] net arrival x y predicted
+
+  # The buffer stands just outside the slice, on the strip's side of its pins.
+  set name   [$slice getName]
+  set buffer [odb::dbInst_create $block $master clkbuf_tap_$name]
+  set outside [expr {[[$slice getBBox] yMax] <= $pin_y + $dbu ? 2 : -3}]
+  $buffer setLocation $pin_x [expr {$pin_y + $outside * $dbu}]
+  $buffer setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block clk_tap_$name]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap_net
+  $pin connect $tap_net
+  lappend buffers [list $buffer $name $pin_x $pin_y $predicted]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The wire model misses long taps, so each slice whose pin lands more than
+# 20 ps off the target takes another source, with its own error as a bias.
+for {set round 0} {$round < 2} {incr round} {
+  set moved 0
+  set next {}
+  foreach entry $buffers {
+    lassign $entry buffer name pin_x pin_y predicted
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {abs($arrival - $target) > 20.0} {
+      set bias [expr {$arrival - $predicted}]
+      lassign [kdir_pick_tap $taps $pin_x $pin_y $target $bias $dbu] net source_arrival x y predicted
+      set predicted [expr {$predicted + $bias}]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      incr moved
+    }
+    lappend next [list $buffer $name $pin_x $pin_y $predicted]
+  }
+  set buffers $next
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach entry $buffers {
+  lassign $entry buffer name
+  set source [[[$buffer findITerm A] getNet] getName]
+  puts [format "post_cts: %s fed from %s, clock pin at %.1f ps" $name $source \
+          [get_property [get_pins $name/clk] arrival_max_rise]]
+}
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] post_cts.tcl]
