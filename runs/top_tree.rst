@@ -36,7 +36,10 @@ beside its pin, fed from the clock buffer whose arrival comes nearest the
 registers' median less the slice's own insertion (the middle of the
 shortest and longest clock paths of its slow view, 264 ps), and corrects a
 choice that lands more than 20 ps off. In run 14 the target was 505.3 ps and
-the eight pins arrived at 496.7 to 523.8 ps. ``-no_insertion_delay`` gave a
+the eight pins arrived at 496.7 to 523.8 ps. The tap search of run 14 did
+not yet exclude gated branches and the ring clock's tree, and in the next
+run it fed one slice from the ring clock, so a source must now reach the
+slice's own clock port through buffers alone. ``-no_insertion_delay`` gave a
 median of 626 ps with the same spread, but no tap near the south row came
 early enough for the slices there (530 to 567 ps against a target of
 365 ps), so the stock balancing stays.

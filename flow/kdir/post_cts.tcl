@@ -38,6 +38,31 @@ puts [format "post_cts: registers' median clock %.1f ps, slice insertion %.1f ps
 # nearest the target. Distance also counts, so that the tap wire stays short.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+# A source must hang on the slice's own clock through buffers alone, never
+# behind a clock gate nor on the ring clock's tree.
+proc kdir_ungated_root {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$input getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set inst $driver
+  }
+  return ""
+}
+
 set taps  {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -45,6 +70,9 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[kdir_ungated_root $inst] ne [lindex [lindex $::kdir_slice_clock_pins 0] 1]} {
     continue
   }
   set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]

@@ -16,7 +16,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend ::kdir_slice_clock_pins [list $pin [[$pin getNet] getName]]
+  set port [lindex [[$pin getNet] getBTerms] 0]
+  if {$port eq ""} {
+    error "pre_cts: [$inst getName]/clk is not on a clock port's net"
+  }
+  lappend ::kdir_slice_clock_pins [list $pin [$port getName]]
   $pin disconnect
 }
 puts "pre_cts: [llength $::kdir_slice_clock_pins] slice clock pins taken off the tree"
