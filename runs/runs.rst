@@ -36,6 +36,10 @@ a stage that was not reached.
                     moved)
    14   kdir        clock tree (slices off   n/r           n/r              +10.0       n/r       n/r    n/a          ``top_tree.rst``
                     the tree, scan by gate)
+   15   kdir        detailed placement       -1,381.2      -3,582,554       +7.9        n/r       n/r    n/a          ``top_third.rst``
+   16   kdir        detailed placement       -1,513.9      -2,424,854       +11.9       n/r       n/r    n/a          ``top_third.rst``
+                    (strip fences)
+   16   kdir        global route (stopped)   n/r           n/r              +10.0       20,000+   n/r    n/a          ``top_third.rst``
    ===  ==========  =======================  ============  ===============  ==========  ========  =====  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -58,7 +62,10 @@ hierarchical synthesis, strip fences and the slice views of run 11. Run 13
 repeated run 10 from its netlist with the clock pin in the middle of the
 north edge, through the tree without repair. Run 14 placed the netlist of
 run 13 again with the scan chains ordered by clock gate, built the tree with
-the slices off it and repaired hold alone.
+the slices off it and repaired hold alone. Runs 15 and 16 used the top RTL
+of commit 406cbb3 and the slice views of run 11; run 16 fenced each strip's
+module into its strip, and its tree and global routing ran with the hooks
+of commit 9830d2e.
 Runs 1 to 8 used four threads for the slice; runs 9 to 13 used eight at
 both levels.
 
