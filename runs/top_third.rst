@@ -36,6 +36,14 @@ worst 5,000 endpoints.
    Worst hold slack (ideal)        +12.4 ps         +7.9 ps          +11.9 ps
    ==============================  ===============  ===============  ===============
 
+The picture shows run 16 after placement: the slices in two rows, the
+top's cells fenced into the north and south strips, and the repeaters
+between them in the channel between the rows.
+
+.. image:: pictures/kdir_placed_fences.png
+   :width: 450
+   :alt: kdir after placement with strip fences, run 16
+
 The registered crossings halved the total negative slack, and with the
 fences the endpoints below -500 ps fell to a quarter. The worst paths are
 now of two classes, and neither is a crossing that the rework left out:

@@ -448,6 +448,42 @@
     tick(30);
   endtask
 
+  // Two home hits of one idle slice sampled in the same cycle on two ports.
+  // The lower port's lookup goes straight to the slice. The other waits in
+  // its input queue until its order number is the slice's next to serve,
+  // which costs at most the registered offer and admission (two cycles, and
+  // one more for a port of the other row) and the slice's next read slot.
+  localparam int QUEUED_HIT_LIMIT = 7 + 3 + 2;
+
+  int queued_latency_max;
+
+  task queued_pair(logic [LINE_BITS-1:0] first_line, logic [LINE_BITS-1:0] second_line,
+                   int first_port, int second_port);
+    Request first;
+    Request second;
+    longint start;
+    start  = cycle + 2;
+    first  = push(first_port, OPCODE_QUERY, any_idle_core(first_line), first_line, start);
+    second = push(second_port, OPCODE_QUERY, any_idle_core(second_line), second_line, start);
+    wait_answer(first);
+    wait_answer(second);
+    if (first.issued.sent_cycle != second.issued.sent_cycle)
+      fail("bench: queued pair not sent in one cycle");
+    if (first.issued.result != RESULT_HIT_HOME || second.issued.result != RESULT_HIT_HOME)
+      fail("bench: queued pair lines not at home");
+    if (trace)
+      $display("queued pair ports %0d and %0d: latencies %0d and %0d", first_port, second_port,
+               first.issued.latency(), second.issued.latency());
+    if (second.issued.latency() > queued_latency_max)
+      queued_latency_max = second.issued.latency();
+    if (second.issued.latency() > QUEUED_HIT_LIMIT)
+      fail($sformatf("slice %0d: home hit on port %0d behind port %0d in the same cycle took %0d cycles, limit %0d",
+                     home_slice(second_line), second_port, first_port, second.issued.latency(),
+                     QUEUED_HIT_LIMIT));
+    wait_quiet();
+    tick(4);
+  endtask
+
   task run_latency();
     int                   gaps [5] = '{5, 6, 7, 8, 12};
     logic [LINE_BITS-1:0] hit_line;
@@ -458,6 +494,7 @@
     int                   absent_set;
     int                   spill_before;
     latency_reset();
+    queued_latency_max = 0;
 
     for (int slice = 0; slice < SLICES; slice++) begin
       hit_line     = find_line(fresh_set(), slice, -1);
@@ -482,6 +519,11 @@
         timed_pair(earlier_line, absent_line, gaps[g], 1'b0, (slice + g + 2) % PORTS);
       end
 
+      // Same-cycle pairs from every two ports
+      for (int first_port = 0; first_port < PORTS; first_port++)
+        for (int second_port = first_port + 1; second_port < PORTS; second_port++)
+          queued_pair(hit_line, earlier_line, first_port, second_port);
+
       // Seven lines in one set leave one in the spill ways
       filled = lines_of_set(fresh_set(), slice, -1, PRIMARY + 1);
       foreach (filled[i]) begin
@@ -499,6 +541,7 @@
 
     $display("latency: %0d home hits, %0d spill probes (%0d spill hits)",
              hit_latency_count, spill_latency_count, spill_hit_count);
+    $display("latency: longest home hit behind another of the same cycle %0d cycles", queued_latency_max);
     $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     $display("FIGURE spill_latency_cycles %0d", spill_latency_max);
     if (hit_latency_count == 0 || spill_hit_count == 0)
@@ -1886,14 +1929,19 @@
       end
     join
 
-    // STATUS is not ready until every port has its credits back
-    ring_read(0, 6, 2, '0, data);
-    ready_seen = 1'b1;
-    for (int p = 0; p < PORTS; p++)
-      if (credits_since_reset[p] < REQ_CREDITS)
-        ready_seen = 1'b0;
-    if (data[0] && !ready_seen)
-      fail("STATUS reads ready before the request credits were returned");
+    // STATUS is not ready until every port has its credits back. Reads
+    // follow each other through the memory clear, so that some are taken
+    // well after the reset has left both synchronisers.
+    do begin
+      ring_read(0, 6, 2, '0, data);
+      ready_seen = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (credits_since_reset[p] < REQ_CREDITS)
+          ready_seen = 1'b0;
+      if (data[0] && !ready_seen)
+        fail($sformatf("STATUS reads ready %0d cycles after rst_n rose, before the request credits were returned",
+                       cycle - core_rise_cycle));
+    end while (!ready_seen && cycle - core_rise_cycle <= FIRST_CREDIT_LIMIT + 2 * REQ_CREDITS + 64);
     wait_credits();
     check_status(1'b0);
     ring_tick(20);
