@@ -21,6 +21,7 @@
     "rtl/kdir_port_arbiter.sv",
     "rtl/kdir_reset_sync.sv",
     "rtl/kdir_result_buffer.sv",
+    "rtl/kdir_result_select.sv",
     "rtl/kdir_ring_node.sv",
     "rtl/kdir_slice.sv",
     "rtl/kdir_slice_clear.sv",

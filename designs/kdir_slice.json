@@ -62,6 +62,7 @@
       "rtl/kdir_port_arbiter.sv",
       "rtl/kdir_reset_sync.sv",
       "rtl/kdir_result_buffer.sv",
+      "rtl/kdir_result_select.sv",
       "rtl/kdir_ring_node.sv",
       "rtl/kdir_strip.sv",
       "rtl/kdir_table_bank.sv",

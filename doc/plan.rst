@@ -170,10 +170,20 @@ the victim choice have the next cycle to themselves, starting from flops. The
 home path has no spare cycle. The step from e6 to e7 is the longest wire of
 the top, about 550 um from a slice to the far edge's port, and it runs on M7
 over the slices (section 5.5), so that cycle holds only the response
-selection and the wire. Each port chooses among the engines' results with
-requests that it registered in the cycle before, and an engine keeps every
-result until the cycle after its take, so the choice starts from the port's
-own flops. The line is hashed from the pins, ahead of the pin register, and
+selection and the wire. Each port chooses among the results of its own
+row's eight engines. For each port of the other edge, each strip chooses at
+most one result of its row that is addressed to that port, round robin over
+the row, and only that result crosses, with its response pair. The port
+takes turns between the two choices when both have a result, and returns a
+take bit, on which the other strip's choice advances. Both choices work
+from requests registered in the cycle before in the engines' own strip,
+and an engine keeps every result until the cycle after its take, so no
+choice waits for a crossing. The port keeps its own copy of the other
+strip's request. Because that request depends on the takes of the same
+cycle, the other strip sends it for each outcome of the takes of this
+edge's two ports, and the port registers the one that their takes give, so
+no signal crosses twice in a cycle.
+The line is hashed from the pins, ahead of the pin register, and
 the home and spill slices are registered with the flit. The spill path has
 three cycles in hand against its limit of 15. In e7 the probe may also
 cross between the strips to its spill slice's crossbar output. Each crossbar
@@ -281,6 +291,30 @@ number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
     then waits in its queue place.
 13. Fills, releases and returned lookups take priority over new lookups at a
     slice.
+
+The hold lists are checked by key, the set index and the low 12 tag bits
+(line bits 19:0). At the pin register each mesh port compares the lookup's
+key with the keys of both rows' lists and marks the lookup held on a match.
+A held lookup waits at the head of its slice queue, and a returned lookup in
+its place, until the hold check of its row finds the key on neither list.
+That check registers the lookup it chooses and the key, and compares them in
+the next cycle. Each strip keeps a registered copy of the other row's keys,
+taken from the places' valid bits and the key of each line as it is
+entered, so these checks see their own row's list as it stands and the
+other row's a cycle late.
+
+These checks before dispatch can miss a line, entered after the compare or
+in the other row in the last cycle. Only the probe is checked exactly. The
+spill engine that displaced the line, in the line's spill slice, checks
+every probe against its own row's list and against each displacement that
+it reports ahead of the probe's result, and a probe that misses on a held
+line is returned (rule 6). A lookup of a held line that is dispatched never
+takes effect without that check. It cannot hit at home, because a held line
+is in no way of the directory and a placeholder matches no lookup. A read
+that is retried at home goes back to its place and is dispatched again. A
+refused read is answered without a probe, but a refusal depends on the home
+set alone and changes nothing. A false key match, between lines with the
+same key, only delays a lookup until the other line's completion.
 
 The slot rules of each engine are those of the Kalamazoo-DIR interface
 specification, section 8.1. A lookup reads in t+1 and writes back in t+4, reads
@@ -818,6 +852,40 @@ before the straps, 5,750 over the four columns. The M7 strap pitch is set at
 the first top placement so that these buses keep their tracks. Repeaters for
 these wires can stand only in the strips and in the channel between the rows,
 so the longest unbuffered stretch is one slice height, 184 um.
+
+Each strip sends the other the signals below, 1,302 in each direction. Of
+each row's results only the one chosen for each port of the other edge
+crosses (section 1.3), and the other row's hold keys are kept as a copy
+that takes only the places' valid bits and the key of each line entered
+(section 1.4). Grants of the crossbar outputs cross only for the inputs of
+the other row.
+
+.. table:: Signals from one strip to the other
+
+   ===============================================  ==========================  ====
+   Signals                                          Strip port                  Bits
+   ===============================================  ==========================  ====
+   lookups at the two pin registers                 ``own_arrivals``            130
+   lookups offered from the two input queues        ``own_offers``              130
+   admissions and accepts of the row's dispatchers  ``own_arrival_admitted``,   12
+                                                    ``own_offer_accepted``,
+                                                    ``own_admissions``
+   completions at the two pin registers             ``own_completions``         64
+   valid bits of the row's 24 hold places           ``own_holds``               24
+   keys of lines entered on the hold list           ``own_hold_writes``         104
+   forwards of the row's four crossbar inputs       ``own_forwards``            312
+   crossbar requests for the next cycle             ``own_forward_requests``    40
+   crossbar grants to the other row's inputs        ``own_forward_taken``       16
+   result chosen for each port of the other edge    ``own_far_results``         152
+   request bits for those choices, for each         ``own_far_requests``        8
+   outcome of the two ports' takes
+   takes of the two ports                           ``own_far_taken``           2
+   home and insert events for the response pairs    ``own_home_events``,        96
+                                                    ``own_insert_events``
+   spill results for the other row's dispatchers    ``own_probe_events``        188
+   back-invalidation places in use                  ``own_back_busy``           24
+   total                                                                        1,302
+   ===============================================  ==========================  ====
 
 5.6 Power grid and bumps
 ------------------------

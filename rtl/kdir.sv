@@ -233,23 +233,20 @@ module kdir
   logic         [ROWS-1:0][PORTS-1:0]                strip_offer_accepted;
   logic         [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_admissions;
   hold_entry_t  [ROWS-1:0][1:0]                      strip_completions;
-  hold_entry_t  [ROWS-1:0][HOLD_PLACES-1:0]          strip_holds;
+  logic         [ROWS-1:0][HOLD_PLACES-1:0]          strip_holds;
+  hold_write_t  [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_hold_writes;
   forward_t     [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_forwards;
   forward_request_t [ROWS-1:0][SLICES_PER_ROW-1:0]   strip_forward_requests;
-  logic         [ROWS-1:0][SLICES_PER_ROW-1:0][SLICES-1:0] strip_forward_taken;
-  response_t    [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_home_candidates;
-  response_t    [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_spill_candidates;
-  logic         [ROWS-1:0][ENGINES-1:0]              strip_taken;
+  logic         [ROWS-1:0][SLICES_PER_ROW-1:0][SLICES_PER_ROW-1:0] strip_forward_taken;
+  port_result_t [ROWS-1:0][1:0]                      strip_far_results;
+  logic         [ROWS-1:0][1:0][3:0]                 strip_far_requests;
+  logic         [ROWS-1:0][1:0]                      strip_far_taken;
   home_event_t  [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_home_events;
   home_event_t  [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_insert_events;
   probe_event_t [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_probe_events;
   logic         [ROWS-1:0][1:0][RESPONSE_PAIRS-1:0]  strip_back_busy;
   logic         [ROWS-1:0][1:0]                      strip_credits_returned;
 
-  response_t    [ENGINES-1:0]                        candidates;
-
-  assign candidates = {strip_spill_candidates[1], strip_spill_candidates[0],
-                       strip_home_candidates[1], strip_home_candidates[0]};
   assign credits_returned = strip_credits_returned;
 
   logic [ROWS-1:0][1:0]                    req_valid;
@@ -306,17 +303,20 @@ module kdir
     .completions            (strip_completions),
     .own_holds              (strip_holds[0]),
     .other_holds            (strip_holds[1]),
+    .own_hold_writes        (strip_hold_writes[0]),
+    .other_hold_writes      (strip_hold_writes[1]),
     .own_forwards           (strip_forwards[0]),
     .forwards               (strip_forwards),
     .own_forward_requests   (strip_forward_requests[0]),
     .forward_requests       (strip_forward_requests),
     .own_forward_taken      (strip_forward_taken[0]),
     .other_forward_taken    (strip_forward_taken[1]),
-    .own_home_candidates    (strip_home_candidates[0]),
-    .own_spill_candidates   (strip_spill_candidates[0]),
-    .candidates             (candidates),
-    .own_taken              (strip_taken[0]),
-    .other_taken            (strip_taken[1]),
+    .own_far_results        (strip_far_results[0]),
+    .far_results            (strip_far_results[1]),
+    .own_far_requests       (strip_far_requests[0]),
+    .far_requests           (strip_far_requests[1]),
+    .own_far_taken          (strip_far_taken[0]),
+    .other_far_taken        (strip_far_taken[1]),
     .own_home_events        (strip_home_events[0]),
     .home_events            (strip_home_events),
     .own_insert_events      (strip_insert_events[0]),
@@ -400,17 +400,20 @@ module kdir
     .completions            (strip_completions),
     .own_holds              (strip_holds[1]),
     .other_holds            (strip_holds[0]),
+    .own_hold_writes        (strip_hold_writes[1]),
+    .other_hold_writes      (strip_hold_writes[0]),
     .own_forwards           (strip_forwards[1]),
     .forwards               (strip_forwards),
     .own_forward_requests   (strip_forward_requests[1]),
     .forward_requests       (strip_forward_requests),
     .own_forward_taken      (strip_forward_taken[1]),
     .other_forward_taken    (strip_forward_taken[0]),
-    .own_home_candidates    (strip_home_candidates[1]),
-    .own_spill_candidates   (strip_spill_candidates[1]),
-    .candidates             (candidates),
-    .own_taken              (strip_taken[1]),
-    .other_taken            (strip_taken[0]),
+    .own_far_results        (strip_far_results[1]),
+    .far_results            (strip_far_results[0]),
+    .own_far_requests       (strip_far_requests[1]),
+    .far_requests           (strip_far_requests[0]),
+    .own_far_taken          (strip_far_taken[1]),
+    .other_far_taken        (strip_far_taken[0]),
     .own_home_events        (strip_home_events[1]),
     .home_events            (strip_home_events),
     .own_insert_events      (strip_insert_events[1]),

@@ -22,7 +22,6 @@ module kdir_hold_list
   input  hold_entry_t [SLICES_PER_ROW-1:0]                 displaced,
 
   input  hold_entry_t [PORTS-1:0]                          completions,
-  output hold_entry_t [HOLD_PLACES-1:0]                    entries,
   output hold_key_t [HOLD_PLACES-1:0]                      keys
 );
 
@@ -176,10 +175,8 @@ module kdir_hold_list
 
     assign line_q[place] = place_q;
 
-    assign entries[place].valid = held_q[place];
-    assign entries[place].line  = line_q[place];
-    assign keys[place].valid    = held_q[place];
-    assign keys[place].key      = hold_key(line_q[place]);
+    assign keys[place].valid = held_q[place];
+    assign keys[place].key   = hold_key(line_q[place]);
   end
 
   // ==========================================================================

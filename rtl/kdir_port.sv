@@ -9,43 +9,46 @@ module kdir_port
 #(
   parameter int PORT = 0
 ) (
-  input  logic                                  clk,
-  input  logic                                  reset,
-  input  logic                                  test_enable,
-  input  logic                                  ready,
+  input  logic                                   clk,
+  input  logic                                   reset,
+  input  logic                                   test_enable,
+  input  logic                                   ready,
 
   // Mesh stop
-  input  logic                                  req_valid,
-  input  logic [REQ_FLIT_BITS-1:0]              req_flit,
-  output logic                                  req_credit,
-  output logic                                  rsp_valid,
-  output logic [RSP_FLIT_BITS-1:0]              rsp_flit,
-  input  logic                                  rsp_credit,
+  input  logic                                   req_valid,
+  input  logic [REQ_FLIT_BITS-1:0]               req_flit,
+  output logic                                   req_credit,
+  output logic                                   rsp_valid,
+  output logic [RSP_FLIT_BITS-1:0]               rsp_flit,
+  input  logic                                   rsp_credit,
 
   // Hashing and hold lists
-  input  logic [2:0][LINE_BITS-1:0]             home_masks,
-  input  logic [2:0][LINE_BITS-1:0]             spill_masks,
-  input  hold_entry_t [2*HOLD_PLACES-1:0]       holds,
+  input  logic [2:0][LINE_BITS-1:0]              home_masks,
+  input  logic [2:0][LINE_BITS-1:0]              spill_masks,
+  input  hold_key_t [2*HOLD_PLACES-1:0]          holds,
 
   // Arrival order
-  input  logic [ORDER_BITS-1:0]                 arrival_order,
-  input  logic [SLICES-1:0][ORDER_BITS-1:0]     serve_order,
-  input  logic [SLICES-1:0]                     serve_advance,
-  input  logic                                  arrival_due,
-  input  logic                                  arrival_admitted,
-  input  logic                                  offer_accepted,
-  output arrival_t                              arrival,
-  output arrival_t                              offer,
-  output hold_entry_t                           completion,
+  input  logic [ORDER_BITS-1:0]                  arrival_order,
+  input  logic [SLICES-1:0][ORDER_BITS-1:0]      serve_order,
+  input  logic [SLICES-1:0]                      serve_advance,
+  input  logic                                   arrival_due,
+  input  logic                                   arrival_admitted,
+  input  logic                                   offer_accepted,
+  output arrival_t                               arrival,
+  output arrival_t                               offer,
+  output hold_entry_t                            completion,
 
   // Results
-  input  response_t [ENGINES-1:0]               candidates,
-  output logic [ENGINES-1:0]                    taken,
-  input  logic [ENGINES-1:0]                    taken_all,
-  input  home_event_t [SLICES-1:0]              home_events,
-  input  home_event_t [SLICES-1:0]              insert_events,
-  output logic [RESPONSE_PAIRS-1:0]             back_busy,
-  output logic                                  credits_returned
+  input  response_t [ROW_ENGINES-1:0]            candidates,
+  output logic [ROW_ENGINES-1:0]                 taken,
+  input  logic [ROW_ENGINES-1:0]                 taken_all,
+  input  port_result_t                           far_result,
+  input  logic                                   far_request,
+  output logic                                   far_taken,
+  input  home_event_t [SLICES-1:0]               home_events,
+  input  home_event_t [SLICES-1:0]               insert_events,
+  output logic [RESPONSE_PAIRS-1:0]              back_busy,
+  output logic                                   credits_returned
 );
 
   localparam logic [1:0] PORT_NUMBER = 2'(PORT);
@@ -110,11 +113,13 @@ module kdir_port
   logic [2*HOLD_PLACES-1:0] hold_match;
   logic                     pin_held;
 
-  // Set index only: a false match sends the lookup through its queue, where
-  // the held flag is checked again on the full line.
+  // A lookup whose key is on a list waits in its queue for the hold check,
+  // which clears the flag once the key has left. The other strip's keys
+  // are a cycle late here, and a line entered after the compare is caught
+  // when its probe is checked.
   always_comb begin
     for (int index = 0; index < 2*HOLD_PLACES; index++) begin
-      hold_match[index] = holds[index].valid && (holds[index].line[SET_BITS-1:0] == pin_line[SET_BITS-1:0]);
+      hold_match[index] = holds[index].valid && (holds[index].key == hold_key(pin_line));
     end
   end
 
@@ -201,6 +206,9 @@ module kdir_port
     .candidates       (candidates),
     .taken            (taken),
     .taken_all        (taken_all),
+    .far_result       (far_result),
+    .far_request      (far_request),
+    .far_taken        (far_taken),
     .home_events      (home_events),
     .insert_events    (insert_events),
     .back_busy        (back_busy),

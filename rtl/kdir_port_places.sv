@@ -29,10 +29,13 @@ module kdir_port_places
   output logic [RESPONSE_PAIRS-1:0][1:0]           stored_opcodes,
   output logic [RESPONSE_PAIRS-1:0][CORE_BITS-1:0] stored_cores,
 
-  // Results
-  input  response_t [ENGINES-1:0]               candidates,
-  output logic [ENGINES-1:0]                    taken,
-  input  logic [ENGINES-1:0]                    taken_all,
+  // Results of this row's engines and the other strip's choice
+  input  response_t [ROW_ENGINES-1:0]           candidates,
+  output logic [ROW_ENGINES-1:0]                taken,
+  input  logic [ROW_ENGINES-1:0]                taken_all,
+  input  port_result_t                          far_result,
+  input  logic                                  far_request,
+  output logic                                  far_taken,
   input  home_event_t [SLICES-1:0]              home_events,
   input  home_event_t [SLICES-1:0]              insert_events,
   output logic [RESPONSE_PAIRS-1:0]             back_busy,
@@ -95,77 +98,58 @@ module kdir_port_places
   // Intake of one result per cycle
   // ==========================================================================
 
-  // Requests and their pairs are registered here from the engines' offers
-  // of the next cycle, so the choice starts from local flops. Whether a
-  // result straight from a slice is there, and its data, arrive late, and
-  // every decision below takes them in its last gates. After a take by any
-  // port the engine's offer for that outcome is used.
-  logic [ENGINES-1:0]                  request_q;
-  logic [ENGINES-1:0][PAIR_BITS-1:0]   request_pair_q;
-  logic [ENGINES-1:0]                  request_back_q;
-  logic [ENGINES-1:0]                  request_next;
-  logic [ENGINES-1:0][TICKET_BITS-1:0] request_ticket;
-  logic [ENGINES-1:0]                  offer_stays;
-  logic [ENGINES-1:0]                  intake_grant;
-  logic [ENGINES-1:0]                  intake_present;
-  logic [ENGINES-1:0]                  intake_took;
-  logic [ENGINES-1:0][PAIRS-1:0]       candidate_pairs;
-  response_t                           intake;
-  logic                                intake_valid;
-  logic                                intake_back;
-  logic [PAIRS-1:0]                    intake_pair;
+  // This row's engines are chosen here, and the other row's in the other
+  // strip, which sends one result with its pair. Both choices start from
+  // registered requests, and this port registers its own copy of the other
+  // strip's request. When both have one they take turns.
+  port_result_t     near_result;
+  port_result_t     intake;
+  logic             near_request_next;
+  logic             near_request_q;
+  logic             far_request_q;
+  logic             far_turn_q;
+  logic             choose_far;
+  logic             intake_valid;
+  logic             intake_back;
+  logic [PAIRS-1:0] intake_pair;
 
-  always_comb begin
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      intake_present[engine]  = candidates[engine].valid;
-      intake_took[engine]     = taken_all[engine] && intake_present[engine];
-      offer_stays[engine]     = candidates[engine].offered && (!candidates[engine].offered_if_valid || intake_present[engine]);
-      request_ticket[engine]  = intake_took[engine] ? candidates[engine].ticket_after_take : candidates[engine].ticket;
-      request_next[engine]    = (intake_took[engine] ? candidates[engine].offered_after_take : offer_stays[engine])
-                             && (ticket_port(request_ticket[engine]) == PORT_NUMBER);
-      candidate_pairs[engine] = PAIRS'(1) << request_pair_q[engine];
-    end
-  end
+  logic [ROW_ENGINES-1:0] near_grant;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      request_q <= '0;
-    else
-      request_q <= request_next;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      request_pair_q[engine] <= ticket_pair(request_ticket[engine]);
-      request_back_q[engine] <= ticket_back(request_ticket[engine]);
-    end
-  end
-
-  kdir_port_arbiter #(
-    .REQUESTERS (ENGINES)
-  ) u_intake_arbiter (
-    .clk      (clk),
-    .reset    (reset),
-    .requests (request_q),
-    .advance  (1'b1),
-    .grant    (intake_grant)
+  kdir_result_select #(
+    .PORT (PORT)
+  ) u_near (
+    .clk          (clk),
+    .reset        (reset),
+    .candidates   (candidates),
+    .taken_all    (taken_all),
+    .accept       (!choose_far),
+    .grant        (near_grant),
+    .request_next (near_request_next),
+    .result       (near_result)
   );
 
-  assign taken = intake_grant;
+  assign taken = near_grant & {ROW_ENGINES{!choose_far}};
 
-  // Pairs are decoded before the choice, in parallel with the arbiter
-  always_comb begin
-    intake      = '0;
-    intake_pair = '0;
-    intake_back = 1'b0;
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      intake      = intake | (candidates[engine] & {$bits(response_t){intake_grant[engine]}});
-      intake_pair = intake_pair | (candidate_pairs[engine] & {PAIRS{intake_grant[engine]}});
-      intake_back = intake_back | (request_back_q[engine] && intake_grant[engine]);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      near_request_q <= 1'b0;
+      far_request_q  <= 1'b0;
+      far_turn_q     <= 1'b0;
+    end else begin
+      near_request_q <= near_request_next;
+      far_request_q  <= far_request;
+      if (near_request_q && far_request_q)
+        far_turn_q <= !choose_far;
     end
   end
 
-  assign intake_valid = ((intake_grant & intake_present) != '0);
+  assign choose_far = far_request_q && (!near_request_q || far_turn_q);
+  assign far_taken  = choose_far;
+
+  assign intake       = choose_far ? far_result : near_result;
+  assign intake_valid = intake.valid;
+  assign intake_back  = intake.back;
+  assign intake_pair  = PAIRS'(1) << intake.pair;
 
   // ==========================================================================
   // Home and insert events

@@ -38,19 +38,22 @@ module kdir_strip
   input  logic [SLICES-1:0]                                 admissions,
   output hold_entry_t [1:0]                                 own_completions,
   input  hold_entry_t [PORTS-1:0]                           completions,
-  output hold_entry_t [HOLD_PLACES-1:0]                     own_holds,
-  input  hold_entry_t [HOLD_PLACES-1:0]                     other_holds,
+  output logic [HOLD_PLACES-1:0]                            own_holds,
+  input  logic [HOLD_PLACES-1:0]                            other_holds,
+  output hold_write_t [SLICES_PER_ROW-1:0]                  own_hold_writes,
+  input  hold_write_t [SLICES_PER_ROW-1:0]                  other_hold_writes,
   output forward_t [SLICES_PER_ROW-1:0]                     own_forwards,
   input  forward_t [SLICES-1:0]                             forwards,
   output forward_request_t [SLICES_PER_ROW-1:0]             own_forward_requests,
   input  forward_request_t [SLICES-1:0]                     forward_requests,
-  output logic [SLICES_PER_ROW-1:0][SLICES-1:0]             own_forward_taken,
-  input  logic [SLICES_PER_ROW-1:0][SLICES-1:0]             other_forward_taken,
-  output response_t [SLICES_PER_ROW-1:0]                    own_home_candidates,
-  output response_t [SLICES_PER_ROW-1:0]                    own_spill_candidates,
-  input  response_t [ENGINES-1:0]                           candidates,
-  output logic [ENGINES-1:0]                                own_taken,
-  input  logic [ENGINES-1:0]                                other_taken,
+  output logic [SLICES_PER_ROW-1:0][SLICES_PER_ROW-1:0]     own_forward_taken,
+  input  logic [SLICES_PER_ROW-1:0][SLICES_PER_ROW-1:0]     other_forward_taken,
+  output port_result_t [1:0]                                own_far_results,
+  input  port_result_t [1:0]                                far_results,
+  output logic [1:0][3:0]                                   own_far_requests,
+  input  logic [1:0][3:0]                                   far_requests,
+  output logic [1:0]                                        own_far_taken,
+  input  logic [1:0]                                        other_far_taken,
   output home_event_t [SLICES_PER_ROW-1:0]                  own_home_events,
   input  home_event_t [SLICES-1:0]                          home_events,
   output home_event_t [SLICES_PER_ROW-1:0]                  own_insert_events,
@@ -115,42 +118,62 @@ module kdir_strip
   // Hold lists seen by this strip
   // ==========================================================================
 
-  // The other strip's list arrives one cycle late, as keys. A line it
-  // entered in the last cycle can pass a dispatch check here, and is then
-  // caught when the probe is checked against that strip's own list.
-  hold_key_t   [HOLD_PLACES-1:0]   own_keys;
-  hold_key_t   [HOLD_PLACES-1:0]   other_keys;
-  hold_key_t   [2*HOLD_PLACES-1:0] all_keys;
-  hold_entry_t [2*HOLD_PLACES-1:0] all_holds;
-  logic [HOLD_PLACES-1:0]          other_valid_q;
+  // Each strip keeps a registered copy of the other strip's keys. It takes
+  // the places' valid bits and the key of each line as the line is entered,
+  // so it is one cycle late. A line the other strip entered in the last
+  // cycle can pass a dispatch check here, and is then caught when the probe
+  // is checked against that strip's own list. The copy keeps the ports'
+  // hold filter, which the arrival crossing follows, on local flops.
+  hold_key_t [HOLD_PLACES-1:0]   own_keys;
+  hold_key_t [HOLD_PLACES-1:0]   other_keys;
+  hold_key_t [2*HOLD_PLACES-1:0] all_keys;
+  logic [HOLD_PLACES-1:0]        other_valid_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       other_valid_q <= '0;
-    end else begin
-      for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-        other_valid_q[entry] <= other_holds[entry].valid;
-      end
-    end
+    else
+      other_valid_q <= other_holds;
   end
 
   for (genvar entry = 0; entry < HOLD_PLACES; entry++) begin : g_other
+    logic                     key_write;
+    logic [HOLD_KEY_BITS-1:0] key_next;
+    logic                     key_clk;
     logic [HOLD_KEY_BITS-1:0] key_q;
 
-    always_ff @(posedge clk) begin
-      key_q <= hold_key(other_holds[entry].line);
+    always_comb begin
+      key_write = 1'b0;
+      key_next  = '0;
+      for (int engine = 0; engine < SLICES_PER_ROW; engine++) begin
+        if (other_hold_writes[engine].valid && (other_hold_writes[engine].place == HOLD_PLACE_BITS'(entry))) begin
+          key_write = 1'b1;
+          key_next  = other_hold_writes[engine].key;
+        end
+      end
+    end
+
+    kdir_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (key_write),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      key_q <= key_next;
     end
 
     assign other_keys[entry].valid = other_valid_q[entry];
     assign other_keys[entry].key   = key_q;
-
-    // The mesh ports compare set indices only
-    assign all_holds[entry]                     = own_holds[entry];
-    assign all_holds[HOLD_PLACES + entry].valid = other_valid_q[entry];
-    assign all_holds[HOLD_PLACES + entry].line  = LINE_BITS'(key_q);
   end
 
   assign all_keys = {other_keys, own_keys};
+
+  for (genvar entry = 0; entry < HOLD_PLACES; entry++) begin : g_own
+    assign own_holds[entry] = own_keys[entry].valid;
+  end
 
   // ==========================================================================
   // Arrival order
@@ -195,7 +218,22 @@ module kdir_strip
   // Mesh ports
   // ==========================================================================
 
-  logic [1:0][ENGINES-1:0] port_taken;
+  // Results of this row's engines, home engines first. Each is taken by a
+  // port of this strip or through the choice for a port of the other strip.
+  localparam int FAR_PORT = 2 * (ROWS - 1 - ROW);
+
+  response_t [ROW_ENGINES-1:0] row_candidates;
+  logic [1:0][ROW_ENGINES-1:0] port_taken;
+  logic [1:0][ROW_ENGINES-1:0] far_grant;
+  logic [1:0][ROW_ENGINES-1:0] select_taken;
+  logic [ROW_ENGINES-1:0]      engine_taken;
+  logic [1:0]                  far_request;
+
+  // The other strip's request bit for each port, for the takes of both
+  // ports of this strip in this cycle
+  for (genvar index = 0; index < 2; index++) begin : g_far_request
+    assign far_request[index] = far_requests[index][{own_far_taken[1], own_far_taken[0]}];
+  end
 
   for (genvar index = 0; index < 2; index++) begin : g_port
     localparam int PORT = 2 * ROW + index;
@@ -215,7 +253,7 @@ module kdir_strip
       .rsp_credit       (rsp_credit[index]),
       .home_masks       (home_masks),
       .spill_masks      (spill_masks),
-      .holds            (all_holds),
+      .holds            (all_keys),
       .arrival_order    (arrival_order[PORT]),
       .serve_order      (serve_order),
       .serve_advance    (order_admissions),
@@ -225,9 +263,12 @@ module kdir_strip
       .arrival          (own_arrivals[index]),
       .offer            (own_offers[index]),
       .completion       (own_completions[index]),
-      .candidates       (candidates),
+      .candidates       (row_candidates),
       .taken            (port_taken[index]),
-      .taken_all        (own_taken | other_taken),
+      .taken_all        (engine_taken),
+      .far_result       (far_results[index]),
+      .far_request      (far_request[index]),
+      .far_taken        (own_far_taken[index]),
       .home_events      (home_events),
       .insert_events    (insert_events),
       .back_busy        (own_back_busy[index]),
@@ -235,7 +276,48 @@ module kdir_strip
     );
   end
 
-  assign own_taken = port_taken[0] | port_taken[1];
+  // Choices for the other strip's ports. Only the chosen result crosses,
+  // and the port there answers whether it took it.
+  logic [1:0] far_request_next;
+
+  for (genvar index = 0; index < 2; index++) begin : g_far
+    kdir_result_select #(
+      .PORT (FAR_PORT + index)
+    ) u_far (
+      .clk          (clk),
+      .reset        (reset),
+      .candidates   (row_candidates),
+      .taken_all    (engine_taken),
+      .accept       (other_far_taken[index]),
+      .grant        (far_grant[index]),
+      .request_next (far_request_next[index]),
+      .result       (own_far_results[index])
+    );
+
+    assign select_taken[index] = far_grant[index] & {ROW_ENGINES{other_far_taken[index]}};
+  end
+
+  assign engine_taken = port_taken[0] | port_taken[1] | select_taken[0] | select_taken[1];
+
+  // The request bits for the other strip's ports are sent for all four
+  // outcomes of those ports' takes, which arrive late, and the ports pick
+  // theirs. So no signal crosses twice in a cycle.
+  for (genvar outcome = 0; outcome < 4; outcome++) begin : g_outcome
+    localparam logic FIRST_TAKES  = (outcome % 2) == 1;
+    localparam logic SECOND_TAKES = (outcome / 2) == 1;
+
+    logic [ROW_ENGINES-1:0] taken;
+
+    assign taken = port_taken[0] | port_taken[1]
+                 | (far_grant[0] & {ROW_ENGINES{FIRST_TAKES}})
+                 | (far_grant[1] & {ROW_ENGINES{SECOND_TAKES}});
+
+    for (genvar index = 0; index < 2; index++) begin : g_port
+      localparam logic [1:0] PORT_NUMBER = 2'(FAR_PORT + index);
+
+      assign own_far_requests[index][outcome] = (row_requests(row_candidates, taken, PORT_NUMBER) != '0);
+    end
+  end
 
   // ==========================================================================
   // Dispatchers of this row's home slices
@@ -250,13 +332,16 @@ module kdir_strip
   hold_entry_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0] held_lines;
   logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0]        held_clear;
 
-  // Grants of every crossbar output to each of this row's inputs
+  // Grants of every crossbar output to each of this row's inputs. Each
+  // strip sends the other only the grants to that strip's inputs.
+  logic [SLICES_PER_ROW-1:0][SLICES-1:0] output_taken;
   logic [SLICES_PER_ROW-1:0][SLICES-1:0] forward_taken;
 
   for (genvar index = 0; index < SLICES_PER_ROW; index++) begin : g_taken
     for (genvar output_index = 0; output_index < SLICES_PER_ROW; output_index++) begin : g_output
-      assign forward_taken[index][FIRST_SLICE + output_index] = own_forward_taken[output_index][FIRST_SLICE + index];
-      assign forward_taken[index][OTHER_FIRST + output_index] = other_forward_taken[output_index][FIRST_SLICE + index];
+      assign forward_taken[index][FIRST_SLICE + output_index] = output_taken[output_index][FIRST_SLICE + index];
+      assign forward_taken[index][OTHER_FIRST + output_index] = other_forward_taken[output_index][index];
+      assign own_forward_taken[output_index][index]           = output_taken[output_index][OTHER_FIRST + index];
     end
   end
 
@@ -310,8 +395,8 @@ module kdir_strip
       .forward               (own_forwards[index]),
       .forward_request       (own_forward_requests[index]),
       .forward_taken         (forward_taken[index]),
-      .candidate             (own_home_candidates[index]),
-      .candidate_taken       (own_taken[SLICE] || other_taken[SLICE]),
+      .candidate             (row_candidates[index]),
+      .candidate_taken       (engine_taken[index]),
       .home_event            (own_home_events[index])
     );
   end
@@ -368,7 +453,7 @@ module kdir_strip
       .test_enable            (test_enable),
       .forwards               (forwards),
       .forward_requests       (forward_requests),
-      .forward_taken          (own_forward_taken[index]),
+      .forward_taken          (output_taken[index]),
       .victim_allowed         (victim_allowed[index]),
       .victim_place           (victim_place[index]),
       .victim_forwarded       (victim_forwarded[index]),
@@ -397,8 +482,8 @@ module kdir_strip
       .insert_done            (insert_done[index]),
       .insert_place           (insert_place[index]),
       .displaced              (displaced[index]),
-      .candidate              (own_spill_candidates[index]),
-      .candidate_taken        (own_taken[SLICES + SLICE] || other_taken[SLICES + SLICE]),
+      .candidate              (row_candidates[SLICES_PER_ROW + index]),
+      .candidate_taken        (engine_taken[SLICES_PER_ROW + index]),
       .probe_event            (own_probe_events[index]),
       .insert_event           (own_insert_events[index])
     );
@@ -407,6 +492,13 @@ module kdir_strip
   // ==========================================================================
   // Hold list of this row's spill engines
   // ==========================================================================
+
+  // Lines entered on the list, for the other strip's copy of the keys
+  for (genvar index = 0; index < SLICES_PER_ROW; index++) begin : g_write
+    assign own_hold_writes[index].valid = displaced[index].valid;
+    assign own_hold_writes[index].place = insert_place[index];
+    assign own_hold_writes[index].key   = hold_key(displaced[index].line);
+  end
 
   kdir_hold_list u_hold_list (
     .clk              (clk),
@@ -419,8 +511,32 @@ module kdir_strip
     .insert_place     (insert_place),
     .displaced        (displaced),
     .completions      (completions),
-    .entries          (own_holds),
     .keys             (own_keys)
   );
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // Set by the first synchronous reset, so that the random start state
+  // before it is not checked
+  // verilator lint_off PROCASSINIT
+  logic reset_seen_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen_q <= 1'b1;
+  end
+
+  // A port of the other strip takes a choice only when one is made here,
+  // and the request bit that it picks is the one that these takes give
+  for (genvar index = 0; index < 2; index++) begin : g_far_check
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !other_far_taken[index] || (far_grant[index] != '0));
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
+      own_far_requests[index][{other_far_taken[1], other_far_taken[0]}] == far_request_next[index]);
+  end
+`endif
 
 endmodule

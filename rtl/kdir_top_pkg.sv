@@ -28,7 +28,8 @@ package kdir_top_pkg;
   // workload run sustains about 2% fewer lookups.
   localparam int HOME_RESULT_DEPTH   = 5;
   localparam int BANK_ENTRIES        = TABLE_ENTRIES / ROWS;
-  localparam int ENGINES             = 2 * SLICES;
+  // Home and spill engines of one row, home engines first
+  localparam int ROW_ENGINES         = 2 * SLICES_PER_ROW;
 
   // Arrival order numbers per slice, wide enough for every credit in flight
   localparam int ORDER_BITS          = 6;
@@ -100,8 +101,9 @@ package kdir_top_pkg;
   // Result for a mesh port: a response, or a back-invalidation with its line.
   // The first five fields name the result shown in the next cycle, for the
   // cases that the one shown now stays or is taken now. They come from
-  // registers, so each port registers its own requests. A result named with
-  // offered_if_valid is the engine's current one, shown next only if valid.
+  // registers, so each choice of a result for a port registers its own
+  // requests in the engine's strip. A result named with offered_if_valid is
+  // the engine's current one, shown next only if valid.
   // Valid and the data belong to this cycle, and those of a result straight
   // from a slice come late.
   typedef struct packed {
@@ -118,6 +120,20 @@ package kdir_top_pkg;
     logic                   fatal;
     logic [LINE_BITS-1:0]   line;
   } response_t;
+
+  // Result chosen in one strip for a mesh port of the other, with its pair.
+  // Valid and the data come late in the cycle, as from a slice.
+  typedef struct packed {
+    logic                   valid;
+    logic                   back;
+    logic [PAIR_BITS-1:0]   pair;
+    logic [2:0]             result;
+    logic [1:0]             state;
+    logic [SHARER_BITS-1:0] sharers;
+    logic                   corrected;
+    logic                   fatal;
+    logic [LINE_BITS-1:0]   line;
+  } port_result_t;
 
   // Home result that leaves no response, seen by the ports for their pairs
   typedef struct packed {
@@ -150,6 +166,13 @@ package kdir_top_pkg;
     logic [HOLD_KEY_BITS-1:0] key;
   } hold_key_t;
 
+  // Key of a line entered on a hold list, for the other strip's copy
+  typedef struct packed {
+    logic                       valid;
+    logic [HOLD_PLACE_BITS-1:0] place;
+    logic [HOLD_KEY_BITS-1:0]   key;
+  } hold_write_t;
+
   // ==========================================================================
   // Ticket helpers
   // ==========================================================================
@@ -171,6 +194,22 @@ package kdir_top_pkg;
     return line[HOLD_KEY_BITS-1:0];
   endfunction
   // verilator lint_on UNUSEDSIGNAL
+
+  // Engines of a row whose result shown in the next cycle is for a port,
+  // given the engines that a port takes now
+  function automatic logic [ROW_ENGINES-1:0] row_requests(input response_t [ROW_ENGINES-1:0] candidates,
+                                                          input logic [ROW_ENGINES-1:0]      taken,
+                                                          input logic [1:0]                  port);
+    logic                   took;
+    logic                   stays;
+    logic [TICKET_BITS-1:0] ticket;
+    for (int engine = 0; engine < ROW_ENGINES; engine++) begin
+      took   = taken[engine] && candidates[engine].valid;
+      stays  = candidates[engine].offered && (!candidates[engine].offered_if_valid || candidates[engine].valid);
+      ticket = took ? candidates[engine].ticket_after_take : candidates[engine].ticket;
+      row_requests[engine] = (took ? candidates[engine].offered_after_take : stays) && (ticket_port(ticket) == port);
+    end
+  endfunction
 
   function automatic logic is_read(input logic [1:0] opcode);
     return (opcode == OPCODE_READ_SHARED) || (opcode == OPCODE_READ_OWN);
