@@ -15,6 +15,14 @@ export SDC_FILE            = $(KDIR_FLOW)/kdir_func.sdc
 export KDIR_SDC            = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The two strip modules stay whole, so that the floorplan can fence each into
+# its strip. Smaller modules are flattened into them.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 60000
+
+# ----------------------------------------------------------------------------
 # Hardened slice
 # ----------------------------------------------------------------------------
 # The slice comes from its own run as an abstract with one timing view a
@@ -47,6 +55,7 @@ export PDN_TCL             = $(KDIR_FLOW)/kdir/pdn.tcl
 export MAX_ROUTING_LAYER   = M7
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
+export FASTROUTE_TCL       = $(KDIR_FLOW)/kdir/fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -126,12 +126,16 @@ estimate_parasitics -placement
 
 # The wire model misses long taps, so each slice whose pin lands more than
 # 20 ps off the target takes another source, with its own error as a bias.
-for {set round 0} {$round < 2} {incr round} {
+# A new source can land further off than the last, so every source tried is
+# kept with its arrival, and the nearest to the target is used in the end.
+set tried [dict create]
+for {set round 0} {$round < 3} {incr round} {
   set moved 0
   set next {}
   foreach entry $buffers {
     lassign $entry buffer name pin_x pin_y predicted
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    dict set tried $name [[[$buffer findITerm A] getNet] getName] $arrival
     if {abs($arrival - $target) > 20.0} {
       set bias [expr {$arrival - $predicted}]
       lassign [kdir_pick_tap $taps $pin_x $pin_y $target $bias $dbu] net source_arrival x y predicted
@@ -146,6 +150,28 @@ for {set round 0} {$round < 2} {incr round} {
   if {$moved == 0} {
     break
   }
+  estimate_parasitics -placement
+}
+set moved 0
+foreach entry $buffers {
+  lassign $entry buffer name
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  dict set tried $name [[[$buffer findITerm A] getNet] getName] $arrival
+  set best_source ""
+  set best_error  1e9
+  dict for {source source_arrival} [dict get $tried $name] {
+    if {abs($source_arrival - $target) < $best_error} {
+      set best_source $source
+      set best_error  [expr {abs($source_arrival - $target)}]
+    }
+  }
+  if {$best_source ne [[[$buffer findITerm A] getNet] getName]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [$block findNet $best_source]
+    incr moved
+  }
+}
+if {$moved > 0} {
   estimate_parasitics -placement
 }
 foreach entry $buffers {
