@@ -40,6 +40,15 @@ a stage that was not reached.
    16   kdir        detailed placement       -1,513.9      -2,424,854       +11.9       n/r       n/r    n/a          ``top_third.rst``
                     (strip fences)
    16   kdir        global route (stopped)   n/r           n/r              +10.0       20,000+   n/r    n/a          ``top_third.rst``
+   17   kdir        detailed placement       -1,927.8      -6,151,581       +13.8       n/r       n/r    n/a          ``top_fourth.rst``
+                    (strips 112 um)
+   17   kdir        global route (stopped)   n/r           n/r              -157.3      20,000+   n/r    n/a          ``top_fourth.rst``
+   18   kdir        detailed placement       -1,049.5      -2,182,212       +12.0       n/r       n/r    n/a          ``top_fourth.rst``
+   18   kdir        global route (stopped)   n/r           n/r              +10.0       20,000+   n/r    n/a          ``top_fourth.rst``
+   19   kdir        detailed placement       -6,559.4      -19,452,934      +12.0       n/r       n/r    n/a          ``top_fourth.rst``
+                    (cells moved into fences)
+   20   kdir        global placement         n/r           n/r              n/r         n/r       n/r    n/a          ``top_fourth.rst``
+                    (stopped, fence groups)
    ===  ==========  =======================  ============  ===============  ==========  ========  =====  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -66,6 +75,10 @@ the slices off it and repaired hold alone. Runs 15 and 16 used the top RTL
 of commit 406cbb3 and the slice views of run 11; run 16 fenced each strip's
 module into its strip, and its tree and global routing ran with the hooks
 of commit 9830d2e.
+Run 17 placed run 16's netlist again with strips of 112 um and the M7
+capacity of commit 8abd002. Runs 18 to 20 used the top RTL of commit
+99cd8d3 with the flow of commit 8abd002; run 19 started from run 18's
+floorplan, and run 20 from its netlist.
 Runs 1 to 8 used four threads for the slice; runs 9 to 13 used eight at
 both levels.
 
