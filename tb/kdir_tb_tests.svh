@@ -484,6 +484,81 @@
     tick(4);
   endtask
 
+  // Results of one row's engines for the far edge's ports, each in the
+  // cycle after one or both of those ports took another such result. The
+  // ports take one result a cycle and every engine is idle, so each answer
+  // keeps its uncontended latency. Engines 0 to 3 of the row are its home
+  // engines (home hits), 4 to 7 its spill engines (probes of absent lines
+  // homed in the other row).
+  task far_take_round(int row, int takes, int port_index, int engine,
+                      logic [LINE_BITS-1:0] resident [SLICES], int absent_set);
+    Request               answers[$];
+    Request               request;
+    logic [LINE_BITS-1:0] line;
+    int                   far_port;
+    int                   busy_slice;
+    int                   slice;
+    int                   limit;
+    longint               start;
+
+    far_port   = 2 * (ROWS - 1 - row);
+    busy_slice = SLICES_PER_ROW * row + engine % SLICES_PER_ROW;
+    start      = cycle + 8;
+
+    // A spill probe is sent ahead of the results that it follows, so it
+    // goes first in its port's queue
+    if (engine >= SLICES_PER_ROW) begin
+      line    = find_line(absent_set, SLICES_PER_ROW * (ROWS - 1 - row) + rand_below(SLICES_PER_ROW),
+                          busy_slice);
+      request = push(far_port + port_index, OPCODE_QUERY, any_idle_core(line), line, start - 4);
+    end
+
+    // Earlier results, taken in the cycle before
+    slice = busy_slice;
+    for (int index = 0; index < 2; index++)
+      if (takes[index]) begin
+        slice = SLICES_PER_ROW * row + (slice + 1) % SLICES_PER_ROW;
+        line  = resident[slice];
+        answers.push_back(push(far_port + index, OPCODE_QUERY, any_idle_core(line), line, start));
+      end
+
+    // The result that follows them
+    if (engine < SLICES_PER_ROW) begin
+      line    = resident[busy_slice];
+      request = push(far_port + port_index, OPCODE_QUERY, any_idle_core(line), line, start + 1);
+    end
+    answers.push_back(request);
+
+    foreach (answers[i]) begin
+      wait_answer(answers[i]);
+      latency_sample(answers[i]);
+      limit = (answers[i].issued.result == RESULT_HIT_HOME) ? 7 : 12;
+      if (answers[i].issued.latency() > limit)
+        fail($sformatf("far takes by %0d ports, then lookup %s: %0d cycles, limit %0d",
+                       $countones(takes), answers[i].issued.describe(), answers[i].issued.latency(),
+                       limit));
+    end
+    if (request.issued.sent_cycle != answers[0].issued.sent_cycle + (engine < SLICES_PER_ROW ? 1 : -4))
+      fail("bench: far take round not sent at its offsets");
+    wait_quiet();
+  endtask
+
+  task far_take_sweep();
+    logic [LINE_BITS-1:0] resident [SLICES];
+    int                   absent_set;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      resident[slice] = find_line(fresh_set(), slice, -1);
+      read_in(resident[slice], slice % PORTS, any_free_core(resident[slice]));
+    end
+    absent_set = fresh_set();
+    wait_quiet();
+    for (int row = 0; row < ROWS; row++)
+      for (int takes = 1; takes < 4; takes++)
+        for (int port_index = 0; port_index < 2; port_index++)
+          for (int engine = 0; engine < 2 * SLICES_PER_ROW; engine++)
+            far_take_round(row, takes, port_index, engine, resident, absent_set);
+  endtask
+
   task run_latency();
     int                   gaps [5] = '{5, 6, 7, 8, 12};
     logic [LINE_BITS-1:0] hit_line;
@@ -538,6 +613,8 @@
         fail($sformatf("slice %0d: %0d of %0d lines of a full set found in spill, expected 1",
                        slice, spill_hit_count - spill_before, PRIMARY + 1));
     end
+
+    far_take_sweep();
 
     $display("latency: %0d home hits, %0d spill probes (%0d spill hits)",
              hit_latency_count, spill_latency_count, spill_hit_count);
@@ -926,6 +1003,87 @@
     case_pass($sformatf("returned_beside_held_row%0d", row));
   endtask
 
+  // A lookup returned for a held line waits in its place and takes no slot.
+  // A query of a line in the spill ways is sent just behind a read of
+  // another home slice whose victim displaces that line from the single
+  // usable spill way, so its probe is returned. While the completion is held
+  // back, home hits of the query's home slice take at most 8 cycles, one
+  // more than on an idle slice because they pass through the slice queue
+  // while a lookup waits there.
+  task case_returned_slice_idle(int home);
+    logic [9:0]           disables [SLICES];
+    line_list_t           list;
+    logic [LINE_BITS-1:0] victim;
+    logic [LINE_BITS-1:0] reader;
+    Request               query;
+    Request               hit;
+    BackInval             back;
+    longint               start;
+    int                   neighbour;
+    int                   spill;
+    int                   set;
+    int                   waited;
+    bit                   holding;
+
+    spill     = (home + SLICES_PER_ROW) % SLICES;
+    neighbour = SLICES_PER_ROW * (home / SLICES_PER_ROW) + (home + 1) % SLICES_PER_ROW;
+    no_disables(disables);
+    disables[home]      = 10'h03e;
+    disables[neighbour] = 10'h03e;
+    disables[spill]     = 10'h200;
+    configure_after_core_reset(disables, 1'b0);
+
+    waited = 0;
+    for (int offset = 1; offset <= 3; offset++) begin
+      set    = fresh_set();
+      list   = lines_of_set(set, home, spill, 2);
+      victim = find_line(set, neighbour, spill);
+      reader = find_line(set, neighbour, -1);
+      while (spill_slice(reader) == spill || spill_slice(reader) == home)
+        reader = find_line(set, neighbour, -1);
+
+      // list[0] goes to the spill way, list[1] stays at home
+      read_in(list[0], 0, any_free_core(list[0]));
+      read_in(list[1], 1, any_free_core(list[1]));
+      read_in(victim, 2, any_free_core(victim));
+      wait_quiet();
+
+      completion_held[list[0]] = 1'b1;
+      start = cycle + 2;
+      void'(push(2, OPCODE_READ_SHARED, any_free_core(reader), reader, start));
+      query = push(3, OPCODE_QUERY, any_idle_core(list[0]), list[0], start + offset);
+      wait_back_inval(list[0], start, 200, "returned_slice_idle", back);
+      tick(20);
+
+      // Home hits spaced 8 to 13 cycles apart while the query waits
+      holding = !query.issued.responded;
+      if (holding) begin
+        waited++;
+        start = cycle + 2;
+        for (int i = 0; i < 6; i++) begin
+          start = start + 8 + i;
+          hit   = push(i % PORTS, OPCODE_QUERY, any_idle_core(list[1]), list[1], start);
+          wait_answer(hit);
+          if (hit.issued.result != RESULT_HIT_HOME || hit.issued.latency() > 8)
+            fail($sformatf("returned_slice_idle: %s gave result %0d after %0d cycles while %s waits for a held line, expected a home hit in 8",
+                           hit.issued.describe(), hit.issued.result, hit.issued.latency(),
+                           query.issued.describe()));
+        end
+        if (query.issued.responded)
+          fail($sformatf("returned_slice_idle: %s answered before the completion of its line",
+                         query.issued.describe()));
+      end
+
+      completion_held.delete(list[0]);
+      if (holding)
+        expect_result(query, RESULT_MISS, STATE_INVALID, '0, "returned_slice_idle");
+      wait_quiet();
+    end
+    if (waited == 0)
+      fail("returned_slice_idle: no query waited for its held line");
+    case_pass($sformatf("returned_slice_idle_%0d", home));
+  endtask
+
   task run_spill();
     line_list_t           list;
     line_list_t           again;
@@ -1015,6 +1173,8 @@
     case_mc_release_placeholder(second_home, second_spill);
     case_returned_beside_held(0);
     case_returned_beside_held(1);
+    case_returned_slice_idle(4);
+    case_returned_slice_idle(1);
   endtask
 
   // ==========================================================================
@@ -1419,10 +1579,134 @@
 
     case_mc_retry_two_victims();
     case_near_held_keys();
+    case_copied_hold_keys(0);
+    case_copied_hold_keys(1);
 
     // Half the home sets of every slice at once. Each displacing step moves
     // 32 lines out of a row, more than its hold list takes.
     sweep_lru(0, SWEEP_BATCHES / 2);
+  endtask
+
+  // Key zero while one row's hold list fills from all its spill engines
+  // Every home slice of the other row keeps one usable way, and every spill
+  // slice of this row has none, so each read of a chain displaces the line
+  // before it onto this row's list, through the spill engine of its chain.
+  // The four chains step together, each round in another phase of four
+  // cycles and with the chains moved to other engines, so that every engine
+  // fills places in every bank. Whether a bank's first place or its second
+  // is taken first depends on the offers before the round, hence eight
+  // rounds. No held line has key zero, so lines with that key must be
+  // answered at once from every port, and so must the lines of the last
+  // round, whose completions are in.
+  localparam int COPY_STEPS  = 5;
+  localparam int COPY_ROUNDS = 8;
+
+  // Lines of one set whose hold keys differ, so that none waits for the
+  // completion of another
+  function line_list_t lines_apart(int set, int home, int spill, int count);
+    line_list_t           found;
+    logic [LINE_BITS-1:0] line;
+    bit                   clash;
+    while (found.size() < count) begin
+      line  = find_line(set, home, spill);
+      clash = 1'b0;
+      foreach (found[i])
+        if (found[i][19:0] == line[19:0])
+          clash = 1'b1;
+      if (!clash)
+        found.push_back(line);
+    end
+    return found;
+  endfunction
+
+  task case_copied_hold_keys(int row);
+    logic [9:0]           disables [SLICES];
+    line_list_t           chains [SLICES_PER_ROW];
+    line_list_t           released;
+    logic [LINE_BITS-1:0] line;
+    logic [31:0]          upper;
+    Request               reads[$];
+    Request               queries[$];
+    BackInval             back;
+    longint               start;
+    int                   home;
+    int                   spill;
+    int                   phase;
+
+    no_disables(disables);
+    for (int chain = 0; chain < SLICES_PER_ROW; chain++) begin
+      disables[SLICES_PER_ROW * (ROWS - 1 - row) + chain] = 10'h03e;
+      disables[SLICES_PER_ROW * row + chain]              = SPILL_ALL;
+    end
+    configure_after_core_reset(disables, 1'b0);
+
+    for (int round = 0; round < COPY_ROUNDS; round++) begin
+      phase = round % 4;
+      for (int chain = 0; chain < SLICES_PER_ROW; chain++) begin
+        home  = SLICES_PER_ROW * (ROWS - 1 - row) + chain;
+        spill = SLICES_PER_ROW * row + (chain + round) % SLICES_PER_ROW;
+        chains[chain] = lines_apart(fresh_set(), home, spill, COPY_STEPS + 1);
+        foreach (chains[chain][i])
+          completion_held[chains[chain][i]] = 1'b1;
+      end
+
+      // Chains step together, reads sent in one phase of four cycles
+      for (int step = 0; step <= COPY_STEPS; step++) begin
+        start = cycle + 2;
+        start = start + (phase - start % 4 + 4) % 4;
+        reads.delete();
+        for (int chain = 0; chain < SLICES_PER_ROW; chain++)
+          reads.push_back(push(chain, OPCODE_READ_SHARED, any_free_core(chains[chain][step]),
+                               chains[chain][step], start));
+        foreach (reads[i])
+          wait_answer(reads[i], 400);
+        if (step > 0)
+          for (int chain = 0; chain < SLICES_PER_ROW; chain++)
+            wait_back_inval(chains[chain][step - 1], 0, 400, "copied_hold_keys", back);
+      end
+
+      // Key zero from every port, homed in either row
+      queries.delete();
+      for (int port = 0; port < PORTS; port++)
+        for (int target = 0; target < ROWS; target++) begin
+          for (int attempt = 0; attempt < 100000; attempt++) begin
+            upper = rand32();
+            line  = {upper[LINE_BITS-21:0], 20'h00000};
+            if (home_slice(line) / SLICES_PER_ROW == target)
+              break;
+          end
+          queries.push_back(push(port, OPCODE_QUERY, any_idle_core(line), line));
+        end
+
+      // Lines of the last round, completed, from the ports of their home row
+      foreach (released[i])
+        queries.push_back(push(2 * (ROWS - 1 - row) + i % 2, OPCODE_QUERY,
+                               any_idle_core(released[i]), released[i]));
+
+      start = cycle;
+      foreach (queries[i]) begin
+        while (queries[i].issued == null || !queries[i].issued.responded) begin
+          if (cycle - start > 300)
+            fail($sformatf("copied_hold_keys: query of line 0x%08h not answered in 300 cycles while row %0d holds %0d other lines",
+                           queries[i].line, row, SLICES_PER_ROW * COPY_STEPS));
+          tick(1);
+        end
+        if (queries[i].issued.result != RESULT_MISS || queries[i].issued.latency() > 60)
+          fail($sformatf("copied_hold_keys: %s gave result %0d after %0d cycles, expected a prompt miss",
+                         queries[i].issued.describe(), queries[i].issued.result,
+                         queries[i].issued.latency()));
+      end
+
+      released.delete();
+      for (int chain = 0; chain < SLICES_PER_ROW; chain++) begin
+        foreach (chains[chain][i])
+          completion_held.delete(chains[chain][i]);
+        for (int step = 0; step < COPY_STEPS; step++)
+          released.push_back(chains[chain][step]);
+      end
+      wait_quiet();
+    end
+    case_pass($sformatf("copied_hold_keys_row%0d", row));
   endtask
 
   // Probes of lines one key bit away from held lines

@@ -28,7 +28,7 @@ runs=(workload latency ordering spill errors disables table_full credits ring
 
 build=${BUILD_DIR:-build/bench}
 period_ns=1.176
-seed=${SEED:-1}
+seed=${SEED:-}
 extra_options=${VERILATOR_OPTIONS:-}
 
 # ----------------------------------------------------------------------------
@@ -39,7 +39,7 @@ if [[ "${1:-}" == "--no-build" ]]; then
   shift
 else
   mkdir -p "$build"
-  verilator --binary --timing -Wno-fatal -j 4 --top-module kdir_tb \
+  verilator --binary --timing --assert -Wno-fatal -j 4 --top-module kdir_tb \
     --x-assign unique --x-initial unique $extra_options \
     -I"$bench_include" -Mdir "$build/obj" -o ../kdir_tb \
     "${rtl_packages[@]}" "${rtl_modules[@]}" "${model_files[@]}" "${bench_files[@]}" \
@@ -55,12 +55,21 @@ if [[ $# -gt 0 ]]; then
 else
   selected=("${runs[@]}")
 fi
+
+# SEED reseeds both the stimulus and Verilator's start values. Left unset,
+# the runs keep the stimulus of sign-off, which passes no +seed.
+if [[ -n "$seed" ]]; then
+  seed_options=(+verilator+seed+"$seed" +seed="$seed")
+else
+  seed_options=(+verilator+seed+1)
+fi
+
 status=0
 total_start=$(date +%s.%N)
 for run in "${selected[@]}"; do
   start=$(date +%s.%N)
   set +e
-  "$build/kdir_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" \
+  "$build/kdir_tb" +verilator+rand+reset+2 "${seed_options[@]}" \
     +test="$run" +period_ns="$period_ns" > "$build/$run.log" 2>&1
   set -e
   end=$(date +%s.%N)
