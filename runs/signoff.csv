@@ -1,6 +1,6 @@
 name,figure,value
 kdir_slice,bench_hit_latency_cycles,7
-kdir_slice,bench_lookups_per_kcycle,2227
+kdir_slice,bench_lookups_per_kcycle,2483
 kdir_slice,bench_spill_latency_cycles,12
 kdir_slice,cell_area_um2,4095.04
 kdir_slice,core_area_um2,18065.2
@@ -10,7 +10,7 @@ kdir_slice,exceptions,12
 kdir_slice,hold_slack_ns,0.005043
 kdir_slice,max_delays_ns,1.176
 kdir_slice,period_ns,1.176
-kdir_slice,power_mw,31.354
+kdir_slice,power_mw,31.5881
 kdir_slice,setup_slack_ns,0.008359
 kdir_slice,synth_cells,27460
 kdir_slice,timed_endpoints,17192
