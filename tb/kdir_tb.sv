@@ -66,8 +66,10 @@ module kdir_tb;
     $asserton;
   end
 
-  // Inputs change a fixed delay after their clock edge, so every input is
-  // sampled one full cycle after the bench decided it.
+  // Inputs change on the falling edge of their clock, so every input is
+  // sampled one full cycle after the bench decided it. The falling edge is
+  // evaluated anyway, where a drive time of its own would add an
+  // evaluation to every cycle.
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       bus.req_valid[p]  = 1'b0;
@@ -100,8 +102,7 @@ module kdir_tb;
     bench.run();
   end
 
-  always @(posedge bus.clk) begin
-    #(DRIVE_DELAY_NS);
+  always @(negedge bus.clk) begin
     for (int p = 0; p < PORTS; p++) begin
       bus.req_valid[p]  = bench.next_req_valid[p];
       bus.req_flit[p]   = bench.next_req_flit[p];
@@ -109,8 +110,7 @@ module kdir_tb;
     end
   end
 
-  always @(posedge bus.ring_clk) begin
-    #(RING_DRIVE_DELAY_NS);
+  always @(negedge bus.ring_clk) begin
     bus.ring_in_valid = bench.next_ring_valid;
     bus.ring_in_flit  = bench.next_ring_flit;
   end

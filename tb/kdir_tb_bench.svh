@@ -62,9 +62,11 @@
       $display("CASE %s PASS", name);
   endfunction
 
+  // A wait ends on the falling edge after its last rising edge, once the
+  // stop model has taken that edge, and so adds no evaluation of its own.
   task tick(int count);
     repeat (count) @(posedge vif.clk);
-    #0.01;
+    @(negedge vif.clk);
   endtask
 
   task ring_tick(int count);
@@ -239,6 +241,7 @@
 
   // Statistics
   longint       last_progress;
+  longint       mesh_busy_ring_cycle;
   longint       result_count         [8];
   longint       back_inval_count;
   int           rule3_waits;
@@ -1038,6 +1041,10 @@
     judge = !rst_n_value && cycle >= core_fall_cycle + CORE_GRACE;
     junk  = judge && junk_during_reset && ($realtime + 4.0 * period_ns < core_rise_planned_ns);
 
+    // Core-domain events happen in reset or while lookups and credits move
+    if (!rst_n_value || open_lookups != 0 || last_progress >= cycle - 1)
+      mesh_busy_ring_cycle = ring_cycle;
+
     for (int p = 0; p < PORTS; p++) begin
       next_req_valid[p]  = 1'b0;
       next_req_flit[p]   = junk_request();
@@ -1112,6 +1119,7 @@
   RingOp        ring_queue  [$];
   RingOp        ring_flight [$];
   RingOp        ring_forced;
+  longint       last_write_due;
   longint       ring_fall_cycle;
   longint       ring_rise_cycle;
   longint       ring_edges_since_rise;
@@ -1196,6 +1204,7 @@
       $display("ring %0d: launch %h, due %0d", ring_cycle, op.flit, op.due_edge);
     if (op.flit[RING_WRITE_BIT]) begin
       ring_model_write(node, register, op.flit[31:0]);
+      last_write_due = op.due_edge;
     end else begin
       case (op.check_mode)
         0: begin
@@ -1344,8 +1353,25 @@
   task ring_settle();
     while (ring_queue.size() > 0 || ring_flight.size() > 0)
       ring_tick(1);
-    ring_tick(10);
+    while (ring_cycle < last_write_due + WRITE_SETTLE)
+      ring_tick(1);
     core_takes_ring_config();
+  endtask
+
+  // A read of a core-domain value reflects the events at least 16 ring cycles
+  // before its flit. The wait ends SNAPSHOT_AGE cycles after the last mesh
+  // activity, or after the call while the mesh is still busy.
+  task wait_snapshot_age();
+    longint start;
+    start = ring_cycle;
+    while (ring_cycle < start + SNAPSHOT_AGE &&
+           ring_cycle < mesh_busy_ring_cycle + SNAPSHOT_AGE)
+      ring_tick(1);
+  endtask
+
+  task ring_wait_all(RingOp ops[$]);
+    foreach (ops[i])
+      ring_wait(ops[i]);
   endtask
 
   // ==========================================================================
@@ -1561,6 +1587,8 @@
     next_ring_valid       = 1'b0;
     next_ring_flit        = '0;
     ring_forced           = null;
+    last_write_due        = 0;
+    mesh_busy_ring_cycle  = 0;
     ring_fall_cycle       = 0;
     ring_edges_since_rise = 0;
     cycle                 = 0;

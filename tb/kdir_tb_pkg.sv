@@ -20,8 +20,6 @@ package kdir_tb_pkg;
   localparam real    RING_PERIOD_NS      = 10.0;
   localparam real    CORE_RESET_NS       = 80.01;
   localparam real    RING_RESET_NS       = 40.01;
-  localparam real    DRIVE_DELAY_NS      = 0.1;
-  localparam real    RING_DRIVE_DELAY_NS = 1.0;
   localparam int     PRIMARY             = 6;
 
   // Edges after a reset falls before its outputs are judged low
@@ -34,6 +32,11 @@ package kdir_tb_pkg;
   localparam int     RING_LATENCY        = 10;
   localparam int     HANG_CYCLES         = 6000;
   localparam int     TRANSACTIONS        = 1024;
+
+  // Ring cycles from the last mesh activity to a snapshot read (16 required),
+  // and from a write leaving the ring to its use in the core (8 required)
+  localparam int     SNAPSHOT_AGE        = 20;
+  localparam int     WRITE_SETTLE        = 10;
 
   localparam logic [9:0]  DISABLE_BITS   = 10'h33f;
   localparam logic [9:0]  PRIMARY_ALL    = 10'h03f;

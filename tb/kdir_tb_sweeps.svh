@@ -12,6 +12,10 @@
   localparam int SWEEP_LINES    = PRIMARY + 4;
   localparam int ECC_POSITIONS  = 64;
 
+  function bit answered(Request request);
+    return request.issued != null && request.issued.responded;
+  endfunction
+
   // Answers every request of a step before the next step starts
   task answer_all(Request requests[$]);
     foreach (requests[i])
@@ -52,11 +56,16 @@
     Request               reads     [SLICES][SWEEP_SETS][SWEEP_LINES];
     logic [LINE_BITS-1:0] last_home  [SLICES][SWEEP_SETS];
     logic [LINE_BITS-1:0] last_spill [SLICES][SWEEP_SETS];
+    int                   sent       [SLICES][SWEEP_SETS];
     Request               step[$];
     BackInval             back;
+    longint               start;
     int                   offset;
     int                   way;
     int                   set;
+    int                   limit;
+    int                   index;
+    int                   open_sets;
 
     offset = 1 + rand_below(SLICES - 1);
     no_disables(disables);
@@ -78,21 +87,38 @@
             displaced[h][k][i] = '0;
         end
 
-      // Fill the ways in order, then four reads that each displace one entry
-      for (int i = 0; i < SWEEP_LINES; i++) begin
-        step.delete();
+      // Fill the ways in order, then four reads that each displace one
+      // entry. Each set sends its next read once the one before is
+      // answered, so the reads of different sets overlap while every set
+      // sees its own reads in order.
+      for (int h = 0; h < SLICES; h++)
+        for (int k = 0; k < SWEEP_SETS; k++)
+          sent[h][k] = 0;
+      limit = (batch > first_batch) ? SWEEP_LINES - 1 : SWEEP_LINES;
+      start = cycle;
+      forever begin
+        open_sets = 0;
         for (int h = 0; h < SLICES; h++)
           for (int k = 0; k < SWEEP_SETS; k++) begin
-            reads[h][k][i] = push((h + k) % PORTS, OPCODE_READ_SHARED,
-                                  any_free_core(lines[h][k][i]), lines[h][k][i]);
-            step.push_back(reads[h][k][i]);
+            index = sent[h][k];
+            if (index > 0 && !answered(reads[h][k][index - 1])) begin
+              open_sets++;
+            end else if (index < limit) begin
+              reads[h][k][index] = push((h + k) % PORTS, OPCODE_READ_SHARED,
+                                        any_free_core(lines[h][k][index]), lines[h][k][index]);
+              sent[h][k]++;
+              open_sets++;
+            end
           end
-        answer_all(step);
+        if (open_sets == 0 && limit == SWEEP_LINES)
+          break;
+        if (cycle - start > 40000)
+          fail($sformatf("lru sweep: reads of batch %0d not answered", batch));
 
         // Before the last read, a hit in the set one below, which shares the
         // pseudo-LRU group of both arrays and leaves its spill way 1 newer,
         // so a tested set must hold its bits while its neighbours are written
-        if (i == SWEEP_LINES - 2 && batch > first_batch) begin
+        if (open_sets == 0) begin
           wait_quiet();
           step.delete();
           for (int h = 0; h < SLICES; h++)
@@ -101,9 +127,14 @@
               step.push_back(sweep_query((h + k + 2) % PORTS, last_spill[h][k]));
             end
           answer_all(step);
+          limit = SWEEP_LINES;
+        end else begin
+          tick(1);
         end
+      end
 
-        // Expected home victim and spill placement
+      // Expected home victim and spill placement
+      for (int i = 0; i < SWEEP_LINES; i++) begin
         for (int h = 0; h < SLICES; h++)
           for (int k = 0; k < SWEEP_SETS; k++) begin
             if (i < PRIMARY) begin
@@ -322,10 +353,7 @@
         ring_inject_control[s] = '0;
     end
     wait_quiet();
-    for (int s = 0; s < SLICES; s++) begin
-      injection_used(s);
-      check_counters(s);
-    end
+    check_slices('1);
     case_pass("ecc_sweep");
   endtask
 
@@ -350,21 +378,22 @@
         inject_control_known[s] = 1'b0;
   endtask
 
-  // Arm bits read back clear, then both counters of every slice
-  task check_all_slices();
+  // Arm bits read back clear, then both counters of the chosen slices
+  task check_slices(bit [SLICES-1:0] chosen);
     RingOp ops[$];
-    ring_tick(20);
-    for (int s = 0; s < SLICES; s++) begin
-      ops.push_back(ring_post(1'b0, node_of_slice(s), 6, rand32(), 1, '0));
-      ops.push_back(ring_post(1'b0, node_of_slice(s), 1, rand32(), 1, expected_corrected[s]));
-      ops.push_back(ring_post(1'b0, node_of_slice(s), 2, rand32(), 1, expected_fatal[s]));
-    end
-    foreach (ops[i])
-      ring_wait(ops[i]);
-    for (int s = 0; s < SLICES; s++) begin
-      ring_inject_control[s]  = '0;
-      inject_control_known[s] = 1'b1;
-    end
+    wait_snapshot_age();
+    for (int s = 0; s < SLICES; s++)
+      if (chosen[s]) begin
+        ops.push_back(ring_post(1'b0, node_of_slice(s), 6, rand32(), 1, '0));
+        ops.push_back(ring_post(1'b0, node_of_slice(s), 1, rand32(), 1, expected_corrected[s]));
+        ops.push_back(ring_post(1'b0, node_of_slice(s), 2, rand32(), 1, expected_fatal[s]));
+      end
+    ring_wait_all(ops);
+    for (int s = 0; s < SLICES; s++)
+      if (chosen[s]) begin
+        ring_inject_control[s]  = '0;
+        inject_control_known[s] = 1'b1;
+      end
   endtask
 
   // ==========================================================================
@@ -432,7 +461,7 @@
       expected_fatal[s]++;
     end
     wait_quiet();
-    check_all_slices();
+    check_slices('1);
     for (int s = 0; s < SLICES; s++)
       ops.push_back(ring_post(1'b0, node_of_slice(s), 3, rand32(), 1,
                               32'h8000_1000 | (32'(way) << 8) | 32'(set[7:0])));
@@ -529,6 +558,6 @@
             expected_corrected[s]++;
         wait_quiet();
       end
-    check_all_slices();
+    check_slices('1);
     case_pass("corrected_place_sweep");
   endtask

@@ -150,14 +150,17 @@
   endtask
 
   // Masks and way disables read back against the model
-  task check_ring_config();
-    RingOp ops[$];
+  function void post_ring_config(ref RingOp ops[$]);
     for (int r = 0; r < 6; r++)
       ops.push_back(ring_post(1'b0, 0, r, rand32(), 0, '0));
     for (int n = 1; n <= SLICES; n++)
       ops.push_back(ring_post(1'b0, n, 0, rand32(), 0, '0));
-    foreach (ops[i])
-      ring_wait(ops[i]);
+  endfunction
+
+  task check_ring_config();
+    RingOp ops[$];
+    post_ring_config(ops);
+    ring_wait_all(ops);
   endtask
 
   // Every defined register of every node at its reset value
@@ -173,33 +176,51 @@
       ring_wait(ops[i]);
   endtask
 
-  // Counters reflect events at least 16 ring cycles old
   task check_counters(int slice);
-    logic [31:0] data;
-    ring_tick(20);
-    ring_read(node_of_slice(slice), 1, 1, expected_corrected[slice], data);
-    ring_read(node_of_slice(slice), 2, 1, expected_fatal[slice], data);
+    RingOp ops[$];
+    wait_snapshot_age();
+    ops.push_back(ring_post(1'b0, node_of_slice(slice), 1, rand32(), 1, expected_corrected[slice]));
+    ops.push_back(ring_post(1'b0, node_of_slice(slice), 2, rand32(), 1, expected_fatal[slice]));
+    ring_wait_all(ops);
   endtask
 
+  function RingOp post_status(bit fatal);
+    return ring_post(1'b0, 0, 6, rand32(), 1, {30'd0, fatal, 1'b1});
+  endfunction
+
   task check_status(bit fatal);
-    logic [31:0] data;
-    ring_tick(20);
-    ring_read(0, 6, 1, {30'd0, fatal, 1'b1}, data);
+    RingOp op;
+    wait_snapshot_age();
+    op = post_status(fatal);
+    ring_wait(op);
   endtask
 
   // A read of a line homed in the slice must be refused exactly when its primary ways are off
-  task check_core_disable(int slice);
-    Request               request;
+  function Request core_disable_probe(int slice);
     logic [LINE_BITS-1:0] line;
-    line    = find_line(rand_below(256), slice, -1);
-    request = push(rand_below(PORTS), OPCODE_READ_SHARED, any_free_core(line), line);
-    wait_answer(request);
+    line = find_line(rand_below(256), slice, -1);
+    return push(rand_below(PORTS), OPCODE_READ_SHARED, any_free_core(line), line);
+  endfunction
+
+  task check_core_disable(int slice);
+    wait_answer(core_disable_probe(slice));
   endtask
 
   // Configuration reached the core: masks steer homes, disables refuse reads
   task check_core_config();
+    Request requests[$];
     for (int s = 0; s < SLICES; s++)
-      check_core_disable(s);
+      requests.push_back(core_disable_probe(s));
+    foreach (requests[i])
+      wait_answer(requests[i]);
+  endtask
+
+  // Both sides of the configuration, the ring reads beside the lookups
+  task check_both_configs();
+    RingOp ops[$];
+    post_ring_config(ops);
+    check_core_config();
+    ring_wait_all(ops);
   endtask
 
   task arm_injection(int slice, bit spill_engine, logic [63:0] mask);
@@ -218,7 +239,7 @@
 
   task injection_used(int slice);
     logic [31:0] data;
-    ring_tick(20);
+    wait_snapshot_age();
     ring_read(node_of_slice(slice), 6, 1, '0, data);
     ring_inject_control[slice]  = '0;
     inject_control_known[slice] = 1'b1;
@@ -232,15 +253,19 @@
                      corrected, fatal));
   endtask
 
+  // The read-back follows the writes through the ring while they cross to
+  // the core, so it costs no ring time of its own.
   task configure_after_core_reset(logic [9:0] disables[SLICES], bit random_masks);
+    RingOp ops[$];
     core_reset_pulse(CORE_RESET_NS, 1'b0);
     wait_credits();
     if (random_masks)
       write_masks_random();
     for (int s = 0; s < SLICES; s++)
       write_disable(s, disables[s]);
+    post_ring_config(ops);
     ring_settle();
-    check_ring_config();
+    ring_wait_all(ops);
   endtask
 
   function void no_disables(output logic [9:0] disables[SLICES]);
@@ -422,6 +447,11 @@
     endcase
   endfunction
 
+  // Cycles from an answer, or from a quiet block, to the next timed lookup.
+  // A read's fill follows its answer and writes in the cycle after it is
+  // presented, so every engine is idle a few cycles after the answer.
+  localparam int IDLE_GAP = 8;
+
   // One lookup on an idle slice, a gap after an earlier access to that slice
   task timed_pair(logic [LINE_BITS-1:0] earlier_line, logic [LINE_BITS-1:0] line,
                             int gap, bit read, int port);
@@ -445,7 +475,7 @@
     latency_sample(earlier);
     latency_sample(probe);
     wait_quiet();
-    tick(30);
+    tick(IDLE_GAP);
   endtask
 
   // Two home hits of one idle slice sampled in the same cycle on two ports.
@@ -580,12 +610,12 @@
       request = push(slice % PORTS, OPCODE_READ_SHARED, any_free_core(hit_line), hit_line);
       wait_answer(request);
       latency_sample(request);
-      tick(30);
+      tick(IDLE_GAP);
       request = push(slice % PORTS, OPCODE_READ_OWN, any_free_core(earlier_line), earlier_line);
       wait_answer(request);
       latency_sample(request);
       wait_quiet();
-      tick(30);
+      tick(IDLE_GAP);
 
       // Home hits and absent-line probes in both phases of the slot
       foreach (gaps[g]) begin
@@ -603,7 +633,7 @@
       filled = lines_of_set(fresh_set(), slice, -1, PRIMARY + 1);
       foreach (filled[i]) begin
         read_in(filled[i], i % PORTS, any_free_core(filled[i]));
-        tick(30);
+        tick(IDLE_GAP);
       end
       wait_quiet();
       spill_before = spill_hit_count;
@@ -1214,8 +1244,7 @@
       expected_corrected[slice]++;
       expect_flags(push(i % PORTS, OPCODE_QUERY, 3, line), 1'b0, 1'b0, "home corrected write-back");
       wait_quiet();
-      injection_used(slice);
-      check_counters(slice);
+      check_slices(SLICES'(1) << slice);
     end
 
     // Single-bit error in an insert of the spill engine
@@ -1257,8 +1286,7 @@
                      flagged, spill_hits));
     expected_corrected[spill]++;
     wait_quiet();
-    injection_used(spill);
-    check_counters(spill);
+    check_slices(SLICES'(1) << spill);
     check_counters(home);
 
     // Double-bit error at home
@@ -1281,8 +1309,7 @@
       fail("m2: the lookup that found an uncorrectable entry did not miss");
     expected_fatal[fatal_slice]++;
     wait_quiet();
-    injection_used(fatal_slice);
-    check_counters(fatal_slice);
+    check_slices(SLICES'(1) << fatal_slice);
     ring_read(node_of_slice(fatal_slice), 3, 2, '0, first_fatal);
     if (!first_fatal[31] || first_fatal[12] || first_fatal[11:8] >= PRIMARY || first_fatal[7:0] != set[7:0])
       fail($sformatf("m2: FIRST_FATAL 0x%08h, expected valid, home engine, a primary way, set %0d",
@@ -1327,8 +1354,7 @@
     expect_flags(request, 1'b0, 1'b1, "spill double-bit read");
     expected_fatal[spill]++;
     wait_quiet();
-    injection_used(spill);
-    check_counters(spill);
+    check_slices(SLICES'(1) << spill);
     ring_read(node_of_slice(spill), 3, 2, '0, data);
     if (!data[31] || !data[12] || data[7:0] != set[7:0])
       fail($sformatf("spill double-bit: FIRST_FATAL 0x%08h, expected valid, spill engine, set %0d",
@@ -1400,7 +1426,7 @@
                                 s, 8 + (s + round) % PORTS));
       wait_quiet();
     end
-    check_all_slices();
+    check_slices('1);
     case_pass("placeholder_fill");
   endtask
 
@@ -2032,7 +2058,6 @@
             void'(ring_post(1'b1, node, r, patterns[k] ^ (node * 32'h0101_0101) ^ r, 0, '0));
             void'(ring_post(1'b0, node, r, rand32(), 0, '0));
           end
-      ring_drain();
     end
 
     // Writes to read-only and undefined registers are ignored
@@ -2058,7 +2083,6 @@
       void'(ring_post(1'b1, node, rand_below(128), rand32(), 0, '0));
       void'(ring_post(1'b0, node, rand_below(128), rand32(), 0, '0));
     end
-    ring_drain();
 
     // Disarm injection, then masks and disables that the core must use
     for (int s = 0; s < SLICES; s++)
@@ -2067,8 +2091,7 @@
     for (int s = 0; s < SLICES; s++)
       write_disable(s, s == 6 ? PRIMARY_ALL : 10'h000);
     ring_settle();
-    check_ring_config();
-    check_core_config();
+    check_both_configs();
     use_pool(random_pool(24));
     traffic_random(50, 20, 20, 30);
     tick(1500);
@@ -2100,8 +2123,7 @@
     if (last.lost)
       fail("m5: flit at the fourth ring edge after reset did not leave the ring");
     ring_tick(20);
-    check_ring_config();
-    check_core_config();
+    check_both_configs();
     wait_quiet();
     case_pass("m5_first_flit");
   endtask
@@ -2125,6 +2147,7 @@
     logic [9:0]           disables [SLICES];
     Request               firsts [PORTS];
     RingOp                op;
+    RingOp                ops[$];
     logic [LINE_BITS-1:0] line;
     logic [31:0]          data;
     logic [9:0]           toggled;
@@ -2166,14 +2189,15 @@
             fail($sformatf("r6: port %0d returned %0d credits for %0d lookups after reset",
                            p, credits_returned[p], lookups_sent[p]));
       end
-      check_ring_config();
-      check_core_config();
+      check_both_configs();
     end
     traffic_stop();
     wait_quiet();
     case_pass("r6_credits");
 
-    // Core reset placed across the crossing of a way-disable write
+    // Core reset placed across the crossing of a way-disable write. A core
+    // reset leaves the ring side alone, so its read-back runs during the
+    // memory clear, and a reload that disturbed it shows in the next step.
     target = 4;
     for (int step = 0; step < 28; step++) begin
       toggled = (step % 2 == 0) ? PRIMARY_ALL : 10'h000;
@@ -2182,12 +2206,14 @@
         #(0.5);
       #(real'(step) * 5.9 + 0.3);
       core_reset_pulse(CORE_RESET_NS, 1'b1);
+      post_ring_config(ops);
       wait_credits();
       ring_settle();
       check_core_disable(target);
-      check_ring_config();
       wait_quiet();
     end
+    ring_wait_all(ops);
+    check_ring_config();
     case_pass("r7_config_reload");
 
     // Counters read during a core reset return the last completed snapshot
@@ -2199,8 +2225,7 @@
     read_in(line, 0, 3);
     expected_corrected[2]++;
     wait_quiet();
-    injection_used(2);
-    check_counters(2);
+    check_slices(SLICES'(1) << 2);
     counted = expected_corrected[2];
     fork
       core_reset_pulse(300.0, 1'b0);
@@ -2274,6 +2299,7 @@
     logic [LINE_BITS-1:0] line;
     RingOp                op;
     RingOp                first;
+    RingOp                check;
     logic [31:0]          data;
     logic [9:0]           previous;
     logic [9:0]           toggled;
@@ -2329,9 +2355,11 @@
         #(0.5);
       #(real'(step) * 2.9 + 0.2);
       ring_reset_pulse(RING_RESET_NS);
+
+      // The check is taken at the first edge that accepts a flit
+      check = ring_post(1'b0, node_of_slice(count_slice), 1, rand32(), 1, 32'd3);
       ring_wait(op);
-      ring_tick(2);
-      ring_read(node_of_slice(count_slice), 1, 1, 32'd3, data);
+      ring_wait(check);
     end
     case_pass("m3_snapshot_each_cycle");
 
@@ -2347,7 +2375,10 @@
         #(0.5);
       #(60.0 + real'(step) * 11.3);
       ring_reset_pulse(RING_RESET_NS);
-      ring_tick(40);
+
+      // The ring side reloads its copy by one four-phase handshake after it
+      // leaves reset, about 10 ring cycles after the rise
+      ring_tick(20);
       ring_read(node_of_slice(target), 0, 2, '0, data);
       if (data[9:0] != previous && data[9:0] != toggled)
         fail($sformatf("WAY_DISABLE reads 0x%03h after ring reset, neither old nor new", data[9:0]));
@@ -2401,7 +2432,7 @@
 
   task run_reset_both();
     RingOp                op;
-    logic [31:0]          data;
+    RingOp                ops[$];
     Request               firsts [PORTS];
     int                   target;
 
@@ -2445,12 +2476,16 @@
         if (credits_returned[p] != REQ_CREDITS + lookups_sent[p])
           fail($sformatf("port %0d returned %0d credits for %0d lookups after both resets",
                          p, credits_returned[p], lookups_sent[p]));
+
+      // Configuration, cleared snapshots and status in one stream
       ring_drain();
-      check_ring_config();
-      ring_read(node_of_slice(step % SLICES), 1, 1, '0, data);
-      ring_read(node_of_slice(step % SLICES), 2, 1, '0, data);
-      ring_read(node_of_slice(step % SLICES), 3, 1, '0, data);
-      check_status(1'b0);
+      ops.delete();
+      post_ring_config(ops);
+      wait_snapshot_age();
+      for (int r = 1; r <= 3; r++)
+        ops.push_back(ring_post(1'b0, node_of_slice(step % SLICES), r, rand32(), 1, '0));
+      ops.push_back(post_status(1'b0));
+      ring_wait_all(ops);
       check_core_disable(target);
       wait_quiet();
     end
