@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--bump-pitch", type=float, default=50.0)
     parser.add_argument("--fences", action="store_true",
                         help="fence each strip module's cells into its strip (hierarchical netlists)")
+    parser.add_argument("--fence-band", type=float, default=2.16,
+                        help="rows along the north and south edges left outside the fences, um")
     args = parser.parse_args()
 
     sizes = fp.read_lef_sizes(args.lef)
@@ -106,12 +108,19 @@ def main():
     slot_lines = "\n".join("  {%s %.3f %.3f %s}" % slot for slot in slots)
     macro_script = MACRO_SCRIPT % {"slots": slot_lines}
     if args.fences:
-        fences = (("u_north", core[0], north_y + slice_height, core[2], core[3]),
-                  ("u_south", core[0], core[1], core[2], south_y))
+        # The bands along the die edges stay outside the fences for the port
+        # buffers and the top's own cells, which global placement keeps out
+        # of every fence.
+        band = fp.snap_up(args.fence_band, 0.27)
+        fences = (("u_north", core[0], north_y + slice_height, core[2], core[3] - band),
+                  ("u_south", core[0], core[1] + band, core[2], south_y))
         fence_lines = "\n".join("  {%s %.3f %.3f %.3f %.3f}" % fence for fence in fences)
         macro_script += FENCE_SCRIPT % {"fences": fence_lines}
     fp.write_if_changed(os.path.join(args.out, "macros.tcl"), macro_script)
-    fp.write_if_changed(os.path.join(args.out, "pins.tcl"), PIN_SCRIPT)
+    # The ring enters and leaves beside the north row, whose slices hold its
+    # first and last nodes.
+    north_strip = "%.3f-%.3f" % (north_y + slice_height, die[3])
+    fp.write_if_changed(os.path.join(args.out, "pins.tcl"), PIN_SCRIPT % {"north_strip": north_strip})
     fp.write_if_changed(os.path.join(args.out, "bumps.csv"),
                         "net,x_um,y_um,layer\n" + "".join("%s,%.3f,%.3f,M9\n" % bump for bump in bumps))
 
@@ -154,12 +163,14 @@ foreach slot $slots {
 """
 
 FENCE_SCRIPT = """
-# Each strip's module is fenced into its strip, so that the placer keeps a
-# row's logic beside its own slices' pins. Cells of the top itself, and the
-# repeaters between the strips, stay outside the fences.
+# Each strip's module is fenced into its strip through a placement group, the
+# only form that global and detailed placement read. The top's own cells join
+# the north fence, beside the ring's entry and its first slice. Port buffers
+# come later and stay in the bands outside the fences.
 set fences {
 %(fences)s
 }
+set home_fence u_north
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -169,10 +180,11 @@ foreach fence $fences {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \\
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
     if {[string match "$name/*" [$inst getName]]} {
-      $region addInst $inst
+      $group addInst $inst
       incr members
     }
   }
@@ -181,6 +193,16 @@ foreach fence $fences {
   }
   puts "macros.tcl: $members cells fenced in $name"
 }
+
+set group [$block findGroup $home_fence]
+set members 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && ![$inst isFixed] && [[$inst getMaster] isCore]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "macros.tcl: $members cells of the top fenced in $home_fence"
 """
 
 PIN_SCRIPT = """\
@@ -190,6 +212,7 @@ PIN_SCRIPT = """\
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
 set half  [expr {$width / 2}]
+set north_strip "%(north_strip)s"
 
 set groups [dict create]
 foreach bterm [$block getBTerms] {
@@ -205,8 +228,8 @@ foreach bterm [$block getBTerms] {
     clk        { set region "top:[expr {$half - 4}]-[expr {$half + 4}]" }
     ring_in_*  -
     ring_clk   -
-    ring_rst_n { set region "left:*" }
-    ring_out_* { set region "right:*" }
+    ring_rst_n { set region "left:$north_strip" }
+    ring_out_* { set region "right:$north_strip" }
     scan_in*   -
     scan_out*  {
       regexp {\\[(\\d+)\\]} $name -> chain

@@ -49,6 +49,13 @@ a stage that was not reached.
                     (cells moved into fences)
    20   kdir        global placement         n/r           n/r              n/r         n/r       n/r    n/a          ``top_fourth.rst``
                     (stopped, fence groups)
+   21   kdir_slice  GDS, sign-off (PASS)     +8.4          0                +5.0        0         0      4,095 um2    ``top_fifth.rst`` (rebuild)
+   22   kdir        global placement         n/r           n/r              n/r         n/r       n/r    n/a          ``top_fifth.rst``
+                    (fence groups, stopped
+                    in detailed placement)
+   23   kdir        detailed placement       -837.0        -2,119,051       +13.7       n/r       n/r    n/a          ``top_fifth.rst``
+                    (fence groups)
+   23   kdir        clock tree, hold only    n/r           n/r              -300.4      n/r       n/r    n/a          ``top_fifth.rst``
    ===  ==========  =======================  ============  ===============  ==========  ========  =====  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -79,7 +86,10 @@ Run 17 placed run 16's netlist again with strips of 112 um and the M7
 capacity of commit 8abd002. Runs 18 to 20 used the top RTL of commit
 99cd8d3 with the flow of commit 8abd002; run 19 started from run 18's
 floorplan, and run 20 from its netlist.
-Runs 1 to 8 used four threads for the slice; runs 9 to 13 used eight at
+Runs 21 to 23 were made on a new machine from a clean checkout. Run 21
+rebuilt the slice RTL of commit 5f35322 with the flow of run 11, and runs 22
+and 23 used the top RTL of commit 99cd8d3 with run 21's views.
+Runs 1 to 8 used four threads for the slice; runs 9 to 23 used eight at
 both levels.
 
 ``top_study.rst`` reads run 10's netlist and placement for the top's size

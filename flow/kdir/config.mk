@@ -57,10 +57,29 @@ export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 export FASTROUTE_TCL       = $(KDIR_FLOW)/kdir/fastroute.tcl
 
+# Global routing reports overflow over the slices in cells where it finds no
+# vertical capacity, although M7 is free there. The first pass takes its
+# routes to detailed routing, which works on the real tracks, and bounds the
+# detailed router's iterations; what is left is counted at sign-off.
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY       = 0.55
+
+# Global placement reads the strip fences as placement groups. Its timing
+# mode puts every buffer that it adds in the top-level region, outside both
+# fences, so it runs on wire length alone. The fences end before detailed
+# placement, which only legalises the cells where global placement left them.
+export GPL_TIMING_DRIVEN   = 0
+
+# The congestion that global placement sees lies over the slices, where only
+# M7 is free, and inflating strip cells cannot relieve it.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+export PRE_DETAIL_PLACE_TCL = $(KDIR_FLOW)/kdir/fence_release.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -27,7 +27,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followp
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.60
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
+# One M7 pair every 21.6 um leaves the buses between the rows 93% of M7's
+# tracks over the slices; the top's drop limit is 2%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 50.0 -offset $bump_offset
 
