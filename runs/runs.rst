@@ -7,8 +7,9 @@ Every run that decided something is listed below, newest last. Timing is
 uncertainty. For a placed stage it is read by ``flow/report_placed.tcl``
 with ideal clocks and placement parasitics; for a routed stage it is the
 sign-off figure, with the built tree and extracted parasitics. Overflow is
-the global router's, DRC the detailed router's final marker count; n/r marks
-a stage that was not reached.
+the global router's (run 23: its total overflow in a probe before the tree,
+since the flow's own route was stopped), DRC the detailed router's final
+marker count; n/r marks a stage that was not reached.
 
 .. table:: Runs
 
@@ -46,7 +47,8 @@ a stage that was not reached.
    18   kdir        detailed placement       -1,049.5      -2,182,212       +12.0       n/r       n/r    n/a          ``top_fourth.rst``
    18   kdir        global route (stopped)   n/r           n/r              +10.0       20,000+   n/r    n/a          ``top_fourth.rst``
    19   kdir        detailed placement       -6,559.4      -19,452,934      +12.0       n/r       n/r    n/a          ``top_fourth.rst``
-                    (cells moved into fences)
+                    (cells moved into
+                    fences)
    20   kdir        global placement         n/r           n/r              n/r         n/r       n/r    n/a          ``top_fourth.rst``
                     (stopped, fence groups)
    21   kdir_slice  GDS, sign-off (PASS)     +8.4          0                +5.0        0         0      4,095 um2    ``top_fifth.rst`` (rebuild)
@@ -56,6 +58,7 @@ a stage that was not reached.
    23   kdir        detailed placement       -837.0        -2,119,051       +13.7       n/r       n/r    n/a          ``top_fifth.rst``
                     (fence groups)
    23   kdir        clock tree, hold only    n/r           n/r              -300.4      n/r       n/r    n/a          ``top_fifth.rst``
+   23   kdir        global route (stopped)   n/r           n/r              -300.4      580,438   n/r    n/a          ``top_fifth.rst``
    ===  ==========  =======================  ============  ===============  ==========  ========  =====  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added

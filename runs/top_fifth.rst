@@ -93,3 +93,111 @@ cells of the south module stood in the north strip. A new miss is the ring
 reset's maximum delay to the south slices (-175.0 ps), since the reset
 synchronisers now stand in the north strip and drive the south row
 unbuffered at placement.
+
+4. Clock tree (run 23)
+======================
+
+The tree stage ran with hold repair alone (``KDIR_HOLD_ONLY``), as in run
+18. Every slice pin came within 25 ps of its target of 590.9 ps (run 18:
+522.4 ps, since the registers' median clock arrived at 851.8 ps). Hold was
+not closed:
+
+::
+
+    scan_hold: 709 scan inputs below 5 ps, 1589 delay cells
+    [INFO RSZ-0046] Found 4413 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 3857 hold buffers.
+        final |       1 |    3857 |            0 |    +0.5% | -300.390 | -28731.283 | u_north/g_output[1].u_output.shadow_q[28]$_DFF_P_/D
+
+Run 18 closed hold at +10.0 ps with 10,694 buffers. The misses start at
+-399.3 ps on shadow registers of the dispatchers and output buffers. Their
+cause was not traced in this run.
+
+5. Global routing (run 23)
+==========================
+
+A global route of run 23's placed database (``global_route
+-congestion_iterations 5 -allow_congestion`` with the flow's layer settings,
+no clock tree) was read before the tree was built. Its overflow is a fifth
+of that of run 22's placement, and M7 is little used, but it is far from
+zero:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2817909       1182684           41.97%             9 /  1 / 23475
+    M3             3623046       2388829           65.93%             1 / 10 / 339584
+    M4             2757827       1224738           44.41%            11 /  1 / 12507
+    M5             2654471       1552105           58.47%             1 /  8 / 118497
+    M6             1712563        710276           41.47%            12 /  1 / 21405
+    M7             2338070        894518           38.26%             1 /  7 / 64970
+    Total         15903886       7953150           50.01%            35 / 28 / 580438
+
+The congestion report, summed by region, puts most of the overflowing cells
+over the slices. Almost all of those have no capacity at all: 8,219 of the
+8,694 vertical cells over the slices and 5,219 of the 5,445 horizontal ones.
+They lie evenly over every slice, not under the M7 straps (their distance
+from a strap pair, modulo the 21.6 um pitch, is spread evenly), so the
+straps are not their cause, and the cause was not found. The register
+ring's flits lead the nets named in them. The horizontal ones crowd within
+40 um of the slices' pin edges.
+
+.. table:: Overflowing cells of the probe, by region
+
+   ====================  =========  ========  =======================
+   Region                Direction  Overflow  Cells (no capacity)
+   ====================  =========  ========  =======================
+   North strip           H          2,432     1,499 (0)
+   North strip           V          144       57 (0)
+   Over the slices       H          8,687     5,445 (5,219)
+   Over the slices       V          15,520    8,694 (8,219)
+   Channel between rows  H          1,180     452 (0)
+   South strip           H          4,459     2,604 (0)
+   South strip           V          180       84 (10)
+   Vertical channels     V          5,488     1,165 (0)
+   ====================  =========  ========  =======================
+
+The flow's own global route of run 23, after the tree, ran with
+``-allow_congestion`` and ten overflow iterations, so that detailed routing,
+which works on the real tracks, could show whether the cells without
+capacity are real. After each ten iterations the router took the
+non-default rule off some clock nets and began ten more:
+
+::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_north\/g_dispatch\[1\].u_dispatch.dispatch_clk
+    [INFO GRT-0102] Start extra iteration 1/10
+
+It was stopped in its fourth round, after 2.5 hours, so detailed routing
+was not started. Its report at the fifth iteration of the first round gives
+the same picture as the probe, with the vertical overflow over the slices
+grown by the tree's nets.
+
+.. table:: Overflowing cells after the tree, fifth iteration, by region
+
+   ====================  =========  ========  =======================
+   Region                Direction  Overflow  Cells (no capacity)
+   ====================  =========  ========  =======================
+   North strip           H          3,794     2,085 (0)
+   North strip           V          118       48 (0)
+   Over the slices       H          6,136     4,547 (4,410)
+   Over the slices       V          22,164    9,362 (9,106)
+   Channel between rows  H          358       160 (0)
+   South strip           H          5,779     3,208 (0)
+   South strip           V          176       74 (20)
+   Vertical channels     V          1,122     516 (0)
+   ====================  =========  ========  =======================
+
+6. Not run
+==========
+
+The top was not routed in detail, so it still has no GDS, extracted timing,
+full sign-off, flat timing, scan shift on its final netlist or IR map. The
+next step is the cells without capacity over the slices: read the router's
+capacity of M7 there cell by cell, try a larger routing cell, and follow one
+ring flit net, since the ring's flits lead the nets named in them. The ring
+crosses between the rows four times (slice 0 to 4, 5 to 1, 2 to 6 and 7 to
+3, 45 wires each); an order that crosses once would take 135 wires off the
+slices. Hold after the tree and the ring reset's maximum delay need the
+tree stage again.
