@@ -4,6 +4,65 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Strip trees balanced
+# ----------------------------------------------------------------------------
+# pre_cts.tcl gave each strip a tree of its own. The strip whose registers
+# see the clock earlier gets delay buffers ahead of its root, until the two
+# strips' median register clocks lie within half a buffer of each other.
+proc kdir_half_median {half} {
+  set arrivals {}
+  foreach pin [get_pins -of [get_cells -hierarchical -filter "ref_name =~ *DF*"] -filter "lib_pin_name == CLK"] {
+    set name [get_full_name $pin]
+    if {![string match u_${half}/* $name]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(KDIR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set delay_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set north [kdir_half_median north]
+  set south [kdir_half_median south]
+  puts [format "post_cts: median register clock north %.1f ps, south %.1f ps" $north $south]
+  set early [expr {$north < $south ? "north" : "south"}]
+  set gap   [expr {abs($north - $south)}]
+  if {$gap < 10.0} {
+    break
+  }
+  # About 20 ps a buffer at the slow corner with one buffer's load
+  set count [expr {max(1, int(round($gap / 20.0)))}]
+  set root  [$block findInst clkbuf_root_$early]
+  lassign [$root getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set input [[$root findITerm A] getNet]
+    set name  clkbuf_delay_${early}_$delay_count
+    set inst  [odb::dbInst_create $block $delay_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_delay_${early}_$delay_count]
+    $net setSigType CLOCK
+    [$root findITerm A] disconnect
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    [$root findITerm A] connect $net
+    incr delay_count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "post_cts: $delay_count delay buffers ahead of the strip roots"
+
+# ----------------------------------------------------------------------------
 # Target arrival at a slice's clock pin
 # ----------------------------------------------------------------------------
 # The slice's own insertion is the middle of the shortest and longest clock
