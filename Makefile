@@ -79,7 +79,7 @@ signoff-slice:
 	$(SIGNOFF) run signoff/kdir_slice.toml -D variant=$(KDIR_VARIANT) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/slice-$(KDIR_VARIANT)
 
 signoff-top:
-	$(SIGNOFF) run signoff/kdir.toml -D variant=$(KDIR_VARIANT) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top-$(KDIR_VARIANT)
+	$(SIGNOFF) run signoff/kdir.toml -D variant=$(KDIR_VARIANT) -D slice_variant=$(KDIR_SLICE_VARIANT) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top-$(KDIR_VARIANT)
 
 # ----------------------------------------------------------------------------
 # Flat timing

@@ -59,6 +59,9 @@ marker count; n/r marks a stage that was not reached.
                     (fence groups)
    23   kdir        clock tree, hold only    n/r           n/r              -300.4      n/r       n/r    n/a          ``top_fifth.rst``
    23   kdir        global route (stopped)   n/r           n/r              -300.4      580,438   n/r    n/a          ``top_fifth.rst``
+   24   kdir        clock tree, hold only    -959.1        -2,899,973       +10.0       n/r       n/r    n/a          ``top_sixth.rst``
+                    (a tree a strip)
+   25   kdir        global route (stopped)   n/r           n/r              n/r         n/r       n/r    n/a          ``top_sixth.rst``
    ===  ==========  =======================  ============  ===============  ==========  ========  =====  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added

@@ -7,9 +7,11 @@ include = "signoff/kdir.limits.toml"
 design  = "designs/kdir.json"
 patience = 4
 
-# The flow variant whose results are judged (KDIR_VARIANT of the flow)
+# The flow variants whose results are judged (KDIR_VARIANT and
+# KDIR_SLICE_VARIANT of the flow)
 [vars]
-variant = "base"
+variant       = "base"
+slice_variant = "base"
 
 [files]
 synth = "build/kdir/results/asap7/kdir/$variant/1_2_yosys.v"
@@ -54,9 +56,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "kdir_slice"
-lef  = "build/kdir_slice/results/asap7/kdir_slice/$variant/kdir_slice.lef"
-gds  = "build/kdir_slice/results/asap7/kdir_slice/$variant/6_final.gds"
-lib  = { slow = "build/kdir_slice/results/asap7/kdir_slice/$variant/kdir_slice_slow.lib", fast = "build/kdir_slice/results/asap7/kdir_slice/$variant/kdir_slice_fast.lib", typical = "build/kdir_slice/results/asap7/kdir_slice/$variant/kdir_slice_typical.lib" }
+lef  = "build/kdir_slice/results/asap7/kdir_slice/$slice_variant/kdir_slice.lef"
+gds  = "build/kdir_slice/results/asap7/kdir_slice/$slice_variant/6_final.gds"
+lib  = { slow = "build/kdir_slice/results/asap7/kdir_slice/$slice_variant/kdir_slice_slow.lib", fast = "build/kdir_slice/results/asap7/kdir_slice/$slice_variant/kdir_slice_fast.lib", typical = "build/kdir_slice/results/asap7/kdir_slice/$slice_variant/kdir_slice_typical.lib" }
 
 [[mode]]
 name = "func"

@@ -57,10 +57,13 @@ export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 export FASTROUTE_TCL       = $(KDIR_FLOW)/kdir/fastroute.tcl
 
-# Global routing reports overflow over the slices in cells where it finds no
-# vertical capacity, although M7 is free there. The first pass takes its
-# routes to detailed routing, which works on the real tracks, and bounds the
-# detailed router's iterations; what is left is counted at sign-off.
+# Global routing sets its own layers and M7 grid over the slices
+# (pre_global_route.tcl) and restores the real grid before detailed routing
+# (post_global_route.tcl). What overflow is left goes to the detailed
+# router, which works on the real tracks, with its iterations bounded; what
+# is left after it is counted at sign-off.
+export PRE_GLOBAL_ROUTE_TCL  = $(KDIR_FLOW)/kdir/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(KDIR_FLOW)/kdir/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 
