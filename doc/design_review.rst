@@ -38,7 +38,8 @@ in ``runs/`` and summarised in the README, not here.
      - serious
      - A read allocates a placeholder in its first home pass, and a fill writes
        the final entry later in one write cycle.
-     - ``workload`` run (``lookups_per_kcycle``), dispatch cycle model
+     - ``workload`` run (``lookups_per_kcycle``), dispatch cycle model,
+       ``placeholder_fill_ways`` (``errors``)
    * - R2
      - With fixed even and odd slots, a lookup whose read fell in a write slot
        of an idle slice waited a cycle, so half of the uncontended home hits

@@ -1367,67 +1367,128 @@
     fatal_spill_way(0);
     fatal_spill_way(1);
     sweep_corrected_places();
-    case_placeholder_fill();
+    case_placeholder_fill_ways();
   endtask
 
-  // Corrected placeholder against its fill
-  // A read's placeholder is written with a single-bit error, and a query of
-  // another line of the set reads it near the read's fill. When the fill
-  // lands between the query's read and its write-back, the corrected
-  // placeholder must not be written back over the filled entry. Each slice
-  // takes every gap around the fill once.
-  task case_placeholder_fill();
-    line_list_t           list;
-    logic [LINE_BITS-1:0] filled  [SLICES];
-    int                   readers [SLICES];
-    Request               queries [SLICES];
-    Request               checks  [SLICES];
-    longint               start;
-    int                   offset;
-    int                   set;
-    int                   gap;
+  // Corrected placeholder against its fill, in every way
+  // A read of line A allocates its placeholder in way k of a fresh set, whose
+  // lower ways hold k lines read in before, and the placeholder is written
+  // with a single-bit error. A later lookup of the set (a read of the line in
+  // way k-1, or a query of an absent line when k is 0) goes out 5 to 14
+  // cycles after A, one gap a round. The one whose compare meets A's fill
+  // must not write the corrected placeholder back over the filled entry.
+  // Slice s takes way s mod 6. Only one gap meets the fill, so the gaps must
+  // span it: in every slice some lookup reads the error and some the fill.
+  localparam int FILL_GAP_FIRST = 5;
+  localparam int FILL_GAPS      = 10;
 
+  task case_placeholder_fill_ways();
+    logic [LINE_BITS-1:0]   filled     [FILL_GAPS][SLICES];
+    logic [LINE_BITS-1:0]   other      [FILL_GAPS][SLICES];
+    int                     readers    [FILL_GAPS][SLICES];
+    logic [SHARER_BITS-1:0] sharers    [FILL_GAPS][SLICES];
+    bit                     saw_error  [SLICES];
+    bit                     saw_filled [SLICES];
+    line_list_t             taken;
+    line_list_t             below;
+    Request                 setup[$];
+    Request                 later [SLICES];
+    Request                 filled_checks[$];
+    Request                 other_checks[$];
+    longint                 start;
+    int                     offset;
+    int                     set;
+    int                     way;
+    int                     core;
+    int                     gap;
+
+    // Lines of every round, the lower ways read in first
     offset = 1 + rand_below(SLICES - 1);
-    for (int round = 0; round < PORTS; round++) begin
+    for (int round = 0; round < FILL_GAPS; round++) begin
       set = fresh_set();
       for (int s = 0; s < SLICES; s++) begin
-        list       = lines_of_set(set, s, s ^ offset, 1);
-        filled[s]  = list[0];
-        list       = new_lines(set, s, -1, 1, list);
-        readers[s] = any_free_core(filled[s]);
-        error_lines[filled[s]] = 1'b1;
-        error_lines[list[0]]   = 1'b1;
-        queries[s] = make_request(OPCODE_QUERY, any_idle_core(list[0]), list[0]);
+        way   = s % PRIMARY;
+        taken = lines_of_set(set, s, s ^ offset, 1);
+        below = new_lines(set, s, -1, (way == 0) ? 1 : way, taken);
+        filled[round][s]  = taken[0];
+        other[round][s]   = below[below.size() - 1];
+        readers[round][s] = any_free_core(filled[round][s]);
+        sharers[round][s] = '0;
+        error_lines[other[round][s]] = 1'b1;
+        for (int i = 0; i < way; i++) begin
+          core = any_free_core(below[i]);
+          sharers[round][s] = core_bit(core);
+          setup.push_back(push((s + i) % PORTS, OPCODE_READ_SHARED, core, below[i]));
+        end
       end
-      arm_slices('1, 1'b0, 64'd1 << 12, round == 0);
+    end
+    answer_all(setup);
+    wait_quiet();
+    foreach (saw_error[s]) begin
+      saw_error[s]  = 1'b0;
+      saw_filled[s] = 1'b0;
+    end
 
-      // Reads on ports s mod 4, queries two ports on, 8 to 11 cycles later
+    // Reads on ports s mod 4, later lookups two ports on
+    for (int round = 0; round < FILL_GAPS; round++) begin
+      gap = FILL_GAP_FIRST + round;
+      arm_slices('1, 1'b0, 64'd1 << 12, round == 0);
       start = cycle + 2;
       for (int s = 0; s < SLICES; s++)
-        void'(push(s % PORTS, OPCODE_READ_SHARED, readers[s], filled[s], start));
+        void'(push(s % PORTS, OPCODE_READ_SHARED, readers[round][s], filled[round][s], start));
       for (int s = 0; s < SLICES; s++) begin
-        gap = 8 + (s + round) % PORTS;
-        queries[s].not_before = start + gap + s / PORTS;
-        pending[(s + 2) % PORTS].push_back(queries[s]);
+        if (s % PRIMARY == 0) begin
+          later[s] = make_request(OPCODE_QUERY, any_idle_core(other[round][s]), other[round][s]);
+        end else begin
+          core = any_free_core(other[round][s]);
+          sharers[round][s] |= core_bit(core);
+          later[s] = make_request(OPCODE_READ_SHARED, core, other[round][s]);
+        end
+        later[s].not_before = start + gap + s / PORTS;
+        pending[(s + 2) % PORTS].push_back(later[s]);
       end
       wait_quiet();
       for (int s = 0; s < SLICES; s++) begin
         ring_inject_control[s] = '0;
-        if (queries[s].issued.corrected)
+        if (later[s].issued.corrected) begin
           expected_corrected[s]++;
+          saw_error[s] = 1'b1;
+        end else begin
+          saw_filled[s] = 1'b1;
+        end
       end
-
-      // Every read's entry survived
-      for (int s = 0; s < SLICES; s++)
-        checks[s] = push((s + 1) % PORTS, OPCODE_QUERY, any_idle_core(filled[s]), filled[s]);
-      for (int s = 0; s < SLICES; s++)
-        expect_result(checks[s], RESULT_HIT_HOME, STATE_SHARED, core_bit(readers[s]),
-                      $sformatf("placeholder fill, slice %0d, query %0d cycles after the read",
-                                s, 8 + (s + round) % PORTS));
-      wait_quiet();
     end
+
+    // Every read's entry and every later read's update survived
+    for (int round = 0; round < FILL_GAPS; round++)
+      for (int s = 0; s < SLICES; s++) begin
+        filled_checks.push_back(push((s + 1) % PORTS, OPCODE_QUERY,
+                                     any_idle_core(filled[round][s]), filled[round][s]));
+        other_checks.push_back(push((s + 3) % PORTS, OPCODE_QUERY,
+                                    any_idle_core(other[round][s]), other[round][s]));
+      end
+    foreach (filled_checks[i]) begin
+      expect_result(filled_checks[i], RESULT_HIT_HOME, STATE_SHARED,
+                    core_bit(readers[i / SLICES][i % SLICES]),
+                    $sformatf("placeholder fill, slice %0d, way %0d, lookup %0d cycles after the read",
+                              i % SLICES, (i % SLICES) % PRIMARY, FILL_GAP_FIRST + i / SLICES));
+      if (sharers[i / SLICES][i % SLICES] == '0)
+        expect_result(other_checks[i], RESULT_MISS, STATE_INVALID, '0,
+                      $sformatf("placeholder fill, slice %0d, absent line", i % SLICES));
+      else
+        expect_result(other_checks[i], RESULT_HIT_HOME, STATE_SHARED,
+                      sharers[i / SLICES][i % SLICES],
+                      $sformatf("placeholder fill, slice %0d, line below the placeholder", i % SLICES));
+      expect_flags(other_checks[i], 1'b0, 1'b0, "placeholder fill, set rewritten");
+    end
+    wait_quiet();
     check_slices('1);
-    case_pass("placeholder_fill");
+    foreach (saw_error[s])
+      if (!saw_error[s] || !saw_filled[s])
+        fail($sformatf("bench: placeholder fill, slice %0d: lookups %0d to %0d cycles after the read all read the %s",
+                       s, FILL_GAP_FIRST, FILL_GAP_FIRST + FILL_GAPS - 1,
+                       saw_error[s] ? "error" : "fill"));
+    case_pass("placeholder_fill_ways");
   endtask
 
   // ==========================================================================
