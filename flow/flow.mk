@@ -88,9 +88,12 @@ TOP_WORK    = $(KDIR_BUILD)/kdir
 # KDIR_SLICE_VARIANT names the slice run whose views the top reads.
 KDIR_SLICE_VARIANT ?= $(KDIR_VARIANT)
 TOP_SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/kdir_slice/$(KDIR_SLICE_VARIANT)
-# Strips at 35% of their area: at 45% global routing overflowed along them
-# (run 16), at 25% the wires between the rows grew longer (run 17).
-KDIR_TOP_FLOORPLAN_ARGS ?= --fences --strip-utilisation 0.35
+# Strips at 28% of their area. At 45% global routing overflowed along them
+# (run 16), and at 25% the wires between the rows grew longer (run 17),
+# while M7 over the slices was still closed to the router. At 35% (runs 18
+# to 34) the strips' middle columns overflowed horizontally and left most
+# of the detailed router's markers there (run 33).
+KDIR_TOP_FLOORPLAN_ARGS ?= --fences --strip-utilisation 0.28
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kdir/$(KDIR_VARIANT)
 TOP_ORFS    = $(KDIR_ORFS) NUM_CORES=$(KDIR_TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/kdir/config.mk $(if $(KDIR_RTL_DIR),KDIR_RTL_DIR=$(KDIR_RTL_DIR)) \
               WORK_HOME=$(TOP_WORK) KDIR_FLOORPLAN_DIR=$(TOP_WORK)/floorplan-$(KDIR_VARIANT) \

@@ -82,7 +82,11 @@ export DETAILED_ROUTE_END_ITERATION = 2
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY       = 0.55
+# At 0.55 global placement packed each strip's cells into its middle 300 um
+# at 56 to 58% and left both ends empty (run 34); the markers of run 33
+# stood in those columns. A target a little above the strips' mean fill
+# spreads the cells over their length.
+export PLACE_DENSITY       = 0.40
 
 # Global placement reads the strip fences as placement groups. Its timing
 # mode puts every buffer that it adds in the top-level region, outside both
