@@ -168,9 +168,13 @@ LAYOUT_REPORT = $(KDIR_PYTHON) scripts/layout_report.py
 
 measure: measure-scan measure-clock measure-layout
 
+# The top runs in Icarus: on run 33's final netlist Verilator gave one chain
+# 394 shifts short, while Icarus shifted all 32 and the database's chain
+# holds every flop (runs/top_eighth.rst).
 measure-scan:
 	$(SCAN_SHIFT) $(MEASURE_ODB) --out $(MEASURE_OUT)/scan_shift/$(MEASURE_LEVEL)-$(KDIR_VARIANT) \
-	  $(if $(filter kdir,$(MEASURE_LEVEL)),--slice-odb $(MEASURE_SLICE_RESULTS)/$(MEASURE_SLICE_STAGE).odb \
+	  $(if $(filter kdir,$(MEASURE_LEVEL)),--simulator icarus --timeout 7200 \
+	  --slice-odb $(MEASURE_SLICE_RESULTS)/$(MEASURE_SLICE_STAGE).odb \
 	  --slice-chains $(MEASURE_SLICE_RESULTS)/scan_chains.json)
 
 # One corner a session, so each corner's arrivals stand alone.

@@ -70,8 +70,77 @@ sdc  = ["flow/kdir_func.sdc"]
 name = "shift"
 sdc  = ["flow/kdir_shift.sdc"]
 
+# ----------------------------------------------------------------------------
+# Clock domain crossings between clk and ring_clk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_fatal", "core_ready", "u_mask_core.core_loaded", "u_mask_core.pull_request", "u_mask_core.push_acknowledge", "u_ring_node.pull_acknowledge", "u_ring_node.push_request", "u_ring_node.ring_loaded"]
+reason = "status and loaded levels and the request and acknowledge levels of the mask push and pull handshakes, each into a two-stage kdir_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync.stage1_q"]
+reason = "the core reset pin is asserted asynchronously and enters its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.u_sync.stage1_q"]
+reason = "the ring reset pin is asserted asynchronously and enters its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.push_masks"]
+to     = ["u_mask_core.home_masks", "u_mask_core.pull_masks"]
+reason = "the ring side holds its masks steady from the push request until the acknowledge, and the core side loads them only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mask_core.home_masks", "u_mask_core.pull_masks"]
+to     = ["u_ring_node.masks_q"]
+reason = "the core side holds its masks steady from the pull request until the acknowledge, and the ring side loads them only on the synchronised request"
+
+# The slices' reset pins serve both of their clocks. Inside the slice the
+# other domain takes each reset only through two-stage synchronisers, which
+# the slice's own crossing check traces; here the pin ends the search.
+[[crossing]]
+scheme = "other"
+from   = ["u_core_reset.reset", "u_ring_reset.reset"]
+to     = ["u_slice*.core_reset", "u_slice*.ring_reset"]
+reason = "each synchronised reset enters the slices as a register output of its own clock; the slice synchronises it into its other clock"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in before placement and stitched after it"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "mesh*_req_flit[53]", "mesh*_req_flit[54]", "mesh*_req_flit[55]",
+  "mesh*_req_flit[56]", "mesh*_req_flit[57]", "mesh*_req_flit[58]",
+  "mesh*_req_flit[59]", "mesh*_req_flit[60]", "mesh*_req_flit[61]",
+  "mesh*_req_flit[62]", "mesh*_req_flit[63]", "mesh*_req_flit[64]",
+  "mesh*_req_flit[65]", "mesh*_req_flit[66]", "mesh*_req_flit[67]",
+  "mesh*_req_flit[68]", "mesh*_req_flit[69]", "mesh*_req_flit[70]",
+  "mesh*_req_flit[71]", "mesh*_req_flit[72]", "mesh*_req_flit[73]",
+  "mesh*_req_flit[74]", "mesh*_req_flit[75]", "mesh*_req_flit[76]",
+  "mesh*_req_flit[77]", "mesh*_req_flit[78]", "mesh*_req_flit[79]"
+]
+reason = "bits 79:53 of a request flit are reserved and ignored (interface specification, section 3.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "mesh*_rsp_flit[91]", "mesh*_rsp_flit[92]", "mesh*_rsp_flit[93]",
+  "mesh*_rsp_flit[94]", "mesh*_rsp_flit[95]", "mesh*_rsp_flit[96]",
+  "mesh*_rsp_flit[97]", "mesh*_rsp_flit[98]", "mesh*_rsp_flit[99]",
+  "mesh*_rsp_flit[100]", "mesh*_rsp_flit[101]", "mesh*_rsp_flit[102]",
+  "mesh*_rsp_flit[103]", "mesh*_rsp_flit[104]", "mesh*_rsp_flit[105]",
+  "mesh*_rsp_flit[106]", "mesh*_rsp_flit[107]", "mesh*_rsp_flit[108]",
+  "mesh*_rsp_flit[109]", "mesh*_rsp_flit[110]", "mesh*_rsp_flit[111]"
+]
+reason = "bits 111:91 of a response flit are reserved and driven to zero (interface specification, section 3.2)"
