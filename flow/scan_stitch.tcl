@@ -379,7 +379,7 @@ if {$design eq "kdir_slice"} {
     foreach slice {0 1 2 3 4 5 6 7} {
       foreach slice_chain $slice_chains {
         set chain [expr {4 * $slice + $slice_chain}]
-        set order [lindex $parts $part]
+        set order [scan_keep_end_clear [lindex $parts $part] $first_stages]
         incr part
         set length [expr {[llength $order] + [lindex $slice_lengths $slice_chain]}]
         if {$length > $::scan_limit} {
