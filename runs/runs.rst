@@ -79,6 +79,12 @@ marker count; n/r marks a stage that was not reached.
                     rounds, fill, GDS
    34   kdir        tree (stopped in setup   n/r           n/r              n/r         n/r       n/r      n/a          ``top_grid.rst``
                     repair)
+   35   kdir        sign-off of run 33's     -2,275.4      -10.8 us         -365.2      18,870    278,008  29,869 um2   ``top_eighth.rst``
+                    layout (no drc)
+   36   kdir        global route (strips     -1,239.5      -4,130,838       +10.0       7,064     n/r      n/a          ``top_eighth.rst``
+                    103.7 um, density 0.40)
+   37   kdir        detailed route, three    -1,821.3      -6,744,222       -139.1      7,064     91,485   n/a          ``top_eighth.rst``
+                    rounds, fill, GDS
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -128,6 +134,14 @@ the session. Run 33 routes the same database in three rounds (0 to 2). Runs 31 a
 32 analysed run 24's database for drop (``top_grid.rst``). Run 34 rebuilt
 the top from the committed flow of commit fd63264, with the dense M8 and M9
 grid, through placement and into the tree stage (``top_grid.rst``).
+Run 35 is the top's sign-off run on run 33's layout, on eight threads
+beside runs 36 and 37, which rebuilt the top from run 34's netlist with the
+flow of commit 6c5a41e (taller strips, density 0.40): the tree on eight
+threads, global routing on twelve and detailed routing on fourteen. Run
+35's DRC column is sign-off's own marker count; run 36's timing is read
+after the tree with placement parasitics, and run 37's is flat timing
+(``scripts/flat_timing.tcl``) of the routed layout at SS, since its
+sign-off was not run.
 
 ``top_study.rst`` reads run 10's netlist and placement for the top's size
 and its worst path classes.
