@@ -115,7 +115,9 @@ between the rows at x = 125 um.
 
 ``make measure-scan MEASURE_LEVEL=kdir KDIR_VARIANT=r7n`` shifted a pattern
 through all 32 chains of run 33's final netlist, with the slice's own final
-netlist in each slice (1,167,624 instances, Verilator, 12 minutes):
+netlist in each slice (1,167,624 instances, Verilator, 12 minutes). Variant
+r7n began from a copy of r7's global route database, so r7's stitch report
+(``scan_chains.json``) was copied beside it first:
 
 ::
 
