@@ -112,10 +112,10 @@ to     = ["u_slice*.core_reset", "u_slice*.ring_reset"]
 reason = "each synchronised reset enters the slices as a register output of its own clock; the slice synchronises it into its other clock"
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in before placement and stitched after it"
+reason = "scan flops are swapped in before placement and stitched after it; the stitch drives the slices' scan inputs, which the RTL ties low, from the top's chain segments"
 
 [[allow]]
 what   = "unread_input"
