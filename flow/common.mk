@@ -58,6 +58,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KDIR_FLOW)/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER   = M2
 export HOLD_SLACK_MARGIN   = 10
+# Repair keeps 20% below the cells' slew and capacitance limits, which
+# routed wires overran at both levels: 22,356 pins over 320 ps of slew at
+# SS at the top (run 35), 119 on one high-fanout net of the slice (run 38).
+export SLEW_MARGIN         = 20
+export CAP_MARGIN          = 20
 export SETUP_SLACK_MARGIN  = 0
 export TNS_END_PERCENT     = 100
 

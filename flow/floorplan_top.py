@@ -32,6 +32,8 @@ def main():
                         help="fence each strip module's cells into its strip (hierarchical netlists)")
     parser.add_argument("--fence-band", type=float, default=2.16,
                         help="rows along the north and south edges left outside the fences, um")
+    parser.add_argument("--pin-band", type=float, default=0.0,
+                        help="cell-free band in front of each slice row's pin edge, um")
     args = parser.parse_args()
 
     sizes = fp.read_lef_sizes(args.lef)
@@ -55,7 +57,8 @@ def main():
     core_width = fp.snap_up(4 * slice_width + 3 * channel, 0.054 * 20)
     top_area = census["cell_area"] + census["scan_area"]
     strip = max(args.strip, top_area / (args.strip_utilisation * 2 * core_width))
-    strip = fp.snap_up(strip, 2.16)
+    pin_band = fp.snap_up(args.pin_band, 0.27)
+    strip = fp.snap_up(strip + pin_band, 2.16)
     core_height = fp.snap_up(2 * strip + 2 * slice_height + channel, 2.16)
     core = (args.margin, args.margin, args.margin + core_width, args.margin + core_height)
     die = (0.0, 0.0, core[2] + args.margin, core[3] + args.margin)
@@ -112,10 +115,18 @@ def main():
         # buffers and the top's own cells, which global placement keeps out
         # of every fence.
         band = fp.snap_up(args.fence_band, 0.27)
-        fences = (("u_north", core[0], north_y + slice_height, core[2], core[3] - band),
-                  ("u_south", core[0], core[1] + band, core[2], south_y))
+        fences = (("u_north", core[0], north_y + slice_height + pin_band, core[2], core[3] - band),
+                  ("u_south", core[0], core[1] + band, core[2], south_y - pin_band))
         fence_lines = "\n".join("  {%s %.3f %.3f %.3f %.3f}" % fence for fence in fences)
         macro_script += FENCE_SCRIPT % {"fences": fence_lines}
+    if pin_band > 0:
+        # The strip's rows in front of each row's pin edge stay free of cells,
+        # fenced or not, so the wires into the slice pins have every layer
+        # there to turn on.
+        bands = ((core[0], north_y + slice_height, core[2], north_y + slice_height + pin_band),
+                 (core[0], south_y - pin_band, core[2], south_y))
+        band_lines = "\n".join("  {%.3f %.3f %.3f %.3f}" % box for box in bands)
+        macro_script += BAND_SCRIPT % {"bands": band_lines}
     fp.write_if_changed(os.path.join(args.out, "macros.tcl"), macro_script)
     # The ring enters and leaves beside the north row, whose slices hold its
     # first and last nodes.
@@ -133,6 +144,7 @@ def main():
         "channel_um": channel,
         "channel_between_rows_um": round(channel_between_rows, 3),
         "strips_um": {side: round(height, 3) for side, height in strips.items()},
+        "pin_band_um": pin_band,
         "top_cells": census["cells"],
         "top_flops": census["flops"],
         "top_cell_area_um2": round(census["cell_area"] + census["scan_area"], 2),
@@ -203,6 +215,32 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macros.tcl: $members cells of the top fenced in $home_fence"
+"""
+
+BAND_SCRIPT = """
+# Placement blockages in front of the slice rows' pin edges
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set bands {
+%(bands)s
+}
+# Tap insertion ignores blockages, so the rows under the bands go as well.
+set doomed {}
+foreach box $bands {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \\
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < round($y1 * $dbu) && [$row_box yMax] > round($y0 * $dbu)} {
+      lappend doomed $row
+    }
+  }
+}
+foreach row [lsort -unique $doomed] {
+  odb::dbRow_destroy $row
+}
+puts "macros.tcl: [llength $bands] pin bands kept free of cells, [llength [lsort -unique $doomed]] rows removed"
 """
 
 PIN_SCRIPT = """\

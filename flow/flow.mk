@@ -92,8 +92,10 @@ TOP_SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/kdir_slice/$(KDIR_SLICE_VARIAN
 # (run 16), and at 25% the wires between the rows grew longer (run 17),
 # while M7 over the slices was still closed to the router. At 35% (runs 18
 # to 34) the strips' middle columns overflowed horizontally and left most
-# of the detailed router's markers there (run 33).
-KDIR_TOP_FLOORPLAN_ARGS ?= --fences --strip-utilisation 0.28
+# of the detailed router's markers there (run 33). The 6.48 um in front of
+# each slice row's pin edge stay free of cells, where run 37's detailed
+# router left most of its markers; the strips grow by as much.
+KDIR_TOP_FLOORPLAN_ARGS ?= --fences --strip-utilisation 0.28 --pin-band 6.48
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kdir/$(KDIR_VARIANT)
 TOP_ORFS    = $(KDIR_ORFS) NUM_CORES=$(KDIR_TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/kdir/config.mk $(if $(KDIR_RTL_DIR),KDIR_RTL_DIR=$(KDIR_RTL_DIR)) \
               WORK_HOME=$(TOP_WORK) KDIR_FLOORPLAN_DIR=$(TOP_WORK)/floorplan-$(KDIR_VARIANT) \

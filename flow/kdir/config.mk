@@ -72,12 +72,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # detailed routing.
 export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The first round of run 30 took over an hour on fourteen threads and left
-# 300,000 markers at its half, so the router stops after round 2 (the
-# flow counts rounds from 0, so three rounds) to bring the first routed top
-# to GDS within a working day. The markers left are sign-off's routing
-# figure.
-export DETAILED_ROUTE_END_ITERATION = 2
+# The router stops after round 9 (the flow counts rounds from 0). Runs 33
+# and 37 stopped after round 2 over global overflow, with 596,422 and
+# 91,485 markers left; with none left in global routing (run 40), later
+# rounds only mend the markers of the round before.
+export DETAILED_ROUTE_END_ITERATION = 9
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -98,6 +97,7 @@ export GPL_TIMING_DRIVEN   = 0
 # M7 is free, and inflating strip cells cannot relieve it.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+export POST_RESIZE_TCL     = $(KDIR_FLOW)/kdir/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(KDIR_FLOW)/kdir/fence_release.tcl
 
 # ----------------------------------------------------------------------------

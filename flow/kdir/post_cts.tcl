@@ -170,7 +170,16 @@ foreach entry $::kdir_slice_clock_pins {
   set name   [$slice getName]
   set buffer [odb::dbInst_create $block $master clkbuf_tap_$name]
   set outside [expr {[[$slice getBBox] yMax] <= $pin_y + $dbu ? 2 : -3}]
-  $buffer setLocation $pin_x [expr {$pin_y + $outside * $dbu}]
+  set buffer_y [expr {$pin_y + $outside * $dbu}]
+  # Out of the cell-free band in front of the pins, on the strip's side
+  foreach blockage [$block getBlockages] {
+    set band [$blockage getBBox]
+    if {$pin_x >= [$band xMin] && $pin_x <= [$band xMax]
+        && $buffer_y >= [$band yMin] && $buffer_y <= [$band yMax]} {
+      set buffer_y [expr {$outside > 0 ? [$band yMax] + 2 * $dbu : [$band yMin] - 3 * $dbu}]
+    }
+  }
+  $buffer setLocation $pin_x $buffer_y
   $buffer setPlacementStatus PLACED
   set tap_net [odb::dbNet_create $block clk_tap_$name]
   $tap_net setSigType CLOCK

@@ -33,10 +33,8 @@ puts "pre_cts: [llength $::kdir_slice_clock_pins] slice clock pins taken off the
 # between the rows or in a strip: a branch then crosses a row of slices at
 # each level, about 170 ps a crossing. The top clock's sinks are therefore
 # split into a north and a south net, each with a root buffer at the middle
-# of its sinks. The south root is fed by a trunk that runs from the clock
-# port down the channel between two slice columns, with a repeater at each
-# row edge and one in the channel between the rows. post_cts.tcl delays the
-# earlier root until both strips' registers see the clock together.
+# of its sinks, fed by the trunk below. post_cts.tcl delays the earlier
+# root until both strips' registers see the clock together.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
@@ -68,8 +66,15 @@ proc kdir_clock_buffer {block master name x y input_net output_name} {
   return $output_net
 }
 
-# Repeaters at the north row's edge, between the rows and at the south row's
-# edge keep each span of the south trunk near 200 um.
+# The trunk runs from the clock port down the channel between the middle
+# slice columns to a branch point in the channel between the rows, with a
+# repeater at the north row's edge. From there two branches of equal length
+# cross one row each, back north and on south, to a repeater at each row's
+# outer edge, which feeds that strip's root. Run 37 fed the north root from
+# the port and the south root through the whole trunk: its three 200 um spans
+# of M5 took 135 to 170 ps each, wire delay that the north strip's delay
+# buffers matched at one corner only, and the south strip's registers saw
+# the clock 190 ps after the north's at SS and 322 ps after at FF.
 set rows_top    0
 set rows_bottom [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
@@ -78,20 +83,34 @@ foreach inst [$block getInsts] {
     set rows_bottom [expr {min($rows_bottom, [[$inst getBBox] yMin])}]
   }
 }
-set trunk_net $port_net
-set index 0
-foreach y [list [expr {$rows_top + 2 * $dbu}] $middle [expr {$rows_bottom - 3 * $dbu}]] {
-  set trunk_net [kdir_clock_buffer $block $buffer_master clkbuf_trunk_south_$index \
-                   $port_x $y $trunk_net clk_trunk_south_$index]
-  incr index
+# The cell-free bands in front of the rows' pin edges push the outer
+# repeaters out to the strips.
+set north_edge $rows_top
+set south_edge $rows_bottom
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {abs([$box yMin] - $rows_top) < 10} {
+    set north_edge [$box yMax]
+  }
+  if {abs([$box yMax] - $rows_bottom) < 10} {
+    set south_edge [$box yMin]
+  }
 }
+set trunk_net [kdir_clock_buffer $block $buffer_master clkbuf_trunk_0 \
+                 $port_x [expr {$north_edge + 2 * $dbu}] $port_net clk_trunk_0]
+set trunk_net [kdir_clock_buffer $block $buffer_master clkbuf_trunk_1 \
+                 $port_x $middle $trunk_net clk_trunk_1]
+set branch(north) [kdir_clock_buffer $block $buffer_master clkbuf_trunk_north \
+                     $port_x [expr {$north_edge + 2 * $dbu}] $trunk_net clk_trunk_north]
+set branch(south) [kdir_clock_buffer $block $buffer_master clkbuf_trunk_south \
+                     $port_x [expr {$south_edge - 3 * $dbu}] $trunk_net clk_trunk_south]
 set ::kdir_half_roots {}
 foreach half {north south} {
   set count [llength $sinks($half)]
   if {$count == 0} {
     error "pre_cts: no $half sinks on the clock port's net"
   }
-  set source [expr {$half eq "north" ? $port_net : $trunk_net}]
+  set source $branch($half)
   set net [kdir_clock_buffer $block $buffer_master clkbuf_root_$half \
              [expr {$x_sum($half) / $count}] [expr {$y_sum($half) / $count}] \
              $source clk_$half]
