@@ -63,6 +63,13 @@ if {[info exists ::env(KDIR_IN_FLOW)]} {
   set_max_transition -clock_path 60 [all_clocks]
 }
 
+# The flow splits nets of more than 32 loads. One select net of 100 loads
+# in an 8 um cluster reached 390 ps of slew once routed, 70 ps over the
+# limit, where placement repair had estimated it within (run 41).
+if {[info exists ::env(KDIR_IN_FLOW)]} {
+  set_max_fanout 32 [current_design]
+}
+
 # ----------------------------------------------------------------------------
 # Core interfaces (clk)
 # ----------------------------------------------------------------------------
