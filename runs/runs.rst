@@ -85,6 +85,15 @@ marker count; n/r marks a stage that was not reached.
                     103.7 um, density 0.40)
    37   kdir        detailed route, three    -1,821.3      -6,744,222       -139.1      7,064     91,485   n/a          ``top_eighth.rst``
                     rounds, fill, GDS
+   38   kdir_slice  GDS, sign-off (fails     +31.4         0                +3.4        0         0        4,073 um2    ``top_ninth.rst``
+                    electrical)
+   39   kdir        sign-off equiv and rtl   n/r           n/r              n/r         n/r       n/r      n/a          ``top_ninth.rst``
+                    of run 37's layout
+   40   kdir        detailed route, round 2  -1,082.3      -3,370,219       n/r         0         40,396   n/a          ``top_ninth.rst``
+                    of 0 to 9 (placed)
+   41   kdir_slice  GDS, sign-off (fails     +17.0         0                +2.6        0         0        4,075 um2    ``top_ninth.rst``
+                    electrical)
+   42   kdir_slice  GDS, sign-off            +28.9         0                +2.2        0         0        4,070 um2    ``top_ninth.rst``
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -146,5 +155,14 @@ sign-off was not run.
 ``top_study.rst`` reads run 10's netlist and placement for the top's size
 and its worst path classes.
 
+Runs 38, 41 and 42 rebuilt the slice RTL of commit 5f35322 with the flow
+of commit 65df645 (run 42 with the slice SDC of commit b83383a), on eight
+threads, beside run 40, which took the top RTL of commit 99cd8d3 from run
+36's synthesis with run 38's views: the tree on eight threads, global
+routing on twelve and detailed routing on fourteen. The slice runs' timing
+is sign-off's; run 40's is read after placement with ideal clocks, and its
+DRC column is the detailed router's count after round 2, where this record
+ends.
+
 The slice RTL is frozen at commit 5f35322, whose slice is the one signed off
-in run 11. The top RTL is not frozen.
+in runs 11, 21 and 42. The top RTL is not frozen.
