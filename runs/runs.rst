@@ -89,8 +89,8 @@ marker count; n/r marks a stage that was not reached.
                     electrical)
    39   kdir        sign-off equiv and rtl   n/r           n/r              n/r         n/r       n/r      n/a          ``top_ninth.rst``
                     of run 37's layout
-   40   kdir        detailed route, round 2  -1,082.3      -3,370,219       n/r         0         40,396   n/a          ``top_ninth.rst``
-                    of 0 to 9 (placed)
+   40   kdir        detailed route, stopped  -1,082.3      -3,370,219       n/r         0         15,444   n/a          ``top_ninth.rst``
+                    after round 5 (placed)
    41   kdir_slice  GDS, sign-off (fails     +17.0         0                +2.6        0         0        4,075 um2    ``top_ninth.rst``
                     electrical)
    42   kdir_slice  GDS, sign-off            +28.9         0                +2.2        0         0        4,070 um2    ``top_ninth.rst``
@@ -161,8 +161,8 @@ threads, beside run 40, which took the top RTL of commit 99cd8d3 from run
 36's synthesis with run 38's views: the tree on eight threads, global
 routing on twelve and detailed routing on fourteen. The slice runs' timing
 is sign-off's; run 40's is read after placement with ideal clocks, and its
-DRC column is the detailed router's count after round 2, where this record
-ends.
+DRC column is the detailed router's count after round 5, after which it
+was stopped.
 
 The slice RTL is frozen at commit 5f35322, whose slice is the one signed off
 in runs 11, 21 and 42. The top RTL is not frozen.

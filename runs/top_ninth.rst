@@ -172,12 +172,15 @@ slices' pin edges:
     Total         25480781       7367054           28.91%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 4752904 um
 
-5. Detailed routing (run 40, unfinished)
-========================================
+5. Detailed routing (run 40, stopped after round 5)
+===================================================
 
-Detailed routing runs on fourteen threads, with the router allowed rounds
-0 to 9. Its first three rounds, beside the slice runs 41 and 42, went as
-below, against run 37's:
+Detailed routing ran on fourteen threads, with the router allowed rounds 0
+to 9, beside the slice runs 41 and 42 and a CI run. It was stopped in round
+6, since its markers had levelled off and rounds 6 to 9 with fill and the
+final reports would have ended after the working session; it left no
+routed database. The markers after each round went as below, against run
+37's:
 
 .. table:: Detailed-route markers after each round
 
@@ -186,14 +189,36 @@ below, against run 37's:
    =====  =================  =================
    0      169,859 (54 min)   107,926 (67 min)
    1      94,207 (57 min)    45,437 (70 min)
-   2      91,485 (35 min)    40,396 (33 min)
+   2      91,485 (35 min)    40,396 (32 min)
+   3      n/r                18,825 (39 min)
+   4      n/r                16,406 (24 min)
+   5      n/r                15,444 (28 min)
    =====  =================  =================
 
-The markers fall by 56% against run 37, but level off after round 1 in
-the same way, so the cause that holds them is not yet removed, and at
-about half an hour a round the router would reach round 9 after this
-record was written. The router writes its first marker report after
-round 5.
+The router's report after round 5 (``5_route_drc.rpt-5.rpt``) places
+every one of the 15,444 markers but 13 in two bands of the strips, each
+about 7 um deep and just beyond the cell-free band: y = 95 to 103 um in the
+south strip (the band spans 105.84 to 112.32 um) and y = 523 to 531 um in
+the north strip (the band spans 513.02 to 519.50 um). Along x they gather
+at 140 to 160 um (1,773) and 240 to 280 um (13,621). They lie on M2 (5,061),
+M3 (4,228), M4 (3,163) and M5 (1,385); end-of-line keep-outs (7,125) and
+shorts (4,263) lead, and 290 involve a supply.
+
+The cell area in 10 um bins of run 40's global-route database explains
+them: away from the bands the strips hold 30 to 45% of their area in
+cells, but the bins beside the band reach 76 to 92% at x = 80, 140 to 150
+and 250 to 290 um, with 17 to 19 cell pins a square micron. In the bin at
+x = 140 um, y = 520 um, 427 of 633 cells are wire-length buffers
+(``wire*``) of placement repair, and in the bin at x = 260 um 329 of 544.
+These buffers split the nets that cross a slice row; repair puts them on
+the net's route over the slice, where no row exists, and the legaliser
+moves each to the nearest free row, which for every net crossing a row is
+the edge of the band. Run 37's markers stood at the slice's edge
+itself, where the same legalisation would have put these buffers without
+a band; its bins were not counted. The next top run is to give
+those nets their repeaters where rows exist: in the channel between the
+rows and in rows opened in the channels between slice columns, with the
+buffers legalised there rather than at the band's edge.
 
 The guides of run 40's global route put up to 16 and 17 nets in a 0.57 um
 routing cell of M7 in the strips' 20 um bands beside the slice rows' pin
@@ -201,7 +226,6 @@ edges, and 12 to 13 over the slices, where M7's real pitch of 64 nm gives
 8.9 tracks a cell: the global router counts M7 at half its pitch
 (``flow/kdir/pre_global_route.tcl``) everywhere, so that it sees the
 tracks over the slices that it otherwise keeps for transitions to the
-layer below. That count holds in the strips too, where the transitions
-are real. Whether the markers stand there is what the round-5 report is
-to show; the guide counts were read with an ad-hoc script and are not a
-check.
+layer below. The round-5 report has 101 markers on M7 and 32 on V6, so
+this count is not what holds the markers. The guide counts, the marker
+bands and the bin areas were read with ad-hoc scripts and are not checks.
