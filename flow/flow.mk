@@ -184,11 +184,12 @@ vt-mix-top:
 
 report-slice:
 	KDIR_LIBS="$(KDIR_SLOW_LIBS)" KDIR_SDC=flow/kdir_slice_func.sdc KDIR_ODB=$(SLICE_RESULTS)/3_place.odb \
+	  KDIR_WIRE_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  $(OPENROAD) -no_splash -exit flow/report_placed.tcl > $(SLICE_WORK)/report_placed-$(KDIR_VARIANT).txt 2>&1
 
 report-top:
 	KDIR_LIBS="$(KDIR_SLOW_LIBS) $(TOP_SLICE_RESULTS)/kdir_slice_slow.lib" KDIR_SDC=flow/kdir_func.sdc \
-	  KDIR_ODB=$(TOP_RESULTS)/3_place.odb \
+	  KDIR_ODB=$(TOP_RESULTS)/3_place.odb KDIR_WIRE_RC=flow/kdir/wire_rc.tcl \
 	  $(OPENROAD) -no_splash -exit flow/report_placed.tcl > $(TOP_WORK)/report_placed-$(KDIR_VARIANT).txt 2>&1
 
 # Each case in tests/cases damages one input, and its check must fail with the

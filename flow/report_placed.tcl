@@ -4,14 +4,16 @@
 # ============================================================================
 
 # KDIR_ODB and KDIR_SDC name the database and the committed SDC, KDIR_LIBS the
-# slow corner's Liberty files. Parasitics are estimated from placement.
+# slow corner's Liberty files, KDIR_WIRE_RC the level's wire parasitics.
+# Parasitics are estimated from placement.
 
 foreach library $::env(KDIR_LIBS) {
   read_liberty $library
 }
 read_db $::env(KDIR_ODB)
 read_sdc $::env(KDIR_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+source $::env(KDIR_WIRE_RC)
 estimate_parasitics -placement
 
 report_units

@@ -97,6 +97,9 @@ export GPL_TIMING_DRIVEN   = 0
 # M7 is free, and inflating strip cells cannot relieve it.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Wire parasitics before global routing follow the top's routing layers.
+export LAYER_PARASITICS_FILE = $(KDIR_FLOW)/kdir/wire_rc.tcl
+
 export POST_RESIZE_TCL     = $(KDIR_FLOW)/kdir/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(KDIR_FLOW)/kdir/fence_release.tcl
 

@@ -92,86 +92,53 @@ puts [format "post_cts: registers' median clock %.1f ps, slice insertion %.1f ps
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
-# Each slice gets a BUFx12f beside its clock pin, driven from the clock
-# buffer whose arrival, with about 0.35 ps/um of wire to the pin, comes
-# nearest the target. Distance also counts, so that the tap wire stays short.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-# A source must hang on the slice's own clock through buffers alone, never
-# behind a clock gate nor on the ring clock's tree.
-proc kdir_ungated_root {inst} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$input getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set inst $driver
-  }
-  return ""
+# Each slice's clock pin gets a BUFx12f just beyond the band in front of its
+# pins, fed from its own row's branch (clk_trunk_north or clk_trunk_south),
+# with a second BUFx12f half way when the pin lies more than 60 um from the
+# branch repeater. A search by predicted wire delay left slice pins 100 to
+# 245 ps off their target (runs 40 and 43), so arrivals are now measured
+# and balanced with whole buffers: both strip roots take delay buffers
+# until the latest slice pin is within reach, and each earlier slice takes
+# delay buffers ahead of its tap.
+proc kdir_buffer_ahead {block master iterm name x y} {
+  set input [$iterm getNet]
+  set inst  [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_$name]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  return $inst
 }
 
-set taps  {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
+proc kdir_register_median {} {
+  set arrivals {}
+  foreach pin [get_pins -of [get_cells -hierarchical -filter "ref_name =~ *DF*"] -filter "lib_pin_name == CLK"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  if {[kdir_ungated_root $inst] ne [lindex [lindex $::kdir_slice_clock_pins 0] 1]} {
-    continue
-  }
-  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-  if {$arrival eq ""} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  lappend taps [list $net $arrival $x $y]
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
-proc kdir_pick_tap {taps pin_x pin_y target bias dbu} {
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set cost [expr {abs($arrival + 30.0 + 0.35 * $distance + $bias - $target) + 0.2 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best      [concat $tap [list [expr {$arrival + 30.0 + 0.35 * $distance}]]]
-    }
-  }
-  return $best
-}
-
-set master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set buffers {}
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set taps {}
 foreach entry $::kdir_slice_clock_pins {
   lassign $entry pin root
   set slice [$pin getInst]
-  set box [$pin getBBox]
+  set name  [$slice getName]
+  set box   [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [kdir_pick_tap $taps $pin_x $pin_y $target 0.0 $dbu] net arrival x y predicted
+  set half  [expr {[$slice getOrient] eq "R0" ? "north" : "south"}]
 
-  # The buffer stands just outside the slice, on the strip's side of its pins.
-  set name   [$slice getName]
-  set buffer [odb::dbInst_create $block $master clkbuf_tap_$name]
-  set outside [expr {[[$slice getBBox] yMax] <= $pin_y + $dbu ? 2 : -3}]
+  # Beyond the cell-free band in front of the pins
+  set outside  [expr {[[$slice getBBox] yMax] <= $pin_y + $dbu ? 2 : -3}]
   set buffer_y [expr {$pin_y + $outside * $dbu}]
-  # Out of the cell-free band in front of the pins, on the strip's side
   foreach blockage [$block getBlockages] {
     set band [$blockage getBBox]
     if {$pin_x >= [$band xMin] && $pin_x <= [$band xMax]
@@ -179,74 +146,90 @@ foreach entry $::kdir_slice_clock_pins {
       set buffer_y [expr {$outside > 0 ? [$band yMax] + 2 * $dbu : [$band yMin] - 3 * $dbu}]
     }
   }
+
+  set buffer  [odb::dbInst_create $block $tap_master clkbuf_tap_$name]
   $buffer setLocation $pin_x $buffer_y
   $buffer setPlacementStatus PLACED
   set tap_net [odb::dbNet_create $block clk_tap_$name]
   $tap_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect [$block findNet clk_trunk_$half]
   [$buffer findITerm Y] connect $tap_net
   $pin connect $tap_net
-  lappend buffers [list $buffer $name $pin_x $pin_y $predicted]
+
+  lassign [[$block findInst clkbuf_trunk_$half] getLocation] branch_x branch_y
+  if {abs($pin_x - $branch_x) > 60 * $dbu} {
+    kdir_buffer_ahead $block $tap_master [$buffer findITerm A] clkbuf_tap_feed_$name \
+      [expr {($pin_x + $branch_x) / 2}] $buffer_y
+  }
+  lappend taps [list $name $buffer $pin_x $buffer_y]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The wire model misses long taps, so each slice whose pin lands more than
-# 20 ps off the target takes another source, with its own error as a bias.
-# A new source can land further off than the last, so every source tried is
-# kept with its arrival, and the nearest to the target is used in the end.
-set tried [dict create]
-for {set round 0} {$round < 3} {incr round} {
-  set moved 0
-  set next {}
-  foreach entry $buffers {
-    lassign $entry buffer name pin_x pin_y predicted
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    dict set tried $name [[[$buffer findITerm A] getNet] getName] $arrival
-    if {abs($arrival - $target) > 20.0} {
-      set bias [expr {$arrival - $predicted}]
-      lassign [kdir_pick_tap $taps $pin_x $pin_y $target $bias $dbu] net source_arrival x y predicted
-      set predicted [expr {$predicted + $bias}]
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
-      incr moved
-    }
-    lappend next [list $buffer $name $pin_x $pin_y $predicted]
+proc kdir_slice_arrivals {taps} {
+  set arrivals {}
+  foreach tap $taps {
+    lappend arrivals [get_property [get_pins [lindex $tap 0]/clk] arrival_max_rise]
   }
-  set buffers $next
-  if {$moved == 0} {
+  return $arrivals
+}
+
+# Roots delayed until the latest slice pin is at most 10 ps past its target.
+# A BUFx8 with one buffer's load gives about 20 ps at the slow corner.
+set root_delays 0
+for {set round 0} {$round < 4} {incr round} {
+  set target [expr {[kdir_register_median] - $slice_insertion}]
+  set latest [tcl::mathfunc::max {*}[kdir_slice_arrivals $taps]]
+  puts [format "post_cts: slice pin target %.1f ps, latest slice pin %.1f ps" $target $latest]
+  if {$latest - $target <= 10.0} {
     break
   }
-  estimate_parasitics -placement
-}
-set moved 0
-foreach entry $buffers {
-  lassign $entry buffer name
-  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  dict set tried $name [[[$buffer findITerm A] getNet] getName] $arrival
-  set best_source ""
-  set best_error  1e9
-  dict for {source source_arrival} [dict get $tried $name] {
-    if {abs($source_arrival - $target) < $best_error} {
-      set best_source $source
-      set best_error  [expr {abs($source_arrival - $target)}]
+  set count [expr {max(1, int(ceil(($latest - $target - 10.0) / 20.0)))}]
+  foreach half {north south} {
+    set root [$block findInst clkbuf_root_$half]
+    lassign [$root getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      kdir_buffer_ahead $block $delay_master [$root findITerm A] clkbuf_delay_${half}_$delay_count $x $y
+      incr delay_count
     }
   }
-  if {$best_source ne [[[$buffer findITerm A] getNet] getName]} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [$block findNet $best_source]
-    incr moved
-  }
-}
-if {$moved > 0} {
+  incr root_delays $count
+  detailed_placement
   estimate_parasitics -placement
 }
-foreach entry $buffers {
-  lassign $entry buffer name
-  set source [[[$buffer findITerm A] getNet] getName]
-  puts [format "post_cts: %s fed from %s, clock pin at %.1f ps" $name $source \
-          [get_property [get_pins $name/clk] arrival_max_rise]]
+puts "post_cts: $root_delays delay buffers ahead of each strip root for the slices"
+
+# Each slice more than 15 ps ahead of the target takes delay buffers ahead
+# of its tap, rounded down, so that none overshoots by more than one.
+set target [expr {[kdir_register_median] - $slice_insertion}]
+set pads 0
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  foreach tap $taps arrival [kdir_slice_arrivals $taps] {
+    lassign $tap name buffer x y
+    set early [expr {$target - $arrival}]
+    if {$early <= 15.0} {
+      continue
+    }
+    set count [expr {max(1, int(floor($early / 20.0)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      kdir_buffer_ahead $block $delay_master [$buffer findITerm A] clkbuf_pad_${name}_$pads $x $y
+      incr pads
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set target [expr {[kdir_register_median] - $slice_insertion}]
+puts [format "post_cts: %d delay buffers ahead of the taps, slice pin target %.1f ps" $pads $target]
+foreach tap $taps arrival [kdir_slice_arrivals $taps] {
+  puts [format "post_cts: %s clock pin at %.1f ps, %+.1f ps from the target" [lindex $tap 0] \
+          $arrival [expr {$arrival - $target}]]
 }
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] post_cts.tcl]
