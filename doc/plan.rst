@@ -482,12 +482,19 @@ node) must stand within sign-off's port-skew bar of the mean arrival, because
 the port budgets count from that arrival. The ``ring_clk`` tree is small and
 serves the ring node and the ring-side registers.
 
-At the top, ``clk`` and ``ring_clk`` enter at the middle of the west edge. A
-trunk runs east along the channel between the rows and climbs the vertical
-channels to a spine in each strip, which drives the strip's registers and the
-clock pins of that row's four slices. The slices' clock pins face the strips,
-so the trunk never crosses a slice. The top is balanced so that its strip
-registers are clocked at the slices' insertion delay, taken from the timing
+At the top, ``clk`` enters at the middle of the north edge, and ``ring_clk``
+on the west edge with the ring. A trunk runs from the clock port down the
+vertical channel between the middle slice columns to a branch point in the
+channel between the rows. Two branches of equal length cross one row each,
+in the same channel, to a repeater at each row's outer edge beyond the
+cell-free band, and each repeater feeds its strip's root and the clock taps
+of its row's four slices. The slices' clock pins face the strips, so no
+clock wire crosses a slice. Each slice's tap is a BUFx12f beyond the band in
+front of its pins, with a second one half way when the pin lies more than
+60 um from the repeater. Both strip roots and the early taps are padded
+with whole delay buffers, on measured arrivals, until every slice's clock
+pin sees the clock the slice's own insertion delay ahead of the median of
+the top's registers, within 20 ps. That insertion is taken from the timing
 views of the routed slice. Views written before the slice is routed can be
 tens of picoseconds off its final latency, enough to miss hold at the top, so
 they serve only for early placement. Hold inside the slice keeps a margin of

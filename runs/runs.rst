@@ -94,6 +94,10 @@ marker count; n/r marks a stage that was not reached.
    41   kdir_slice  GDS, sign-off (fails     +17.0         0                +2.6        0         0        4,075 um2    ``top_ninth.rst``
                     electrical)
    42   kdir_slice  GDS, sign-off            +28.9         0                +2.2        0         0        4,070 um2    ``top_ninth.rst``
+   43   kdir        detailed route, ten      -1,319.6      -5,548,850       -89.1       0         443      n/a          ``top_tenth.rst``
+                    rounds, fill, GDS
+   44   kdir        sign-off layout checks   n/r           n/r              n/r         n/r       n/r      n/a          ``top_tenth.rst``
+                    of run 43's layout
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -163,6 +167,14 @@ routing on twelve and detailed routing on fourteen. The slice runs' timing
 is sign-off's; run 40's is read after placement with ideal clocks, and its
 DRC column is the detailed router's count after round 5, after which it
 was stopped.
+
+Run 43 took the top RTL of commit 99cd8d3 from run 40's synthesis with the
+flow of commit 217cb20 and run 42's views, from the floorplan: the tree on
+eight threads, global routing on twelve and detailed routing on fourteen.
+Its placed WNS is -818.8 ps with the top's own wire estimate; the figures
+in its row are its flat timing (setup at SS, hold the worst of SS and FF
+in ``func``), and its DRC column is the detailed router's count after
+round 9. Run 44 is sign-off's layout checks of run 43's layout.
 
 The slice RTL is frozen at commit 5f35322, whose slice is the one signed off
 in runs 11, 21 and 42. The top RTL is not frozen.
