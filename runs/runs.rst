@@ -98,6 +98,9 @@ marker count; n/r marks a stage that was not reached.
                     rounds, fill, GDS
    44   kdir        sign-off layout checks   n/r           n/r              n/r         n/r       n/r      n/a          ``top_tenth.rst``
                     of run 43's layout
+   45   kdir        sign-off of run 43's     n/r           n/r              n/r         n/r       n/r      n/a          ``top_tenth.rst``
+                    layout, other checks
+                    (equiv, rtl pass)
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -174,7 +177,9 @@ eight threads, global routing on twelve and detailed routing on fourteen.
 Its placed WNS is -818.8 ps with the top's own wire estimate; the figures
 in its row are its flat timing (setup at SS, hold the worst of SS and FF
 in ``func``), and its DRC column is the detailed router's count after
-round 9. Run 44 is sign-off's layout checks of run 43's layout.
+round 9. Run 44 is sign-off's layout checks of run 43's layout, and run
+45 its other checks but ``drc`` and the function group, whose timing
+checks had not ended when the table was written.
 
 The slice RTL is frozen at commit 5f35322, whose slice is the one signed off
 in runs 11, 21 and 42. The top RTL is not frozen.

@@ -231,5 +231,17 @@ and its row in ``signoff/pending`` is removed. Sign-off's routing check
 finds no open net among 204,984, 448 rule markers in 22 rule and layer
 classes (the router's count was 443), 446 of them in the four spots of
 section 4, and 102 shorts (run 35: 278,008 markers and 156,493 shorts). The 56
-shorts that ``lvs`` traces in the GDS (run 35: 2,692) are among them. Timing, clocks, electrical limits, power, drop and ``drc`` were
-not run on run 43's layout in this session.
+shorts that ``lvs`` traces in the GDS (run 35: 2,692) are among them.
+
+Run 45 runs the remaining checks but ``drc`` and the function group on
+the same layout (``--out build/signoff-runs/top-r11-timing``). Its first
+results:
+
+::
+
+    OPEN  size         1 of 2 items passed, 35 s
+    PASS  equiv        6 of 6 items passed, 154 s
+    PASS  rtl          6 of 6 items passed, 372 s
+
+Its timing, clock, electrical, power and drop checks had not ended when
+this record was written, and ``drc`` was not run on run 43's layout.
