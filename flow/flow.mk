@@ -124,8 +124,45 @@ route-top: cts-top
 	$(TOP_ORFS) NUM_CORES=$(KDIR_TOP_GRT_CORES) do-5_1_grt
 	$(TOP_ORFS) NUM_CORES=$(KDIR_TOP_ROUTE_CORES) route
 
-final-top: route-top
+final-top: eco-top
 	$(TOP_ORFS) finish
+
+# Routing ECO: the nets under the detailed router's markers are routed again
+# from their guides, and the router repairs what remains
+# (flow/kdir/eco_route.tcl). Each call is one round. It reads the routed
+# database of KDIR_ECO_FROM (this variant by default), kept here as
+# 5_2_route_drt.odb with its report, and fill follows from the result.
+KDIR_ECO_FROM       ?= $(KDIR_VARIANT)
+KDIR_ECO_ITERATIONS ?= 20
+ECO_FROM_RESULTS = $(TOP_WORK)/results/asap7/kdir/$(KDIR_ECO_FROM)
+ECO_FROM_REPORTS = $(TOP_WORK)/reports/asap7/kdir/$(KDIR_ECO_FROM)
+TOP_REPORTS      = $(TOP_WORK)/reports/asap7/kdir/$(KDIR_VARIANT)
+TOP_LOGS         = $(TOP_WORK)/logs/asap7/kdir/$(KDIR_VARIANT)
+
+# The router can stop on an untouched pin without an access point
+# (DRT-1231). That pin's net is then routed again too, in a new attempt.
+.PHONY: eco-top
+eco-top: $(if $(filter $(KDIR_ECO_FROM),$(KDIR_VARIANT)),route-top)
+	mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS)
+ifneq ($(KDIR_ECO_FROM),$(KDIR_VARIANT))
+	cp $(ECO_FROM_RESULTS)/1_2_yosys.v $(ECO_FROM_RESULTS)/*.sdc $(ECO_FROM_RESULTS)/scan_chains.json $(TOP_RESULTS)/
+	rm -rf $(TOP_WORK)/floorplan-$(KDIR_VARIANT)
+	cp -r $(TOP_WORK)/floorplan-$(KDIR_ECO_FROM) $(TOP_WORK)/floorplan-$(KDIR_VARIANT)
+endif
+	cp $(ECO_FROM_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
+	cp $(ECO_FROM_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_drt.rpt
+	rm -f $(TOP_REPORTS)/eco_route_pins.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  KDIR_ECO_IN=$(TOP_RESULTS)/5_2_route_drt.odb KDIR_ECO_DRC=$(TOP_REPORTS)/5_route_drc_drt.rpt \
+	  KDIR_ECO_OUT=$(TOP_RESULTS)/5_2_route.odb KDIR_ECO_REPORTS=$(TOP_REPORTS) \
+	  KDIR_ECO_THREADS=$(KDIR_TOP_ROUTE_CORES) KDIR_ECO_ITERATIONS=$(KDIR_ECO_ITERATIONS) \
+	  $(OPENROAD) -no_splash -exit flow/kdir/eco_route.tcl > $(TOP_LOGS)/5_2_route_eco.log 2>&1 && break; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_2_route_eco.log); \
+	  test -n "$$pin" || { tail -5 $(TOP_LOGS)/5_2_route_eco.log; exit 1; }; \
+	  echo "$$pin" >> $(TOP_REPORTS)/eco_route_pins.txt; \
+	  cp $(TOP_LOGS)/5_2_route_eco.log $(TOP_LOGS)/5_2_route_eco_$$attempt.log; \
+	done; test $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_2_route_drt.odb
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 views-top: final-top
 	$(foreach corner,slow fast typical,KDIR_VIEWS=1 KDIR_CORNER=$(corner) KDIR_DESIGN=kdir \

@@ -101,6 +101,14 @@ marker count; n/r marks a stage that was not reached.
    45   kdir        sign-off of run 43's     n/r           n/r              n/r         n/r       n/r      n/a          ``top_tenth.rst``
                     layout, other checks
                     (equiv, rtl pass)
+   46   kdir        sign-off of run 43's     -1,319.6      -5.47 us         -59.4       n/r       n/r      n/a          ``top_eleventh.rst``
+                    layout, the rest but
+                    drc
+   47   kdir        routing ECO of run 43's  n/r           n/r              n/r         n/r       6        n/a          ``top_eleventh.rst``
+                    layout, 21 rounds
+                    (database not written)
+   48   kdir        routing ECO repeated     n/r           n/r              n/r         n/r       n/r      n/a          ``top_eleventh.rst``
+                    (running)
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -179,7 +187,12 @@ in its row are its flat timing (setup at SS, hold the worst of SS and FF
 in ``func``), and its DRC column is the detailed router's count after
 round 9. Run 44 is sign-off's layout checks of run 43's layout, and run
 45 its other checks but ``drc`` and the function group, whose timing
-checks had not ended when the table was written.
+checks had not ended when the table was written. Run 46 ran those checks
+on four threads, and its row gives sign-off's setup and total at SS and
+its worst hold (FF). Run 47 took run 43's routed database through the
+routing ECO stage of ``top_eleventh.rst`` on ten threads beside run 46, and
+its DRC column is the router's count after its last round; OpenROAD
+stopped on a script error before it wrote the database. Run 48 repeats it.
 
 The slice RTL is frozen at commit 5f35322, whose slice is the one signed off
 in runs 11, 21 and 42. The top RTL is not frozen.
