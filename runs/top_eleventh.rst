@@ -69,7 +69,10 @@ each driven by a BUFx2 in one strip with four of its eight loads in the
 other, across both slice rows without a repeater. ``strip_arrivals[148]``
 had the same driver and loads after placement repair
 (``3_4_place_resized.odb``), whose long-wire limit of 200 um split other
-exchange nets with repeaters; why it left these was not traced.
+exchange nets with repeaters. Read on the globally placed database with
+the top's wire estimate, that net already gives 785.9 ps of slew at its
+north loads, over the 320 ps limit, so repair saw the miss; why it left
+the net was not traced.
 
 2. Routing ECO stage (run 47)
 =============================
@@ -137,7 +140,53 @@ the committed script, and then fills and finishes the layout. It was
 still running when this record was written, so sign-off's layout checks,
 flat timing and the scan shift of the ECO layout are not yet run.
 
-3. What remains
+3. Worst path classes of run 43's placement
+===========================================
+
+Run 43's placed database (``3_place.odb``, top wire estimate, ideal
+clocks) was read with an ad-hoc OpenSTA script for every endpoint below
+-59 ps, one path each, and the paths were sorted by their start and end
+registers. The classes are listed below with their worst slack and the
+summed slack of the endpoints in each.
+
+.. table:: Placed endpoints below -59 ps in run 43, by path class
+
+   ===================================================  =========  ==========  ==========
+   Class                                                Endpoints  Worst, ps   Sum, ns
+   ===================================================  =========  ==========  ==========
+   port pin register to a dispatcher of the other row   871        -818.8      -246.6
+   (arrival and hold filter)
+   other strip's result choice to a port's response     231        -514.8      -84.8
+   registers
+   engine results and buffer pops to a port's           3,367      -501.1      -658.1
+   response places
+   dispatcher admission to a port's queue offer         355        -296.2      -55.0
+   engine results to the other strip's key copies       487        -207.8      -59.4
+   others                                               178        -422.5      -31.7
+   ===================================================  =========  ==========  ==========
+
+The worst path of the first class, from a south port's pin register into
+a north dispatcher's victim state, is made up as below.
+
+.. table:: Worst arrival path of run 43's placement
+
+   ==============================================  ==========
+   Part                                            Delay, ps
+   ==============================================  ==========
+   pin register and its wire along the strip       291
+   fan-out of the line to the 48 hold keys         361
+   key compare                                     267
+   wire over both slice rows                       531
+   dispatcher's bypass and place state             431
+   ==============================================  ==========
+
+The hash already stands ahead of the pin register. The hold compare sits
+between the pin register and the wire over the rows, and the bypass into
+an idle slice, which keeps the home hit at 7 cycles, needs its result in
+the arrival's first cycle, so either the compare or the bypass must leave
+this path.
+
+4. What remains
 ===============
 
 The ECO stage brings the router's own count from 443 to 6 in one round
