@@ -141,19 +141,11 @@ TOP_LOGS         = $(TOP_WORK)/logs/asap7/kdir/$(KDIR_VARIANT)
 
 # The router can stop on an untouched pin without an access point
 # (DRT-1231). That pin's net is then routed again too, in a new attempt.
-.PHONY: eco-top
-eco-top: $(if $(filter $(KDIR_ECO_FROM),$(KDIR_VARIANT)),route-top)
-	mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS)
-ifneq ($(KDIR_ECO_FROM),$(KDIR_VARIANT))
-	cp $(ECO_FROM_RESULTS)/1_2_yosys.v $(ECO_FROM_RESULTS)/*.sdc $(ECO_FROM_RESULTS)/scan_chains.json $(TOP_RESULTS)/
-	rm -rf $(TOP_WORK)/floorplan-$(KDIR_VARIANT)
-	cp -r $(TOP_WORK)/floorplan-$(KDIR_ECO_FROM) $(TOP_WORK)/floorplan-$(KDIR_VARIANT)
-endif
-	cp $(ECO_FROM_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
-	cp $(ECO_FROM_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_drt.rpt
+# Arguments: the database and the marker report that the round starts from.
+define kdir_eco_route
 	rm -f $(TOP_REPORTS)/eco_route_pins.txt
 	for attempt in 1 2 3 4 5 6; do \
-	  KDIR_ECO_IN=$(TOP_RESULTS)/5_2_route_drt.odb KDIR_ECO_DRC=$(TOP_REPORTS)/5_route_drc_drt.rpt \
+	  KDIR_ECO_IN=$(1) KDIR_ECO_DRC=$(2) \
 	  KDIR_ECO_OUT=$(TOP_RESULTS)/5_2_route.odb KDIR_ECO_REPORTS=$(TOP_REPORTS) \
 	  KDIR_ECO_THREADS=$(KDIR_TOP_ROUTE_CORES) KDIR_ECO_ITERATIONS=$(KDIR_ECO_ITERATIONS) \
 	  $(OPENROAD) -no_splash -exit flow/kdir/eco_route.tcl > $(TOP_LOGS)/5_2_route_eco.log 2>&1 && break; \
@@ -161,8 +153,58 @@ endif
 	  test -n "$$pin" || { tail -5 $(TOP_LOGS)/5_2_route_eco.log; exit 1; }; \
 	  echo "$$pin" >> $(TOP_REPORTS)/eco_route_pins.txt; \
 	  cp $(TOP_LOGS)/5_2_route_eco.log $(TOP_LOGS)/5_2_route_eco_$$attempt.log; \
-	done; test $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_2_route_drt.odb
+	done; test $(TOP_RESULTS)/5_2_route.odb -nt $(1)
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+# A new variant starts from the netlist, constraints, chains and floorplan
+# of KDIR_ECO_FROM.
+define kdir_eco_variant
+	cp $(ECO_FROM_RESULTS)/1_2_yosys.v $(ECO_FROM_RESULTS)/*.sdc $(ECO_FROM_RESULTS)/scan_chains.json $(TOP_RESULTS)/
+	rm -rf $(TOP_WORK)/floorplan-$(KDIR_VARIANT)
+	cp -r $(TOP_WORK)/floorplan-$(KDIR_ECO_FROM) $(TOP_WORK)/floorplan-$(KDIR_VARIANT)
+endef
+
+.PHONY: eco-top
+eco-top: $(if $(filter $(KDIR_ECO_FROM),$(KDIR_VARIANT)),route-top)
+	mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS)
+ifneq ($(KDIR_ECO_FROM),$(KDIR_VARIANT))
+	$(kdir_eco_variant)
+endif
+	cp $(ECO_FROM_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
+	cp $(ECO_FROM_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_drt.rpt
+	$(call kdir_eco_route,$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_REPORTS)/5_route_drc_drt.rpt)
+
+# Timing ECO: a finished variant (KDIR_ECO_FROM) gets its widest clock leaves
+# split and delay cells ahead of the endpoints that miss hold, timed on its
+# own extracted parasitics (flow/kdir/eco_repair.tcl). The changed nets are
+# routed by a routing round, and the final stages follow (make
+# final-repair-top).
+KDIR_ECO_HOLD_TARGET_PS ?= 5
+KDIR_ECO_LEAF_SPAN_UM   ?= 40
+KDIR_ECO_GROUP_SPAN_UM  ?= 25
+
+.PHONY: eco-repair-top final-repair-top
+eco-repair-top:
+	test "$(KDIR_ECO_FROM)" != "$(KDIR_VARIANT)"
+	mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS)
+	$(kdir_eco_variant)
+	cp $(ECO_FROM_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_repair.rpt
+	KDIR_ECO_IN=$(ECO_FROM_RESULTS)/5_2_route.odb KDIR_ECO_SPEF=$(ECO_FROM_RESULTS)/6_final.spef \
+	  KDIR_SDC=flow/kdir_func.sdc KDIR_FLOW=$(CURDIR)/flow KDIR_ECO_NAME=eco_$(KDIR_VARIANT) \
+	  KDIR_SLOW_LIBS="$(KDIR_SLOW_LIBS) $(TOP_SLICE_RESULTS)/kdir_slice_slow.lib" \
+	  KDIR_FAST_LIBS="$(KDIR_fast_LIBS) $(TOP_SLICE_RESULTS)/kdir_slice_fast.lib" \
+	  KDIR_ECO_HOLD_TARGET_PS=$(KDIR_ECO_HOLD_TARGET_PS) KDIR_ECO_LEAF_SPAN_UM=$(KDIR_ECO_LEAF_SPAN_UM) \
+	  KDIR_ECO_GROUP_SPAN_UM=$(KDIR_ECO_GROUP_SPAN_UM) KDIR_ECO_THREADS=$(KDIR_TOP_CORES) \
+	  KDIR_ECO_OUT=$(TOP_RESULTS)/5_2_route_repair.odb \
+	  $(OPENROAD) -no_splash -exit flow/kdir/eco_repair.tcl > $(TOP_LOGS)/5_2_route_repair.log 2>&1 \
+	  || { tail -5 $(TOP_LOGS)/5_2_route_repair.log; exit 1; }
+	$(call kdir_eco_route,$(TOP_RESULTS)/5_2_route_repair.odb,$(TOP_REPORTS)/5_route_drc_repair.rpt)
+
+# The new variant has no database before routing, so the final stages run
+# by name.
+final-repair-top: eco-repair-top
+	$(TOP_ORFS) do-finish do-gds
 
 views-top: final-top
 	$(foreach corner,slow fast typical,KDIR_VIEWS=1 KDIR_CORNER=$(corner) KDIR_DESIGN=kdir \
