@@ -108,7 +108,25 @@ marker count; n/r marks a stage that was not reached.
                     layout, 21 rounds
                     (database not written)
    48   kdir        routing ECO repeated     n/r           n/r              n/r         n/r       n/r      n/a          ``top_eleventh.rst``
-                    (running)
+                    (stopped with its
+                    session in round 11)
+   49   kdir        routing ECO of run 43's  n/r           n/r              n/r         n/r       6        n/a          ``top_twelfth.rst``
+                    layout, 21 rounds,
+                    fill, GDS
+   50   kdir        gate-level bench of run  n/r           n/r              n/r         n/r       n/r      n/a          ``top_twelfth.rst``
+                    43's netlists (pass)
+   51   kdir        scan shift of run 43's   n/r           n/r              n/r         n/r       n/r      n/a          ``top_twelfth.rst``
+                    final netlist (pass)
+   52   kdir        drc of run 43's layout   n/r           n/r              n/r         n/r       n/r      n/a          ``top_twelfth.rst``
+                    (stopped after two
+                    windows)
+   53   kdir        sign-off of run 49's     -1,319.6      -5.47 us         -59.4       n/r       2        n/a          ``top_twelfth.rst``
+                    layout, every check
+   54   kdir        flat timing and clock    -1,319.6      -5,550,923       -89.1       n/r       n/r      n/a          ``top_twelfth.rst``
+                    report of run 49's
+                    layout
+   55   kdir        timing ECO of run 49's   n/r           n/r              n/r         n/r       n/r      n/a          ``top_twelfth.rst``
+                    layout (running)
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -192,7 +210,20 @@ on four threads, and its row gives sign-off's setup and total at SS and
 its worst hold (FF). Run 47 took run 43's routed database through the
 routing ECO stage of ``top_eleventh.rst`` on ten threads beside run 46, and
 its DRC column is the router's count after its last round; OpenROAD
-stopped on a script error before it wrote the database. Run 48 repeats it.
+stopped on a script error before it wrote the database. Run 48 repeated
+it and was stopped with its session.
 
-The slice RTL is frozen at commit 5f35322, whose slice is the one signed off
-in runs 11, 21 and 42. The top RTL is not frozen.
+Runs 49 to 55 used the top RTL of commit 99cd8d3 and run 42's views. Run
+49 is the routing ECO stage of commit 0f154d9 on run 43's routed database
+(variant r12) on fourteen threads, its DRC column the router's count
+after its last round. Runs 50 and 51 read run 43's netlists, whose final
+netlist equals run 49's. Run 52 was a ``drc`` run of run 43's layout on
+one thread, stopped once it had shown the time a window takes. Run 53 is
+sign-off with every check on twelve threads, its DRC column sign-off's
+marker count; run 54 is flat timing (setup and TNS at SS, hold the worst
+of SS and FF in ``func``), and run 55 the timing ECO stage of commit
+eb0ff31 on run 49's layout (variant r13).
+
+The RTL of both levels is frozen at commit 99cd8d3, which holds the slice
+RTL of commit 5f35322, whose slice is the one signed off in runs 11, 21
+and 42 (``top_twelfth.rst``, section 6).

@@ -1,4 +1,20 @@
 name,figure,value
+kdir,bench_hit_latency_cycles,7
+kdir,bench_lookups_per_kcycle,2483
+kdir,bench_spill_latency_cycles,12
+kdir,cell_area_um2,30466.5
+kdir,core_area_um2,270082
+kdir,die_area_um2,274664
+kdir,excepted_endpoints,1592
+kdir,exceptions,18
+kdir,hold_slack_ns,-0.059421
+kdir,max_delays_ns,1.176
+kdir,period_ns,1.176
+kdir,power_mw,322.051
+kdir,setup_slack_ns,-1.31964
+kdir,synth_cells,176434
+kdir,timed_endpoints,120030
+kdir,wire_length_um,4.25798e+06
 kdir_slice,bench_hit_latency_cycles,7
 kdir_slice,bench_lookups_per_kcycle,2483
 kdir_slice,bench_spill_latency_cycles,12
