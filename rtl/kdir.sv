@@ -97,7 +97,7 @@ module kdir
 
   logic                          core_ready;
   logic                          core_fatal;
-  logic                          ring_loaded;
+  logic [SLICES-1:0]             slice_reload;
   logic                          push_request;
   logic [5:0][LINE_BITS-1:0]     push_masks;
   logic                          core_loaded;
@@ -119,7 +119,7 @@ module kdir
     .ring_out_flit    (node_out_flit),
     .core_ready       (core_ready),
     .core_fatal       (core_fatal),
-    .ring_loaded      (ring_loaded),
+    .slice_reload     (slice_reload),
     .push_request     (push_request),
     .push_masks       (push_masks),
     .core_loaded      (core_loaded),
@@ -132,7 +132,6 @@ module kdir
   kdir_mask_core u_mask_core (
     .clk              (clk),
     .core_reset       (core_reset[SLICES + ROWS]),
-    .ring_loaded      (ring_loaded),
     .push_request     (push_request),
     .push_masks       (push_masks),
     .core_loaded      (core_loaded),
@@ -482,6 +481,7 @@ module kdir
     .ring_clk               (ring_clk),
     .core_reset             (core_reset[0]),
     .ring_reset             (ring_reset[0]),
+    .ring_reload            (slice_reload[0]),
     .scan_en                (scan_en),
     .test_mode              (test_mode),
     .scan_in                ('0),
@@ -543,6 +543,7 @@ module kdir
     .ring_clk               (ring_clk),
     .core_reset             (core_reset[1]),
     .ring_reset             (ring_reset[1]),
+    .ring_reload            (slice_reload[1]),
     .scan_en                (scan_en),
     .test_mode              (test_mode),
     .scan_in                ('0),
@@ -604,6 +605,7 @@ module kdir
     .ring_clk               (ring_clk),
     .core_reset             (core_reset[2]),
     .ring_reset             (ring_reset[2]),
+    .ring_reload            (slice_reload[2]),
     .scan_en                (scan_en),
     .test_mode              (test_mode),
     .scan_in                ('0),
@@ -665,6 +667,7 @@ module kdir
     .ring_clk               (ring_clk),
     .core_reset             (core_reset[3]),
     .ring_reset             (ring_reset[3]),
+    .ring_reload            (slice_reload[3]),
     .scan_en                (scan_en),
     .test_mode              (test_mode),
     .scan_in                ('0),
@@ -726,6 +729,7 @@ module kdir
     .ring_clk               (ring_clk),
     .core_reset             (core_reset[4]),
     .ring_reset             (ring_reset[4]),
+    .ring_reload            (slice_reload[4]),
     .scan_en                (scan_en),
     .test_mode              (test_mode),
     .scan_in                ('0),
@@ -787,6 +791,7 @@ module kdir
     .ring_clk               (ring_clk),
     .core_reset             (core_reset[5]),
     .ring_reset             (ring_reset[5]),
+    .ring_reload            (slice_reload[5]),
     .scan_en                (scan_en),
     .test_mode              (test_mode),
     .scan_in                ('0),
@@ -848,6 +853,7 @@ module kdir
     .ring_clk               (ring_clk),
     .core_reset             (core_reset[6]),
     .ring_reset             (ring_reset[6]),
+    .ring_reload            (slice_reload[6]),
     .scan_en                (scan_en),
     .test_mode              (test_mode),
     .scan_in                ('0),
@@ -909,6 +915,7 @@ module kdir
     .ring_clk               (ring_clk),
     .core_reset             (core_reset[7]),
     .ring_reset             (ring_reset[7]),
+    .ring_reload            (slice_reload[7]),
     .scan_en                (scan_en),
     .test_mode              (test_mode),
     .scan_in                ('0),

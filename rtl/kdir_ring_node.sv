@@ -18,15 +18,17 @@ module kdir_ring_node
   input  logic                          core_ready,
   input  logic                          core_fatal,
 
+  // Reload decision for the slices
+  output logic [SLICES-1:0]             slice_reload,
+
   // Mask transfer, ring side
-  output logic                          ring_loaded,
   output logic                          push_request,
   output logic [5:0][LINE_BITS-1:0]     push_masks,
   input  logic                          core_loaded,
   input  logic                          push_acknowledge,
-  input  logic                          pull_request,
+  output logic                          pull_request,
   input  logic [5:0][LINE_BITS-1:0]     pull_masks,
-  output logic                          pull_acknowledge
+  input  logic                          pull_acknowledge
 );
 
   // ==========================================================================
@@ -50,7 +52,7 @@ module kdir_ring_node
 
   logic core_loaded_sync;
   logic push_acknowledge_sync;
-  logic pull_request_sync;
+  logic pull_acknowledge_sync;
   logic [1:0] status_sync;
 
   kdir_sync #(.WIDTH (1)) u_sync_loaded (
@@ -65,10 +67,10 @@ module kdir_ring_node
     .data_out (push_acknowledge_sync)
   );
 
-  kdir_sync #(.WIDTH (1)) u_sync_pull_request (
+  kdir_sync #(.WIDTH (1)) u_sync_pull_acknowledge (
     .clk      (ring_clk),
-    .data_in  (pull_request),
-    .data_out (pull_request_sync)
+    .data_in  (pull_acknowledge),
+    .data_out (pull_acknowledge_sync)
   );
 
   // Status bits are independent levels
@@ -102,44 +104,75 @@ module kdir_ring_node
   end
 
   // ==========================================================================
-  // Mask registers and transfer to the core
+  // Reload decision
+  // ==========================================================================
+
+  // One decision per ring reset for the whole block: reload from the core
+  // copies if the core was ready when the reset was released, else take the
+  // reset values. Each destination has its own register, loaded in every
+  // cycle of the reset, so all nodes leave reset holding the same value.
+  (* keep *)
+  logic [SLICES:0] reload_q;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      reload_q <= {(SLICES + 1){status_sync[0]}};
+  end
+
+  assign slice_reload = reload_q[SLICES-1:0];
+
+  // ==========================================================================
+  // Mask registers and transfers
   // ==========================================================================
 
   logic [5:0][LINE_BITS-1:0] masks_q;
+  logic [5:0]                written_q;
   logic                      loaded_q;
   logic                      dirty_q;
   logic                      push_request_q;
   logic [5:0][LINE_BITS-1:0] push_masks_q;
-  logic                      pull_acknowledge_q;
-  logic                      start_push;
+  logic                      pull_request_q;
+  logic                      stale_q;
+  logic                      reload;
+  logic                      start_pull;
   logic                      take_pull;
-  logic                      take_reset;
+  logic                      start_push;
 
-  // A side that leaves reset takes the other side's copy, or the reset
-  // values when the other side is waiting too.
-  assign take_pull  = pull_request_sync && !pull_acknowledge_q && !loaded_q;
-  assign take_reset = !loaded_q && !core_loaded_sync && !pull_request_sync;
+  // A ring reset that cut off the push of the reset values leaves the core
+  // copies stale, so the next release keeps the reset values instead of
+  // reloading. stale_q has no reset because it must outlast the ring reset.
+  assign reload     = reload_q[SLICES] && !stale_q;
+  assign start_pull = !loaded_q && reload && !pull_request_q && !pull_acknowledge_sync;
+  assign take_pull  = pull_request_q && pull_acknowledge_sync;
   assign start_push = loaded_q && !push_request_q && !push_acknowledge_sync && (dirty_q || !core_loaded_sync);
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      masks_q            <= MASK_RESET;
-      loaded_q           <= 1'b0;
-      dirty_q            <= 1'b0;
-      push_request_q     <= 1'b0;
-      pull_acknowledge_q <= 1'b0;
+      masks_q        <= MASK_RESET;
+      written_q      <= '0;
+      loaded_q       <= 1'b0;
+      dirty_q        <= 1'b0;
+      push_request_q <= 1'b0;
+      pull_request_q <= 1'b0;
     end else begin
-      if (take_pull) begin
-        masks_q  <= pull_masks;
+      // Reset values, which the core must take as well
+      if (!loaded_q && !reload) begin
         loaded_q <= 1'b1;
-      end else if (take_reset) begin
-        loaded_q <= 1'b1;
+        dirty_q  <= 1'b1;
       end
 
-      if (pull_request_sync && !pull_acknowledge_q)
-        pull_acknowledge_q <= 1'b1;
-      else if (!pull_request_sync)
-        pull_acknowledge_q <= 1'b0;
+      // Reload from the core copies. A mask written since the reset keeps
+      // its written value.
+      if (start_pull) begin
+        pull_request_q <= 1'b1;
+      end else if (take_pull) begin
+        pull_request_q <= 1'b0;
+        loaded_q       <= 1'b1;
+        for (int index = 0; index < 6; index++) begin
+          if (!written_q[index])
+            masks_q[index] <= pull_masks[index];
+        end
+      end
 
       if (start_push) begin
         push_request_q <= 1'b1;
@@ -151,11 +184,20 @@ module kdir_ring_node
       // A write wins over a transfer in the same cycle
       for (int index = 0; index < 6; index++) begin
         if (mask_write[index]) begin
-          masks_q[index] <= flit_data;
-          loaded_q       <= 1'b1;
-          dirty_q        <= 1'b1;
+          masks_q[index]   <= flit_data;
+          written_q[index] <= 1'b1;
+          dirty_q          <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset) begin
+      if (!loaded_q && !reload)
+        stale_q <= 1'b1;
+      else if (push_request_q && push_acknowledge_sync)
+        stale_q <= 1'b0;
     end
   end
 
@@ -165,10 +207,9 @@ module kdir_ring_node
       push_masks_q <= masks_q;
   end
 
-  assign ring_loaded      = loaded_q;
-  assign push_request     = push_request_q;
-  assign push_masks       = push_masks_q;
-  assign pull_acknowledge = pull_acknowledge_q;
+  assign push_request = push_request_q;
+  assign push_masks   = push_masks_q;
+  assign pull_request = pull_request_q;
 
   // ==========================================================================
   // Node register

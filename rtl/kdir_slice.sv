@@ -14,6 +14,7 @@ module kdir_slice
   input  logic                          ring_clk,
   input  logic                          core_reset,
   input  logic                          ring_reset,
+  input  logic                          ring_reload,
   input  logic                          scan_en,
   input  logic                          test_mode,
   input  logic [SLICE_SCAN_CHAINS-1:0]  scan_in,
@@ -274,6 +275,7 @@ module kdir_slice
   ) u_ring (
     .ring_clk             (ring_clk),
     .ring_reset           (ring_reset),
+    .ring_reload          (ring_reload),
     .test_enable          (test_mode),
     .ring_node            (ring_node),
     .ring_in_valid        (ring_in_valid),
@@ -281,7 +283,6 @@ module kdir_slice
     .ring_out_valid       (ring_out_valid),
     .ring_out_flit        (ring_out_flit),
     .core_reset           (core_reset),
-    .core_loaded          (core_loaded),
     .push_request         (push_request),
     .push_payload         (push_payload),
     .push_acknowledge     (push_acknowledge),

@@ -83,28 +83,33 @@ module kdir_slice_core_config
   kdir_clock_gate u_config_gate (
     .clk         (clk),
     .enable      (config_load),
-    .reset       (core_reset),
+    .reset       (1'b0),
     .test_enable (test_enable),
     .gated_clk   (config_clk)
   );
 
+  // No reset: a core reset keeps the copies, and only a push of a loaded ring
+  // side writes them, so the snapshot can answer a ring reload at any time.
   always_ff @(posedge config_clk) begin
-    if (core_reset) begin
-      way_disable <= '0;
-      inject_mask <= '0;
-    end else if (config_load) begin
+    if (config_load) begin
       way_disable <= push_payload.way_disable;
       inject_mask <= push_payload.inject_mask;
     end
   end
 
-  // A ring side that is still waiting for its own copy leaves the core at its
-  // reset values, which is the rule when both sides were reset.
+  // core_loaded waits for a push from a loaded ring side, push_seen for any push
+  logic push_seen;
+
   always_ff @(posedge clk) begin
-    if (core_reset)
+    if (core_reset) begin
       core_loaded <= 1'b0;
-    else if (push_arrived)
-      core_loaded <= 1'b1;
+      push_seen   <= 1'b0;
+    end else begin
+      if (config_load)
+        core_loaded <= 1'b1;
+      if (push_arrived)
+        push_seen <= 1'b1;
+    end
   end
 
   // Each ring write that arms an engine counts up its arm count. The engine is
@@ -126,7 +131,7 @@ module kdir_slice_core_config
           arm_count_q <= push_payload.arm_count[engine];
         if (push_arrived && push_payload.resync)
           done_count_q <= '0;
-        else if (push_arrived && !core_loaded)
+        else if (push_arrived && !push_seen)
           done_count_q <= push_payload.arm_count[engine];
         else if (inject_used[engine])
           done_count_q <= arm_count_q;
@@ -166,7 +171,6 @@ module kdir_slice_core_config
   always_ff @(posedge snapshot_clk) begin
     if (snapshot_arrived) begin
       snapshot_payload.done_count      <= done_count;
-      snapshot_payload.core_loaded     <= core_loaded;
       snapshot_payload.way_disable     <= way_disable;
       snapshot_payload.fatal_valid     <= fatal_valid;
       snapshot_payload.fatal_engine    <= fatal_engine;

@@ -118,7 +118,6 @@ package kdir_slice_pkg;
 
   typedef struct packed {
     logic [1:0][3:0] done_count;
-    logic        core_loaded;
     logic [9:0]  way_disable;
     logic        fatal_valid;
     logic        fatal_engine;

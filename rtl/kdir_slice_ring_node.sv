@@ -11,6 +11,7 @@ module kdir_slice_ring_node
 ) (
   input  logic                      ring_clk,
   input  logic                      ring_reset,
+  input  logic                      ring_reload,
   input  logic                      test_enable,
   input  logic [3:0]                ring_node,
 
@@ -22,7 +23,6 @@ module kdir_slice_ring_node
 
   // From and to the core domain
   input  logic                      core_reset,
-  input  logic                      core_loaded,
   output logic                      push_request,
   output push_payload_t             push_payload,
   input  logic                      push_acknowledge,
@@ -50,18 +50,17 @@ module kdir_slice_ring_node
   // ==========================================================================
 
   logic       core_reset_ring;
-  logic       core_loaded_ring;
   logic       push_acknowledge_ring;
   logic       snapshot_acknowledge_ring;
   logic [1:0] settle_count;
   logic       handshake_reset;
 
   kdir_sync #(
-    .WIDTH (4)
+    .WIDTH (3)
   ) u_sync (
     .clk      (ring_clk),
-    .data_in  ({core_reset, core_loaded, push_acknowledge, snapshot_acknowledge}),
-    .data_out ({core_reset_ring, core_loaded_ring, push_acknowledge_ring, snapshot_acknowledge_ring})
+    .data_in  ({core_reset, push_acknowledge, snapshot_acknowledge}),
+    .data_out ({core_reset_ring, push_acknowledge_ring, snapshot_acknowledge_ring})
   );
 
   // Handshakes stay idle for three cycles after a ring reset, so the core
@@ -149,7 +148,6 @@ module kdir_slice_ring_node
   logic        write_inject_low;
   logic        write_inject_high;
   logic        write_inject_control;
-  logic        core_waiting;
   logic        push_done;
   logic        mask_clk;
 
@@ -158,21 +156,36 @@ module kdir_slice_ring_node
   assign write_inject_high    = register_write & (flit_register == REGISTER_INJECT_HIGH);
   assign write_inject_control = register_write & (flit_register == REGISTER_INJECT_CONTROL);
 
-  // The core is in reset or has not yet received a copy
-  assign core_waiting = core_reset_ring | ~core_loaded_ring;
+  // Way disables. After a ring reset they keep the reset value or, as the
+  // top decided, reload from the first snapshot taken after the reset, which
+  // holds every write that has reached the core copy. A ring reset that cut
+  // off the push of the reset values leaves the core copy stale, so the next
+  // release keeps the reset value instead. stale has no reset because it
+  // must outlast the ring reset.
+  logic stale;
+  logic reload;
 
-  // Way disables. A ring reset reloads them from the last snapshot of the core
-  // copy, or takes the reset value when the core is itself waiting for a copy.
+  assign reload = ring_reload & ~stale;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset) begin
+      if (!ring_loaded && !reload)
+        stale <= 1'b1;
+      else if (push_done && push_payload.ring_loaded)
+        stale <= 1'b0;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      way_disable_q <= (!core_waiting && snapshot_q.core_loaded) ? (snapshot_q.way_disable & WAY_DISABLE_MASK) : '0;
-      ring_loaded   <= core_waiting | snapshot_q.core_loaded;
+      way_disable_q <= '0;
+      ring_loaded   <= 1'b0;
     end else if (write_way_disable) begin
       way_disable_q <= flit_data[9:0] & WAY_DISABLE_MASK;
       ring_loaded   <= 1'b1;
-    end else if (!ring_loaded && core_waiting) begin
+    end else if (!ring_loaded && !reload) begin
       ring_loaded <= 1'b1;
-    end else if (!ring_loaded && snapshot_done && snapshot_payload.core_loaded) begin
+    end else if (!ring_loaded && snapshot_done) begin
       way_disable_q <= snapshot_payload.way_disable & WAY_DISABLE_MASK;
       ring_loaded   <= 1'b1;
     end
