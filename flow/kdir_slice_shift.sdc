@@ -77,7 +77,7 @@ set_output_delay {*}$outside -min 0            [concat $home_outputs $spill_outp
 set outside    [at_mean_arrival ring_clk]
 set ring_share [expr {0.55 * $ring_period}]
 
-set ring_inputs  [get_ports {ring_in_* ring_node* scan_in[3]}]
+set ring_inputs  [get_ports {ring_in_* ring_node* ring_reload scan_in[3]}]
 set ring_outputs [get_ports {ring_out_* scan_out[3]}]
 
 set_input_delay  {*}$outside -max $ring_share $ring_inputs

@@ -75,8 +75,8 @@ sdc  = ["flow/kdir_shift.sdc"]
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_fatal", "core_ready", "u_mask_core.core_loaded", "u_mask_core.pull_request", "u_mask_core.push_acknowledge", "u_ring_node.pull_acknowledge", "u_ring_node.push_request", "u_ring_node.ring_loaded"]
-reason = "status and loaded levels and the request and acknowledge levels of the mask push and pull handshakes, each into a two-stage kdir_sync"
+from   = ["core_fatal", "core_ready", "u_mask_core.core_loaded", "u_mask_core.pull_acknowledge", "u_mask_core.push_acknowledge", "u_ring_node.pull_request", "u_ring_node.push_request"]
+reason = "status levels, the core's loaded level and the request and acknowledge levels of the mask push and pull handshakes, each into a two-stage kdir_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -100,7 +100,7 @@ reason = "the ring side holds its masks steady from the push request until the a
 scheme = "qualified"
 from   = ["u_mask_core.home_masks", "u_mask_core.pull_masks"]
 to     = ["u_ring_node.masks_q"]
-reason = "the core side holds its masks steady from the pull request until the acknowledge, and the ring side loads them only on the synchronised request"
+reason = "the core copies have no reset and change only on a push, which the ring side never starts while its pull is open, so they are steady from the pull request until the acknowledge; the ring side loads them only on the synchronised acknowledge"
 
 # The slices' reset pins serve both of their clocks. Inside the slice the
 # other domain takes each reset only through two-stage synchronisers, which

@@ -48,7 +48,7 @@ load_ff    = 4.0
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config.core_loaded", "u_config.push_acknowledge", "u_config.snapshot_acknowledge", "u_ring.push_request", "u_ring.snapshot_request"]
+from   = ["u_config.push_acknowledge", "u_config.snapshot_acknowledge", "u_ring.push_request", "u_ring.snapshot_request"]
 reason = "request and acknowledge levels of the push and snapshot handshakes, each into a two-stage kdir_sync"
 
 [[crossing]]
@@ -66,8 +66,8 @@ reason = "the ring reset clears the core side's handshake synchronisers through 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config.snapshot_payload"]
-to     = ["u_ring.ring_loaded", "u_ring.snapshot_q", "u_ring.way_disable_q"]
-reason = "counter snapshot and core copy held steady while the synchronised snapshot request and acknowledge complete; the ring side loads them only on the synchronised acknowledge"
+to     = ["u_ring.snapshot_q", "u_ring.way_disable_q"]
+reason = "the holding registers load only on capture and have no reset, so they stay steady from the capture until the next synchronised request; the ring side loads them only on the synchronised acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -98,8 +98,8 @@ reason = "scan flops are swapped in before placement and stitched after it"
 # use keeps scan_en low, so no functional test reaches these arms.
 [[coverage.exclude]]
 module = "kdir_slice_core_config"
-text   = ["end else if (config_load) begin", "if (snapshot_arrived) begin"]
-reason = "the clock gate opens only on the load condition or core_reset, so the else arm runs only while scan_en forces the gate open"
+text   = ["if (config_load) begin", "if (snapshot_arrived) begin"]
+reason = "the clock gate opens only on the load condition, so the else arm runs only while scan_en forces the gate open"
 
 [[coverage.exclude]]
 module = "kdir_slice_ring_node"

@@ -31,11 +31,11 @@ export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(KDIR_FLOW)/kdir_slice/pdn.tcl
 export MAX_ROUTING_LAYER   = M6
 export IO_PLACER_H         = M4
-# The 514 signal pins take the whole north edge on M3 and M5. Placed on M5
+# The 515 signal pins take the whole north edge on M3 and M5. Placed on M5
 # alone, they gathered within 54 um of the 99.4 um edge, and the top's
 # detailed router left its markers in front of them (run 37). At a least
 # distance of 0.32 um the edge holds 293 places on M3 (9 tracks of 0.036 um)
-# and 282 on M5 (7 tracks of 0.048 um), 575 for 514 pins.
+# and 282 on M5 (7 tracks of 0.048 um), 575 for 515 pins.
 export IO_PLACER_V         = M3 M5
 export PLACE_PINS_ARGS     = -min_distance 0.32
 
