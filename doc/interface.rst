@@ -49,8 +49,9 @@ A core reset alone clears the directory, the queues, the probe-ordering table,
 the hold lists, the error counters and the first-error registers. The ring
 keeps running, and ring reads of core-domain values taken during a core reset
 return the last snapshot that was completed (snapshot registers have no
-reset). The configuration (hash masks, way disables) survives a core reset
-because it is reloaded from the ring side.
+reset). The configuration (hash masks, way disables) survives a core reset.
+Its core-domain copies keep their values and are loaded again from the
+ring-side registers before the first credit.
 
 The mesh stop is reset by the same ``rst_n``. It must start with zero request
 credits, discard every lookup and back-invalidation outstanding at the block,
@@ -70,17 +71,49 @@ the fourth rising edge is the first that is taken.
 
 A ring reset alone clears the ring path and every ring-side handshake, then
 reloads the ring-side copies of the configuration from the core domain, so the
-two sides agree again. Lookups continue undisturbed. The inject registers
+two sides agree again. Every write that has taken effect in the core domain
+(section 6.2) is kept. Lookups continue undisturbed. The inject registers
 (section 7) return to zero.
+
+A read whose flit is presented at the 12th rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, or later, returns the reloaded configuration. When a
+core reset begins after ``ring_rst_n`` rises (section 1.3), the reload waits
+for it, and the read must also be presented at the 8th rising edge of
+``ring_clk`` after ``rst_n`` rises, or later. A write taken before then is
+kept in place of the reloaded value of its register. After a ring reset that
+returns the configuration to its reset values, reads return them from the
+first flit taken.
 
 1.3 Both resets
 ---------------
 
 When the two resets overlap, the configuration returns to its reset values
-(section 6) on both sides. The rule that settles it: a side that leaves reset
-asks the other side for its copy. If the other side has a loaded copy, that
-copy is taken; if the other side is itself waiting for a copy, both take the
-reset values.
+(section 6) on both sides. Otherwise each reset acts alone and the
+configuration is kept. The outcome always covers the whole configuration:
+every mask and every slice's WAY_DISABLE is kept, or every one returns to its
+reset value.
+
+The outcome is set by the state of the core domain when ``ring_rst_n`` rises,
+as listed below. STATUS bit 0 (section 6.1) is set at the end of the last
+initial credit pulse after ``rst_n`` rises and cleared by a core reset.
+
+.. table:: Configuration after a ring reset
+
+   ===================================  =============
+   Core domain when ring_rst_n rises    Configuration
+   ===================================  =============
+   ``rst_n`` low                        reset values
+   ``rst_n`` high, STATUS bit 0 clear   reset values
+   ``rst_n`` high, STATUS bit 0 set     kept
+   ===================================  =============
+
+A core reset that begins 10 ns or more after ``ring_rst_n`` rises does not
+overlap it, even while the ring side is still reloading. The block samples
+STATUS bit 0 through a two-stage synchroniser at the first rising edge of
+``ring_clk`` after ``ring_rst_n`` rises. When ``rst_n`` falls, or the last
+initial credit pulse ends, less than 10 ns (one ``ring_clk`` period) before
+or after the rise of ``ring_rst_n``, either outcome can occur, still for the
+whole configuration.
 
 1.4 Modes
 ---------

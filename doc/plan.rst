@@ -423,16 +423,23 @@ signal, while the data that it qualifies is held stable.
    * - hash masks, way disables, injection mask and arm bits
      - ring to core
      - The ring side holds the data and changes an update qualifier. The core
-       copy loads when the synchronised qualifier changes.
-   * - configuration reload after a one-sided reset
-     - both
-     - Four-phase request and acknowledge. The side that answers holds its copy
-       stable until the request falls.
-   * - error counters, FIRST_FATAL, STATUS
+       copy loads when the synchronised qualifier changes. The core copies
+       have no reset.
+   * - configuration reload after a ring reset
+     - core to ring
+     - Node 0 pulls the masks with a four-phase request and acknowledge, and
+       each slice takes the first snapshot started after the reset. The core
+       copies that answer change only on a push, which the ring side does not
+       start while it reloads, so they are stable until the request falls.
+   * - error counters, FIRST_FATAL
      - core to ring
      - Four-phase snapshot handshake. The core loads holding registers only on
        capture, and the ring side copies them once the synchronised acknowledge
        rises.
+   * - STATUS, loaded flag of the core masks
+     - core to ring
+     - Levels, each through its own synchroniser. STATUS bit 0 also sets the
+       reload decision of section 3.4.
    * - ``rst_n``, ``ring_rst_n``
      - pin to domain
      - Two-flop synchroniser, then the distribution registers of section 3.2.
@@ -443,8 +450,8 @@ constrained by ``set_max_delay`` of one core period (1.176 ns) with
 enough because a qualifier needs at least two edges of the receiving clock
 before the receiving registers load, and the data is held for the whole
 handshake, so it has settled by then. No clock groups and no full false paths
-are used. The holding registers have no reset, so a reset of either domain
-cannot tear a snapshot.
+are used. The holding registers and the core copies of the configuration have
+no reset, so a reset of either domain cannot tear a snapshot or a reload.
 
 The interface times follow from these handshakes. A write of a mask or of
 WAY_DISABLE is performed at its node before the flit leaves the ring, and the
@@ -520,20 +527,20 @@ The effect of each reset is summarised below.
    ``rst_n`` alone        Clears the directory (memory clear, 256 cycles), the
                           queues, the table, the hold lists, the credit
                           counters, the error counters and FIRST_FATAL. The core
-                          copies of the configuration are reloaded from the
-                          ring side before any credit is returned. The ring
-                          keeps running, and a ring read of a core value
-                          returns the last completed snapshot. The mesh stops
-                          are reset by the same ``rst_n``.
+                          copies of the configuration keep their values and
+                          are loaded again from the ring side before any
+                          credit is returned. The ring keeps running, and a
+                          ring read of a core value returns the last completed
+                          snapshot. The mesh stops are reset by the same
+                          ``rst_n``.
    ``ring_rst_n`` alone   Clears the ring path, the ring side of every
                           handshake and the injection registers, then reloads
                           the ring-side copies of the configuration from the
-                          core, so both sides agree again. Lookups go on
+                          core copies, so both sides agree again. Lookups go on
                           undisturbed.
    both together          Both sides return to the configuration's reset
-                          values. A side that leaves reset asks the other for
-                          its copy, and when the other side is itself waiting,
-                          both take the reset values.
+                          values when ``ring_rst_n`` rises before STATUS ready
+                          is set again after the core reset (section 3.4).
    =====================  ======================================================
 
 3.2 Minimum lengths
@@ -624,6 +631,72 @@ for it (section 3.1).
 Node 0 leaves reset after the third edge following the rise of ``ring_rst_n``
 and takes the flit presented at the fourth. The slices leave reset one edge
 later, which is before that flit reaches node 1.
+
+3.4 Configuration around resets
+-------------------------------
+
+The core copies of the configuration (hash masks in ``kdir_mask_core``, way
+disables and injection mask in ``kdir_slice_core_config``) have no reset and
+are written only by a push from the ring side. Only their loaded flags are
+reset. After a core reset each core copy waits for its ring node's push, which
+the node sends once it is loaded itself, so a core reset alone keeps the
+configuration.
+
+A ring reset is followed by one decision for the whole block: reload the ring
+side from the core copies, or keep the reset values and push them to the
+core. Node 0 takes it from its synchroniser of STATUS ready. One register per
+node (node 0 and each slice's ``ring_reload`` input) loads that level in every
+cycle of the ring reset, so all nodes leave reset in the same cycle holding the
+same value. STATUS ready is set only once every core copy has been loaded
+after the last core reset, so a reload never reads a copy that lags its ring
+side. Node 0 reloads by pulling the masks, and the mask core answers even while
+its own loaded flag is still clear after a core reset. A slice takes the first
+snapshot started after its ring reset. Neither source changes during the
+reload, because only a push from a loaded ring node writes it, and a node is
+loaded only once it has reloaded. The ring side thus waits only for the core's answer, and the core
+only for the ring side's push.
+
+A node whose push of the reset values was cut off by a further ring reset
+keeps the reset values at the next release, even when the decision is to
+reload, because its core copy is then older than its ring side. The flag that
+records this has no reset, so that it outlasts the ring reset.
+
+The rising edges of ``ring_clk`` at which each step completes are listed
+below, counted from the rise of ``ring_rst_n`` for a ring reset alone and from
+the rise of ``rst_n`` for a core reset that began after ``ring_rst_n`` rose.
+After a ring reset the slices raise their snapshot request only after the
+three-cycle settle of their handshakes. A core-side step takes three ``clk`` cycles (3.5 ns), which fits
+within one ``ring_clk`` period. After a core reset node 0's pull is already
+waiting, and the core answers it in the cycle after it leaves reset. Node 1
+(slice 0) sees a flit one edge after node 0 and is the last node to return its
+reloaded value. The last row adds one edge for a late resolution of the reset
+synchroniser and one for the acknowledge synchroniser.
+
+.. table:: Edges of the reload
+
+   ========================================  ================  ===========
+   Step                                      From ring_rst_n   From rst_n
+   ========================================  ================  ===========
+   nodes leave reset, decision taken         3                 none
+   slices sample the core out of reset       none              2
+   node 0 raises its pull                    4                 none
+   node 0 loads the masks                    7                 4
+   slices raise the snapshot request         7                 4
+   slices load WAY_DISABLE                   10                7
+   first flit to read every node reloaded    10                7
+   same, synchronisers resolving late        12                8
+   ========================================  ================  ===========
+
+The interface specification states the last row as its bound. Flits taken
+before it may return the reset values of registers still reloading.
+
+The decision samples STATUS ready at edge 1, the edge that first samples the
+rise of ``ring_rst_n``, or at edge 2 when the reset synchroniser resolves
+late. STATUS ready rises at the end of the last initial credit pulse and falls
+at the fourth ``clk`` edge after ``rst_n`` falls (3.5 to 4.7 ns). A change of
+``rst_n`` or of the credits within 10 ns of the rise of ``ring_rst_n``
+therefore gives either outcome, and a core reset that begins 10 ns or more
+after the rise does not overlap the ring reset.
 
 4. Credits and completions
 ==========================
