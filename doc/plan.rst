@@ -582,9 +582,9 @@ its own reset arrives, up to 5 ``ring_clk`` edges after ``ring_rst_n`` falls,
 and the core must still be in reset when they clear, or it takes a random
 transfer (the testbench found this at 4 cycles). So ``rst_n`` must be low for
 at least 8 ``ring_clk`` cycles (80 ns) and at least 34 ``clk`` cycles,
-whichever is longer. In ``shift`` the 34 ``clk`` cycles bind. The core side sees the idle acknowledge
-through its own synchroniser after the reset, and it raises a new request only
-while that acknowledge reads low.
+whichever is longer. In ``shift`` the 34 ``clk`` cycles bind. Every
+handshake is requested by the ring side, so the core side has no request of its
+own to hold back after the reset.
 
 For ``ring_rst_n`` the binding term is the path to the last node. Four
 ``ring_clk`` cycles put every node in reset before ``ring_rst_n`` rises, and
