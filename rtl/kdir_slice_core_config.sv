@@ -88,8 +88,9 @@ module kdir_slice_core_config
     .gated_clk   (config_clk)
   );
 
-  // No reset: a core reset keeps the copies, and only a push of a loaded ring
-  // side writes them, so the snapshot can answer a ring reload at any time.
+  // No reset: a core reset keeps the copies, and only a push from a loaded
+  // ring side writes them, so the snapshot that reloads the ring side reads
+  // registers that no reset changes.
   always_ff @(posedge config_clk) begin
     if (config_load) begin
       way_disable <= push_payload.way_disable;
