@@ -32,6 +32,14 @@ reference:
 	python3 model/reference.py --selftest
 	python3 model/dispatch_model.py --check
 
+# Lookups per kilocycle of the workload run at sign-off's stimulus and of its
+# full-directory mode (+full_directory) at each seed of MEASURE_SEEDS
+MEASURE_SEEDS ?= 1 2 3 4
+
+.PHONY: measure-throughput
+measure-throughput:
+	MEASURE_SEEDS="$(MEASURE_SEEDS)" tb/measure_throughput.sh
+
 .PHONY: four-state
 four-state:
 	tb/four_state/run.sh

@@ -895,6 +895,9 @@
   int                   work_pairs      [PORTS];
   bit                   work_phase      [PORTS];
   logic [LINE_BITS-1:0] work_line       [PORTS];
+  bit                   work_used       [bit [LINE_BITS-1:0]];
+  bit                   work_fresh;
+  longint               work_fresh_lines;
 
   function bit core_free(int core, logic [LINE_BITS-1:0] line);
     bit [35:0] key;
@@ -993,13 +996,34 @@
     return -1;
   endfunction
 
+  // Line of the port's two workload sets that no lookup has used, its
+  // complement unused as well
+  function logic [LINE_BITS-1:0] fresh_work_line(int port);
+    logic [LINE_BITS-1:0] line;
+    bit   [31:0]          tag;
+    int                   set;
+    do begin
+      tag  = rand32();
+      set  = (rand_below(2) == 0) ? 16 * port + 3 : 16 * port + 9;
+      line = {tag[TAG_BITS-1:0], set[7:0]};
+    end while (work_used.exists(line) || work_used.exists(~line));
+    work_used[line]  = 1'b1;
+    work_used[~line] = 1'b1;
+    work_fresh_lines += 2;
+    return line;
+  endfunction
+
   // Power virus: pairs A, ~A, a quarter of the pairs from the cold stream,
   // even cores on A and odd cores on ~A so the sharer vectors alternate.
+  // With work_fresh the cold stream is replaced by fresh lines, which in a
+  // full directory each displace a victim and, through it, a spill line.
   function Request workload_request(int port);
     logic [LINE_BITS-1:0] line;
     int                   core;
     if (!work_phase[port]) begin
-      if (work_pairs[port] % 4 == 3) begin
+      if (work_pairs[port] % 4 == 3 && work_fresh) begin
+        work_line[port] = fresh_work_line(port);
+      end else if (work_pairs[port] % 4 == 3) begin
         work_line[port] = work_cold[port][work_cold_index[port]];
         work_cold_index[port] = (work_cold_index[port] + 1) % work_cold[port].size();
       end else begin

@@ -321,7 +321,6 @@
   int work_cold_fill [SLICES][256];
 
   task build_work_pools();
-    bit                   used [bit [LINE_BITS-1:0]];
     logic [LINE_BITS-1:0] first;
     logic [LINE_BITS-1:0] second;
     bit   [31:0]          tag;
@@ -345,22 +344,22 @@
         second      = ~first;
         home_first  = home_slice(first);
         home_second = home_slice(second);
-        if (!used.exists(first) && !used.exists(second)) begin
+        if (!work_used.exists(first) && !work_used.exists(second)) begin
           if (hot_pairs < 48 && work_hot_fill[home_first][first[7:0]] < 3 &&
               work_hot_fill[home_second][second[7:0]] < 3) begin
             work_hot[p].push_back(first);
             work_hot_fill[home_first][first[7:0]]++;
             work_hot_fill[home_second][second[7:0]]++;
-            used[first]  = 1'b1;
-            used[second] = 1'b1;
+            work_used[first]  = 1'b1;
+            work_used[second] = 1'b1;
             hot_pairs++;
           end else if (cold_pairs < 4 * COLD_PER_SET * 4 && work_cold_fill[home_first][first[7:0]] < COLD_PER_SET &&
                        work_cold_fill[home_second][second[7:0]] < COLD_PER_SET) begin
             work_cold[p].push_back(first);
             work_cold_fill[home_first][first[7:0]]++;
             work_cold_fill[home_second][second[7:0]]++;
-            used[first]  = 1'b1;
-            used[second] = 1'b1;
+            work_used[first]  = 1'b1;
+            work_used[second] = 1'b1;
             cold_pairs++;
           end
         end
@@ -381,7 +380,11 @@
     longint rate;
     longint spill_probes;
     longint home_hits;
+    longint start_fresh;
+    longint fresh_lines;
+    longint back_invals;
     build_work_pools();
+    work_fresh       = $test$plusargs("full_directory");
     completion_delay = 24;
     for (int p = 0; p < PORTS; p++)
       traffic_mode[p] = 2;
@@ -391,6 +394,7 @@
     start_cycle   = cycle;
     foreach (result_count[i])
       start_results[i] = result_count[i];
+    start_fresh = work_fresh_lines;
     idle_marks_reset();
     tick(6000);
     $display("workload: port cycles without a lookup, %0d with a credit and %0d without",
@@ -399,6 +403,8 @@
     home_hits    = result_count[RESULT_HIT_HOME] - start_results[RESULT_HIT_HOME];
     spill_probes = result_count[RESULT_HIT_SPILL] - start_results[RESULT_HIT_SPILL] +
                    result_count[RESULT_MISS] - start_results[RESULT_MISS];
+    fresh_lines  = work_fresh_lines - start_fresh;
+    back_invals  = result_count[RESULT_BACK_INVAL] - start_results[RESULT_BACK_INVAL];
 
     traffic_stop();
     wait_quiet(30000);
@@ -406,7 +412,13 @@
              total_sent() - start_lookups, cycle - start_cycle, home_hits, spill_probes,
              (home_hits + spill_probes) > 0 ? spill_probes * 100 / (home_hits + spill_probes) : 0,
              result_count[RESULT_BACK_INVAL] - start_results[RESULT_BACK_INVAL]);
-    $display("FIGURE lookups_per_kcycle %0d", rate);
+    if (work_fresh) begin
+      $display("workload: %0d fresh lines taken and %0d back-invalidations received in the window",
+               fresh_lines, back_invals);
+      $display("FIGURE full_directory_lookups_per_kcycle %0d", rate);
+    end else begin
+      $display("FIGURE lookups_per_kcycle %0d", rate);
+    end
   endtask
 
   // ==========================================================================
