@@ -64,7 +64,9 @@ response buffer.
 ``ring_rst_n`` must be held low for at least 4 cycles of ``ring_clk``.
 
 While the ring domain is in reset ``ring_out_valid`` is low and flits on
-``ring_in`` are discarded. Flits presented at the first three rising edges of
+``ring_in`` are discarded. Flits presented at the first two rising edges of
+``ring_clk`` after ``ring_rst_n`` falls may still be taken, and later ones are
+discarded. Flits presented at the first three rising edges of
 ``ring_clk`` after ``ring_rst_n`` rises are discarded. The flit presented at
 the fourth rising edge is the first that is taken.
 
@@ -183,7 +185,7 @@ back-invalidations.
 
 A back-invalidation carries the displaced line, its state and sharers, and the
 stop, transaction, core and opcode of the lookup that caused it. It leaves on
-the port of that lookup.
+the port of that lookup. Its corrected and fatal bits are zero.
 
 4. Lookups
 ==========
@@ -257,7 +259,9 @@ east and 4 to 7 along the south row.
 Each slice holds ``PRIMARY_WAYS`` (6) primary ways and 2 spill ways of 256
 sets. A read that misses at home takes the lowest-numbered free way of its
 home set, or displaces the least recently used entry (pseudo-LRU), which moves
-to the spill ways of its own spill slice. The pseudo-LRU state of a home set
+to the spill ways of its own spill slice. When the pseudo-LRU way holds a
+placeholder, is disabled or holds an uncorrectable entry, the lowest-numbered
+usable way that holds an entry is taken instead. The pseudo-LRU state of a home set
 is a binary tree over the ways, each node splitting its range with the larger
 half on the low side, nodes numbered in preorder, a node bit of 0 pointing at
 its low half as the older side. Every hit and every allocation makes its way
@@ -313,8 +317,9 @@ Lookups to one line take effect in the order in which they arrived. A lookup
 arrives when the mesh input stage takes it from its port's input queue, which
 it does once the lookup's response place is reserved. Lookups that arrive in
 the same cycle on several ports are ordered by port number, port 0 first.
-With credits available on every port and no response credits withheld, this
-is the order in which the flits were sampled at the pins. The outcomes where requests meet on one address or resource are
+For the lookups of one home slice, and so of one line, this is always the order
+in which the flits were sampled at the pins, also while a port has no credit
+or response place left or a slice queue is full. The outcomes where requests meet on one address or resource are
 listed below.
 
 .. table:: Outcomes where requests meet
@@ -334,6 +339,8 @@ listed below.
    in flight
    a lookup to a displaced line that awaits    the lookup waits until the completion arrives, then
    its completion                              finds the line absent
+   a lookup whose line has the same bits 19:0  waits until that completion arrives; latency only
+   as a line awaiting its completion
    probe-ordering table full                   lookups that miss at home wait; latency only
    hold list full                              moves that could displace wait; latency only
    request credits exhausted                   the stop must not send lookups; completions still
@@ -357,7 +364,8 @@ that ends cycle 0. Without contention the response of a home hit is valid on
 the pins in cycle 7 and that of a spill probe in cycle 12, so the latencies
 are 7 and 12 cycles (limits 7 and 15), from either phase of an idle slice. The block sustains 3 lookups per cycle over the
 four ports, a quarter of them probing a spill slice, provided completions obey
-rule 5 of section 5.2.
+rule 5 of section 5.2. Only the block's rate is specified, not that of one
+slice fed from every port.
 
 6. Register ring
 ================
@@ -382,7 +390,8 @@ A write flit leaves the ring unchanged. A read flit leaves with the
 register's value in its data field. A read of an undefined register, or of a
 node number above 8, returns the data unchanged for the undefined node and
 zero for an undefined register of a defined node. Writes to read-only or
-undefined registers are ignored.
+undefined registers are ignored. Bits that a table does not define read as
+zero, and writes to them are ignored.
 
 6.1 Top registers (node 0)
 --------------------------
@@ -400,8 +409,9 @@ The registers of node 0 are listed below.
    3     SPILL_MASK0  RW    0x1111_1111    spill offset bit 0 mask
    4     SPILL_MASK1  RW    0x2222_2222    spill offset bit 1 mask
    5     SPILL_MASK2  RW    0x4444_4444    spill offset bit 2 mask
-   6     STATUS       RO    0              bit 0 ready (credits returned), bit 1
-                                           fatal (any slice)
+   6     STATUS       RO    0              bit 0 ready (every port has had its
+                                           ``REQ_CREDITS`` credits since the last
+                                           core reset), bit 1 fatal (any slice)
    ====  ===========  ====  =============  ==============================================
 
 6.2 Slice registers (nodes 1 to 8)
@@ -414,8 +424,8 @@ The registers of each slice node are listed below.
    ====  ===============  ====  =====  ======================================================
    Reg   Name             Acc   Reset  Use
    ====  ===============  ====  =====  ======================================================
-   0     WAY_DISABLE      RW    0      bits 5:0 primary ways, bits 9:8 spill ways; a set bit
-                                       disables the way
+   0     WAY_DISABLE      RW    0      bits ``PRIMARY_WAYS``-1:0 primary ways, bits 9:8 spill
+                                       ways; a set bit disables the way
    1     CORRECTED_COUNT  RO    0      single-bit errors corrected, 16 bits, saturating
    2     FATAL_COUNT      RO    0      uncorrectable errors seen, 16 bits, saturating
    3     FIRST_FATAL      RO    0      bit 31 valid, bit 12 engine (0 home, 1 spill),
@@ -439,9 +449,14 @@ lookup outstanding, that is directly after a core reset and before the first
 lookup.
 
 Writing a 1 to an INJECT_CONTROL bit arms that engine, and writing a 0 has no
-effect. A core reset drops a pending arm. An armed engine XORs the 64-bit
-injection mask into the next entry that it writes (a write-back, fill or release; the memory clear after reset is not
-affected), then clears its arm bit. A mask with one bit set gives a
+effect. A core reset drops a pending arm. An arm bit reads 0 in every read
+that enters ``ring_in`` 16 or more ``ring_clk`` cycles after the engine used
+the arm, or after STATUS ready rose following the core reset that dropped it.
+An armed engine XORs the 64-bit injection mask into the next entry that it
+writes (a write-back, fill or release of section 8.1; the memory clear after
+reset is not affected), then clears its arm bit. Of a write-back of several
+ways, the mask goes into the hit, allocated or inserted way, else into the
+lowest-numbered corrected way. A mask with one bit set gives a
 correctable error when the entry is next read, and two bits an uncorrectable
 one.
 
@@ -456,8 +471,9 @@ power of two as its column. Bit 63 is the parity of all other bits.
 
 The counters count entries: a lookup that reads two corrected ways counts
 two, and an uncorrectable entry is counted again by every lookup of its set.
-The corrected and fatal flags of a response cover every enabled way of the
-set that the lookup read.
+The corrected and fatal flags of a response cover every enabled way of every
+set that the lookup read, at home and in the spill slice, except the spill set
+read by a probe that was returned because its line was held.
 
 A single-bit error is corrected, written back corrected, counted in
 CORRECTED_COUNT and flagged in the lookup's response. A double-bit error is
@@ -498,8 +514,14 @@ one write per cycle, so the top keeps the rules below for each engine.
 The read data is registered in the slice as it leaves the macros, at the
 end of cycle t+2, and corrected and compared in cycle t+3. The result of an
 operation presented in cycle t is therefore valid in cycle t+4, in the order
-of presentation. Any write that lands between a read and its
-compare is forwarded to the compare, with the pseudo-LRU bits.
+of presentation. A write that lands in t+2 is forwarded to the compare, with
+its pseudo-LRU bits if it is a write-back. A fill or release that lands in t+3
+is not, and the compare neither matches nor chooses its way.
+
+A lookup, probe or insert writes back every entry that it corrected. Every
+hit also writes its entry back, a query's too, a read that allocates writes its
+placeholder, and an insert writes the victim into the way that it takes.
+Nothing else is written back.
 
 8.2 Home engine
 ---------------
@@ -530,19 +552,32 @@ ticket. Fills and releases return nothing.
    1      probe      missed; a read also allocated way ``home_result_way``
                      (``home_result_allocated``), and ``victim_*`` carries the
                      entry that the placeholder displaced
-   2      retry      a read found only allocating ways; nothing was written
+   2      retry      a read found only allocating ways; only corrected entries
+                     were written back
    3      refused    a read found no usable way
    =====  =========  =========================================================
 
 8.3 Spill engine
 ----------------
 
-The spill engine takes probes and inserts on ``spill_*``. A probe of a read
-that hits frees its spill way, and the top moves the entry home by a fill; a
-probe of an evict that hits is updated in place; a query changes nothing. An
-insert writes the victim into a free usable way, or displaces the pseudo-LRU
-usable entry, or, with no usable way, displaces the victim itself. A
-displacement is reported on ``displaced_*`` with the insert's result.
+The spill engine takes the commands below on ``spill_*``.
+
+.. table:: Spill engine commands
+
+   =====  =========  =========================================================
+   Code   Command    Action
+   =====  =========  =========================================================
+   0      probe      read the set, correct and compare; a read that hits frees
+                     its spill way, an evict that hits is updated in place, a
+                     query changes nothing
+   1      insert     write the victim into a free usable way, or displace the
+                     pseudo-LRU usable entry, or, with no usable way, displace
+                     the victim itself
+   =====  =========  =========================================================
+
+The top moves a line that a read's probe hits home by a fill. An insert that
+displaces a line reports it on ``displaced_*`` with the insert's result, which
+is one of the results below.
 
 .. table:: Spill engine results
 

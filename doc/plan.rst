@@ -46,9 +46,9 @@ returns, a fill writes the final entry into the placeholder in a cycle without
 a read.
 
 A read that hits in spill is applied at the spill engine, which frees the
-spill way and returns the updated entry with its result, and the fill moves
-that entry home. A probe that misses in spill takes effect at the top when its
-result arrives, if its line is not held (section 1.4, rule 6), and the fill of
+spill way and returns the entry's prior state and sharers, from which the top
+makes the fill that moves the line home. A probe that misses in spill takes
+effect at the top when its result arrives, if its line is not held (section 1.4, rule 6), and the fill of
 a read then writes the new entry. An evict or query that misses at home only
 probes, and an evict that hits in spill is updated there.
 
@@ -238,8 +238,9 @@ number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
    usable way the victim itself is displaced. In every case the displaced line
    leaves as the back-invalidation in the place reserved for it and goes on
    the hold list.
-6. Each row has a hold list of 24 places (``HOLD_PLACES``). A victim reserves
-   a hold place as it leaves the crossbar input. While no place is free the
+6. Each row has a hold list of 24 places (``HOLD_PLACES``) for the lines that
+   its own spill engines displace. A victim reserves a hold place as it leaves
+   the crossbar input. While no place is free the
    victim waits there, and the forwards behind it from the same home slice
    wait with it, which keeps the order of rule 4. The list entry is written
    when the insert result reaches the top. A spill engine returns its results
