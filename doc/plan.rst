@@ -1108,6 +1108,13 @@ PASS`` or ``BENCH FAIL <reason>``.
 The cases with the prefix ``mc_`` come from the protocol models and are
 described in section 8.
 
+With ``+full_directory`` the workload run takes every fourth address pair from
+fresh lines of the port's sets instead of its cold lines, so that once the
+directory is full each of those reads displaces a victim whose insert
+displaces a spill line, the case of section 4.3. It then prints ``FIGURE
+full_directory_lookups_per_kcycle N``. ``make measure-throughput`` runs it
+outside the twelve runs.
+
 7.2 Models
 ----------
 
