@@ -22,6 +22,11 @@
   bit           bench_over;
   bit           trace;
 
+  // +stop_rule3_wait: a listed core without a copy completes only after the
+  // response of its own outstanding read of the line, and discards a grant
+  // only when the response's prior sharers list the core
+  bit           rule3_wait;
+
   // The top module drives the pins from these values. The bench never writes
   // the interface, because Verilator does not always re-evaluate latches and
   // gated clocks of the design after a write through a virtual interface.
@@ -208,6 +213,9 @@
   bit           owned_copy           [bit [35:0]];
   Lookup        busy                 [bit [35:0]];
   BackInval     last_back            [bit [LINE_BITS-1:0]];
+
+  // Lines whose owner is invalidated, not downgraded, by a read-shared
+  bit           owner_invalidated    [bit [LINE_BITS-1:0]];
 
   // Reference directory
   LineRecord    lines                [bit [LINE_BITS-1:0]];
@@ -510,6 +518,7 @@
     owned_copy.delete();
     busy.delete();
     last_back.delete();
+    owner_invalidated.delete();
     lines.delete();
     open_lookups = 0;
   endfunction
@@ -697,13 +706,14 @@
         // Other copies follow the response even when the grant itself is stale
         for (int c = 0; c < CORES; c++)
           if (c != entry.core && entry.sharers[c]) begin
-            if (entry.opcode == OPCODE_READ_OWN)
+            if (entry.opcode == OPCODE_READ_OWN ||
+                (entry.state == STATE_OWNED && owner_invalidated.exists(entry.line)))
               holds.delete(core_key(c, entry.line));
             owned_copy.delete(core_key(c, entry.line));
           end
 
         // Stale grant, read again
-        if (entry.dropped && entry.sharers[entry.core]) begin
+        if (entry.dropped && (entry.sharers[entry.core] || !rule3_wait)) begin
           entry.grant_discarded = 1'b1;
           stale_grants++;
           entry.reread = make_request(entry.opcode, entry.core, entry.line);
@@ -726,12 +736,15 @@
     end
   endfunction
 
-  // A listed core with a copy drops it at once. One without a copy completes
-  // after the response of its own read of the line.
+  // Every listed core drops its copy, if any, and completes at once. With
+  // rule3_wait a listed core without a copy waits for the response of its
+  // own read of the line.
   function bit completion_ready(BackInval back);
     bit [35:0] key;
     if (!back.delivered || cycle < back.completion_due || completion_held.exists(back.line))
       return 1'b0;
+    if (!rule3_wait)
+      return 1'b1;
     for (int c = 0; c < CORES; c++) begin
       if (back.sharers[c]) begin
         key = core_key(c, back.line);
@@ -1522,7 +1535,29 @@
         dump_line(lines[line]);
         fail($sformatf("line 0x%08h not settled when idle", line));
       end
+    check_copies_listed();
   endtask
+
+  // Every copy held behind a stop is listed by the settled entry of its line.
+  // A back-invalidation can still arrive after the last answer, and the
+  // copies that it lists go with its completion.
+  function void check_copies_listed();
+    logic [LINE_BITS-1:0]   line;
+    logic [SHARER_BITS-1:0] sharers;
+    int                     core;
+    foreach (holds[key]) begin
+      line = key[LINE_BITS-1:0];
+      core = int'(key[35:LINE_BITS]);
+      if (error_lines.exists(line) ||
+          (last_back.exists(line) && !last_back[line].completion_sent))
+        continue;
+      sharers = reference_sharers(line);
+      if (!sharers[core]) begin
+        dump_line(record_of(line));
+        fail($sformatf("core %0d holds line 0x%08h, which its entry does not list", core, line));
+      end
+    end
+  endfunction
 
   function void traffic_stop();
     for (int p = 0; p < PORTS; p++)
@@ -1608,7 +1643,8 @@
     config_reset_values();
 
     // Run options
-    trace = $test$plusargs("trace");
+    trace      = $test$plusargs("trace");
+    rule3_wait = $test$plusargs("stop_rule3_wait");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))

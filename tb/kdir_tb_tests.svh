@@ -2091,13 +2091,17 @@
     back = second.issued.caused_line(list[0]);
     if (back == null || back.line != list[0] || !back.sharers[5])
       fail("i2: the read did not back-invalidate the line listing the waiting core");
-    if (back.completion_sent)
+    if (rule3_wait && back.completion_sent)
       fail("i2: completion sent before the listed core received its own read's response");
+    if (!rule3_wait && !back.completion_sent)
+      fail("i2: the listed core did not complete while its read's response waited");
     drain_enable[0] = 1'b1;
     wait_quiet();
-    if (!back.completion_sent || back.completion_cycle <= first.issued.delivered_cycle ||
-        rule3_waits == 0)
+    if (rule3_wait && (!back.completion_sent || back.completion_cycle <= first.issued.delivered_cycle ||
+                       rule3_waits == 0))
       fail("i2: completion order");
+    if (!rule3_wait && (!first.issued.grant_discarded || first.issued.reread.issued == null))
+      fail("i2: the grant that the back-invalidation overtook was not discarded and read again");
     case_pass("i2_back_inval_overtakes_grant");
     case_mc_stale_upgrade(home, spill);
     case_answers_behind_held(home, spill);
@@ -3002,8 +3006,9 @@
         fail($sformatf("mc_upgrade_after_displacement: read-own answered at %0d, completion at %0d",
                        upgrade.issued.response_cycle, back.completion_cycle));
       expect_result(upgrade, RESULT_MISS, STATE_INVALID, '0, "mc_upgrade_after_displacement");
-      if (upgrade.issued.grant_discarded)
-        fail("mc_upgrade_after_displacement: the grant of the read-own was stale");
+      if (upgrade.issued.grant_discarded == rule3_wait)
+        fail($sformatf("mc_upgrade_after_displacement: grant of the read-own %s",
+                       rule3_wait ? "discarded" : "kept, although its core completed while it was out"));
     end
     case_pass("mc_upgrade_after_displacement");
   endtask

@@ -30,6 +30,7 @@ build=${BUILD_DIR:-build/bench}
 period_ns=1.176
 seed=${SEED:-}
 extra_options=${VERILATOR_OPTIONS:-}
+read -r -a bench_options <<< "${BENCH_OPTIONS:-}"
 
 # ----------------------------------------------------------------------------
 # Build
@@ -70,7 +71,7 @@ for run in "${selected[@]}"; do
   start=$(date +%s.%N)
   set +e
   "$build/kdir_tb" +verilator+rand+reset+2 "${seed_options[@]}" \
-    +test="$run" +period_ns="$period_ns" > "$build/$run.log" 2>&1
+    +test="$run" +period_ns="$period_ns" "${bench_options[@]}" > "$build/$run.log" 2>&1
   set -e
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$build/$run.log" | tail -n 1)
