@@ -2038,6 +2038,103 @@
     case_pass("back_invals_stored");
   endtask
 
+  // Read of a listed core that holds no copy, behind its line's displacement
+  // Home slice h has one usable way and the line's spill slice none, so a
+  // read of another line of the set displaces it at once. The core is listed
+  // without a copy in one of two ways. In variant 0 a read-shared of the
+  // owned line invalidates the owner outside the block. In variant 1 a
+  // read-own is answered while port 0 holds its response, the listed reader
+  // evicts and reads the line again, and the read-own's response, once
+  // delivered, invalidates that reader. The core then reads the line two
+  // cycles after the displacing read is sent, so its read waits for the
+  // completion, and the stop must complete without waiting for that read.
+  localparam int LISTED_READ_LIMIT = 500;
+
+  task case_listed_without_copy(int home, int spill);
+    line_list_t           list;
+    logic [LINE_BITS-1:0] line;
+    Request               owning;
+    Request               again;
+    Request               displacing;
+    Request               late;
+    BackInval             back;
+    longint               start;
+    bit [31:0]            avoid;
+    int                   listed;
+    int                   holder;
+    int                   third;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      list   = lines_of_set(fresh_set(), home, spill, 2);
+      line   = list[0];
+      listed = any_free_core(line);
+      avoid  = core_bit(listed);
+      holder = any_free_core(line, avoid);
+      avoid  = avoid | core_bit(holder);
+      third  = any_free_core(list[1], avoid);
+
+      if (variant == 0) begin
+        owner_invalidated[line] = 1'b1;
+        read_in(line, 0, listed, OPCODE_READ_OWN);
+        wait_quiet();
+        read_in(line, 1, holder);
+        wait_quiet();
+      end else begin
+        read_in(line, 1, listed);
+        wait_quiet();
+        drain_enable[0] = 1'b0;
+        owning = push(0, OPCODE_READ_OWN, holder, line);
+        wait_answer(owning);
+        void'(push(1, OPCODE_EVICT, listed, line));
+        again = push(1, OPCODE_READ_SHARED, listed, line);
+        wait_answer(again);
+        start = cycle;
+        while (!again.issued.delivered) begin
+          if (cycle - start > 200)
+            fail("bench: listed_without_copy, the second read-shared was not delivered");
+          tick(1);
+        end
+        drain_enable[0] = 1'b1;
+        wait_quiet();
+      end
+      if (holds.exists(core_key(listed, line)) || !reference_sharers(line)[listed] ||
+          !holds.exists(core_key(holder, line)))
+        fail($sformatf("bench: listed_without_copy variant %0d, core %0d is not listed without a copy of line 0x%08h",
+                       variant, listed, line));
+
+      start      = cycle + 2;
+      displacing = push(2, OPCODE_READ_SHARED, third, list[1], start);
+      late       = push(variant, OPCODE_READ_SHARED, listed, line, start + 2);
+      while (!answered(late)) begin
+        if (cycle - start > LISTED_READ_LIMIT) begin
+          dump_open();
+          fail($sformatf("listed_without_copy variant %0d: read-shared of line 0x%08h by core %0d, which the entry lists without a copy, not answered in %0d cycles; the completion of the line's back-invalidation waits for that read",
+                         variant, line, listed, LISTED_READ_LIMIT));
+        end
+        tick(1);
+      end
+      wait_quiet();
+
+      back = displacing.issued.caused_line(line);
+      if (back == null || back.sharers != (core_bit(listed) | core_bit(holder)))
+        fail($sformatf("listed_without_copy variant %0d: the read of line 0x%08h did not back-invalidate line 0x%08h listing cores %0d and %0d",
+                       variant, list[1], line, listed, holder));
+      if (late.issued.response_cycle <= back.completion_cycle)
+        fail($sformatf("bench: listed_without_copy variant %0d, %s was answered before the displacement of its line",
+                       variant, late.issued.describe()));
+      expect_result(late, RESULT_MISS, STATE_INVALID, '0, "listed_without_copy");
+      if (!late.issued.grant_discarded || late.issued.reread == null)
+        fail($sformatf("listed_without_copy variant %0d: %s kept the grant of a read that was out at its completion",
+                       variant, late.issued.describe()));
+      expect_result(late.issued.reread, RESULT_HIT_HOME, STATE_SHARED, core_bit(listed),
+                    "listed_without_copy");
+      if (!holds.exists(core_key(listed, line)))
+        fail($sformatf("listed_without_copy variant %0d: core %0d holds no copy after reading again",
+                       variant, listed));
+    end
+    case_pass("listed_without_copy");
+  endtask
+
   task run_credits();
     logic [9:0]           disables [SLICES];
     line_list_t           list;
@@ -2103,6 +2200,7 @@
     if (!rule3_wait && (!first.issued.grant_discarded || first.issued.reread.issued == null))
       fail("i2: the grant that the back-invalidation overtook was not discarded and read again");
     case_pass("i2_back_inval_overtakes_grant");
+    case_listed_without_copy(home, spill);
     case_mc_stale_upgrade(home, spill);
     case_answers_behind_held(home, spill);
     case_back_invals_stored(home, spill);
