@@ -2135,6 +2135,87 @@
     case_pass("listed_without_copy");
   endtask
 
+  // Lookups of other sets pass a lookup that waits for a held line
+  // A query of a displaced line, whose completion the stop holds back, waits
+  // at its home slice. Twelve queries and read-shared of lines of other sets
+  // of that slice follow from every port, 20 to 53 cycles later, and each
+  // must be answered as on a busy slice, within 20 cycles. In round 1 the
+  // waiting query is of another line with the same hold key (line bits 19:0).
+  localparam int PASSING_LOOKUPS = 12;
+  localparam int PASSING_LIMIT   = 20;
+
+  task case_held_head(int home, int spill);
+    line_list_t           pair;
+    line_list_t           others;
+    logic [LINE_BITS-1:0] waiting_line;
+    logic [31:0]          upper;
+    Request               waiting;
+    Request               passing [$];
+    BackInval             back;
+    longint               start;
+    string                late;
+
+    for (int round = 0; round < 2; round++) begin
+      pair = lines_of_set(fresh_set(), home, spill, 2);
+      others.delete();
+      for (int i = 0; i < PASSING_LOOKUPS; i++)
+        others.push_back(find_line(fresh_set(), home, -1));
+      foreach (others[i])
+        void'(push(i % PORTS, OPCODE_READ_SHARED, any_free_core(others[i]), others[i]));
+      read_in(pair[0], 0, any_free_core(pair[0]));
+      wait_quiet();
+      completion_held[pair[0]] = 1'b1;
+      read_in(pair[1], 1, any_free_core(pair[1]));
+      wait_back_inval(pair[0], 0, 400, "held_head", back);
+
+      waiting_line = pair[0];
+      if (round == 1) begin
+        for (int attempt = 0; attempt < 100000; attempt++) begin
+          upper        = rand32();
+          waiting_line = {upper[LINE_BITS-21:0], pair[0][19:0]};
+          if (waiting_line != pair[0] && home_slice(waiting_line) == home)
+            break;
+        end
+        if (waiting_line == pair[0] || home_slice(waiting_line) != home)
+          fail("bench: held_head found no line with the key of the held line");
+      end
+
+      start   = cycle + 2;
+      waiting = push(3, OPCODE_QUERY, any_idle_core(waiting_line), waiting_line, start);
+      passing.delete();
+      foreach (others[i])
+        passing.push_back(push(i % PORTS, (i % 2 == 0) ? OPCODE_QUERY : OPCODE_READ_SHARED,
+                               (i % 2 == 0) ? any_idle_core(others[i]) : any_free_core(others[i]),
+                               others[i], start + 20 + 3 * i));
+      while (cycle < start + 20 + 3 * (PASSING_LOOKUPS - 1) + PASSING_LIMIT + 4)
+        tick(1);
+
+      late = "";
+      foreach (passing[i])
+        if (!answered(passing[i]) || passing[i].issued.latency() > PASSING_LIMIT)
+          late = {late, $sformatf("\n  %s: %s", (passing[i].issued == null) ? "not sent" :
+                                  passing[i].issued.describe(),
+                                  answered(passing[i]) ?
+                                  $sformatf("answered after %0d cycles", passing[i].issued.latency()) :
+                                  "not answered")};
+      if (late != "")
+        fail($sformatf("held_head round %0d: lookups of other sets of slice %0d not answered within %0d cycles while a query of line 0x%08h%s waits:%s",
+                       round, home, PASSING_LIMIT, waiting_line,
+                       round == 1 ? $sformatf(" (hold key of held line 0x%08h)", pair[0]) : " (held)",
+                       late));
+      if (round == 0 && answered(waiting))
+        fail($sformatf("held_head: %s answered before the completion of its line",
+                       waiting.issued.describe()));
+      if (round == 1 && answered(waiting))
+        $display("held_head: the query of a line with the held line's key did not wait for its completion");
+
+      completion_held.delete(pair[0]);
+      expect_result(waiting, RESULT_MISS, STATE_INVALID, '0, "held_head");
+      wait_quiet();
+    end
+    case_pass("held_head");
+  endtask
+
   task run_credits();
     logic [9:0]           disables [SLICES];
     line_list_t           list;
@@ -2201,6 +2282,7 @@
       fail("i2: the grant that the back-invalidation overtook was not discarded and read again");
     case_pass("i2_back_inval_overtakes_grant");
     case_listed_without_copy(home, spill);
+    case_held_head(home, spill);
     case_mc_stale_upgrade(home, spill);
     case_answers_behind_held(home, spill);
     case_back_invals_stored(home, spill);
