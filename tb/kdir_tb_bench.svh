@@ -217,6 +217,9 @@
   // Lines whose owner is invalidated, not downgraded, by a read-shared
   bit           owner_invalidated    [bit [LINE_BITS-1:0]];
 
+  // Refusals taken from the responses while the core's configuration is unknown
+  bit           refusal_observed;
+
   // Reference directory
   LineRecord    lines                [bit [LINE_BITS-1:0]];
   bit           error_lines          [bit [LINE_BITS-1:0]];
@@ -597,6 +600,8 @@
     entry.corrected      = flit[RSP_CORRECTED_BIT];
     entry.fatal          = flit[RSP_FATAL_BIT];
     result_count[result]++;
+    if (refusal_observed)
+      entry.refused_expected = entry.is_read() && result == RESULT_REFUSED;
 
     if ((entry.corrected || entry.fatal) && !flags_allowed(entry.line))
       fail($sformatf("lookup %s flagged corrected %0d fatal %0d with no error injected",
@@ -1635,6 +1640,7 @@
     completion_delay      = 24;
     upgrade_share         = 40;
     pool_split            = 1'b0;
+    refusal_observed      = 1'b0;
     set_cursor            = 0;
     junk_during_reset     = 1'b0;
     bench_over            = 1'b0;

@@ -2394,6 +2394,312 @@
   endtask
 
   // ==========================================================================
+  // Configuration around resets
+  // ==========================================================================
+
+  logic [30:0] written_mask    [6];
+  logic [9:0]  written_disable [SLICES];
+  int          capacity_slice;
+
+  function int home_under(logic [LINE_BITS-1:0] line, bit written);
+    logic [2:0] value;
+    for (int i = 0; i < 3; i++)
+      value[i] = ^(line & (written ? written_mask[i] : MASK_RESET[i]));
+    return int'(value);
+  endfunction
+
+  function bit refused_under(logic [LINE_BITS-1:0] line, bit written);
+    return written && (written_disable[home_under(line, 1'b1)] & PRIMARY_ALL) == PRIMARY_ALL;
+  endfunction
+
+  function logic [LINE_BITS-1:0] line_under(int set, int home, bit written);
+    logic [LINE_BITS-1:0] line;
+    bit   [31:0]          tag;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      tag  = rand32();
+      line = {tag[TAG_BITS-1:0], set[SET_BITS-1:0]};
+      if (home_under(line, written) == home)
+        return line;
+    end
+    fail($sformatf("bench: no line for set %0d home %0d", set, home));
+    return '0;
+  endfunction
+
+  // Written after a core reset, with the block empty: HOME_MASK0 0x0123_4567,
+  // every primary way of slice 0 disabled, every primary way of one other
+  // slice usable, and random values elsewhere
+  task write_reset_config();
+    int          choices [6] = '{1, 2, 4, 5, 6, 7};
+    logic [31:0] value;
+    core_reset_pulse(CORE_RESET_NS, 1'b0);
+    wait_credits();
+    capacity_slice = choices[rand_below(6)];
+    for (int r = 0; r < 6; r++) begin
+      value     = rand32();
+      value[31] = 1'b0;
+      if (value[30:0] == '0)
+        value[0] = 1'b1;
+      if (r == 0)
+        value = 32'h0123_4567;
+      written_mask[r] = value[30:0];
+      void'(ring_post(1'b1, 0, r, value, 0, '0));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      value = rand32();
+      if (s == 0)
+        written_disable[s] = PRIMARY_ALL;
+      else if (s == capacity_slice)
+        written_disable[s] = value[9:0] & SPILL_ALL;
+      else
+        written_disable[s] = value[9:0] & 10'h33e;
+      write_disable(s, written_disable[s]);
+    end
+    ring_settle();
+  endtask
+
+  function string outcome_text(bit written, bit cleared);
+    string text;
+    text = "mixed";
+    if (written)
+      text = "kept";
+    else if (cleared)
+      text = "cleared";
+    return text;
+  endfunction
+
+  function string refused_text(bit refused);
+    string text;
+    text = "taken";
+    if (refused)
+      text = "refused";
+    return text;
+  endfunction
+
+  // Whole configuration after resets, read on the ring and seen by lookups
+  // Reads of lines homed in a slice whose primary ways are all disabled,
+  // under the written and under the reset masks, show the disables. Seven
+  // lines of one set of the capacity slice under the written masks give six
+  // home hits with those masks and seven with the reset masks. The outcome
+  // is kept (every register as written) or cleared (every register at its
+  // reset value); any other mixture fails.
+  task config_outcome(string label, output bit kept);
+    RingOp                ops[$];
+    line_list_t           probes;
+    line_list_t           capacity;
+    logic [LINE_BITS-1:0] line;
+    Request               reads[$];
+    Request               queries[$];
+    int                   spread [SLICES];
+    int                   set;
+    int                   home_hits;
+    int                   most;
+    bit                   duplicate;
+    bit                   refused;
+    bit                   ring_written;
+    bit                   ring_cleared;
+    bit                   seen_written;
+    bit                   seen_cleared;
+    logic [31:0]          value;
+    string                text;
+
+    for (int r = 0; r < 6; r++)
+      ops.push_back(ring_post(1'b0, 0, r, rand32(), 2, '0));
+    for (int s = 0; s < SLICES; s++)
+      ops.push_back(ring_post(1'b0, node_of_slice(s), 0, rand32(), 2, '0));
+
+    for (int s = 0; s < SLICES; s++)
+      if ((written_disable[s] & PRIMARY_ALL) == PRIMARY_ALL) begin
+        probes.push_back(line_under(fresh_set(), s, 1'b1));
+        probes.push_back(line_under(fresh_set(), s, 1'b0));
+      end
+    set = fresh_set();
+    do begin
+      capacity.delete();
+      spread = '{default: 0};
+      while (capacity.size() < PRIMARY + 1) begin
+        line      = line_under(set, capacity_slice, 1'b1);
+        duplicate = 1'b0;
+        foreach (capacity[i])
+          if (capacity[i] == line)
+            duplicate = 1'b1;
+        if (!duplicate) begin
+          capacity.push_back(line);
+          spread[home_under(line, 1'b0)]++;
+        end
+      end
+      most = 0;
+      foreach (spread[s])
+        if (spread[s] > most)
+          most = spread[s];
+    end while (most > PRIMARY);
+
+    refusal_observed = 1'b1;
+    foreach (probes[i])
+      reads.push_back(push(i % PORTS, OPCODE_READ_SHARED, any_free_core(probes[i]), probes[i]));
+    foreach (capacity[i])
+      reads.push_back(push(i % PORTS, OPCODE_READ_SHARED, any_free_core(capacity[i]), capacity[i]));
+    answer_all(reads);
+    wait_quiet();
+    refusal_observed = 1'b0;
+    foreach (capacity[i])
+      queries.push_back(push(i % PORTS, OPCODE_QUERY, any_idle_core(capacity[i]), capacity[i]));
+    answer_all(queries);
+    ring_wait_all(ops);
+
+    // Lookups
+    seen_written = 1'b1;
+    seen_cleared = 1'b1;
+    text         = "";
+    foreach (probes[i]) begin
+      refused = reads[i].issued.result == RESULT_REFUSED;
+      if (refused != refused_under(probes[i], 1'b1))
+        seen_written = 1'b0;
+      if (refused)
+        seen_cleared = 1'b0;
+      text = {text, $sformatf(" read of a line homed at %0d (written masks) and %0d (reset masks) %s,",
+                              home_under(probes[i], 1'b1), home_under(probes[i], 1'b0),
+                              refused_text(refused))};
+    end
+    home_hits = 0;
+    foreach (queries[i])
+      if (queries[i].issued.result == RESULT_HIT_HOME)
+        home_hits++;
+    if (home_hits != PRIMARY)
+      seen_written = 1'b0;
+    if (home_hits != PRIMARY + 1)
+      seen_cleared = 1'b0;
+    text = {text, $sformatf(" %0d of %0d lines of a set of slice %0d (written masks) at home",
+                            home_hits, PRIMARY + 1, capacity_slice)};
+
+    // Ring
+    ring_written = 1'b1;
+    ring_cleared = 1'b1;
+    text = {text, "; ring:"};
+    foreach (ops[i]) begin
+      value = ops[i].data();
+      if (i < 6) begin
+        if (value[30:0] != written_mask[i])
+          ring_written = 1'b0;
+        if (value[30:0] != MASK_RESET[i])
+          ring_cleared = 1'b0;
+        text = {text, $sformatf(" mask %0d 0x%08h", i, value)};
+      end else begin
+        if (value[9:0] != written_disable[i - 6])
+          ring_written = 1'b0;
+        if (value[9:0] != 10'h000)
+          ring_cleared = 1'b0;
+        text = {text, $sformatf(" slice %0d 0x%03h", i - 6, value[9:0])};
+      end
+    end
+
+    if (!(ring_written && seen_written) && !(ring_cleared && seen_cleared))
+      fail($sformatf("%s: configuration neither kept nor cleared as a whole (ring %s, lookups %s):%s",
+                     label, outcome_text(ring_written, ring_cleared),
+                     outcome_text(seen_written, seen_cleared), text));
+    kept = ring_written;
+    for (int r = 0; r < 6; r++) begin
+      ring_mask[r] = kept ? written_mask[r] : MASK_RESET[r];
+      core_mask[r] = ring_mask[r];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      ring_disable[s] = kept ? written_disable[s] : 10'h000;
+      core_disable[s] = ring_disable[s];
+    end
+    wait_quiet();
+  endtask
+
+  // Overlapping resets clear the whole configuration
+  // rst_n is low for 80.1 ns, and ring_rst_n falls the given time after it
+  // and stays low for 40 ns, so the two pins are low together.
+  task case_overlap_config(real ring_fall);
+    string label;
+    bit    kept;
+    write_reset_config();
+    fork
+      core_reset_pulse(80.1, 1'b0);
+      begin
+        #(ring_fall);
+        ring_reset_pulse(RING_RESET_NS);
+      end
+    join
+    wait_credits();
+    ring_tick(25);
+    label = $sformatf("overlap_config, ring_rst_n low %0.1f to %0.1f ns after rst_n fell, rst_n rose at 80.1 ns",
+                      ring_fall, ring_fall + RING_RESET_NS);
+    config_outcome(label, kept);
+    if (kept)
+      fail($sformatf("%s: configuration kept as written, expected reset values", label));
+    case_pass($sformatf("overlap_config_%0d", int'(ring_fall)));
+  endtask
+
+  // A ring reset, then a core reset that falls the given time after
+  // ring_rst_n rises: both are one-sided, so the configuration is kept.
+  task case_ring_then_core_config(real gap);
+    string label;
+    bit    kept;
+    write_reset_config();
+    ring_reset_pulse(RING_RESET_NS);
+    #(gap);
+    core_reset_pulse(CORE_RESET_NS, 1'b0);
+    wait_credits();
+    ring_tick(25);
+    label = $sformatf("ring_then_core_config, rst_n fell %0.1f ns after ring_rst_n rose", gap);
+    config_outcome(label, kept);
+    if (!kept)
+      fail($sformatf("%s: configuration cleared, expected as written", label));
+    case_pass($sformatf("ring_then_core_config_%0d", int'(gap)));
+  endtask
+
+  // A ring reset alone just after a WAY_DISABLE write to slice 3, the last
+  // node. A read of a line homed there, sent 22 ns after the write's flit
+  // leaves ring_out, shows whether the write has taken effect in the core.
+  // When it is refused before ring_rst_n falls, the write must be kept.
+  task case_ring_after_write(real ring_fall);
+    logic [LINE_BITS-1:0] line;
+    RingOp                op;
+    Request               probe;
+    string                label;
+    real                  left;
+    longint               fall_cycle;
+    bit                   in_effect;
+    bit                   kept;
+    write_reset_config();
+    line = line_under(fresh_set(), 3, 1'b1);
+    op   = ring_post(1'b1, node_of_slice(3), 0, {22'd0, PRIMARY_ALL}, 0, '0);
+    ring_wait(op);
+    left = $realtime - 0.01;
+    written_disable[3] = PRIMARY_ALL;
+
+    refusal_observed = 1'b1;
+    fork
+      begin
+        #(left + 22.0 - $realtime);
+        probe = push(0, OPCODE_READ_SHARED, any_free_core(line), line);
+      end
+      begin
+        #(left + ring_fall - $realtime);
+        fall_cycle = cycle;
+        ring_reset_pulse(RING_RESET_NS);
+      end
+    join
+    wait_answer(probe);
+    refusal_observed = 1'b0;
+    in_effect = probe.issued.result == RESULT_REFUSED && probe.issued.response_cycle < fall_cycle;
+
+    ring_tick(25);
+    label = $sformatf("ring_after_write, ring_rst_n fell %0.1f ns after the write left ring_out",
+                      ring_fall);
+    config_outcome(label, kept);
+    if (in_effect && !kept)
+      fail($sformatf("%s: configuration cleared, although a read refused before the reset saw the write",
+                     label));
+    if (!in_effect)
+      $display("%s: the read sent 22 ns after the write was not refused before the reset, so either outcome holds",
+               label);
+    case_pass($sformatf("ring_after_write_%0d", int'(ring_fall)));
+  endtask
+
+  // ==========================================================================
   // Run: reset_core
   // ==========================================================================
 
@@ -2689,6 +2995,8 @@
     check_core_disable(target);
     wait_quiet();
     case_pass("ring_reset_in_core_reload");
+    case_ring_after_write(39.0);
+    case_ring_after_write(35.0);
   endtask
 
   // ==========================================================================
@@ -2759,6 +3067,10 @@
     tick(3000);
     traffic_stop();
     wait_quiet();
+
+    case_overlap_config(50.0);
+    case_ring_then_core_config(32.8);
+    case_ring_then_core_config(24.1);
   endtask
 
   // ==========================================================================
