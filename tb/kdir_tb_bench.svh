@@ -723,6 +723,15 @@
           stale_grants++;
           entry.reread = make_request(entry.opcode, entry.core, entry.line);
           pending[port].push_front(entry.reread);
+
+          // The discarded grant left the core listed, so it evicts the line
+          // before it reads again
+          if (!rule3_wait) begin
+            Request evict;
+            evict               = make_request(OPCODE_EVICT, entry.core, entry.line);
+            evict.after_discard = 1'b1;
+            pending[port].push_front(evict);
+          end
           if (trace)
             $display("%0d: port %0d discards stale grant of %s", cycle, port, entry.describe());
         end else begin
@@ -895,7 +904,7 @@
       fail($sformatf("bench: core %0d reads line 0x%08h that it holds", request.core, request.line));
     if (request.opcode == OPCODE_READ_OWN && holds.exists(key))
       upgrades_sent++;
-    if (request.opcode == OPCODE_EVICT && !holds.exists(key))
+    if (request.opcode == OPCODE_EVICT && !holds.exists(key) && !request.after_discard)
       fail($sformatf("bench: core %0d evicts line 0x%08h that it does not hold",
                      request.core, request.line));
     void'(pending[port].pop_front());
@@ -941,8 +950,9 @@
     request.core        = core;
     request.line        = line;
     request.not_before  = 0;
-    request.lost_before = 1'b0;
-    request.issued      = null;
+    request.lost_before   = 1'b0;
+    request.after_discard = 1'b0;
+    request.issued        = null;
     return request;
   endfunction
 

@@ -173,6 +173,7 @@ package kdir_tb_pkg;
     logic [LINE_BITS-1:0]    line;
     longint                  not_before;
     bit                      lost_before;
+    bit                      after_discard;
     Lookup                   issued;
   endclass
 
