@@ -54,15 +54,16 @@ floorplan-slice: synth-slice
 place-slice: floorplan-slice
 	$(SLICE_ORFS) place
 
-# The top reads the placed slice through an abstract, one corner a session, so
-# the fast view keeps its own clock-to-output.
+# The top reads the placed slice through an abstract, written like the routed
+# slice's views, one corner a session.
 abstract-slice: place-slice
 	$(MAKE) --no-print-directory -f flow/flow.mk $(SLICE_RESULTS)/kdir_slice_fast.lib
 
 $(SLICE_RESULTS)/kdir_slice_fast.lib: $(SLICE_RESULTS)/3_place.odb
-	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
+	$(foreach corner,slow fast typical,KDIR_VIEWS=1 KDIR_CORNER=$(corner) KDIR_DESIGN=kdir_slice \
+	  KDIR_STAGE=3_place KDIR_WIRE_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl KDIR_PYTHON=$(KDIR_PYTHON) \
+	  KDIR_RESULTS=$(SLICE_RESULTS) KDIR_SDC=flow/kdir_slice_func.sdc KDIR_LIBS="$(KDIR_$(corner)_LIBS)" \
+	  $(OPENROAD) -no_splash -exit flow/write_views.tcl > $(SLICE_WORK)/abstract_$(corner).log 2>&1 && ) true
 
 # Clock tree, routing and the final GDS, then the views from the routed
 # database, each corner in a session of its own.
@@ -78,6 +79,7 @@ final-slice: route-slice
 
 views-slice: final-slice
 	$(foreach corner,slow fast typical,KDIR_VIEWS=1 KDIR_CORNER=$(corner) KDIR_DESIGN=kdir_slice \
+	  KDIR_STAGE=6_final KDIR_PYTHON=$(KDIR_PYTHON) \
 	  KDIR_RESULTS=$(SLICE_RESULTS) KDIR_SDC=flow/kdir_slice_func.sdc KDIR_LIBS="$(KDIR_$(corner)_LIBS)" \
 	  $(OPENROAD) -no_splash -exit flow/write_views.tcl > $(SLICE_WORK)/views_$(corner).log 2>&1 && ) true
 
@@ -208,7 +210,7 @@ final-repair-top: eco-repair-top
 
 views-top: final-top
 	$(foreach corner,slow fast typical,KDIR_VIEWS=1 KDIR_CORNER=$(corner) KDIR_DESIGN=kdir \
-	  KDIR_RESULTS=$(TOP_RESULTS) KDIR_SDC=flow/kdir_func.sdc \
+	  KDIR_STAGE=6_final KDIR_PYTHON=$(KDIR_PYTHON) KDIR_RESULTS=$(TOP_RESULTS) KDIR_SDC=flow/kdir_func.sdc \
 	  KDIR_LIBS="$(KDIR_$(corner)_LIBS) $(TOP_SLICE_RESULTS)/kdir_slice_$(corner).lib" \
 	  $(OPENROAD) -no_splash -exit flow/write_views.tcl > $(TOP_WORK)/views_$(corner).log 2>&1 && ) true
 
@@ -293,3 +295,5 @@ check-cases:
 	  --floorplan-odb $(SLICE_RESULTS)/2_floorplan.odb --case tests/cases/floorplan_sram_removed.py
 	$(KDIR_EXPECT_FAIL) "SLVT" -- $(KDIR_PYTHON) scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v
 	$(KDIR_EXPECT_FAIL) "no standard cells" -- $(KDIR_PYTHON) scripts/vt_mix.py tests/cases/vt_mix_no_cells.v
+	$(KDIR_EXPECT_FAIL) "cannot apply '-cell_check'" -- $(KDIR_PYTHON) flow/derate_sdf.py \
+	  /dev/null tests/cases/derate_sdf_cell_check.sdc /dev/null

@@ -33,6 +33,17 @@ if {[llength $sram_cells]} {
   set_timing_derate -late  1.10 -cell_delay $sram_cells
 }
 
+# The slice's arcs get 0.95/1.05 early and nothing late, and its check arcs
+# nothing, because its timing views carry the slice's own derates, the late
+# one in every delay arc. Late is 1.0001, because write_sdc leaves out a
+# factor of one and the later stages, which read the written SDC, would
+# derate twice.
+set slice_cells [get_lib_cells -quiet */kdir_slice]
+if {[llength $slice_cells]} {
+  set_timing_derate -early 0.9047 -cell_delay $slice_cells
+  set_timing_derate -late  1.0001 -cell_delay $slice_cells
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

@@ -20,21 +20,16 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
-# The partition's timing views are written without derates, except the
-# SRAM's extra 5%, because the top derates every arc of the view by 5%.
-if {![info exists ::env(KDIR_VIEWS)]} {
-  set_timing_derate -early 0.95 -cell_delay
-  set_timing_derate -late  1.05 -cell_delay
-  set_timing_derate -early 0.95 -net_delay
-  set_timing_derate -late  1.05 -net_delay
+# The partition's timing views are written under these derates as well, so
+# their check and delay arcs carry the slice's own OCV.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
 
-  # fakeram_256x64 has a typical view only, so it carries twice the margin
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-} else {
-  set_timing_derate -early 0.95 -cell_delay [get_lib_cells */fakeram_256x64]
-  set_timing_derate -late  1.05 -cell_delay [get_lib_cells */fakeram_256x64]
-}
+# fakeram_256x64 has a typical view only, so it carries twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -18,6 +18,9 @@ synth = "build/kdir/results/asap7/kdir/$variant/1_2_yosys.v"
 odb   = "build/kdir/results/asap7/kdir/$variant/6_final.odb"
 gds   = "build/kdir/results/asap7/kdir/$variant/6_final.gds"
 
+[timing]
+depth_derates = "the kdir_slice timing views are written under the slice's own 5% derates, the late one in every delay arc, so the top derates those arcs 1.0001 late (write_sdc drops a factor of one) and 0.95/1.05 early, and adds none to the check arcs"
+
 # Scan shift runs every port at 10 ns with the same shares of the period as
 # the functional budgets: 65% outside for the mesh ports, 45% for the ring.
 [[timing.port]]
