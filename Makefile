@@ -53,12 +53,13 @@ signoff-early-top:
 	$(SIGNOFF) run signoff/kdir.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/top-early
 
 # Every level from the RTL to GDS and views, then the full sign-off run of
-# each level and the own measurements. A level's run is recorded with
-# SIGNOFF_RECORD=--record.
+# each level and the own measurements, the SLVT share among them. A level's
+# run is recorded with SIGNOFF_RECORD=--record.
 .PHONY: signoff signoff-slice signoff-top
 SIGNOFF_RECORD ?=
 
 signoff: all signoff-slice signoff-top four-state flat-timing
+	$(MAKE) vt-mix-slice vt-mix-top
 	$(MAKE) measure measure-cases MEASURE_LEVEL=kdir_slice
 	$(MAKE) measure MEASURE_LEVEL=kdir
 	$(MAKE) ir-maps

@@ -257,11 +257,12 @@ check-floorplan-top:
 	  --odb $(TOP_RESULTS)/3_place.odb --floorplan-odb $(TOP_RESULTS)/2_floorplan.odb \
 	  --slice-chains $(TOP_SLICE_RESULTS)/scan_chains.json
 
+# SLVT share of each level's final database, kept beside it in vt_mix.txt
 vt-mix-slice:
-	$(KDIR_PYTHON) scripts/vt_mix.py $(SLICE_RESULTS)/3_place.odb
+	$(KDIR_PYTHON) scripts/vt_mix.py $(SLICE_RESULTS)/6_final.odb --report $(SLICE_RESULTS)/vt_mix.txt
 
 vt-mix-top:
-	$(KDIR_PYTHON) scripts/vt_mix.py $(TOP_RESULTS)/3_place.odb
+	$(KDIR_PYTHON) scripts/vt_mix.py $(TOP_RESULTS)/6_final.odb --report $(TOP_RESULTS)/vt_mix.txt
 
 report-slice:
 	KDIR_LIBS="$(KDIR_SLOW_LIBS)" KDIR_SDC=flow/kdir_slice_func.sdc KDIR_ODB=$(SLICE_RESULTS)/3_place.odb \
@@ -295,5 +296,6 @@ check-cases:
 	  --floorplan-odb $(SLICE_RESULTS)/2_floorplan.odb --case tests/cases/floorplan_sram_removed.py
 	$(KDIR_EXPECT_FAIL) "SLVT" -- $(KDIR_PYTHON) scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v
 	$(KDIR_EXPECT_FAIL) "no standard cells" -- $(KDIR_PYTHON) scripts/vt_mix.py tests/cases/vt_mix_no_cells.v
+	$(KDIR_EXPECT_FAIL) "no file" -- $(MAKE) --no-print-directory -f flow/flow.mk vt-mix-slice KDIR_VARIANT=no_layout
 	$(KDIR_EXPECT_FAIL) "cannot apply '-cell_check'" -- $(KDIR_PYTHON) flow/derate_sdf.py \
 	  /dev/null tests/cases/derate_sdf_cell_check.sdc /dev/null

@@ -66,12 +66,10 @@ def masters_from_odb(path):
             return [line.strip() for line in dump if line.strip()]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("design", help="netlist (.v), DEF (.def) or database (.odb)")
-    parser.add_argument("--limit", type=float, default=28.0, help="most SLVT, percent of cells")
-    args = parser.parse_args()
-
+def measure(args, lines):
+    if not os.path.isfile(args.design):
+        lines.append("vt_mix: FAIL, no file %s" % args.design)
+        return 1
     try:
         if args.design.endswith(".odb"):
             masters = masters_from_odb(args.design)
@@ -80,7 +78,7 @@ def main():
         else:
             masters = masters_from_verilog(args.design)
     except (OSError, subprocess.SubprocessError, UnicodeDecodeError) as error:
-        print("vt_mix: FAIL, cannot read %s: %s" % (args.design, error))
+        lines.append("vt_mix: FAIL, cannot read %s: %s" % (args.design, error))
         return 1
 
     counts = {name: 0 for name in NAMES.values()}
@@ -93,15 +91,37 @@ def main():
 
     total = sum(counts.values())
     if total == 0:
-        print("vt_mix: FAIL, no standard cells found in %s" % args.design)
+        lines.append("vt_mix: FAIL, no standard cells found in %s" % args.design)
         return 1
 
     for name, count in counts.items():
-        print("vt_mix: %-5s %7d cells %6.2f%%" % (name, count, 100.0 * count / total))
+        lines.append("vt_mix: %-5s %7d cells %6.2f%%" % (name, count, 100.0 * count / total))
     share = 100.0 * counts["SLVT"] / total
     verdict = "PASS" if share <= args.limit else "FAIL"
-    print("vt_mix: %s, SLVT %.2f%% of %d cells, limit %.1f%%" % (verdict, share, total, args.limit))
+    lines.append("vt_mix: %s, SLVT %.2f%% of %d cells in %s, limit %.1f%%"
+                 % (verdict, share, total, args.design, args.limit))
     return 0 if verdict == "PASS" else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", help="netlist (.v), DEF (.def) or database (.odb)")
+    parser.add_argument("--limit", type=float, default=28.0, help="most SLVT, percent of cells")
+    parser.add_argument("--report", help="file that receives the same lines")
+    args = parser.parse_args()
+
+    lines = []
+    status = measure(args, lines)
+    for line in lines:
+        print(line)
+    if args.report:
+        try:
+            with open(args.report, "w") as report:
+                report.write("".join(line + "\n" for line in lines))
+        except OSError as error:
+            print("vt_mix: FAIL, cannot write %s: %s" % (args.report, error))
+            return 1
+    return status
 
 
 if __name__ == "__main__":
