@@ -197,5 +197,12 @@ measure-cases:
 	  --chains tests/cases/scan_shift_extra_chain.json --out $(MEASURE_OUT)/cases/scan_extra
 	$(KDIR_EXPECT_FAIL) "the tree is not built" -- env KDIR_CASE=tests/cases/clock_tree_bypassed.tcl \
 	  KDIR_CORNER=slow KDIR_LIBS="$(MEASURE_SLOW_LIBS)" $(CLOCK_REPORT)
+	mkdir -p $(MEASURE_OUT)/cases/views
+	ln -sf $(MEASURE_ODB) $(MEASURE_OUT)/cases/views/6_final.odb
+	ln -sf $(MEASURE_RESULTS)/6_final.spef $(MEASURE_OUT)/cases/views/6_final.spef
+	$(KDIR_EXPECT_FAIL) "do not reproduce the derates" -- env KDIR_CASE=tests/cases/views_sdf_not_derated.tcl \
+	  KDIR_VIEWS=1 KDIR_STAGE=6_final KDIR_CORNER=slow KDIR_DESIGN=kdir_slice KDIR_PYTHON=$(KDIR_PYTHON) \
+	  KDIR_RESULTS=$(MEASURE_OUT)/cases/views KDIR_SDC=flow/kdir_slice_func.sdc KDIR_LIBS="$(MEASURE_SLOW_LIBS)" \
+	  $(OPENROAD) -no_splash -exit flow/write_views.tcl
 	$(KDIR_EXPECT_FAIL) "3 rows" -- $(LAYOUT_REPORT) $(TOP_RESULTS)/3_place.odb \
 	  --case tests/cases/layout_slice_off_row.py

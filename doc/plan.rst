@@ -1139,7 +1139,8 @@ scripts, each run by ``make signoff``:
 - ``scripts/check_floorplan.py``, which holds the placed design and the flow
   settings to section 5 (utilisation, macro keep-outs and orientation, pin
   sides, channel widths, routing layers and scan chains)
-- ``scripts/vt_mix.py``, which measures the SLVT share
+- ``scripts/vt_mix.py``, which measures the SLVT share of each level's final
+  database
 - ``scripts/ir_map.py``, which draws the static drop of each rail from the
   sign-off run
 

@@ -55,6 +55,11 @@ if {[catch {exec $::env(KDIR_PYTHON) flow/derate_sdf.py $sdf.sdf $sdf.sdc ${sdf}
 # and late. read_sdf rejects -cond_use min_max (a misplaced brace in its
 # argument check), so its reader is called directly.
 sta::read_sdf_file ${sdf}_derated.sdf "" [sta::cmd_scene] 0 0 min_max
+
+# KDIR_CASE names a Tcl file that damages the annotation, to show a failure.
+if {[info exists ::env(KDIR_CASE)] && $::env(KDIR_CASE) ne ""} {
+  source $::env(KDIR_CASE)
+}
 file delete $sdf.sdf $sdf.sdc ${sdf}_derated.sdf
 unset_timing_derate
 
