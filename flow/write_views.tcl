@@ -29,6 +29,10 @@ if {$stage eq "6_final"} {
 # The view carries the tree's insertion delay, not a source latency
 set_clock_latency -source 0 [all_clocks]
 
+# write_timing_model times the outputs unloaded and adds the load through the
+# driver's table, so the delays annotated below are taken unloaded as well
+set_load 0 [all_outputs]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
