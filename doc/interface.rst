@@ -75,7 +75,7 @@ A ring reset alone clears the ring path and every ring-side handshake, then
 reloads the ring-side copies of the configuration from the core domain, so the
 two sides agree again. Every write that has taken effect in the core domain
 (section 6.2) is kept. Lookups continue undisturbed. The inject registers
-(section 7) return to zero.
+(section 6.2) return to zero.
 
 A read whose flit is presented at the 12th rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises, or later, returns the reloaded configuration. When a
