@@ -55,8 +55,8 @@ module kdir_dispatch
   input  probe_event_t [SLICES-1:0]                 probe_events,
 
   // Hold checks
-  output hold_entry_t [LOOKUP_PLACES:0]             held_lines,
-  input  logic [LOOKUP_PLACES:0]                    held_clear,
+  output hold_entry_t [WAITING_LOOKUPS-1:0]         held_lines,
+  input  logic [WAITING_LOOKUPS-1:0]                held_clear,
   input  logic [PORTS-1:0][RESPONSE_PAIRS-1:0]      back_busy,
 
   // Crossbar input
@@ -73,7 +73,6 @@ module kdir_dispatch
   localparam logic [SLICE_BITS-1:0] SLICE_NUMBER = SLICE_BITS'(SLICE);
   localparam int PLACE_BITS = 2;
   localparam int VICTIM_BITS = $clog2(VICTIM_PLACES);
-  localparam int QUEUE_BITS = $clog2(SLICE_QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(HOME_RESULT_DEPTH + 1);
   localparam int ORDER_DEPTH = 8;
 
@@ -271,21 +270,21 @@ module kdir_dispatch
   // Slice queue
   // ==========================================================================
 
-  typedef struct packed {
-    lookup_t lookup;
-    logic    held;
-  } queued_t;
+  // Entries stand in any free slot. The age matrix orders them, so a lookup
+  // that cannot go is passed by younger lookups to other lines.
+  lookup_t [SLICE_QUEUE_DEPTH-1:0]                        queue_lookup;
+  logic    [SLICE_QUEUE_DEPTH-1:0]                        queue_valid_q;
+  logic    [SLICE_QUEUE_DEPTH-1:0]                        queue_held_q;
+  logic    [SLICE_QUEUE_DEPTH-1:0][SLICE_QUEUE_DEPTH-1:0] queue_older_q;
+  logic                                                   queue_empty;
 
-  queued_t [SLICE_QUEUE_DEPTH-1:0] queue_q;
-  logic    [QUEUE_BITS-1:0]        queue_head_q;
-  logic    [QUEUE_BITS-1:0]        queue_tail_q;
-  logic    [QUEUE_BITS:0]          queue_count_q;
-  logic                            head_held_q;
-  queued_t                         head;
-  logic                            queue_empty;
+  assign queue_empty = (queue_valid_q == '0);
 
-  assign head        = queue_q[queue_head_q];
-  assign queue_empty = (queue_count_q == '0);
+  // Line relations of each entry, registered from its second cycle on: an
+  // entry of the same line, and a place that holds its line
+  logic [SLICE_QUEUE_DEPTH-1:0]                        queue_fresh_q;
+  logic [SLICE_QUEUE_DEPTH-1:0][SLICE_QUEUE_DEPTH-1:0] queue_same_q;
+  logic [SLICE_QUEUE_DEPTH-1:0][LOOKUP_PLACES-1:0]     queue_placed_q;
 
   // ==========================================================================
   // Slot mirror of the home engine
@@ -367,20 +366,53 @@ module kdir_dispatch
     end
   end
 
-  // Queue head: waits while an older lookup of its line holds a place
-  logic head_conflict;
-  logic head_ready;
+  // Queue choice: the oldest entry that may go. An entry may not go while it
+  // is held, while an older entry of its line waits or while a place holds
+  // its line. A fresh entry is compared here instead, and because it is the
+  // youngest, it is chosen only when no other entry may go. The compare then
+  // stops the dispatch but stays off the data path.
+  logic [SLICE_QUEUE_DEPTH-1:0] queue_blocked;
+  logic [SLICE_QUEUE_DEPTH-1:0] queue_candidate;
+  logic [SLICE_QUEUE_DEPTH-1:0] queue_select;
+  lookup_t                      queue_chosen;
+  logic [LINE_BITS-1:0]         fresh_line;
+  logic [SLICE_QUEUE_DEPTH-1:0] fresh_same;
+  logic [LOOKUP_PLACES-1:0]     fresh_placed;
+  logic                         fresh_conflict;
+  logic                         queue_ready;
 
   always_comb begin
-    head_conflict = 1'b0;
-    for (int place = 0; place < LOOKUP_PLACES; place++) begin
-      if (place_busy[place] && (place_lookup_q[place].line == head.lookup.line))
-        head_conflict = 1'b1;
+    for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
+      queue_blocked[entry]   = ((queue_valid_q & queue_older_q[entry] & queue_same_q[entry]) != '0)
+                            || ((place_busy & queue_placed_q[entry]) != '0);
+      queue_candidate[entry] = queue_valid_q[entry] && !queue_held_q[entry]
+                            && (queue_fresh_q[entry] || !queue_blocked[entry])
+                            && (!is_read(queue_lookup[entry].opcode) || victim_available);
+    end
+    for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
+      queue_select[entry] = queue_candidate[entry] && ((queue_candidate & queue_older_q[entry]) == '0);
     end
   end
 
-  assign head_ready = !queue_empty && !head_held_q && !head_conflict && place_available
-                   && (!is_read(head.lookup.opcode) || victim_available);
+  always_comb begin
+    queue_chosen = '0;
+    fresh_line   = '0;
+    for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
+      queue_chosen = queue_chosen | (queue_lookup[entry] & {$bits(lookup_t){queue_select[entry]}});
+      fresh_line   = fresh_line | (queue_lookup[entry].line & {LINE_BITS{queue_fresh_q[entry]}});
+    end
+    for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
+      fresh_same[entry] = (queue_lookup[entry].line == fresh_line);
+    end
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      fresh_placed[place] = place_busy[place] && (place_lookup_q[place].line == fresh_line);
+    end
+  end
+
+  // Every other valid entry is older than the fresh one
+  assign fresh_conflict = ((queue_valid_q & ~queue_fresh_q & fresh_same) != '0) || (fresh_placed != '0);
+  assign queue_ready    = (queue_candidate != '0) && place_available
+                       && !(((queue_select & queue_fresh_q) != '0) && fresh_conflict);
 
   // Lookups with this slice's serve order, at most one in a cycle. An
   // arrival has it when the slice is caught up and no lower port arrives.
@@ -434,7 +466,7 @@ module kdir_dispatch
   // Fills and returned lookups go before new lookups
   logic dispatch_fill;
   logic dispatch_retry;
-  logic dispatch_head;
+  logic dispatch_queue;
   logic dispatch_bypass;
   logic dispatch_lookup;
   // The spill slice is not presented to the home engine
@@ -445,12 +477,12 @@ module kdir_dispatch
 
   assign dispatch_fill   = fill_valid && slot_fill;
   assign dispatch_retry  = !dispatch_fill && retry_found && slot_lookup && throttle;
-  assign dispatch_head   = !dispatch_fill && !retry_found && head_ready && slot_lookup && throttle;
+  assign dispatch_queue  = !dispatch_fill && !retry_found && queue_ready && slot_lookup && throttle;
   assign bypass_may      = !dispatch_fill && !retry_found && queue_empty && place_available && slot_lookup && throttle
                         && (arriving != '0);
   assign bypass_open     = bypass_may && ((place_busy & ~place_leaving) == '0);
   assign dispatch_bypass = bypass_open && ((arrival_mine & arrival_ready) != '0);
-  assign dispatch_lookup = dispatch_retry || dispatch_head || dispatch_bypass;
+  assign dispatch_lookup = dispatch_retry || dispatch_queue || dispatch_bypass;
   assign table_release   = {(place_done != '0) || (place_returned != '0), dispatch_fill};
 
   // Place taken by the dispatch, one-hot, so that the late bypass decision
@@ -465,13 +497,13 @@ module kdir_dispatch
   end
 
   assign dispatch_here = (retry_select & {LOOKUP_PLACES{dispatch_retry}})
-                       | (free_select & {LOOKUP_PLACES{dispatch_head || dispatch_bypass}});
+                       | (free_select & {LOOKUP_PLACES{dispatch_queue || dispatch_bypass}});
 
   // Data and place are selected by what may be dispatched, not by what is,
   // so that the ordering check stays off these paths
   lookup_t new_lookup;
 
-  assign new_lookup = queue_empty ? arrival_lookup : head.lookup;
+  assign new_lookup = queue_empty ? arrival_lookup : queue_chosen;
 
   always_comb begin
     if (retry_found) begin
@@ -487,12 +519,16 @@ module kdir_dispatch
   // Admission
   // ==========================================================================
 
-  logic    queue_room;
-  logic    queue_push;
-  logic    queue_write;
-  queued_t queue_entry;
+  logic                         queue_room;
+  logic                         queue_push;
+  logic                         queue_write;
+  logic [SLICE_QUEUE_DEPTH-1:0] queue_slot;
+  lookup_t                      queue_entry;
+  logic                         queue_entry_held;
 
-  assign queue_room = (queue_count_q < (QUEUE_BITS+1)'(SLICE_QUEUE_DEPTH));
+  // Lowest free entry
+  assign queue_slot = ~queue_valid_q & (queue_valid_q + 1'b1);
+  assign queue_room = (queue_valid_q != '1);
 
   // A bypass finds the queue empty, so the registered room covers it too.
   // The ports see admissions and accepts from registers, a cycle later.
@@ -527,49 +563,71 @@ module kdir_dispatch
 
   always_comb begin
     if (offer_mine != '0) begin
-      queue_entry.lookup = offer_lookup;
-      queue_entry.held   = offer_held;
+      queue_entry      = offer_lookup;
+      queue_entry_held = offer_held;
     end else begin
-      queue_entry.lookup = arrival_lookup;
-      queue_entry.held   = arrival_held;
+      queue_entry      = arrival_lookup;
+      queue_entry_held = arrival_held;
     end
   end
 
   assign admitted = (arrival_taken != '0) || (offer_taken != '0);
 
+  // Held flags are cleared by the exact hold check. A write that is not
+  // pushed leaves its entry free, so its age and flags go unused.
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_head_q  <= '0;
-      queue_tail_q  <= '0;
-      queue_count_q <= '0;
-      head_held_q   <= 1'b0;
+      queue_valid_q <= '0;
+      queue_held_q  <= '0;
+      queue_fresh_q <= '0;
     end else begin
-      if (queue_push)
-        queue_tail_q <= queue_tail_q + 1'b1;
-      if (dispatch_head)
-        queue_head_q <= queue_head_q + 1'b1;
-      case ({queue_push, dispatch_head})
-        2'b10:   queue_count_q <= queue_count_q + 1'b1;
-        2'b01:   queue_count_q <= queue_count_q - 1'b1;
-        default: queue_count_q <= queue_count_q;
-      endcase
-
-      // Held flag of the next head, cleared by the exact hold check. It is
-      // unused while the queue is empty, so it follows the entry offered then.
-      if (dispatch_head)
-        head_held_q <= (queue_count_q == (QUEUE_BITS+1)'(1)) ? queue_entry.held : queue_q[queue_head_q + 1'b1].held;
-      else if (queue_empty)
-        head_held_q <= queue_entry.held;
-      else if (held_clear[LOOKUP_PLACES])
-        head_held_q <= 1'b0;
+      queue_valid_q <= (queue_valid_q & ~(queue_select & {SLICE_QUEUE_DEPTH{dispatch_queue}}))
+                     | (queue_slot & {SLICE_QUEUE_DEPTH{queue_push}});
+      queue_fresh_q <= queue_slot & {SLICE_QUEUE_DEPTH{queue_write}};
+      for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
+        if (queue_write && queue_slot[entry])
+          queue_held_q[entry] <= queue_entry_held;
+        else if (held_clear[LOOKUP_PLACES + entry])
+          queue_held_q[entry] <= 1'b0;
+      end
     end
+  end
+
+  // Ages and line relations. A queued dispatch into a place marks that place
+  // on every younger entry of its line.
+  for (genvar entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin : g_relation
+    logic [SLICE_QUEUE_DEPTH-1:0] older_q;
+    logic [SLICE_QUEUE_DEPTH-1:0] same_q;
+    logic [LOOKUP_PLACES-1:0]     placed_q;
+    logic [SLICE_QUEUE_DEPTH-1:0] same;
+    logic                         placed_by_dispatch;
+
+    assign same               = queue_fresh_q[entry] ? fresh_same : same_q;
+    assign placed_by_dispatch = ((queue_select & older_q & same) != '0);
+
+    always_ff @(posedge clk) begin
+      if (queue_write)
+        older_q <= queue_slot[entry] ? ~queue_slot : (older_q & ~queue_slot);
+      if (queue_fresh_q[entry])
+        same_q <= fresh_same;
+      for (int place = 0; place < LOOKUP_PLACES; place++) begin
+        if (dispatch_queue && free_select[place])
+          placed_q[place] <= placed_by_dispatch;
+        else if (queue_fresh_q[entry])
+          placed_q[place] <= fresh_placed[place];
+      end
+    end
+
+    assign queue_older_q[entry]  = older_q;
+    assign queue_same_q[entry]   = same_q;
+    assign queue_placed_q[entry] = placed_q;
   end
 
   for (genvar entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin : g_queue
     logic entry_clk;
     logic entry_write;
 
-    assign entry_write = queue_write && (queue_tail_q == QUEUE_BITS'(entry));
+    assign entry_write = queue_write && queue_slot[entry];
 
     kdir_clock_gate u_gate (
       .clk         (clk),
@@ -580,15 +638,12 @@ module kdir_dispatch
     );
 
     stored_t entry_q;
-    logic    held_q;
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= store(queue_entry.lookup);
-      held_q  <= queue_entry.held;
+      entry_q <= store(queue_entry);
     end
 
-    assign queue_q[entry].lookup = restore(entry_q);
-    assign queue_q[entry].held   = held_q;
+    assign queue_lookup[entry] = restore(entry_q);
   end
 
   // ==========================================================================
@@ -986,7 +1041,7 @@ module kdir_dispatch
 
   logic reserve_victim;
 
-  assign reserve_victim = (dispatch_retry && is_read(read_lookup.opcode)) || (dispatch_head && is_read(head.lookup.opcode))
+  assign reserve_victim = (dispatch_retry && is_read(read_lookup.opcode)) || (dispatch_queue && is_read(queue_chosen.opcode))
                        || (dispatch_bypass && ((arrival_mine & arrival_reads) != '0));
 
   always_ff @(posedge clk) begin
@@ -1114,7 +1169,7 @@ module kdir_dispatch
         place_way_q[place]       <= home_result_way;
         place_allocated_q[place] <= home_result_allocated;
       end
-      if ((dispatch_retry || dispatch_head || bypass_may) && (dispatch_place == PLACE_BITS'(place)))
+      if ((dispatch_retry || dispatch_queue || bypass_may) && (dispatch_place == PLACE_BITS'(place)))
         place_victim_index_q[place] <= free_victim;
     end
   end
@@ -1123,7 +1178,7 @@ module kdir_dispatch
     logic place_clk;
     logic place_write;
 
-    assign place_write = (dispatch_head || bypass_may) && (free_place == PLACE_BITS'(place));
+    assign place_write = (dispatch_queue || bypass_may) && (free_place == PLACE_BITS'(place));
 
     kdir_clock_gate u_gate (
       .clk         (clk),
@@ -1148,8 +1203,10 @@ module kdir_dispatch
     assign held_lines[place].line  = place_lookup_q[place].line;
   end
 
-  assign held_lines[LOOKUP_PLACES].valid = !queue_empty && head_held_q;
-  assign held_lines[LOOKUP_PLACES].line  = head.lookup.line;
+  for (genvar entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin : g_queue_held
+    assign held_lines[LOOKUP_PLACES + entry].valid = queue_valid_q[entry] && queue_held_q[entry];
+    assign held_lines[LOOKUP_PLACES + entry].line  = queue_lookup[entry].line;
+  end
 
   // ==========================================================================
   // Assertions
@@ -1203,7 +1260,58 @@ module kdir_dispatch
   end
 
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (event_mine & (event_mine - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) queue_count_q <= (QUEUE_BITS+1)'(SLICE_QUEUE_DEPTH));
+
+  // Queue ages form one order, the registered line relations match the lines
+  // they stand for, and a queued lookup leaves with no older lookup of its
+  // line queued or placed
+  logic [SLICE_QUEUE_DEPTH-1:0] queue_ages_valid;
+  logic [SLICE_QUEUE_DEPTH-1:0] queue_relations_valid;
+  logic [SLICE_QUEUE_DEPTH-1:0] queue_order_valid;
+
+  for (genvar entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin : g_queue_check
+    logic leaving;
+
+    assign leaving = queue_select[entry] && dispatch_queue;
+
+    always_comb begin
+      logic [SLICE_QUEUE_DEPTH-1:0] other_older;
+      queue_ages_valid[entry]      = 1'b1;
+      queue_relations_valid[entry] = 1'b1;
+      queue_order_valid[entry]     = !(leaving && queue_held_q[entry]);
+      for (int other = 0; other < SLICE_QUEUE_DEPTH; other++) begin
+        other_older = queue_older_q[other];
+        if ((other != entry) && queue_valid_q[entry] && queue_valid_q[other]) begin
+          if (queue_older_q[entry][other] == other_older[entry])
+            queue_ages_valid[entry] = 1'b0;
+          if (queue_older_q[entry][other] && (queue_lookup[entry].line == queue_lookup[other].line)) begin
+            if (!queue_fresh_q[entry] && !queue_same_q[entry][other])
+              queue_relations_valid[entry] = 1'b0;
+            if (leaving)
+              queue_order_valid[entry] = 1'b0;
+          end else if (queue_older_q[entry][other] && !queue_fresh_q[entry] && queue_same_q[entry][other]) begin
+            queue_relations_valid[entry] = 1'b0;
+          end
+        end
+      end
+      for (int place = 0; place < LOOKUP_PLACES; place++) begin
+        if (queue_valid_q[entry] && place_busy[place]) begin
+          if (queue_lookup[entry].line == place_lookup_q[place].line) begin
+            if (!queue_fresh_q[entry] && !queue_placed_q[entry][place])
+              queue_relations_valid[entry] = 1'b0;
+            if (leaving)
+              queue_order_valid[entry] = 1'b0;
+          end else if (!queue_fresh_q[entry] && queue_placed_q[entry][place]) begin
+            queue_relations_valid[entry] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) &queue_ages_valid);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) &queue_relations_valid);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) &queue_order_valid);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (queue_select & (queue_select - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(queue_push && !queue_room));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) arrival_push == ((arrival_mine != '0) && queue_room && !dispatch_bypass));
 `endif

@@ -9,61 +9,65 @@ module kdir_hold_check
 (
   input  logic                                                  clk,
   input  logic                                                  reset,
-  input  hold_entry_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0]     waiting,
+  input  hold_entry_t [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0] waiting,
   input  hold_key_t [2*HOLD_PLACES-1:0]                         holds,
-  output logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0]            clear
+  output logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        clear
 );
 
-  localparam int HEAD       = LOOKUP_PLACES;
-  localparam int CANDIDATES = SLICES_PER_ROW * LOOKUP_PLACES;
+  localparam int PLACES  = SLICES_PER_ROW * LOOKUP_PLACES;
+  localparam int ENTRIES = SLICES_PER_ROW * SLICE_QUEUE_DEPTH;
 
   // ==========================================================================
   // Choice of one waiting lookup
   // ==========================================================================
 
   // The choice and its key are registered and compared with the lists in
-  // the next cycle, so the queue count that selects a head and the compare
-  // stand in different cycles. A lookup under compare is left out of the
-  // choice. Queue heads and returned places take turns when both wait, so a
-  // head whose line stays held cannot shut out the places.
-  logic [SLICES_PER_ROW-1:0] head_waiting;
-  logic [SLICES_PER_ROW-1:0] head_requests;
-  logic [SLICES_PER_ROW-1:0] head_grant;
-  logic [SLICES_PER_ROW-1:0] head_checked_q;
-  logic [CANDIDATES-1:0]     place_waiting;
-  logic [CANDIDATES-1:0]     place_requests;
-  logic [CANDIDATES-1:0]     place_grant;
-  logic [CANDIDATES-1:0]     place_checked_q;
-  logic                      place_turn_q;
-  logic                      check_head;
-  logic                      check_place;
+  // the next cycle, so the queue state that offers a lookup and the compare
+  // stand in different cycles. A held lookup cannot leave, so the one under
+  // compare is still there when its clear comes, and it is left out of the
+  // choice meanwhile. Queue entries and returned places take turns when
+  // both wait, and each group is served round-robin, so a lookup whose line
+  // stays held cannot shut out the others.
+  logic [ENTRIES-1:0] entry_waiting;
+  logic [ENTRIES-1:0] entry_requests;
+  logic [ENTRIES-1:0] entry_grant;
+  logic [ENTRIES-1:0] entry_checked_q;
+  logic [PLACES-1:0]  place_waiting;
+  logic [PLACES-1:0]  place_requests;
+  logic [PLACES-1:0]  place_grant;
+  logic [PLACES-1:0]  place_checked_q;
+  logic               place_turn_q;
+  logic               check_entry;
+  logic               check_place;
 
   always_comb begin
     for (int slice = 0; slice < SLICES_PER_ROW; slice++) begin
-      head_waiting[slice] = waiting[slice][HEAD].valid;
-    end
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      place_waiting[candidate] = waiting[candidate / LOOKUP_PLACES][candidate % LOOKUP_PLACES].valid;
+      for (int place = 0; place < LOOKUP_PLACES; place++) begin
+        place_waiting[slice*LOOKUP_PLACES + place] = waiting[slice][place].valid;
+      end
+      for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
+        entry_waiting[slice*SLICE_QUEUE_DEPTH + entry] = waiting[slice][LOOKUP_PLACES + entry].valid;
+      end
     end
   end
 
-  assign head_requests  = head_waiting & ~head_checked_q;
+  assign entry_requests = entry_waiting & ~entry_checked_q;
   assign place_requests = place_waiting & ~place_checked_q;
-  assign check_head     = (head_requests != '0) && ((place_requests == '0) || !place_turn_q);
-  assign check_place    = !check_head && (place_requests != '0);
+  assign check_entry    = (entry_requests != '0) && ((place_requests == '0) || !place_turn_q);
+  assign check_place    = !check_entry && (place_requests != '0);
 
   kdir_arbiter #(
-    .REQUESTERS (SLICES_PER_ROW)
-  ) u_head_arbiter (
+    .REQUESTERS (ENTRIES)
+  ) u_entry_arbiter (
     .clk      (clk),
     .reset    (reset),
-    .requests (head_requests),
-    .advance  (check_head),
-    .grant    (head_grant)
+    .requests (entry_requests),
+    .advance  (check_entry),
+    .grant    (entry_grant)
   );
 
   kdir_arbiter #(
-    .REQUESTERS (CANDIDATES)
+    .REQUESTERS (PLACES)
   ) u_place_arbiter (
     .clk      (clk),
     .reset    (reset),
@@ -74,36 +78,38 @@ module kdir_hold_check
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_checked_q  <= '0;
+      entry_checked_q <= '0;
       place_checked_q <= '0;
       place_turn_q    <= 1'b0;
     end else begin
-      head_checked_q  <= head_grant & {SLICES_PER_ROW{check_head}};
-      place_checked_q <= place_grant & {CANDIDATES{check_place}};
-      if ((head_requests != '0) && (place_requests != '0))
-        place_turn_q <= check_head;
+      entry_checked_q <= entry_grant & {ENTRIES{check_entry}};
+      place_checked_q <= place_grant & {PLACES{check_place}};
+      if ((entry_requests != '0) && (place_requests != '0))
+        place_turn_q <= check_entry;
     end
   end
 
-  logic [LINE_BITS-1:0]     head_line;
+  logic [LINE_BITS-1:0]     entry_line;
   logic [LINE_BITS-1:0]     place_line;
   logic [HOLD_KEY_BITS-1:0] key_q;
 
   always_comb begin
-    head_line = '0;
-    for (int slice = 0; slice < SLICES_PER_ROW; slice++) begin
-      if (head_grant[slice])
-        head_line = head_line | waiting[slice][HEAD].line;
-    end
+    entry_line = '0;
     place_line = '0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      if (place_grant[candidate])
-        place_line = place_line | waiting[candidate / LOOKUP_PLACES][candidate % LOOKUP_PLACES].line;
+    for (int slice = 0; slice < SLICES_PER_ROW; slice++) begin
+      for (int place = 0; place < LOOKUP_PLACES; place++) begin
+        if (place_grant[slice*LOOKUP_PLACES + place])
+          place_line = place_line | waiting[slice][place].line;
+      end
+      for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
+        if (entry_grant[slice*SLICE_QUEUE_DEPTH + entry])
+          entry_line = entry_line | waiting[slice][LOOKUP_PLACES + entry].line;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    key_q <= hold_key(check_head ? head_line : place_line);
+    key_q <= hold_key(check_entry ? entry_line : place_line);
   end
 
   // ==========================================================================
@@ -121,7 +127,8 @@ module kdir_hold_check
   end
 
   for (genvar slice = 0; slice < SLICES_PER_ROW; slice++) begin : g_clear
-    assign clear[slice] = {head_checked_q[slice] && head_waiting[slice] && !held,
+    assign clear[slice] = {entry_checked_q[slice*SLICE_QUEUE_DEPTH +: SLICE_QUEUE_DEPTH]
+                         & entry_waiting[slice*SLICE_QUEUE_DEPTH +: SLICE_QUEUE_DEPTH] & {SLICE_QUEUE_DEPTH{!held}},
                            place_checked_q[slice*LOOKUP_PLACES +: LOOKUP_PLACES]
                          & place_waiting[slice*LOOKUP_PLACES +: LOOKUP_PLACES] & {LOOKUP_PLACES{!held}}};
   end

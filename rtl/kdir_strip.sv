@@ -323,14 +323,14 @@ module kdir_strip
   // Dispatchers of this row's home slices
   // ==========================================================================
 
-  logic [SLICES_PER_ROW-1:0][PORTS-1:0]              slice_arrival_admitted;
-  logic [SLICES_PER_ROW-1:0][PORTS-1:0]              slice_offer_accepted;
-  logic [SLICES_PER_ROW-1:0]                         table_request;
-  logic [SLICES_PER_ROW-1:0]                         table_token;
-  logic [SLICES_PER_ROW-1:0]                         table_token_next;
-  logic [SLICES_PER_ROW-1:0][1:0]                    table_release;
-  hold_entry_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0] held_lines;
-  logic [SLICES_PER_ROW-1:0][LOOKUP_PLACES:0]        held_clear;
+  logic [SLICES_PER_ROW-1:0][PORTS-1:0]                  slice_arrival_admitted;
+  logic [SLICES_PER_ROW-1:0][PORTS-1:0]                  slice_offer_accepted;
+  logic [SLICES_PER_ROW-1:0]                             table_request;
+  logic [SLICES_PER_ROW-1:0]                             table_token;
+  logic [SLICES_PER_ROW-1:0]                             table_token_next;
+  logic [SLICES_PER_ROW-1:0][1:0]                        table_release;
+  hold_entry_t [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0] held_lines;
+  logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        held_clear;
 
   // Grants of every crossbar output to each of this row's inputs. Each
   // strip sends the other only the grants to that strip's inputs.
