@@ -292,16 +292,18 @@ number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
 13. Fills, releases and returned lookups take priority over new lookups at a
     slice.
 
-The hold lists are checked by key, the set index and the low 12 tag bits
-(line bits 19:0). At the pin register each mesh port compares the lookup's
-key with the keys of both rows' lists and marks the lookup held on a match.
-A held lookup waits at the head of its slice queue, and a returned lookup in
-its place, until the hold check of its row finds the key on neither list.
-That check registers the lookup it chooses and the key, and compares them in
-the next cycle. Each strip keeps a registered copy of the other row's keys,
-taken from the places' valid bits and the key of each line as it is
-entered, so these checks see their own row's list as it stands and the
-other row's a cycle late.
+The hold lists are checked by key, the set index and the low 12 tag bits (line
+bits 19:0). At the pin register each mesh port compares the lookup's key with
+the keys of both rows' lists and marks the lookup held on a match. A held
+lookup waits in its slice queue, and a returned lookup in its place, until the
+hold check of its row finds the key on neither list. Lookups to other lines
+pass it (rule 1). The check takes one waiting lookup a cycle, queue entries
+and returned places in turn and each group round-robin, so a line that stays
+held shuts out no other lookup. It registers the lookup it chooses and the
+key, and compares them in the next cycle. Each strip keeps a registered copy
+of the other row's keys, taken from the places' valid bits and the key of each
+line as it is entered, so these checks see their own row's list as it stands
+and the other row's a cycle late.
 
 These checks before dispatch can miss a line, entered after the compare or
 in the other row in the last cycle. Only the probe is checked exactly. The
@@ -638,9 +640,9 @@ only after the memory clear and the configuration reload, and afterwards one
 for each lookup that leaves its input queue. The credit loop is about five
 cycles (pin register, input stage, credit register, the stop's counter and
 its next flit), and six for a lookup that waits in the input queue. The
-dispatch cycle model (``model/dispatch_model.py``) gives 3.06 lookups per
-cycle with 8 credits and 3.10 with 12 in the nominal mix,
-and 2.98 and 3.02 when every probe displaces a spill line, so 12 are used.
+dispatch cycle model (``model/dispatch_model.py``) gives 3.07 lookups per
+cycle with 8 credits and 3.11 with 12 in the nominal mix,
+and 3.01 and 3.07 when every probe displaces a spill line, so 12 are used.
 The model also shows that the input stage must not block on its oldest
 lookup: it passes on the oldest lookup whose slice queue has room. Per-line
 order is kept, because an older lookup to the same line has the same home
@@ -676,8 +678,8 @@ stage, and a read is taken only while its port has a back-invalidation place
 free for it (section 1.4, rules 11 and 12), so a port whose credits are
 withheld stops only its own lookups. The places of a port must cover its
 lookups in flight over the spill latency of 12 cycles, together with the
-reads' back-invalidations. The dispatch cycle model gives 2.98 to 3.02 lookups
-per cycle with 24 places and 3.02 to 3.10 with 32, so each port has 32: 16
+reads' back-invalidations. The dispatch cycle model gives 2.95 to 3.02 lookups
+per cycle with 24 places and 3.07 to 3.11 with 32, so each port has 32: 16
 response places and 16 back-invalidation places. The model takes two places
 from one pool for every read at the input stage, so 32 of its places admit 16
 reads, as many as the split admits. It does not yet reserve the
@@ -717,9 +719,9 @@ The inserts in flight and the variance of the completion queue add about six
 more, which gives the sizing rule ceil(0.375 x (C + 8)) + 6 places, rounded
 up to a multiple of four, for a completion time of C cycles. At C = 24 that
 is 20. ``HOLD_PLACES`` is 24 a row, which also covers completion times up to
-40 cycles. The dispatch cycle model gives 3.12 lookups per cycle at C = 24
-with 16 places and the nominal mix, but only 3.03 when every probe displaces
-a spill line, and 2.26 at C = 40, against 3.03 with 24 places.
+40 cycles. The dispatch cycle model gives 3.11 lookups per cycle at C = 24
+with 16 places and the nominal mix, but only 3.01 when every probe displaces
+a spill line, and 2.26 at C = 40, against 3.02 with 24 places.
 
 5. Floorplan
 ============

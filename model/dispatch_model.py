@@ -394,13 +394,19 @@ class Dispatch:
             queue = self.slice_queue[home]
             if not queue or not engine.can_read(target):
                 continue
-            lookup = queue[0]
             if self.probe_used[home] >= probe_limit:
                 continue
-            if lookup.read and self.victim_used[home] >= victim_limit:
+
+            # A read that finds no victim place waits in its queue, and later
+            # lookups pass it. Lookups carry no line, so none waits for an
+            # older one of its own line.
+            victim_full = self.victim_used[home] >= victim_limit
+            lookup = next((lookup for lookup in queue
+                           if not (lookup.read and victim_full)), None)
+            if lookup is None:
                 continue
 
-            queue.popleft()
+            queue.remove(lookup)
             self.probe_used[home] += 1
             if lookup.read:
                 self.victim_used[home] += 1

@@ -21,8 +21,8 @@ package kdir_top_pkg;
   localparam int LOOKUP_PLACES       = 4;
   // Lookups of a slice seen by the hold check: places, then queue entries
   localparam int WAITING_LOOKUPS     = LOOKUP_PLACES + SLICE_QUEUE_DEPTH;
-  // Victim places set the sustained rate: the dispatch cycle model gives 2.49
-  // lookups per cycle with two and 3.06 with four.
+  // Victim places set the sustained rate: the dispatch cycle model gives 2.58
+  // lookups per cycle with two and 3.11 with four.
   localparam int VICTIM_PLACES       = 4;
   localparam int RESULT_BUFFER_DEPTH = 3;
   // A home result stays buffered for a cycle after its take, so a fifth
