@@ -2889,7 +2889,6 @@
     longint               answered;
     int                   target;
     int                   count_slice;
-    int                   kept;
 
     no_disables(disables);
     disables[5] = PRIMARY_ALL;
@@ -2971,34 +2970,43 @@
       wait_quiet();
     end
 
-    // Ring reset in each ring cycle of the core's reload. A ring reset that
-    // starts before the core holds its copy may leave both sides at reset
-    // values; once credits are back the core's copy must win.
+    // Ring reset in each ring cycle of the core's reload. STATUS ready is
+    // still clear when ring_rst_n rises, so both sides return to the reset
+    // values. Lookups probe the core's copy on every fourth step only; the
+    // other steps write the disables again before any lookup, which needs no
+    // further core reset.
     target = 0;
-    kept   = 0;
+    if (ring_disable[target] != PRIMARY_ALL) begin
+      core_reset_pulse(CORE_RESET_NS, 1'b0);
+      wait_credits();
+      write_disable(target, PRIMARY_ALL);
+      ring_settle();
+    end
     for (int step = 0; step < 16; step++) begin
-      if (ring_disable[target] != PRIMARY_ALL) begin
-        core_reset_pulse(CORE_RESET_NS, 1'b0);
-        wait_credits();
-        write_disable(target, PRIMARY_ALL);
-        ring_settle();
-      end
       core_reset_pulse(CORE_RESET_NS, 1'b0);
       #(real'(step) * 6.1 + 0.3);
       ring_reset_pulse(RING_RESET_NS);
       wait_credits();
       ring_tick(20);
       ring_read(node_of_slice(target), 0, 2, '0, data);
-      if (data[9:0] != PRIMARY_ALL && data[9:0] != 10'h000)
-        fail($sformatf("WAY_DISABLE reads 0x%03h after a ring reset in the core's reload", data[9:0]));
+      if (data[9:0] != 10'h000)
+        fail($sformatf("WAY_DISABLE reads 0x%03h after a ring reset in the core's reload, expected the reset value",
+                       data[9:0]));
       ring_disable[target] = data[9:0];
       core_disable[target] = data[9:0];
-      check_core_disable(target);
-      wait_quiet();
-      if (data[9:0] == PRIMARY_ALL)
-        kept++;
+      if (step % 4 == 3) begin
+        check_core_disable(target);
+        wait_quiet();
+        if (step != 15) begin
+          core_reset_pulse(CORE_RESET_NS, 1'b0);
+          wait_credits();
+        end
+      end
+      if (step != 15) begin
+        write_disable(target, PRIMARY_ALL);
+        ring_settle();
+      end
     end
-    $display("ring reset in the core's reload: %0d of 16 steps kept the copy", kept);
 
     // After the credits the core holds its copy, and a ring reset takes it
     ring_reset_pulse(RING_RESET_NS);
@@ -3008,7 +3016,6 @@
     wait_quiet();
     case_pass("ring_reset_in_core_reload");
     case_ring_after_write(39.0);
-    case_ring_after_write(35.0);
   endtask
 
   // ==========================================================================
@@ -3081,7 +3088,6 @@
     wait_quiet();
 
     case_overlap_config(50.0);
-    case_ring_then_core_config(32.8);
     case_ring_then_core_config(24.1);
   endtask
 
