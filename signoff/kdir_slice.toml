@@ -72,7 +72,7 @@ reason = "the holding registers load only on capture and have no reset, so they 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.push_payload"]
-to     = ["u_config.g_arm[*].arm_count_q", "u_config.g_arm[*].done_count_q", "u_config.inject_mask", "u_config.u_config_gate.u_icg.ENA", "u_config.way_disable"]
+to     = ["u_config.core_loaded", "u_config.g_arm[*].arm_count_q", "u_config.g_arm[*].done_count_q", "u_config.inject_mask", "u_config.u_config_gate.u_icg.ENA", "u_config.way_disable"]
 reason = "configuration held steady from the push request until its acknowledge; the core side loads it only on the synchronised request"
 
 [[macro]]
