@@ -14,7 +14,7 @@ MODEL_CFLAGS  := -O2 -mcx16
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --pack-state off
 
 # Model and the switches flipped for each run, - for none
-MODEL_RUNS    := messages:- messages:ONE_HOME_WAY pipeline:-
+MODEL_RUNS    := messages:ONE_HOME_WAY,SPILL_STARTS_DISABLED pipeline:-
 
 .PHONY: model model-faults
 

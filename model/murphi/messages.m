@@ -8,8 +8,10 @@
 -- ============================================================================
 
 const
-  -- The one-way size leaves queries out to keep its run short
+  -- The one-way size leaves queries out and the disabled start leaves spill
+  -- hits out, to keep their runs short
   ONE_HOME_WAY            : false;
+  SPILL_STARTS_DISABLED   : false;
 
   CORES                   : 2;
   LINES                   : 3;
@@ -35,6 +37,7 @@ const
   FIX_RETURN_ORDER        : true;
   FIX_HOLDER_DROPS        : true;
   FIX_STALE_UPGRADE       : true;
+  FIX_LISTED_DROPS        : true;
 
 -- ============================================================================
 -- Types
@@ -132,6 +135,7 @@ type
     downgrade_after_read : boolean;
     prior_listed         : boolean;
     back_invalidated     : boolean;
+    notify               : Sharers;
   end;
 
   LineView : record
@@ -489,12 +493,14 @@ end;
 -- ============================================================================
 
 -- Invalidation and downgrade of other cores are done by the requester
--- outside the block. They are taken here at the moment of the update.
+-- outside the block. They are taken here at the moment of the update, and
+-- again when the requester's response arrives.
 procedure invalidate_copy(d: Core; l: Line);
 begin
   alias line_state: cache[d][l] do
     line_state.copy := NO_COPY;
-    if line_state.progress = APPLIED & is_read(line_state.opcode) then
+    if line_state.progress = APPLIED & is_read(line_state.opcode) &
+       !(FIX_LISTED_DROPS & FIX_STALE_UPGRADE & line_state.back_invalidated) then
       line_state.drop_after_read := true;
     end;
   end;
@@ -506,7 +512,8 @@ begin
     if line_state.copy = OWNED_COPY then
       line_state.copy := SHARED_COPY;
     end;
-    if line_state.progress = APPLIED & line_state.opcode = READ_OWN then
+    if line_state.progress = APPLIED & line_state.opcode = READ_OWN &
+       !(FIX_LISTED_DROPS & FIX_STALE_UPGRADE & line_state.back_invalidated) then
       line_state.downgrade_after_read := true;
     end;
   end;
@@ -542,8 +549,15 @@ begin
              "lookup found a stale entry";
     end;
 
+    -- Only the grant test without FIX_LISTED_DROPS reads prior_listed, so it
+    -- is left false otherwise to keep the state space small
     if is_read(q.opcode) then
-      cache[c][l].prior_listed := e.state != INVALID & e.sharers[c];
+      cache[c][l].prior_listed := !FIX_LISTED_DROPS & e.state != INVALID &
+                                  e.sharers[c];
+      for d: Core do
+        cache[c][l].notify[d] := d != c & e.state != INVALID & e.sharers[d] &
+                                 (q.opcode = READ_OWN | e.state = OWNED);
+      end;
     end;
 
     -- Update
@@ -631,11 +645,28 @@ ruleset c: Core; l: Line; opcode: Opcode do
   end;
 end;
 
-ruleset c: Core; l: Line do
+-- The requester invalidates or downgrades the cores that its response lists
+-- only after the response arrives. By then a listed core may have read the
+-- line again, and it loses that newer copy while the entry still lists it.
+-- The requester of a read-shared of an owned line may invalidate instead of
+-- downgrading.
+ruleset c: Core; l: Line; invalidate: boolean do
   rule "response delivered"
-    cache[c][l].progress = APPLIED
+    cache[c][l].progress = APPLIED &
+    (invalidate -> cache[c][l].opcode = READ_SHARED &
+                   !no_sharers(cache[c][l].notify))
   ==>
   begin
+    for d: Core do
+      if cache[c][l].notify[d] then
+        if cache[c][l].opcode = READ_OWN | invalidate then
+          invalidate_copy(d, l);
+        else
+          downgrade_copy(d, l);
+        end;
+      end;
+    end;
+
     alias line_state: cache[c][l] do
       switch line_state.opcode
       case READ_SHARED:
@@ -651,11 +682,12 @@ ruleset c: Core; l: Line do
         line_state.copy := NO_COPY;
       end;
 
-      -- A grant taken from an entry that has since been back-invalidated
-      -- is stale, and the core must ask again
+      -- The grant of a read that was outstanding when its core dropped the
+      -- line for a back-invalidation may predate the displacement, so it is
+      -- discarded and the core must ask again
       if FIX_STALE_UPGRADE & line_state.back_invalidated &
-         line_state.prior_listed then
-        cover "stale upgrade grant dropped" true;
+         (FIX_LISTED_DROPS | line_state.prior_listed) then
+        cover "stale grant discarded" true;
         line_state.copy := NO_COPY;
       end;
       line_state.progress := IDLE;
@@ -664,6 +696,7 @@ ruleset c: Core; l: Line do
       line_state.downgrade_after_read := false;
       line_state.prior_listed := false;
       line_state.back_invalidated := false;
+      for d: Core do line_state.notify[d] := false; end;
     end;
     response_used[c] := response_used[c] - 1;
   end;
@@ -689,22 +722,31 @@ ruleset h: HoldIndex do
   end;
 end;
 
--- A listed core whose own read is outstanding and that holds no copy yet
--- drops the line only once that read is answered. A core that holds a copy
--- drops it at once, even with an upgrade outstanding, because that upgrade
--- may be waiting for this very completion.
+-- Every listed core drops the line at once, even with a read of it
+-- outstanding, because that read may be waiting for this very completion. A
+-- listed core need not hold a copy, and its read may then be one that the
+-- block holds until the completion arrives.
 ruleset h: HoldIndex; c: Core do
   rule "listed core drops line"
     hold[h].stage = HOLD_FANOUT & hold[h].waiting[c] &
     ((FIX_HOLDER_DROPS & cache[c][hold[h].entry.line].copy != NO_COPY) |
+     (FIX_LISTED_DROPS & cache[c][hold[h].entry.line].copy = NO_COPY) |
      cache[c][hold[h].entry.line].progress = IDLE |
      !is_read(cache[c][hold[h].entry.line].opcode))
   ==>
   begin
     alias line_state: cache[c][hold[h].entry.line] do
-      if line_state.copy != NO_COPY & line_state.progress != IDLE &
-         is_read(line_state.opcode) then
+      cover "listed core without a copy drops a line that its read waits for"
+        line_state.copy = NO_COPY & line_state.progress = SENT &
+        is_read(line_state.opcode);
+      -- The grant will be discarded, so the flags that would trim it are
+      -- cleared to keep the state space small
+      if line_state.progress != IDLE & is_read(line_state.opcode) then
         line_state.back_invalidated := true;
+        if FIX_LISTED_DROPS & FIX_STALE_UPGRADE then
+          line_state.drop_after_read := false;
+          line_state.downgrade_after_read := false;
+        end;
       end;
       line_state.copy := NO_COPY;
     end;
@@ -912,11 +954,18 @@ begin
   clear_entry(r.displaced);
   r.kind := SPILL_MISS;
 
+  -- A run whose spill way starts disabled waives this cover
+  cover "read hits in spill and moves home"
+    SPILL_STARTS_DISABLED |
+    (is_read(f.lookup.opcode) &
+     exists s: SpillWay do
+       spill_usable(s) & is_entry(spill[s]) & spill[s].line = f.lookup.line
+     end);
+
   for s: SpillWay do
     if spill_usable(s) & is_entry(spill[s]) & spill[s].line = f.lookup.line then
       r.kind := SPILL_HIT;
       if is_read(f.lookup.opcode) then
-        cover "read hits in spill and moves home" true;
         -- The entry moves home and its spill way is freed
         e := spill[s];
         apply_lookup(f.lookup, e);
@@ -960,6 +1009,11 @@ ruleset s: SpillWay do
     hold_used := hold_used + 1;
     victim_used := victim_used - 1;
 
+    -- A run whose spill way starts disabled waives this cover
+    cover "spill entry displaced by a victim"
+      SPILL_STARTS_DISABLED |
+      (spill_way_eligible(s) & (HOME_WAYS > 1 | is_entry(spill[s])));
+
     r.kind := SPILL_INSERTED;
     r.port := f.port;
     undefine r.lookup;
@@ -971,8 +1025,6 @@ ruleset s: SpillWay do
         r.displaced := spill[s];
       end;
       spill[s] := f.victim;
-      cover "spill entry displaced by a victim"
-        HOME_WAYS > 1 | is_entry(r.displaced);
     else
       -- No usable way: the victim itself leaves
       cover "victim displaced itself" true;
@@ -1100,6 +1152,7 @@ ruleset disabled: boolean do
         cache[c][l].downgrade_after_read := false;
         cache[c][l].prior_listed := false;
         cache[c][l].back_invalidated := false;
+        for d: Core do cache[c][l].notify[d] := false; end;
       end;
       response_used[c] := 0;
       backinval_used[c] := 0;
@@ -1126,7 +1179,8 @@ ruleset disabled: boolean do
     -- usable way
     for s: SpillWay do
       clear_entry(spill[s]);
-      spill_disabled[s] := disabled & s = SPILL_WAYS - 1;
+      spill_disabled[s] := (disabled | SPILL_STARTS_DISABLED) &
+                           s = SPILL_WAYS - 1;
     end;
     undefine spill_results;
     spill_result_count := 0;
