@@ -6,7 +6,7 @@ The plan of Kalamazoo-DIR was reviewed before design work began, by working
 concrete cases through it. Rows R1 to R11 and M1 to M6 are the faults found
 in that review. Rows S1 to S6 are the failing cases of a second review, which
 worked through the ordering and flow-control rules of the fixed plan. Rows P1
-and P2 are counterexamples that the message model found in those rules. Every
+to P3 are counterexamples that the message model found in those rules. Every
 fix is part of the Kalamazoo-DIR design specification and the Kalamazoo-DIR
 interface specification.
 
@@ -190,9 +190,10 @@ in ``runs/`` and summarised in the README, not here.
        installed the line, as an owner that the directory no longer knew.
      - serious
      - A back-invalidation carries the displaced entry's prior state and
-       sharers. A listed core whose own read of the line is outstanding
-       completes only after that read's response, and a core's evict is
-       answered before it reads the line again.
+       sharers. A listed core completes at once, even with its own read of the
+       line outstanding, and discards that read's grant when the response
+       arrives, then reads again. A core's evict is answered before it reads
+       the line again.
      - ``i2_back_inval_overtakes_grant`` (``credits``), message model
    * - S3
      - A read returned because its line was held kept its placeholder and its
@@ -242,10 +243,9 @@ in ``runs/`` and summarised in the README, not here.
        became absent. The read-own response then granted X ownership of a line
        with no directory entry.
      - serious
-     - A core that dropped a line for a back-invalidation while its read of
-       the line was outstanding discards that read's grant when the
-       response's prior sharers list the core, because such a grant was made
-       before the displacement, and reads again.
+     - A core that completed a back-invalidation of a line while its read of
+       the line was outstanding discards that read's grant when the response
+       arrives, and reads again.
      - message model (switch ``FIX_STALE_UPGRADE``), ``mc_stale_upgrade``
        (``credits``)
    * - P2
@@ -255,8 +255,21 @@ in ``runs/`` and summarised in the README, not here.
        back-invalidation with a read of A outstanding, waited for that read's
        response before completing (the rule of S2). Neither could move.
      - serious
-     - A listed core that holds a copy drops it and completes at once, even
-       with a read of the line outstanding. Only a listed core that holds no
-       copy completes after its outstanding read's response.
+     - A listed core drops its copy, if it holds one, and completes at once,
+       even with a read of the line outstanding.
      - message model (switch ``FIX_HOLDER_DROPS``),
        ``mc_upgrade_after_displacement`` (``spill``)
+   * - P3
+     - Core X owned line A. Core Y read A shared and, as the requester of a
+       read-shared of an owned line, invalidated X outside the block, so the
+       entry listed X without a copy. A read from another core displaced A
+       with no usable spill way, and X then sent read-shared A, which waited
+       for A's completion. X was listed, held no copy and had a read of A
+       outstanding, so it completed only after that read's response. Neither
+       could move. A read-own response that lists a core which has read the
+       line again since leaves the same stale listing.
+     - serious
+     - A listed core completes at once whether or not it holds a copy, and
+       the grant of a read outstanding at that moment is discarded as in P1.
+       No completion then waits for a lookup.
+     - message model (switch ``FIX_LISTED_DROPS``)

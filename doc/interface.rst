@@ -292,15 +292,12 @@ The block relies on the rules below. The testbench's stop model obeys them.
    completions.
 2. A completion is sent exactly once for each back-invalidation, after every
    listed sharer has dropped the line.
-3. A listed core that holds a copy drops it and completes at once, even with
-   a read of the line outstanding. A listed core that holds no copy and has a
-   read of the line outstanding completes after that read's response has
-   arrived, and then drops what the response granted. A core that dropped the
-   line for a back-invalidation while its read of the line was outstanding
-   discards that read's grant if the response's prior sharers list the core
-   (the grant was made before the displacement), and reads again. A core
-   sends an evict only for a line it holds, and does not read that line again
-   before the evict's response.
+3. A listed core drops its copy, if it holds one, and completes at once,
+   even with a read of the line outstanding. A core that completed a
+   back-invalidation of a line while a read of that line was outstanding
+   discards that read's grant when its response arrives, and reads again. A
+   core sends an evict only for a line it holds, and does not read that line
+   again before the evict's response.
 4. A core has at most one lookup outstanding for each line.
 5. For the rated throughput, a completion returns at most 24 cycles after its
    back-invalidation left the block. Slower completions lower the throughput

@@ -255,13 +255,12 @@ number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
    its slice queue.
 8. A back-invalidation carries the state and sharers that the displaced entry
    held, and the mesh stop completes it once every listed core has dropped the
-   line. A listed core that holds a copy drops it and completes at once, even
-   with a read of the line outstanding, because that read may be an upgrade
-   that waits for this completion. A listed core that holds no copy and has a
-   read of the line outstanding completes after that read's response and then
-   drops what the response granted. A core that dropped the line while its
-   read of the line was outstanding discards the read's grant when the
-   response's prior sharers list the core, because such a grant was made
+   line. A listed core drops its copy, if it holds one, and completes at once,
+   even with a read of the line outstanding, because that read may wait for
+   this completion. A core can be listed without a copy after another core's
+   invalidation outside the block. A core that completed a back-invalidation
+   of a line while its read of the line was outstanding discards the read's
+   grant when the response arrives, because the grant may have been made
    before the displacement, and reads again. A core does not read a line again
    before its evict of that line is answered (Kalamazoo-DIR interface
    specification, section 5.2, rule 3).
@@ -1162,7 +1161,7 @@ that run is recorded.
 Two Murphi models check the ordering and flow-control rules of section 1.4
 with rumur. Each is written at the smallest size at which lookups collide, so
 that its run stays under the five-minute limit of ``make model``. The target
-builds and runs three verifiers in turn and fails unless each exits cleanly,
+builds and runs two verifiers in turn and fails unless each exits cleanly,
 reports no error and reports its state space fully explored.
 
 8.1 Models and sizes
@@ -1206,25 +1205,27 @@ four verifier threads.
      - Size
      - States
      - Time
-   * - ``messages``
-     - 2 cores on 2 ports, 3 lines, 2 home ways, 1 spill way (enabled or
-       disabled), all four opcodes
-     - 4,909,477
-     - 133 s (43 s search, about 90 s liveness)
-   * - ``messages-one-home-way``
-     - as ``messages`` with 1 home way and no queries
-     - 2,162,719
-     - 53 s
+   * - ``messages-one-home-way-spill-starts-disabled``
+     - 2 cores on 2 ports, 3 lines, 1 home way, 1 spill way disabled from the
+       start, read-shared, read-own and evict
+     - 2,404,034
+     - 76 s
    * - ``pipeline``
      - 1 set, 2 ways, 4 lines, 2 lookups in flight, 2 table entries, reads and
        evicts
      - 500,893
      - 14 s
 
-The whole target took 3 min 35 s, of which about 30 s went to the C compiler.
-A state takes 50 bytes in the message model and 37 bytes in the pipeline
-model. The one-way size leaves queries out to keep its run short. Run once
-with queries, it explored 5,881,693 states in 158 s and found no error.
+The whole target took 1 min 44 s. A state takes 52 bytes in the message model
+and 37 bytes in the pipeline model.
+
+The message run is restricted to one home way, no queries and a spill way
+that starts disabled, because the stop's rules of section 1.4, rule 8, let a
+back-invalidation complete while grants are still in flight and leave cores
+listed without a copy, which multiplies the reachable states. With both starts
+at the one-way size the model has about 18 million states, and at the two-way
+size with queries more than 77 million, and neither run ends within the
+five-minute limit.
 
 8.2 Checks
 ----------
@@ -1277,7 +1278,9 @@ that the hard cases were reached.
        placeholders, a read hits in spill and moves home, a victim displaces a
        spill entry or itself, a probe is returned for a held line, a
        placeholder is released, a line with a read in flight is
-       back-invalidated, and a stale grant is discarded.
+       back-invalidated, a listed core without a copy drops a line that its
+       read waits for, and a stale grant is discarded. A run whose spill way
+       starts disabled waives the spill hit and the displaced spill entry.
      - A write-back and a fill are forwarded to a compare, a fill lands next
        to a lookup, both ways are allocating, a read moves home from spill, a
        probe is returned for a held line, a spill entry is displaced, and a
@@ -1295,10 +1298,13 @@ slices reach its spill set. Two cores on two ports, with one response place
 each, keep at most two lookups in flight. Request and response credits are
 folded into the response place and the stop drains its buffer at any time,
 so the model cannot show a port stall from withheld credits, and rule 12 of
-section 1.4 rests on the ``credits`` run. The requester's invalidations take
-effect at the moment of the update (or at the response, for a core whose own
-read is still in flight), and responses to different lines reach a core in
-any order. The model has no ECC errors, home way disables, refused reads,
+section 1.4 rests on the ``credits`` run. A response can wait without limit,
+which covers a response held back by withheld credits. The requester's
+invalidations and downgrades take effect at the moment of the update, and
+again when its response arrives, when they also reach a copy that the listed
+core has read since. The requester of a read-shared of an owned line may
+invalidate instead of downgrading. Responses to different lines reach a core
+in any order. The model has no ECC errors, home way disables, refused reads,
 register ring or resets. Completions are taken in any state, as rule 9
 requires, and that rule is assumed rather than varied.
 
@@ -1312,13 +1318,14 @@ places, two victim places and one hold place.
 8.4 Counterexamples
 -------------------
 
-The message model found two counterexamples in rule 8. Under its first
+The message model found three counterexamples in rule 8. Under its first
 wording, every listed core with a read of the line outstanding completed only
 after that read's response, which can deadlock (F2). The fix for F2 in turn
-lets a core keep a stale grant (F1). Both are fixed in rule 8 and in the
-Kalamazoo-DIR interface specification, section 5.2, rule 3, and each fix is
-kept in the model as a switch. A third case (F3) was found by reasoning and
-has not been run.
+lets a core keep a stale grant (F1). A listed core without a copy that waits
+for its read's response deadlocks as well (F4). All three are fixed in rule 8
+and in the Kalamazoo-DIR interface specification, section 5.2, rule 3, and
+each fix is kept in the model as a switch. A further case (F3) was found by
+reasoning and has not been run.
 
 F1, stale upgrade grant (``FIX_STALE_UPGRADE``). Core 0 holds line A shared
 and sends read-own A. It hits at home, so A becomes owned by core 0, and the
@@ -1327,9 +1334,8 @@ way as its victim, and with A's spill way disabled A leaves as a
 back-invalidation that lists core 0 as owner. Core 0 holds a copy, so it drops
 it and completes at once (the fix of F2), and A becomes absent. The read-own
 response then reaches core 0 and grants ownership of a line that has no
-entry. The fix is the last part of rule 8. The core discards the grant,
-because the response's prior sharers list the core itself, which no read
-applied after the completion can report.
+entry. The fix is the last part of rule 8, under which the core discards the
+grant and reads again.
 
 The case ``mc_stale_upgrade`` (``credits``) disables the spill ways of A's
 spill slice. Core X reads A shared and then sends read-own A while port X's
@@ -1348,6 +1354,17 @@ completion. Core 1 is listed in the back-invalidation and, under the first
 wording, completes only after its read is answered, so neither can move. The
 fix is the first part of rule 8, under which a listed core that holds a copy
 drops it and completes at once.
+
+F4, stale listing (``FIX_LISTED_DROPS``). Core 0 owns A. Core 1 reads A
+shared and invalidates core 0 outside the block instead of downgrading it,
+so the entry lists core 0 without a copy. A read of core 1 takes A as its
+victim, no spill way is usable, and A goes on the hold list. Core 0 then
+sends read-shared A, which waits for A's completion, while core 0, listed
+without a copy and with a read of A outstanding, completes only after that
+read's response. The same stale listing follows when a read-own response that
+lists a core reaches its requester after that core has read the line again.
+The fix is the first part of rule 8, under which every listed core completes
+at once, and the grant of the waiting read is discarded as for F1.
 
 The case ``mc_upgrade_after_displacement`` (``spill``) disables the spill
 ways of A's spill slice, has core X read A shared, and displaces A from
@@ -1414,7 +1431,7 @@ Kalamazoo-DIR design review or the rule of section 1.4 that each one breaks.
      - data: directory entry lost
      - S5, rule 5
      - ``mc_victim_no_usable_way`` (``disables``)
-   * - ``FIX_RETURN_ORDER`` (message)
+   * - ``ONE_HOME_WAY``, ``FIX_RETURN_ORDER`` (message)
      - A returned lookup goes to the back of its queue.
      - lookups to one line applied out of arrival order
      - rule 1
@@ -1426,9 +1443,16 @@ Kalamazoo-DIR design review or the rule of section 1.4 that each one breaks.
      - ``mc_upgrade_after_displacement`` (``spill``)
    * - ``FIX_STALE_UPGRADE`` (message)
      - A core keeps a grant made before a back-invalidation.
-     - ownership: owned copy without an owned entry
+     - ownership: copy held by a core that is not listed
      - P1, rule 8
      - ``mc_stale_upgrade`` (``credits``)
+   * - ``FIX_LISTED_DROPS`` (message)
+     - A listed core that holds no copy waits for its read's response, and a
+       grant is discarded only when the response's prior sharers list the
+       core.
+     - deadlock
+     - P3, rule 8
+     - none
    * - ``FIX_FORWARD_ENTRY`` (pipeline)
      - A landing write is not forwarded to the compare.
      - compare does not see the latest write of its set
