@@ -1209,14 +1209,14 @@ four verifier threads.
      - 2 cores on 2 ports, 3 lines, 1 home way, 1 spill way disabled from the
        start, read-shared, read-own and evict
      - 2,404,034
-     - 76 s
+     - 80 s
    * - ``pipeline``
      - 1 set, 2 ways, 4 lines, 2 lookups in flight, 2 table entries, reads and
        evicts
      - 500,893
-     - 14 s
+     - 13 s
 
-The whole target took 1 min 44 s. A state takes 52 bytes in the message model
+The whole target took 1 min 49 s. A state takes 52 bytes in the message model
 and 37 bytes in the pipeline model.
 
 The message run is restricted to one home way, no queries and a spill way
@@ -1469,8 +1469,8 @@ Kalamazoo-DIR design review or the rule of section 1.4 that each one breaks.
      - slot rules
      - none
 
-In one run all ten were caught (``model-faults: 10 passed, 0 failed``, about
-4 minutes). The state count at which an error is found varies a little
+In one run all eleven were caught (``model-faults: 11 passed, 0 failed``,
+about 6 minutes). The state count at which an error is found varies a little
 between runs, because the verifier runs four threads. Both targets were also
 seen to fail. A run with ``MODEL_TIMEOUT=5`` reports a time-out, a faulty
 model fails ``make model``, and a fault list with an unknown switch or with a
