@@ -271,5 +271,7 @@ in ``runs/`` and summarised in the README, not here.
      - serious
      - A listed core completes at once whether or not it holds a copy, and
        the grant of a read outstanding at that moment is discarded as in P1.
-       No completion then waits for a lookup.
-     - message model (switch ``FIX_LISTED_DROPS``)
+       The core then evicts the line, so that the discarded grant leaves no
+       listing behind, and reads again. No completion then waits for a lookup.
+     - message model (switch ``FIX_LISTED_DROPS``), ``listed_without_copy``
+       (``credits``)

@@ -332,9 +332,10 @@ The block relies on the rules below. The testbench's stop model obeys them.
 3. A listed core drops its copy, if it holds one, and completes at once,
    even with a read of the line outstanding. A core that completed a
    back-invalidation of a line while a read of that line was outstanding
-   discards that read's grant when its response arrives, and reads again. A
-   core sends an evict only for a line it holds, and does not read that line
-   again before the evict's response.
+   discards that read's grant when its response arrives, evicts the line and
+   reads it again. Otherwise a core sends an evict only for a line it holds.
+   A core does not read a line again before its evict of that line has been
+   answered.
 4. A core has at most one lookup outstanding for each line.
 5. For the rated throughput, a completion returns at most 24 cycles after its
    back-invalidation left the block. Slower completions lower the throughput

@@ -262,9 +262,13 @@ number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
    invalidation outside the block. A core that completed a back-invalidation
    of a line while its read of the line was outstanding discards the read's
    grant when the response arrives, because the grant may have been made
-   before the displacement, and reads again. A core does not read a line again
-   before its evict of that line is answered (Kalamazoo-DIR interface
-   specification, section 5.2, rule 3).
+   before the displacement. It then evicts the line, which takes it off the
+   sharers that the discarded grant recorded, and reads again once the evict
+   is answered. Without that evict a core can stay listed by its own
+   discarded grants and discard every later one while other reads displace
+   the line in turn. A core does not read a line again before its evict of
+   that line is answered (Kalamazoo-DIR interface specification, section 5.2,
+   rule 3).
 9. A completion never waits behind a lookup, in the mesh stop or in the mesh.
    The block takes a completion in any cycle, on a path of its own that
    needs no credit and no reservation.
