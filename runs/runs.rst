@@ -126,7 +126,15 @@ marker count; n/r marks a stage that was not reached.
                     report of run 49's
                     layout
    55   kdir        timing ECO of run 49's   n/r           n/r              n/r         n/r       n/r      n/a          ``top_twelfth.rst``
-                    layout (running)
+                    layout (lost with its
+                    machine)
+   56   kdir_slice  GDS, views (RTL and      n/r           n/r              n/r         0         0        n/a          ``top_thirteenth.rst``
+                    flow of commit 933ea09)
+   57   kdir_slice  GDS, views with OCV      +22.2         0                +5.0        0         0        4,074 um2    ``top_thirteenth.rst``
+   58   kdir_slice  sign-off of run 57,      +22.2         0                +5.0        0         0        4,074 um2    ``top_thirteenth.rst``
+                    SIGNOFF PASS
+   59   kdir        detailed placement,      -965.8        -1,052,200       +23.6       n/r       n/r      n/a          ``top_thirteenth.rst``
+                    tree, routing (running)
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -224,6 +232,16 @@ marker count; run 54 is flat timing (setup and TNS at SS, hold the worst
 of SS and FF in ``func``), and run 55 the timing ECO stage of commit
 eb0ff31 on run 49's layout (variant r13).
 
-The RTL of both levels is frozen at commit 99cd8d3, which holds the slice
-RTL of commit 5f35322, whose slice is the one signed off in runs 11, 21
-and 42 (``top_twelfth.rst``, section 6).
+Run 55 ended with the machine that held it, before it was recorded, and
+runs 56 to 59 were made on a new machine. Run 56 rebuilt the slice from
+the RTL and flow of commit 933ea09. Runs 57 and 58 used the slice RTL of
+commit fd3de83 with the flow of commit b9dcb2f, on eight threads, and run
+58's figures are sign-off's. Run 59 took the top RTL of commit fd3de83
+with the flow of commit 81cd2c1 and run 57's views from synthesis, on
+eight threads to the tree and twelve and fourteen for global and detailed
+routing; its row gives the placed timing with ideal clocks and placement
+parasitics.
+
+The RTL freeze of commit 99cd8d3 was lifted for the mends of
+``top_thirteenth.rst`` only, and the RTL of both levels is that of commit
+fd3de83.
