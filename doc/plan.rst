@@ -206,12 +206,12 @@ number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
    home engine, in one of the slice's probe places at the crossbar input, in
    the table bank of the slice's row, or on either hold list. A lookup may pass
    older waiting lookups to other lines, but not one to its own line. A
-   returned lookup (a read retried at home, a probe returned for a held line,
-   or a read whose placeholder has been released) goes back to the head of its
-   slice queue, ahead of every younger lookup to its line. A dispatched lookup
-   keeps its queue place until it is answered, so a returned lookup always
-   finds room, and the depth of a slice queue counts the dispatched lookups as
-   well as the waiting ones.
+   dispatched lookup leaves its slice queue for one of the slice's four
+   lookup places and keeps that place until its last result. A returned
+   lookup (a read retried at home, a probe returned for a held line, or a
+   read whose placeholder has been released) is retried from its place,
+   ahead of new lookups, and every younger lookup to its line waits while the
+   place holds the line.
 2. Each dispatched lookup owns a probe place at its home slice's crossbar
    input. The place holds the lookup's line from dispatch until the home
    result is a hit, or until the probe takes a table entry, which then holds
@@ -252,8 +252,8 @@ number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
 7. A read whose probe is returned because its line is held first releases its
    placeholder. The top uses the table entry's fill place to write an invalid
    entry over it (the home engine's release command), and the table entry is
-   freed as the release is presented. The read then goes back to the head of
-   its slice queue.
+   freed as the release is presented. The read is then retried from its
+   lookup place.
 8. A back-invalidation carries the state and sharers that the displaced entry
    held, and the mesh stop completes it once every listed core has dropped the
    line. A listed core drops its copy, if it holds one, and completes at once,
@@ -292,7 +292,7 @@ number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
     waiting in slice queues, so a port whose response credits are withheld does
     not fill the slice queues with reads that cannot be dispatched. A read can
     still find no place after a returned read of its port has taken one, and it
-    then waits in its queue place.
+    then waits in its slice queue.
 13. Fills, releases and returned lookups take priority over new lookups at a
     slice.
 
