@@ -21,22 +21,22 @@ listed below.
 
 .. table:: Cases added and their failures before the mend
 
-   ======================  ===========  =======================================================
-   Case                    Run          Failure before the mend
-   ======================  ===========  =======================================================
-   listed_without_copy     credits      under the old rule 3 (``+stop_rule3_wait``): "read-shared
-                                        of line 0x76297422 by core 31, which the entry lists
-                                        without a copy, not answered in 500 cycles"
-   held_head               credits      "lookups of other sets of slice 3 not answered within 20
-                                        cycles while a query of line 0x1a3bfa24 (held) waits"
-   overlap_config          reset_both   "configuration neither kept nor cleared as a whole (ring
-                                        mixed, lookups mixed)": masks as written, every
-                                        WAY_DISABLE at 0
-   ring_then_core_config   reset_both   masks at reset values, way disables as written
-   ring_after_write        reset_ring   slice 3's WAY_DISABLE back at its earlier value
-   ring_reset_in_core_     reset_ring   14 of 16 steps kept the configuration where the core had
-   reload                               not yet reloaded (the loop now expects the reset values)
-   ======================  ===========  =======================================================
+   ================================  ===========  ==========================================================
+   Case                              Run          Failure before the mend
+   ================================  ===========  ==========================================================
+   ``listed_without_copy``           credits      under the old rule 3 (``+stop_rule3_wait``): "read-shared
+                                                  of line 0x76297422 by core 31, which the entry lists
+                                                  without a copy, not answered in 500 cycles"
+   ``held_head``                     credits      "lookups of other sets of slice 3 not answered within 20
+                                                  cycles while a query of line 0x1a3bfa24 (held) waits"
+   ``overlap_config``                reset_both   "configuration neither kept nor cleared as a whole (ring
+                                                  mixed, lookups mixed)": masks as written, every
+                                                  WAY_DISABLE at 0
+   ``ring_then_core_config``         reset_both   masks at reset values, way disables as written
+   ``ring_after_write``              reset_ring   slice 3's WAY_DISABLE back at its earlier value
+   ``ring_reset_in_core_reload``     reset_ring   14 of 16 steps kept the configuration where the core had
+                                                  not yet reloaded (the loop now expects the reset values)
+   ================================  ===========  ==========================================================
 
 Deadlock with a conforming stop. Rule 3 of the stop made a listed core
 that held no copy wait for its outstanding read's response before it
