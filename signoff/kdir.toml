@@ -147,3 +147,10 @@ names  = [
   "mesh*_rsp_flit[109]", "mesh*_rsp_flit[110]", "mesh*_rsp_flit[111]"
 ]
 reason = "bits 111:91 of a response flit are reserved and driven to zero (interface specification, section 3.2)"
+
+# The dispatcher's own checks of its slice queue run in simulation only, and
+# each arm below marks a broken invariant that its assertions report.
+[[coverage.exclude]]
+module = "kdir_dispatch"
+text   = ["if (queue_older_q[entry][other] == other_older[entry])", "if (!queue_fresh_q[entry] && !queue_same_q[entry][other])", "if (leaving)", "end else if (queue_older_q[entry][other] && !queue_fresh_q[entry] && queue_same_q[entry][other]) begin", "if (!queue_fresh_q[entry] && !queue_placed_q[entry][place])", "end else if (!queue_fresh_q[entry] && queue_placed_q[entry][place]) begin"]
+reason = "simulation-only checks of the slice queue's ages and line relations (ifndef SYNTHESIS); each arm marks a broken invariant, which the assertions report, so no passing run reaches it"
