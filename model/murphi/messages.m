@@ -8,10 +8,12 @@
 -- ============================================================================
 
 const
-  -- The one-way size leaves queries out and the disabled start leaves spill
-  -- hits out, to keep their runs short
+  -- The one-way size leaves queries out, the disabled start leaves spill
+  -- hits out, and an evict sent next after a discarded grant leaves out the
+  -- core's other lookups ahead of it, to keep their runs short
   ONE_HOME_WAY            : false;
   SPILL_STARTS_DISABLED   : false;
+  DISCARD_EVICTS_NEXT     : false;
 
   CORES                   : 2;
   LINES                   : 3;
@@ -64,7 +66,7 @@ type
   State           : enum { INVALID, SHARED, OWNED, ALLOCATING };
   Opcode          : enum { READ_SHARED, READ_OWN, EVICT, QUERY };
   Copy            : enum { NO_COPY, SHARED_COPY, OWNED_COPY };
-  Progress        : enum { IDLE, SENT, APPLIED };
+  Progress        : enum { IDLE, SENT, APPLIED, EVICT_DUE };
   Presence        : enum { ABSENT, PRESENT, HELD };
   HomeResultKind  : enum { HOME_HIT, HOME_PROBE, HOME_RETRY };
   ForwardKind     : enum { FORWARD_PROBE, FORWARD_VICTIM };
@@ -614,22 +616,35 @@ end;
 -- Cores and mesh stops
 -- ============================================================================
 
+-- A core owes an evict after a discarded grant, and it reads the line again
+-- only once that evict is answered. With DISCARD_EVICTS_NEXT the evict keeps
+-- the read's response place, so the core sends nothing else ahead of it.
 ruleset c: Core; l: Line; opcode: Opcode do
   rule "lookup issued"
-    cache[c][l].progress = IDLE &
-    response_used[c] < RESPONSE_PLACES &
+    ((cache[c][l].progress = IDLE & response_used[c] < RESPONSE_PLACES) |
+     (cache[c][l].progress = EVICT_DUE & opcode = EVICT &
+      (DISCARD_EVICTS_NEXT | response_used[c] < RESPONSE_PLACES))) &
     (opcode = READ_SHARED -> cache[c][l].copy = NO_COPY) &
     (opcode = READ_OWN -> cache[c][l].copy != OWNED_COPY) &
-    (opcode = EVICT -> cache[c][l].copy != NO_COPY) &
+    (opcode = EVICT -> cache[c][l].copy != NO_COPY |
+                       cache[c][l].progress = EVICT_DUE) &
     (opcode = QUERY -> QUERIES)
   ==>
-  var q: Lookup;
+  var q: Lookup; view: DirectoryView;
   begin
+    if cache[c][l].progress = EVICT_DUE then
+      view := directory_view();
+      cover "evict after a discarded grant from a listed core"
+        is_entry(view[l].entry) & view[l].entry.sharers[c];
+    end;
+
     q.line := l;
     q.core := c;
     q.opcode := opcode;
 
-    response_used[c] := response_used[c] + 1;
+    if !(DISCARD_EVICTS_NEXT & cache[c][l].progress = EVICT_DUE) then
+      response_used[c] := response_used[c] + 1;
+    end;
     if opcode = EVICT then
       cache[c][l].copy := NO_COPY;
     end;
@@ -684,13 +699,17 @@ ruleset c: Core; l: Line; invalidate: boolean do
 
       -- The grant of a read that was outstanding when its core dropped the
       -- line for a back-invalidation may predate the displacement, so it is
-      -- discarded and the core must ask again
+      -- discarded. The entry may still list the core from that grant, so the
+      -- core evicts the line before it asks again.
+      line_state.progress := IDLE;
       if FIX_STALE_UPGRADE & line_state.back_invalidated &
          (FIX_LISTED_DROPS | line_state.prior_listed) then
         cover "stale grant discarded" true;
         line_state.copy := NO_COPY;
+        if FIX_LISTED_DROPS then
+          line_state.progress := EVICT_DUE;
+        end;
       end;
-      line_state.progress := IDLE;
       undefine line_state.opcode;
       line_state.drop_after_read := false;
       line_state.downgrade_after_read := false;
@@ -698,7 +717,9 @@ ruleset c: Core; l: Line; invalidate: boolean do
       line_state.back_invalidated := false;
       for d: Core do line_state.notify[d] := false; end;
     end;
-    response_used[c] := response_used[c] - 1;
+    if !(DISCARD_EVICTS_NEXT & cache[c][l].progress = EVICT_DUE) then
+      response_used[c] := response_used[c] - 1;
+    end;
   end;
 end;
 
@@ -732,6 +753,7 @@ ruleset h: HoldIndex; c: Core do
     ((FIX_HOLDER_DROPS & cache[c][hold[h].entry.line].copy != NO_COPY) |
      (FIX_LISTED_DROPS & cache[c][hold[h].entry.line].copy = NO_COPY) |
      cache[c][hold[h].entry.line].progress = IDLE |
+     cache[c][hold[h].entry.line].progress = EVICT_DUE |
      !is_read(cache[c][hold[h].entry.line].opcode))
   ==>
   begin
@@ -741,7 +763,8 @@ ruleset h: HoldIndex; c: Core do
         is_read(line_state.opcode);
       -- The grant will be discarded, so the flags that would trim it are
       -- cleared to keep the state space small
-      if line_state.progress != IDLE & is_read(line_state.opcode) then
+      if (line_state.progress = SENT | line_state.progress = APPLIED) &
+         is_read(line_state.opcode) then
         line_state.back_invalidated := true;
         if FIX_LISTED_DROPS & FIX_STALE_UPGRADE then
           line_state.drop_after_read := false;
