@@ -1248,9 +1248,10 @@ that run is recorded.
 
 Two Murphi models check the ordering and flow-control rules of section 1.4
 with rumur. Each is written at the smallest size at which lookups collide, so
-that its run stays under the five-minute limit of ``make model``. The target
-builds and runs two verifiers in turn and fails unless each exits cleanly,
-reports no error and reports its state space fully explored.
+that its runs stay under the limit of 1,200 s (``MODEL_TIMEOUT``) of ``make
+model``. The target builds and runs three verifiers in turn and fails unless
+each exits cleanly, reports no error and reports its state space fully
+explored.
 
 8.1 Models and sizes
 --------------------
@@ -1295,25 +1296,43 @@ four verifier threads.
      - Time
    * - ``messages-one-home-way-spill-starts-disabled``
      - 2 cores on 2 ports, 3 lines, 1 home way, 1 spill way disabled from the
-       start, read-shared, read-own and evict
-     - 2,404,034
-     - 80 s
+       start, read-shared, read-own and evict, owed evict sent at any time
+     - 18,619,192
+     - 720 s
+   * - ``messages-one-home-way-discard-evicts-next``
+     - 2 cores on 2 ports, 3 lines, 1 home way, 1 spill way enabled or
+       disabled from the start, read-shared, read-own and evict, owed evict
+       sent next
+     - 15,067,837
+     - 532 s
    * - ``pipeline``
      - 1 set, 2 ways, 4 lines, 2 lookups in flight, 2 table entries, reads and
        evicts
      - 500,893
      - 13 s
 
-The whole target took 1 min 49 s. A state takes 52 bytes in the message model
-and 37 bytes in the pipeline model.
+The whole target took 21 min 30 s. A state takes 52 bytes in the message model
+and 37 bytes in the pipeline model. In both message runs the liveness check,
+which rumur makes after the search, took about three quarters of the time.
 
-The message run is restricted to one home way, no queries and a spill way
-that starts disabled, because the stop's rules of section 1.4, rule 8, let a
-back-invalidation complete while grants are still in flight and leave cores
-listed without a copy, which multiplies the reachable states. With both starts
-at the one-way size the model has about 18 million states, and at the two-way
-size with queries more than 77 million, and neither run ends within the
-five-minute limit.
+Both message runs are restricted to one home way and no queries, because
+rule 8 of section 1.4 lets a back-invalidation complete while grants are still
+in flight, leaves cores listed without a copy and has a core that discards a
+grant owe an evict, which multiplies the reachable states. In the first run a
+core may send its owed evict at any later time, after lookups to other lines,
+and the spill way starts disabled. The second run takes both starts, so it
+reaches spill hits and displaced spill entries, but the owed evict keeps the
+read's response place and is the core's next lookup (switch
+``DISCARD_EVICTS_NEXT``). At the first run's size that switch cuts the
+states from 18.6 million to 1.8 million. Neither restriction is a rule of the
+design.
+
+At the two-way size with queries, the spill way disabled from the start and
+the evict sent next, a search without the liveness property found no error
+and no deadlock in 27,821,517 states (284 s). The liveness check was not run
+at that size, because with it taking three quarters of a run, as above, the
+whole run would come close to the limit. With the owed evict sent at any
+time, only the first run's size was run.
 
 8.2 Checks
 ----------
@@ -1367,7 +1386,8 @@ that the hard cases were reached.
        spill entry or itself, a probe is returned for a held line, a
        placeholder is released, a line with a read in flight is
        back-invalidated, a listed core without a copy drops a line that its
-       read waits for, and a stale grant is discarded. A run whose spill way
+       read waits for, a stale grant is discarded, and the evict owed after
+       it is sent while the entry still lists its core. A run whose spill way
        starts disabled waives the spill hit and the displaced spill entry.
      - A write-back and a fill are forwarded to a compare, a fill lands next
        to a lookup, both ways are allocating, a read moves home from spill, a
@@ -1396,6 +1416,15 @@ in any order. The model has no ECC errors, home way disables, refused reads,
 register ring or resets. Completions are taken in any state, as rule 9
 requires, and that rule is assumed rather than varied.
 
+A core that discards a grant owes an evict of the line. Only the first
+message run lets the core send lookups to other lines ahead of that evict,
+and it does so at its restricted size. The liveness property asks only that a
+state with no lookup outstanding and no evict owed can be reached from every
+state. It therefore cannot show a livelock in which lookups repeat without
+end while an escape remains possible, such as the discarded grants that keep
+a core listed when the evict of rule 8 is left out. That case is left to the
+``disables`` run of the testbench.
+
 The pipeline model has one set of one home engine. Its spill slice is a
 single step, so the spill engine's own forwarding is not modelled by cycle,
 because it is the same circuit as the home engine's. The model has no cores,
@@ -1423,7 +1452,7 @@ back-invalidation that lists core 0 as owner. Core 0 holds a copy, so it drops
 it and completes at once (the fix of F2), and A becomes absent. The read-own
 response then reaches core 0 and grants ownership of a line that has no
 entry. The fix is the last part of rule 8, under which the core discards the
-grant and reads again.
+grant, evicts the line and reads again.
 
 The case ``mc_stale_upgrade`` (``credits``) disables the spill ways of A's
 spill slice. Core X reads A shared and then sends read-own A while port X's
@@ -1452,7 +1481,9 @@ without a copy and with a read of A outstanding, completes only after that
 read's response. The same stale listing follows when a read-own response that
 lists a core reaches its requester after that core has read the line again.
 The fix is the first part of rule 8, under which every listed core completes
-at once, and the grant of the waiting read is discarded as for F1.
+at once, and the grant of the waiting read is discarded as for F1. The core
+then evicts the line before it reads again, which takes it off the sharers
+that the discarded grant recorded.
 
 The case ``mc_upgrade_after_displacement`` (``spill``) disables the spill
 ways of A's spill slice, has core X read A shared, and displaces A from
