@@ -553,10 +553,9 @@ The effect of each reset is summarised below.
 -------------------
 
 Each reset passes the two-flop synchroniser and one distribution register at
-the top, which drives the top's own logic, and then one more register into
-the slices. The reset therefore reaches the top at the third edge of its
-clock after the pin changes and the slices at the fourth, on assertion and on
-release alike, so each domain is held in reset for as long as its pin is low,
+the top, which drives the top's own logic and every slice. The reset
+therefore reaches the top and the slices at the third edge of its clock after
+the pin changes, on assertion and on release alike, so each domain is held in reset for as long as its pin is low,
 give or take one cycle of phase. A four-phase handshake caught in any phase
 returns to idle within two synchroniser delays each way, each delay being two
 cycles of the receiving clock, so the other side's half of every handshake
@@ -569,7 +568,6 @@ needs four cycles of that side's clock. The terms are listed below.
    ====================================  ======================  ==================
    synchroniser (two flops)              2 ``clk``               2 ``ring_clk``
    distribution register at the top      1 ``clk``               1 ``ring_clk``
-   register into the slices              1 ``clk``               1 ``ring_clk``
    other side's handshakes back to idle  4 ``ring_clk`` (40 ns)  4 ``clk`` (4.7 ns)
    ring side's own reset latency, both   8 ``ring_clk`` (80 ns)  none
    resets from a random start
@@ -578,7 +576,7 @@ needs four cycles of that side's clock. The terms are listed below.
    ====================================  ======================  ==================
 
 For ``rst_n`` the core's own terms are short. The reset reaches every core
-flop after 4 edges, and one edge resets it, because the clock gates open with
+flop after 3 edges, and one edge resets it, because the clock gates open with
 the reset. The binding term is the ring side. While the core is held in
 reset, every handshake that it shares with the ring domain must return to idle
 on the ring side, which takes up to 4 ``ring_clk`` cycles (40 ns). At 1.176 ns
@@ -625,7 +623,7 @@ takes afterwards.
    ====================  ===============  ==================================================
 
 The 400-cycle bound on the first credit is derived as follows. The slices
-leave reset 4 cycles after ``rst_n`` rises. The memory clear takes 256
+leave reset 3 cycles after ``rst_n`` rises. The memory clear takes 256
 cycles. The configuration reload is one four-phase handshake, up to 4
 ``ring_clk`` and 4 ``clk`` cycles, about 38 ``clk`` cycles, and it can overlap
 the clear. ``slice_ready`` reaches the top and the first credit reaches the
@@ -635,8 +633,8 @@ ring domain is out of reset. A reload that finds the ring side in reset waits
 for it (section 3.1).
 
 Node 0 leaves reset after the third edge following the rise of ``ring_rst_n``
-and takes the flit presented at the fourth. The slices leave reset one edge
-later, which is before that flit reaches node 1.
+and takes the flit presented at the fourth. The slices leave reset at the
+same edge.
 
 3.4 Configuration around resets
 -------------------------------
