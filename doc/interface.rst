@@ -625,7 +625,10 @@ is one of the results below.
 
 ``core_reset`` and ``ring_reset`` are active-high synchronous resets, already
 synchronised and registered by the top, so every slice leaves reset in the
-same cycle. ``ring_node`` is tied at the top to the slice's node number.
+same cycle. ``ring_reload`` (``ring_clk`` domain) carries node 0's decision
+after a ring reset: high, the slice reloads its ring-side WAY_DISABLE from its
+core copy; low, it keeps the reset value and pushes it to the core (section
+1.3). ``ring_node`` is tied at the top to the slice's node number.
 ``slice_ready`` rises once the memory clear and the configuration reload are
 done, and ``slice_fatal`` is high from the first uncorrectable error until a
 core reset.
