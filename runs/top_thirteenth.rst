@@ -151,6 +151,17 @@ ps.
                                 2069.2 ^ u_north/g_dispatch[3].u_dispatch.home_valid$_SDFF_PP0_/D
                                 -965.8   slack (VIOLATED)
 
+The tree step put every slice clock pin within 12.4 ps of its target of
+454.1 ps (registers' median 658.7 ps, slice insertion 279.1 ps from run 57's
+views) and added 2,789 hold buffers. Global routing on twelve threads took
+10 minutes and ended with no overflow on any layer (28.8% of the resources
+used, 4.78 m of wire):
+
+::
+
+    post_cts: u_slice2 clock pin at 441.8 ps, -12.4 ps from the target
+    Total         25830893       7426390           28.75%             0 /  0 /  0
+
 4. Not done
 ===========
 
