@@ -133,8 +133,8 @@ marker count; n/r marks a stage that was not reached.
    57   kdir_slice  GDS, views with OCV      +22.2         0                +5.0        0         0        4,074 um2    ``top_thirteenth.rst``
    58   kdir_slice  sign-off of run 57,      +22.2         0                +5.0        0         0        4,074 um2    ``top_thirteenth.rst``
                     SIGNOFF PASS
-   59   kdir        detailed placement,      -965.8        -1,052,200       +23.6       n/r       n/r      n/a          ``top_thirteenth.rst``
-                    tree, routing (running)
+   59   kdir        detailed route, ten      -965.8        -1,052,200       +23.6       0         187      n/a          ``top_thirteenth.rst``
+                    rounds, fill
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -240,7 +240,7 @@ commit fd3de83 with the flow of commit b9dcb2f, on eight threads, and run
 with the flow of commit 81cd2c1 and run 57's views from synthesis, on
 eight threads to the tree and twelve and fourteen for global and detailed
 routing; its row gives the placed timing with ideal clocks and placement
-parasitics.
+parasitics, and its DRC column the detailed router's count after round 9.
 
 The RTL freeze of commit 99cd8d3 was lifted for the mends of
 ``top_thirteenth.rst`` only, and the RTL of both levels is that of commit

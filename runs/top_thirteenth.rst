@@ -10,7 +10,7 @@ of the slice whose checks carried no OCV, and an SLVT share measured on no
 delivered layout. The freeze was lifted for these mends only. The RTL of
 both levels is now that of commit fd3de83, whose slice RTL run 57 took to
 GDS and run 58 signed off. Run 59 took the top from synthesis with run 57's
-views.
+views through detailed routing.
 
 1. Faults and mends
 ===================
@@ -162,10 +162,34 @@ used, 4.78 m of wire):
     post_cts: u_slice2 clock pin at 441.8 ps, -12.4 ps from the target
     Total         25830893       7426390           28.75%             0 /  0 /  0
 
+Detailed routing ran rounds 0 to 9 on fourteen threads, beside the
+closing CI runs, and took 2 hours 19 minutes with a peak of 38.1 GB. It left
+187 markers, against run 43's 443, and fill followed.
+
+.. table:: Detailed-route markers after each round
+
+   =====  =================  =================
+   Round  Run 43             Run 59
+   =====  =================  =================
+   0      93,824 (43 min)    117,333 (45 min)
+   1      30,364 (42 min)    33,083 (44 min)
+   2      25,802 (20 min)    27,691 (22 min)
+   3      3,677 (12 min)     3,143 (11 min)
+   4      1,893 (5 min)      1,277 (4 min)
+   5      1,312 (4 min)      682 (3 min)
+   6      1,112 (3 min)      503 (2 min)
+   7      841 (3 min)        332 (2 min)
+   8      669 (4 min)        270 (2 min)
+   9      443 (4 min)        187 (3 min)
+   =====  =================  =================
+
+On the routed database, before the ECO stages and the final stage, 24,116
+of 209,269 cells are SLVT (11.52%, ``scripts/vt_mix.py``).
+
 4. Not done
 ===========
 
 The top has not been signed off with the mends, and its timing with the new
-views has been read only after placement. The routing ECO, the timing ECO
-and the full sign-off of run 59's layout remain. The SLVT share of the top
-is measured only once its final database exists.
+views has been read only after placement. The routing ECO of run 59's 187
+markers, the final stage, the timing ECO and the full sign-off remain, and
+the SLVT share of the top's final database with them.
