@@ -183,6 +183,14 @@ closing CI runs, and took 2 hours 19 minutes with a peak of 38.1 GB. It left
    9      443 (4 min)        187 (3 min)
    =====  =================  =================
 
+.. image:: pictures/kdir_routed_r59.png
+   :width: 400
+   :alt: kdir after detailed routing, run 59
+
+The picture shows run 59's routed layout (``scripts/layout_picture.tcl``),
+with the two slice rows under the dense M8 and M9 grid and the strips at the
+north and south edges.
+
 On the routed database, before the ECO stages and the final stage, 24,116
 of 209,269 cells are SLVT (11.52%, ``scripts/vt_mix.py``).
 
