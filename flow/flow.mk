@@ -126,8 +126,10 @@ route-top: cts-top
 	$(TOP_ORFS) NUM_CORES=$(KDIR_TOP_GRT_CORES) do-5_1_grt
 	$(TOP_ORFS) NUM_CORES=$(KDIR_TOP_ROUTE_CORES) route
 
+# A variant made by a routing ECO of another has no database before
+# routing, so its final stages run by name.
 final-top: eco-top
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) $(if $(filter $(KDIR_ECO_FROM),$(KDIR_VARIANT)),finish,do-finish do-gds)
 
 # Routing ECO: the nets under the detailed router's markers are routed again
 # from their guides, and the router repairs what remains
