@@ -83,7 +83,9 @@ check arcs. ``flow/write_views.tcl`` now times the slice under its own 5%
 (10% on the SRAMs), writes the derated delays into an SDF, reads them back
 as annotated delays and checks that every port's slack equals the derated
 one before it writes the view. The top's SDC derates the slice's cell by
-1.0 (late) and 0.9047 (early, 0.95 over the 1.05 already in the view). On
+1.0001 late (``write_sdc`` leaves out a factor of one, and the stages that
+read the written SDC would then apply the full-chip 1.05 again) and 0.9047
+early (0.95 over the 1.05 already in the view). On
 run 56's final slice, the new slow view's hold arcs grew by 8.8 to 22.2 ps
 (median 18.0) and its clock-to-output arcs by 4.9 to 5.8%.
 
