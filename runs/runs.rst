@@ -135,6 +135,17 @@ marker count; n/r marks a stage that was not reached.
                     SIGNOFF PASS
    59   kdir        detailed route, ten      -965.8        -1,052,200       +23.6       0         187      n/a          ``top_thirteenth.rst``
                     rounds, fill
+   60   kdir        routing ECO of run 59's  n/r           n/r              n/r         n/r       12       n/a          ``top_fourteenth.rst``
+                    layout, 21 rounds,
+                    fill, GDS
+   61   kdir        sign-off of run 60's     -1,546.9      -5.47 us         -73.9       n/r       0        31,285 um2   ``top_fourteenth.rst``
+                    layout, every check
+   62   kdir        flat timing of run 60's  -1,546.9      -5,522,477       -92.3       n/r       n/r      n/a          ``top_fourteenth.rst``
+                    layout
+   63   kdir        scan shift of run 60's   n/r           n/r              n/r         n/r       n/r      n/a          ``top_fourteenth.rst``
+                    final netlist (pass)
+   64   kdir        drc of run 60's layout   n/r           n/r              n/r         n/r       0        n/a          ``top_fourteenth.rst``
+                    with the new list
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -241,6 +252,16 @@ with the flow of commit 81cd2c1 and run 57's views from synthesis, on
 eight threads to the tree and twelve and fourteen for global and detailed
 routing; its row gives the placed timing with ideal clocks and placement
 parasitics, and its DRC column the detailed router's count after round 9.
+
+Runs 60 to 64 used the top RTL of commit fd3de83 and run 57's views. Run
+60 is the routing ECO stage (variant t16) on run 59's routed database on
+fourteen threads, from the flow of commit 81cd2c1, and the final stage on
+eight, from that of commit a9d941f; its DRC column is the router's count after its last round. Run 61
+is sign-off with every check on twelve threads, its DRC column sign-off's
+marker count; run 62 is flat timing (setup and TNS at SS, hold the worst of
+SS and FF in ``func``), run 63 the scan shift of run 60's final netlist, and
+run 64 sign-off's ``drc`` alone after the list of open items lost its
+``drc`` row.
 
 The RTL freeze of commit 99cd8d3 was lifted for the mends of
 ``top_thirteenth.rst`` only, and the RTL of both levels is that of commit

@@ -1,20 +1,20 @@
 name,figure,value
 kdir,bench_hit_latency_cycles,7
-kdir,bench_lookups_per_kcycle,2483
+kdir,bench_lookups_per_kcycle,2488
 kdir,bench_spill_latency_cycles,12
-kdir,cell_area_um2,30466.5
-kdir,core_area_um2,270082
-kdir,die_area_um2,274664
-kdir,excepted_endpoints,1592
+kdir,cell_area_um2,31284.5
+kdir,core_area_um2,271958
+kdir,die_area_um2,276558
+kdir,excepted_endpoints,1588
 kdir,exceptions,18
-kdir,hold_slack_ns,-0.059421
+kdir,hold_slack_ns,-0.073871
 kdir,max_delays_ns,1.176
 kdir,period_ns,1.176
-kdir,power_mw,322.051
-kdir,setup_slack_ns,-1.31964
-kdir,synth_cells,176434
-kdir,timed_endpoints,120030
-kdir,wire_length_um,4.25798e+06
+kdir,power_mw,325.714
+kdir,setup_slack_ns,-1.54691
+kdir,synth_cells,179503
+kdir,timed_endpoints,121798
+kdir,wire_length_um,4.31662e+06
 kdir_slice,bench_hit_latency_cycles,7
 kdir_slice,bench_lookups_per_kcycle,2488
 kdir_slice,bench_spill_latency_cycles,12
