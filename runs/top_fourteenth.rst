@@ -169,6 +169,20 @@ The main figures against run 53's on run 49's layout of the RTL of commit
    router markers, shorts            6, 1               12, 1
    ================================  =================  =================
 
+The static drop maps of run 61 (``scripts/ir_map.py`` on sign-off's
+``ir`` results, 0.5 um pixels, blue for no drop and red for the worst) put
+the worst drop of both rails, 11.2 mV on VDD and 12.2 mV on VSS, in the
+channel between the slice rows. The slices' areas hold no top cells and
+are left dark.
+
+.. image:: pictures/kdir_ir_r61_vdd.png
+   :width: 300
+   :alt: run 61's VDD drop
+
+.. image:: pictures/kdir_ir_r61_vss.png
+   :width: 300
+   :alt: run 61's VSS drop
+
 The deck ran on 564 of the die's 2,816 windows (run 53: 555 of 2,772) and counted
 404,554 markers in 16 rules that the kit's stock blocks break too, which
 it does not judge. Run 64 ran ``drc`` alone on the same layout with the
