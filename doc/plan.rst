@@ -1246,8 +1246,8 @@ that run is recorded.
 
 Two Murphi models check the ordering and flow-control rules of section 1.4
 with rumur. Each is written at the smallest size at which lookups collide, so
-that its runs stay under the limit of 1,200 s (``MODEL_TIMEOUT``) of ``make
-model``. The target builds and runs three verifiers in turn and fails unless
+that its runs stay under the limit of 2,400 s (``MODEL_TIMEOUT``) of ``make
+model``. The target builds and runs four verifiers in turn and fails unless
 each exits cleanly, reports no error and reports its state space fully
 explored.
 
@@ -1296,24 +1296,31 @@ four verifier threads.
      - 2 cores on 2 ports, 3 lines, 1 home way, 1 spill way disabled from the
        start, read-shared, read-own and evict, owed evict sent at any time
      - 18,619,192
-     - 720 s
+     - 701 s
    * - ``messages-one-home-way-discard-evicts-next``
      - 2 cores on 2 ports, 3 lines, 1 home way, 1 spill way enabled or
        disabled from the start, read-shared, read-own and evict, owed evict
        sent next
      - 15,067,837
-     - 532 s
+     - 510 s
+   * - ``messages-spill-starts-disabled-discard-evicts-next``
+     - 2 cores on 2 ports, 3 lines, 2 home ways, 1 spill way disabled from
+       the start, read-shared, read-own, evict and query, owed evict sent
+       next
+     - 27,821,517
+     - 978 s
    * - ``pipeline``
      - 1 set, 2 ways, 4 lines, 2 lookups in flight, 2 table entries, reads and
        evicts
      - 500,893
-     - 13 s
+     - 12 s
 
-The whole target took 21 min 30 s. A state takes 52 bytes in the message model
-and 37 bytes in the pipeline model. In both message runs the liveness check,
-which rumur makes after the search, took about three quarters of the time.
+The whole target took 37 min 28 s. A state takes 52 bytes in the message model
+at one home way, 54 bytes at two, and 37 bytes in the pipeline model. In each
+message run the liveness check, which rumur makes after the search, took
+about three quarters of the time (in the two-way run, 286 s of search).
 
-Both message runs are restricted to one home way and no queries, because
+The first two message runs are restricted to one home way and no queries, because
 rule 8 of section 1.4 lets a back-invalidation complete while grants are still
 in flight, leaves cores listed without a copy and has a core that discards a
 grant owe an evict, which multiplies the reachable states. In the first run a
@@ -1325,12 +1332,9 @@ read's response place and is the core's next lookup (switch
 states from 18.6 million to 1.8 million. Neither restriction is a rule of the
 design.
 
-At the two-way size with queries, the spill way disabled from the start and
-the evict sent next, a search without the liveness property found no error
-and no deadlock in 27,821,517 states (284 s). The liveness check was not run
-at that size, because with it taking three quarters of a run, as above, the
-whole run would come close to the limit. With the owed evict sent at any
-time, only the first run's size was run.
+The third run has two home ways and queries, and takes both restrictions:
+the spill way disabled from the start and the evict sent next. With the owed
+evict sent at any time, only the first run's size was run.
 
 8.2 Checks
 ----------

@@ -6,7 +6,7 @@
 MODEL_SOURCE  := model/murphi
 MODEL_BUILD   := build/model
 MODEL_FAULTS  := tests/cases/model_faults.txt
-MODEL_TIMEOUT := 1200
+MODEL_TIMEOUT := 2400
 MODEL_THREADS := 4
 RUMUR         := rumur
 MODEL_CC      := gcc
@@ -15,7 +15,8 @@ RUMUR_FLAGS   := --threads $(MODEL_THREADS) --pack-state off
 
 # Model and the switches flipped for each run, - for none
 MODEL_RUNS    := messages:ONE_HOME_WAY,SPILL_STARTS_DISABLED \
-                 messages:ONE_HOME_WAY,DISCARD_EVICTS_NEXT pipeline:-
+                 messages:ONE_HOME_WAY,DISCARD_EVICTS_NEXT \
+                 messages:SPILL_STARTS_DISABLED,DISCARD_EVICTS_NEXT pipeline:-
 
 .PHONY: model model-faults
 
