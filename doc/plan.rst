@@ -1149,9 +1149,9 @@ PASS`` or ``BENCH FAIL <reason>``.
                                                                                    ``FIGURE spill_latency_cycles N``,
                                                                                    the longest seen
    ``ordering``    one line across ports and within a port, same-cycle port        ``r5_victim_then_probe``,
-                   order, one set                                                  ``m1_line_zero``,
-                                                                                   ``i1_home_miss_waiting``,
-                                                                                   ``mc_return_order``
+                   order, one set, random traffic on few lines in which a          ``m1_line_zero``,
+                   quarter of the requesters of a read-shared of an owned line     ``i1_home_miss_waiting``,
+                   invalidate the owner                                            ``mc_return_order``
    ``spill``       spill hit, allocation, victims, back-invalidation and           ``r3_query_misses``,
                    completion                                                      ``r4_held_line``,
                                                                                    ``i3_returned_read_release``,
@@ -1159,8 +1159,9 @@ PASS`` or ``BENCH FAIL <reason>``.
                                                                                    ``mc_release_placeholder``
    ``errors``      single- and double-bit errors injected in both engines,         ``m2_double_bit``
                    counters, FIRST_FATAL
-   ``disables``    way disables, refused reads                                     ``i5_no_spill_way``,
-                                                                                   ``mc_victim_no_usable_way``
+   ``disables``    way disables, refused reads, random traffic over the            ``i5_no_spill_way``,
+                   disabled slices in which half of the requesters of a            ``mc_victim_no_usable_way``
+                   read-shared of an owned line invalidate the owner
    ``table_full``  probe-ordering table full, hold lists full with no lookup       ``i4_completion_behind_lookup``,
                    credits at any port                                             ``i6_slow_completions``,
                                                                                    ``mc_probe_place``,

@@ -217,6 +217,15 @@
   // Lines whose owner is invalidated, not downgraded, by a read-shared
   bit           owner_invalidated    [bit [LINE_BITS-1:0]];
 
+  // Percentage of the other read-shared grants of an owned line whose
+  // requester invalidates the owner in place of downgrading it
+  int           owner_invalidate_share;
+  int           owners_invalidated;
+
+  // Lookups that a core owes on a line after discarding a grant, until the
+  // read again is sent: no other lookup of that core and line is generated
+  Request       owed_reread          [bit [35:0]];
+
   // Refusals taken from the responses while the core's configuration is unknown
   bit           refusal_observed;
 
@@ -522,6 +531,7 @@
     busy.delete();
     last_back.delete();
     owner_invalidated.delete();
+    owed_reread.delete();
     lines.delete();
     open_lookups = 0;
   endfunction
@@ -697,6 +707,7 @@
     Lookup     entry;
     BackInval  back;
     bit [35:0] key;
+    bit        invalidate_others;
 
     kind  = buffer_kind[port].pop_front();
     entry = buffer_lookup[port].pop_front();
@@ -708,11 +719,22 @@
       if (busy.exists(key) && busy[key] == entry)
         busy.delete(key);
       if (entry.is_read() && entry.result != RESULT_REFUSED) begin
+        // The requester of a read-shared of an owned line invalidates the
+        // owner on the chosen lines, or at random at owner_invalidate_share
+        invalidate_others = entry.opcode == OPCODE_READ_OWN;
+        if (entry.opcode == OPCODE_READ_SHARED && entry.state == STATE_OWNED &&
+            (owner_invalidated.exists(entry.line) ||
+             (owner_invalidate_share > 0 &&
+              (entry.sharers & ~(SHARER_BITS'(1) << entry.core)) != '0 &&
+              rand_below(100) < owner_invalidate_share))) begin
+          invalidate_others = 1'b1;
+          owners_invalidated++;
+        end
+
         // Other copies follow the response even when the grant itself is stale
         for (int c = 0; c < CORES; c++)
           if (c != entry.core && entry.sharers[c]) begin
-            if (entry.opcode == OPCODE_READ_OWN ||
-                (entry.state == STATE_OWNED && owner_invalidated.exists(entry.line)))
+            if (invalidate_others)
               holds.delete(core_key(c, entry.line));
             owned_copy.delete(core_key(c, entry.line));
           end
@@ -723,6 +745,7 @@
           stale_grants++;
           entry.reread = make_request(entry.opcode, entry.core, entry.line);
           pending[port].push_front(entry.reread);
+          owed_reread[key] = entry.reread;
 
           // The discarded grant left the core listed, so it evicts the line
           // before it reads again
@@ -907,6 +930,8 @@
     if (request.opcode == OPCODE_EVICT && !holds.exists(key) && !request.after_discard)
       fail($sformatf("bench: core %0d evicts line 0x%08h that it does not hold",
                      request.core, request.line));
+    if (owed_reread.exists(key) && owed_reread[key] == request)
+      owed_reread.delete(key);
     void'(pending[port].pop_front());
     send_lookup(port, request);
   endfunction
@@ -929,13 +954,13 @@
   function bit core_free(int core, logic [LINE_BITS-1:0] line);
     bit [35:0] key;
     key = core_key(core, line);
-    return !busy.exists(key) && !holds.exists(key);
+    return !busy.exists(key) && !owed_reread.exists(key) && !holds.exists(key);
   endfunction
 
   function bit core_holder(int core, logic [LINE_BITS-1:0] line);
     bit [35:0] key;
     key = core_key(core, line);
-    return !busy.exists(key) && holds.exists(key);
+    return !busy.exists(key) && !owed_reread.exists(key) && holds.exists(key);
   endfunction
 
   function bit core_upgrader(int core, logic [LINE_BITS-1:0] line);

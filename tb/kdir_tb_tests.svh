@@ -860,15 +860,22 @@
     case_mc_fill_forward();
     case_mc_fill_slot();
 
-    // Random traffic on few lines, many displacements
-    back_before = back_inval_count;
+    // Random traffic on few lines, many displacements; a quarter of the
+    // read-shared requesters of an owned line invalidate the owner, which
+    // leaves it listed without a copy
+    back_before            = back_inval_count;
+    owners_invalidated     = 0;
+    owner_invalidate_share = 25;
     use_pool(contention_pool(9));
     traffic_random(70, 20, 20, 30);
     tick(4000);
     traffic_stop();
     wait_quiet();
+    owner_invalidate_share = 0;
     if (back_inval_count == back_before)
       fail("ordering: contention traffic made no back-invalidation");
+    if (owners_invalidated == 0)
+      fail("bench: ordering, no read-shared requester invalidated an owner");
 
     case_mc_return_order();
     sweep_lru(SWEEP_BATCHES / 2, SWEEP_BATCHES / 2);
@@ -1594,10 +1601,15 @@
     list = lines_of_set(fresh_set(), narrow_slice, -1, 4);
     foreach (list[i])
       pool.push_back(list[i]);
+    owners_invalidated     = 0;
+    owner_invalidate_share = 50;
     traffic_random(60, 20, 20, 30);
     tick(3000);
     traffic_stop();
     wait_quiet();
+    owner_invalidate_share = 0;
+    if (owners_invalidated == 0)
+      fail("bench: disables, no read-shared requester invalidated an owner");
     sweep_ecc(3, 3, 1'b0);
   endtask
 
