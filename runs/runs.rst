@@ -146,6 +146,9 @@ marker count; n/r marks a stage that was not reached.
                     final netlist (pass)
    64   kdir        drc of run 60's layout   n/r           n/r              n/r         n/r       0        n/a          ``top_fourteenth.rst``
                     with the new list
+   65   both        bench, mutants and       n/r           n/r              n/r         n/r       n/r      n/a          ``top_fifteenth.rst``
+                    coverage with owners
+                    invalidated
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -262,6 +265,10 @@ marker count; run 62 is flat timing (setup and TNS at SS, hold the worst of
 SS and FF in ``func``), run 63 the scan shift of run 60's final netlist, and
 run 64 sign-off's ``drc`` alone after the list of open items lost its
 ``drc`` row.
+
+Run 65 is sign-off's ``bench``, ``mutants`` and ``coverage`` checks of both
+levels on the RTL of commit fd3de83 with the bench of commit a42b826, whose
+random traffic has requesters invalidate owners; it made no layout.
 
 The RTL freeze of commit 99cd8d3 was lifted for the mends of
 ``top_thirteenth.rst`` only, and the RTL of both levels is that of commit
