@@ -274,4 +274,5 @@ in ``runs/`` and summarised in the README, not here.
        The core then evicts the line, so that the discarded grant leaves no
        listing behind, and reads again. No completion then waits for a lookup.
      - message model (switch ``FIX_LISTED_DROPS``), ``listed_without_copy``
-       (``credits``)
+       (``credits``), random traffic of ``ordering`` and ``disables``
+       with owners invalidated
