@@ -149,6 +149,8 @@ marker count; n/r marks a stage that was not reached.
    65   both        bench, mutants and       n/r           n/r              n/r         n/r       n/r      n/a          ``top_fifteenth.rst``
                     coverage with owners
                     invalidated
+   66   both        rebuild of runs 57 and   -965.8        n/r              +23.6       n/r       187      n/a          ``top_fifteenth.rst``
+                    59 on a new machine
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -268,7 +270,10 @@ run 64 sign-off's ``drc`` alone after the list of open items lost its
 
 Run 65 is sign-off's ``bench``, ``mutants`` and ``coverage`` checks of both
 levels on the RTL of commit fd3de83 with the bench of commit a42b826, whose
-random traffic has requesters invalidate owners; it made no layout.
+random traffic has requesters invalidate owners; it made no layout. Run 66
+rebuilt run 57's slice and run 59's top through detailed routing from the
+files of commit c5160d1, with their figures unchanged; its row gives the
+top's placed timing and the router's markers after round 9.
 
 The RTL freeze of commit 99cd8d3 was lifted for the mends of
 ``top_thirteenth.rst`` only, and the RTL of both levels is that of commit

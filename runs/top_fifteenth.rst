@@ -1,12 +1,12 @@
-====================================================
-Bench with owners invalidated, and the message model
-====================================================
+==========================================================
+Bench with owners invalidated, message model and a rebuild
+==========================================================
 
 This record widens the bench's random traffic to cores listed without a
 copy and gives the function checks of both levels that it was run under
-(run 65), and records the message model run at two home ways with its
-liveness property. The RTL is that of commit fd3de83 throughout; no layout
-was made.
+(run 65), records the message model run at two home ways with its liveness
+property, and rebuilds runs 57 and 59 from the committed files on a new
+machine (run 66). The RTL is that of commit fd3de83 throughout.
 
 1. Owners invalidated in random traffic
 =======================================
@@ -94,3 +94,46 @@ target took 37 minutes 28 seconds on four verifier threads, every run
 without error; the figures are in section 8.1 of the design specification.
 The time limit of a run rose from 1,200 to 2,400 s, since the new run took
 978 s.
+
+4. Rebuild on a new machine (run 66)
+====================================
+
+The build folder of runs 57 to 64 was lost with its machine. Run 66 made
+the slice and the top again from the committed files of commit c5160d1,
+whose flow is that of runs 57 and 59, at the same pinned thread counts:
+
+::
+
+    make -f flow/flow.mk views-slice KDIR_VARIANT=s15
+    make -f flow/flow.mk route-top KDIR_VARIANT=t15 KDIR_SLICE_VARIANT=s15 KDIR_SLICE_DEPS=
+
+The slice took 48 minutes 42 seconds to its views, beside the model runs of
+section 3, and its final database holds the same cells as run 57's: 2,950
+SLVT of 30,615 (9.64%, ``make vt-mix-slice``). The top repeated run 59's
+placed timing to the tenth of a picosecond, read by ``make report-top``
+(``flow/report_placed.tcl``): setup -965.8 ps and hold +23.6 ps. Its
+detailed router repeated run 59's markers after each round, as below.
+
+.. table:: Detailed-route markers of runs 59 and 66
+
+   =====  =========  =========
+   Round  Run 59     Run 66
+   =====  =========  =========
+   0      117,333    117,333
+   1      33,083     33,083
+   2      27,691     27,691
+   3      3,143      3,143
+   4      1,277      1,277
+   5      682        682
+   6      503        503
+   7      332        332
+   8      270        270
+   9      187        187
+   =====  =========  =========
+
+The top took 3 hours 49 minutes from synthesis through detailed routing on
+eight, twelve and fourteen threads, beside the function checks of run 65
+and a CI run in its first hour. The committed flow therefore rebuilds both
+levels of runs 57 and 59 unchanged. The routing ECO and final stages that
+make run 60's layout from this database were started after it and are not
+part of this record.
