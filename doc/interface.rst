@@ -42,7 +42,9 @@ While the core domain is in reset the block drives ``meshN_req_credit`` and
 and holds no credits. After ``rst_n`` rises the block clears every entry of
 every way (256 cycles), reloads its configuration from the ring-side registers,
 and then returns ``REQ_CREDITS`` request credits on each port, one per cycle.
-The first credit is returned at most 400 ``clk`` cycles after ``rst_n`` rises.
+The first credit is returned at most 400 ``clk`` cycles after ``rst_n`` rises,
+or, when ``ring_rst_n`` is low then, at most 400 ``clk`` cycles after ``rst_n``
+rises and 9 ``ring_clk`` cycles after ``ring_rst_n`` rises, whichever is later.
 A lookup may be sent in the cycle after the first credit pulse is seen.
 
 A core reset alone clears the directory, the queues, the probe-ordering table,

@@ -609,8 +609,9 @@ takes afterwards.
    Port                  In reset         First transfer after reset
    ====================  ===============  ==================================================
    ``meshN_req_credit``  low              first pulse at most 400 ``clk`` cycles after
-                                          ``rst_n`` rises, then one a cycle up to
-                                          ``REQ_CREDITS``
+                                          ``rst_n`` rises and, if ``ring_rst_n`` is low
+                                          then, 9 ``ring_clk`` cycles after it rises,
+                                          then one a cycle up to ``REQ_CREDITS``
    lookup                ignored          in the cycle after the first credit pulse is seen
    completion            ignored          in any cycle after the first credit pulse
    ``meshN_rsp_valid``   low              only for a lookup taken after the reset, with the
@@ -628,9 +629,17 @@ cycles. The configuration reload is one four-phase handshake, up to 4
 ``ring_clk`` and 4 ``clk`` cycles, about 38 ``clk`` cycles, and it can overlap
 the clear. ``slice_ready`` reaches the top and the first credit reaches the
 pin in about 3 more. Even with the reload after the clear the sum is about 300
-cycles, which leaves some 100 cycles of margin. The bound assumes that the
-ring domain is out of reset. A reload that finds the ring side in reset waits
-for it (section 3.1).
+cycles, which leaves some 100 cycles of margin.
+
+A reload that finds the ring side in reset waits for it (section 3.1). The
+core is then not ready, so the ring side takes the reset values (section
+3.4), and the slices push them at the seventh ``ring_clk`` edge after
+``ring_rst_n`` rises, or the eighth when its synchroniser resolves late, at
+most 80 ns after the rise. Node 0 pushes two edges earlier. The push passes
+the core's synchroniser, loads the core copy, sets ``slice_ready`` and the top's
+ready flag, and returns the first credit in at most 7 ``clk`` cycles (8.2 ns),
+so the credit follows within 9 ``ring_clk`` cycles of the rise of
+``ring_rst_n``, or after the clear if that ends later.
 
 Node 0 leaves reset after the third edge following the rise of ``ring_rst_n``
 and takes the flit presented at the fourth. The slices leave reset at the
