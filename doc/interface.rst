@@ -372,8 +372,9 @@ listed below.
    in flight
    a lookup to a displaced line that awaits    the lookup waits until the completion arrives, then
    its completion                              finds the line absent
-   a lookup whose line has the same bits 19:0  waits until that completion arrives; latency only
-   as a line awaiting its completion
+   a lookup whose line has the same bits 19:0  waits until that completion arrives and the lookups
+   as a line awaiting its completion, and its  that waited for it have been served; latency only
+   spill slice in the same row
    probe-ordering table full                   lookups that miss at home wait; latency only
    hold list full                              moves that could displace wait; latency only
    request credits exhausted                   the stop must not send lookups; completions still

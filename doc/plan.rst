@@ -204,7 +204,7 @@ number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
 1. The top keeps a queue for each home slice. A lookup is dispatched only when
    no older lookup to the same line waits in that queue or is in the slice's
    home engine, in one of the slice's probe places at the crossbar input, in
-   the table bank of the slice's row, or on either hold list. A lookup may pass
+   the table bank of the slice's row, or parked on a hold place. A lookup may pass
    older waiting lookups to other lines, but not one to its own line. A
    dispatched lookup leaves its slice queue for one of the slice's four
    lookup places and keeps that place until its last result. A returned
@@ -297,17 +297,43 @@ number, port 0 first (Kalamazoo-DIR interface specification, section 5.3).
     slice.
 
 The hold lists are checked by key, the set index and the low 12 tag bits (line
-bits 19:0). At the pin register each mesh port compares the lookup's key with
-the keys of both rows' lists and marks the lookup held on a match. A held
-lookup waits in its slice queue, and a returned lookup in its place, until the
-hold check of its row finds the key on neither list. Lookups to other lines
-pass it (rule 1). The check takes one waiting lookup a cycle, queue entries
-and returned places in turn and each group round-robin, so a line that stays
-held shuts out no other lookup. It registers the lookup it chooses and the
-key, and compares them in the next cycle. Each strip keeps a registered copy
-of the other row's keys, taken from the places' valid bits and the key of each
-line as it is entered, so these checks see their own row's list as it stands
-and the other row's a cycle late.
+bits 19:0). A line is displaced only by the engine of its spill slice, so only
+the list of the lookup's spill row can hold it. At the pin register each mesh
+port compares the lookup's key with that list and marks the lookup held on a
+match, and it compares the lookup again as it offers it from its input queue,
+so a line displaced while the lookup waited there is seen. A held lookup
+enters its slice queue like any other, and the hold check of its row takes it
+in turn. If the key has left the list, the check clears the flag. If not, and
+no older lookup of its line is queued or placed, the lookup is parked: it
+leaves the slice queue and waits at its port in its response pair, and the
+hold place that holds the key counts it. Every younger lookup of the line in
+the queue is marked held at once, so none is dispatched before it. Lookups to
+other lines pass a held lookup (rule 1), and a parked lookup keeps nothing of
+its slice, so lookups that wait for a completion never keep others out of the
+slice queue, however many there are.
+
+Each hold place counts the lookups parked on it, and all lookups of one key
+park on one place: the one that already has lookups parked, else the lowest
+that holds the key. When the completion arrives the place drains. It calls
+its parked lookups back one at a time, in the order they parked, and the port
+offers the called lookup to its slice ahead of new lookups. The slice queue
+takes it without a new order number, and the place calls the next only once
+that lookup's dispatch has ended. Until the last parked lookup has been
+served the place keeps its key on the list, so a lookup of the line that
+arrives meanwhile parks behind them. A draining place no longer holds its line
+for the checks of probes and of returned lookups. A lookup that was called back
+and whose probe is returned again, because its line was displaced once more,
+parks in front again and takes back its turn, and its place calls no one while
+another place of the list holds the key.
+
+The check takes one waiting lookup a cycle, queue entries and returned places
+in turn and each group round-robin. It registers the lookup it chooses and the
+key, and compares them in the next cycle. A park request reaches the list a
+cycle later, and the list's answer returns in the cycle after that, while the
+lookup stays in its queue marked as parking. Each strip keeps a registered
+copy of the other row's keys, taken from the places' valid bits and the key of
+each line as it is entered, so these checks see their own row's list as it
+stands and the other row's a cycle late.
 
 These checks before dispatch can miss a line, entered after the compare or
 in the other row in the last cycle. Only the probe is checked exactly. The
@@ -319,8 +345,11 @@ takes effect without that check. It cannot hit at home, because a held line
 is in no way of the directory and a placeholder matches no lookup. A read
 that is retried at home goes back to its place and is dispatched again. A
 refused read is answered without a probe, but a refusal depends on the home
-set alone and changes nothing. A false key match, between lines with the
-same key, only delays a lookup until the other line's completion.
+set alone and changes nothing. A returned lookup waits in its place for the
+hold check, which parks it like a queued one or, once its line has left the
+list, clears it for its retry. A false key match, between lines
+with the same key and spill row, only delays a lookup until the other line's
+completion and the service of the lookups parked on its place.
 
 The slot rules of each engine are those of the Kalamazoo-DIR interface
 specification, section 8.1. A lookup reads in t+1 and writes back in t+4, reads
@@ -669,10 +698,16 @@ reload, because only a push from a loaded ring node writes it, and a node is
 loaded only once it has reloaded. The ring side thus waits only for the core's answer, and the core
 only for the ring side's push.
 
-A node whose push of the reset values was cut off by a further ring reset
-keeps the reset values at the next release, even when the decision is to
-reload, because its core copy is then older than its ring side. The flag that
-records this has no reset, so that it outlasts the ring reset.
+A node whose core copy has taken no push since its last release with the
+reset values keeps the reset values at the next release, even when the
+decision is to reload, because that copy is older than its ring side. Each
+node keeps an epoch bit for this, and so does each core copy. A release with
+the reset values sets the node's epoch to the inverse of its copy's, and
+every push carries the node's epoch into the copy, so the two agree once the
+copy has taken a push since those reset values, whether or not a further ring
+reset cut off the acknowledge. The node samples its copy's epoch through a
+synchroniser during the whole ring reset, when no push can change it. Neither
+epoch has a reset, because both must outlast the resets.
 
 The rising edges of ``ring_clk`` at which each step completes are listed
 below, counted from the rise of ``ring_rst_n`` for a ring reset alone and from

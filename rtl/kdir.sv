@@ -100,7 +100,9 @@ module kdir
   logic [SLICES-1:0]             slice_reload;
   logic                          push_request;
   logic [5:0][LINE_BITS-1:0]     push_masks;
+  logic                          push_epoch;
   logic                          core_loaded;
+  logic                          core_epoch;
   logic                          push_acknowledge;
   logic                          pull_request;
   logic [5:0][LINE_BITS-1:0]     pull_masks;
@@ -122,7 +124,9 @@ module kdir
     .slice_reload     (slice_reload),
     .push_request     (push_request),
     .push_masks       (push_masks),
+    .push_epoch       (push_epoch),
     .core_loaded      (core_loaded),
+    .core_epoch       (core_epoch),
     .push_acknowledge (push_acknowledge),
     .pull_request     (pull_request),
     .pull_masks       (pull_masks),
@@ -134,7 +138,9 @@ module kdir
     .core_reset       (core_reset[SLICES + ROWS]),
     .push_request     (push_request),
     .push_masks       (push_masks),
+    .push_epoch       (push_epoch),
     .core_loaded      (core_loaded),
+    .core_epoch       (core_epoch),
     .push_acknowledge (push_acknowledge),
     .pull_request     (pull_request),
     .pull_masks       (pull_masks),
@@ -233,6 +239,13 @@ module kdir
   logic         [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_admissions;
   hold_entry_t  [ROWS-1:0][1:0]                      strip_completions;
   logic         [ROWS-1:0][HOLD_PLACES-1:0]          strip_holds;
+  logic         [ROWS-1:0][HOLD_PLACES-1:0]          strip_exact_holds;
+  park_request_t [ROWS-1:0]                          strip_park_requests;
+  park_answer_t [ROWS-1:0]                           strip_park_answers;
+  park_event_t  [ROWS-1:0]                           strip_park_events;
+  park_call_t   [ROWS-1:0]                           strip_calls;
+  place_event_t [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_returns;
+  place_event_t [ROWS-1:0][SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0] strip_finishes;
   hold_write_t  [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_hold_writes;
   forward_t     [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_forwards;
   forward_request_t [ROWS-1:0][SLICES_PER_ROW-1:0]   strip_forward_requests;
@@ -302,6 +315,20 @@ module kdir
     .completions            (strip_completions),
     .own_holds              (strip_holds[0]),
     .other_holds            (strip_holds[1]),
+    .own_exact_holds        (strip_exact_holds[0]),
+    .other_exact_holds      (strip_exact_holds[1]),
+    .own_park_request       (strip_park_requests[0]),
+    .other_park_request     (strip_park_requests[1]),
+    .own_park_answer        (strip_park_answers[0]),
+    .other_park_answer      (strip_park_answers[1]),
+    .own_park_event         (strip_park_events[0]),
+    .other_park_event       (strip_park_events[1]),
+    .own_call               (strip_calls[0]),
+    .other_call             (strip_calls[1]),
+    .own_returns            (strip_returns[0]),
+    .other_returns          (strip_returns[1]),
+    .own_finishes           (strip_finishes[0]),
+    .other_finishes         (strip_finishes[1]),
     .own_hold_writes        (strip_hold_writes[0]),
     .other_hold_writes      (strip_hold_writes[1]),
     .own_forwards           (strip_forwards[0]),
@@ -399,6 +426,20 @@ module kdir
     .completions            (strip_completions),
     .own_holds              (strip_holds[1]),
     .other_holds            (strip_holds[0]),
+    .own_exact_holds        (strip_exact_holds[1]),
+    .other_exact_holds      (strip_exact_holds[0]),
+    .own_park_request       (strip_park_requests[1]),
+    .other_park_request     (strip_park_requests[0]),
+    .own_park_answer        (strip_park_answers[1]),
+    .other_park_answer      (strip_park_answers[0]),
+    .own_park_event         (strip_park_events[1]),
+    .other_park_event       (strip_park_events[0]),
+    .own_call               (strip_calls[1]),
+    .other_call             (strip_calls[0]),
+    .own_returns            (strip_returns[1]),
+    .other_returns          (strip_returns[0]),
+    .own_finishes           (strip_finishes[1]),
+    .other_finishes         (strip_finishes[0]),
     .own_hold_writes        (strip_hold_writes[1]),
     .other_hold_writes      (strip_hold_writes[0]),
     .own_forwards           (strip_forwards[1]),

@@ -54,9 +54,14 @@ module kdir_dispatch
   output logic [1:0]                                table_release,
   input  probe_event_t [SLICES-1:0]                 probe_events,
 
-  // Hold checks
-  output hold_entry_t [WAITING_LOOKUPS-1:0]         held_lines,
+  // Hold checks and parked lookups
+  output waiting_t [WAITING_LOOKUPS-1:0]            held_lines,
   input  logic [WAITING_LOOKUPS-1:0]                held_clear,
+  input  logic [WAITING_LOOKUPS-1:0]                park_start,
+  input  logic [WAITING_LOOKUPS-1:0]                park_end,
+  input  logic [WAITING_LOOKUPS-1:0]                parked,
+  output place_event_t                              return_event,
+  output place_event_t [LOOKUP_PLACES-1:0]          finish_events,
   input  logic [PORTS-1:0][RESPONSE_PAIRS-1:0]      back_busy,
 
   // Crossbar input
@@ -106,6 +111,13 @@ module kdir_dispatch
     logic [SLICE_BITS-1:0]  spill;
   } stored_t;
 
+  // A lookup called back from its hold place keeps the place's name until
+  // its dispatch ends, so the place can call the next
+  typedef struct packed {
+    logic                       returning;
+    logic [HOLD_INDEX_BITS-1:0] place;
+  } return_t;
+
   function automatic stored_t store(input lookup_t lookup);
     store.line   = lookup.line;
     store.opcode = lookup.opcode;
@@ -134,9 +146,11 @@ module kdir_dispatch
   logic         [LOOKUP_PLACES-1:0][WAY_BITS-1:0]     place_way_q;
   logic         [LOOKUP_PLACES-1:0]                   place_allocated_q;
   logic         [LOOKUP_PLACES-1:0]                   place_held_q;
+  logic         [LOOKUP_PLACES-1:0]                   place_parking_q;
   logic         [LOOKUP_PLACES-1:0]                   place_table_q;
   logic         [LOOKUP_PLACES-1:0]                   place_victim_q;
   logic         [LOOKUP_PLACES-1:0][VICTIM_BITS-1:0]  place_victim_index_q;
+  return_t      [LOOKUP_PLACES-1:0]                   place_return_q;
 
   logic [LOOKUP_PLACES-1:0] place_busy;
   logic [LOOKUP_PLACES-1:0] place_leaving;
@@ -275,10 +289,18 @@ module kdir_dispatch
   lookup_t [SLICE_QUEUE_DEPTH-1:0]                        queue_lookup;
   logic    [SLICE_QUEUE_DEPTH-1:0]                        queue_valid_q;
   logic    [SLICE_QUEUE_DEPTH-1:0]                        queue_held_q;
+  logic    [SLICE_QUEUE_DEPTH-1:0]                        queue_parking_q;
+  return_t [SLICE_QUEUE_DEPTH-1:0]                        queue_return;
   logic    [SLICE_QUEUE_DEPTH-1:0][SLICE_QUEUE_DEPTH-1:0] queue_older_q;
   logic                                                   queue_empty;
 
   assign queue_empty = (queue_valid_q == '0);
+
+  // An entry written from a port's offer waits a cycle for the offer's hold
+  // flag, which its port compares as the offer is presented
+  logic [SLICE_QUEUE_DEPTH-1:0] queue_offered_q;
+  logic [PORTS-1:0]             offer_port_q;
+  logic                         offer_late_held;
 
   // Line relations of each entry, registered from its second cycle on: an
   // entry of the same line, and a place that holds its line
@@ -385,7 +407,7 @@ module kdir_dispatch
     for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
       queue_blocked[entry]   = ((queue_valid_q & queue_older_q[entry] & queue_same_q[entry]) != '0)
                             || ((place_busy & queue_placed_q[entry]) != '0);
-      queue_candidate[entry] = queue_valid_q[entry] && !queue_held_q[entry]
+      queue_candidate[entry] = queue_valid_q[entry] && !queue_held_q[entry] && !queue_offered_q[entry]
                             && (queue_fresh_q[entry] || !queue_blocked[entry])
                             && (!is_read(queue_lookup[entry].opcode) || victim_available);
     end
@@ -394,11 +416,15 @@ module kdir_dispatch
     end
   end
 
+  return_t queue_chosen_return;
+
   always_comb begin
-    queue_chosen = '0;
-    fresh_line   = '0;
+    queue_chosen        = '0;
+    queue_chosen_return = '0;
+    fresh_line          = '0;
     for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
-      queue_chosen = queue_chosen | (queue_lookup[entry] & {$bits(lookup_t){queue_select[entry]}});
+      queue_chosen        = queue_chosen | (queue_lookup[entry] & {$bits(lookup_t){queue_select[entry]}});
+      queue_chosen_return = queue_chosen_return | (queue_return[entry] & {$bits(return_t){queue_select[entry]}});
       fresh_line   = fresh_line | (queue_lookup[entry].line & {LINE_BITS{queue_fresh_q[entry]}});
     end
     for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
@@ -416,58 +442,66 @@ module kdir_dispatch
 
   // Lookups with this slice's serve order, at most one in a cycle. An
   // arrival has it when the slice is caught up and no lower port arrives.
+  // A parked lookup called back by its hold place goes ahead of both, and
+  // the lowest port's goes first.
   logic [PORTS-1:0] arriving;
   logic [PORTS-1:0] offered_here;
+  logic [PORTS-1:0] returning_here;
   logic [PORTS-1:0] arrival_mine;
   logic [PORTS-1:0] offer_mine;
+  logic [PORTS-1:0] return_mine;
   lookup_t          arrival_lookup;
   logic             arrival_held;
   lookup_t          offer_lookup;
-  logic             offer_held;
+  lookup_t          return_lookup;
+  return_t          return_entry;
+  logic             return_taken;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_mine
-    assign arriving[port]     = arrivals[port].valid && arrivals[port].home[SLICE];
-    assign offered_here[port] = offers[port].valid && offers[port].home[SLICE];
+    assign arriving[port]       = arrivals[port].valid && arrivals[port].home[SLICE];
+    assign offered_here[port]   = offers[port].valid && offers[port].home[SLICE] && !offers[port].returning;
+    assign returning_here[port] = offers[port].valid && offers[port].home[SLICE] && offers[port].returning;
   end
 
   logic [PORTS-1:0] arrival_lowest;
 
   assign arrival_lowest = arriving & ~(arriving - 1'b1);
   assign arrival_mine   = arrival_lowest & {PORTS{caught_up}};
+  assign return_mine    = returning_here & ~(returning_here - 1'b1);
 
   always_comb begin
     arrival_lookup = '0;
     arrival_held   = 1'b0;
     offer_lookup   = '0;
-    offer_held     = 1'b0;
+    return_lookup  = '0;
+    return_entry   = '0;
     for (int port = 0; port < PORTS; port++) begin
       offer_mine[port]   = offered_here[port] && (offers[port].order == serve_order);
       arrival_lookup     = arrival_lookup | (arrivals[port].lookup & {$bits(lookup_t){arrival_mine[port]}});
       arrival_held       = arrival_held | (arrivals[port].held && arrival_mine[port]);
       offer_lookup       = offer_lookup | (offers[port].lookup & {$bits(lookup_t){offer_mine[port]}});
-      offer_held         = offer_held | (offers[port].held && offer_mine[port]);
+      return_lookup      = return_lookup | (offers[port].lookup & {$bits(lookup_t){return_mine[port]}});
+      return_entry.place = return_entry.place | (offers[port].place & {HOLD_INDEX_BITS{return_mine[port]}});
     end
+    return_entry.returning = (return_mine != '0);
   end
 
   // Bypass from a pin register into an idle slice. Everything but the
   // arrival itself is settled from registers, and the storage that a bypass
   // writes is clocked whenever one may happen, because its contents are
   // unused until the place or register is marked valid.
-  logic [PORTS-1:0] arrival_ready;
   logic [PORTS-1:0] arrival_reads;
   logic             bypass_open;
   logic             bypass_may;
 
-  for (genvar port = 0; port < PORTS; port++) begin : g_ready
+  for (genvar port = 0; port < PORTS; port++) begin : g_reads
     assign arrival_reads[port] = is_read(arrivals[port].lookup.opcode);
-    assign arrival_ready[port] = !arrivals[port].held && (!arrival_reads[port] || victim_available);
   end
 
   // Fills and returned lookups go before new lookups
   logic dispatch_fill;
   logic dispatch_retry;
   logic dispatch_queue;
-  logic dispatch_bypass;
   logic dispatch_lookup;
   // The spill slice is not presented to the home engine
   // verilator lint_off UNUSEDSIGNAL
@@ -479,10 +513,26 @@ module kdir_dispatch
   assign dispatch_retry  = !dispatch_fill && retry_found && slot_lookup && throttle;
   assign dispatch_queue  = !dispatch_fill && !retry_found && queue_ready && slot_lookup && throttle;
   assign bypass_may      = !dispatch_fill && !retry_found && queue_empty && place_available && slot_lookup && throttle
-                        && (arriving != '0);
+                        && (arriving != '0) && !return_taken;
   assign bypass_open     = bypass_may && ((place_busy & ~place_leaving) == '0);
-  assign dispatch_bypass = bypass_open && ((arrival_mine & arrival_ready) != '0);
-  assign dispatch_lookup = dispatch_retry || dispatch_queue || dispatch_bypass;
+
+  // The hold flag of an arrival from the other row's edge comes last in the
+  // cycle, from its compare at the far pin register. Every other term of a
+  // bypass is settled first, for each port, and kept apart in synthesis, so
+  // the flag meets only the last gate ahead of each register.
+  (* keep *) logic [PORTS-1:0] bypass_go;
+  (* keep *) logic             dispatch_early;
+  (* keep *) logic             dispatch_bypass;
+  logic [PORTS-1:0]            arrival_held_flags;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_ready
+    assign bypass_go[port]          = bypass_open && arrival_mine[port] && (!arrival_reads[port] || victim_available);
+    assign arrival_held_flags[port] = arrivals[port].held;
+  end
+
+  assign dispatch_early  = dispatch_retry || dispatch_queue;
+  assign dispatch_bypass = ((bypass_go & ~arrival_held_flags) != '0);
+  assign dispatch_lookup = dispatch_early || dispatch_bypass;
   assign table_release   = {(place_done != '0) || (place_returned != '0), dispatch_fill};
 
   // Place taken by the dispatch, one-hot, so that the late bypass decision
@@ -537,8 +587,9 @@ module kdir_dispatch
   logic [PORTS-1:0] arrival_admitted_q;
   logic [PORTS-1:0] offer_accepted_q;
 
-  assign arrival_taken = arrival_mine & {PORTS{queue_room}};
-  assign offer_taken   = offer_mine & {PORTS{queue_room}};
+  assign return_taken  = (return_mine != '0) && queue_room;
+  assign arrival_taken = arrival_mine & {PORTS{queue_room && !return_taken}};
+  assign offer_taken   = offer_mine & {PORTS{queue_room && !return_taken}};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -546,8 +597,17 @@ module kdir_dispatch
       offer_accepted_q   <= '0;
     end else begin
       arrival_admitted_q <= arrival_taken;
-      offer_accepted_q   <= offer_taken;
+      offer_accepted_q   <= offer_taken | (return_mine & {PORTS{return_taken}});
     end
+  end
+
+  // Returns reach both hold lists from a register
+  always_ff @(posedge clk) begin
+    if (reset)
+      return_event.valid <= 1'b0;
+    else
+      return_event.valid <= return_taken;
+    return_event.place <= return_entry.place;
   end
 
   assign arrival_admitted = arrival_admitted_q;
@@ -555,16 +615,23 @@ module kdir_dispatch
 
   // An arrival is queued unless it bypasses, decided per port so that the
   // push does not wait for the bypass
-  logic arrival_push;
+  logic    arrival_push;
+  return_t queue_entry_return;
 
-  assign arrival_push     = caught_up && queue_room && ((arrival_lowest & ~(arrival_ready & {PORTS{bypass_open}})) != '0);
-  assign queue_push       = arrival_push || ((offer_mine != '0) && queue_room);
-  assign queue_write      = ((arrival_mine != '0) || (offer_mine != '0)) && queue_room;
+  assign arrival_push     = caught_up && queue_room && !return_taken
+                         && ((arrival_lowest & ~(bypass_go & ~arrival_held_flags)) != '0);
+  assign queue_push       = arrival_push || (((offer_mine != '0) || return_taken) && queue_room);
+  assign queue_write      = ((arrival_mine != '0) || (offer_mine != '0) || return_taken) && queue_room;
 
   always_comb begin
-    if (offer_mine != '0) begin
+    queue_entry_return = '0;
+    if (return_taken) begin
+      queue_entry        = return_lookup;
+      queue_entry_held   = 1'b0;
+      queue_entry_return = return_entry;
+    end else if (offer_mine != '0) begin
       queue_entry      = offer_lookup;
-      queue_entry_held = offer_held;
+      queue_entry_held = 1'b0;
     end else begin
       queue_entry      = arrival_lookup;
       queue_entry_held = arrival_held;
@@ -573,22 +640,71 @@ module kdir_dispatch
 
   assign admitted = (arrival_taken != '0) || (offer_taken != '0);
 
+  always_ff @(posedge clk) begin
+    offer_port_q <= offer_mine;
+  end
+
+  always_comb begin
+    offer_late_held = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      offer_late_held = offer_late_held | (offer_port_q[port] && offers[port].held);
+    end
+  end
+
+  // A held entry or returned place leaves when it is parked on its hold
+  // place, and every younger entry of its line is marked held, so that none
+  // can be dispatched before the parked lookup comes back. A lookup called
+  // back arrived before every lookup of its line that is still queued,
+  // although it entered the queue after them, so it is never marked.
+  logic [SLICE_QUEUE_DEPTH-1:0] queue_parked;
+  logic [SLICE_QUEUE_DEPTH-1:0] queue_marked;
+
+  assign queue_parked = parked[LOOKUP_PLACES +: SLICE_QUEUE_DEPTH];
+
+  always_comb begin
+    for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
+      queue_marked[entry] = 1'b0;
+      for (int other = 0; other < SLICE_QUEUE_DEPTH; other++) begin
+        if (queue_parked[other] && queue_older_q[entry][other] && !queue_return[entry].returning
+            && (queue_fresh_q[entry] ? fresh_same[other] : queue_same_q[entry][other]))
+          queue_marked[entry] = 1'b1;
+      end
+      for (int place = 0; place < LOOKUP_PLACES; place++) begin
+        if (parked[place] && !queue_return[entry].returning
+            && (queue_fresh_q[entry] ? fresh_placed[place] : queue_placed_q[entry][place]))
+          queue_marked[entry] = 1'b1;
+      end
+    end
+  end
+
   // Held flags are cleared by the exact hold check. A write that is not
   // pushed leaves its entry free, so its age and flags go unused.
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_valid_q <= '0;
-      queue_held_q  <= '0;
-      queue_fresh_q <= '0;
+      queue_valid_q   <= '0;
+      queue_held_q    <= '0;
+      queue_parking_q <= '0;
+      queue_fresh_q   <= '0;
+      queue_offered_q <= '0;
     end else begin
-      queue_valid_q <= (queue_valid_q & ~(queue_select & {SLICE_QUEUE_DEPTH{dispatch_queue}}))
+      queue_offered_q <= queue_slot & {SLICE_QUEUE_DEPTH{queue_write && !return_taken && (offer_mine != '0)}};
+      queue_valid_q <= (queue_valid_q & ~(queue_select & {SLICE_QUEUE_DEPTH{dispatch_queue}}) & ~queue_parked)
                      | (queue_slot & {SLICE_QUEUE_DEPTH{queue_push}});
       queue_fresh_q <= queue_slot & {SLICE_QUEUE_DEPTH{queue_write}};
       for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
         if (queue_write && queue_slot[entry])
           queue_held_q[entry] <= queue_entry_held;
+        else if (queue_marked[entry] || (queue_offered_q[entry] && offer_late_held))
+          queue_held_q[entry] <= 1'b1;
         else if (held_clear[LOOKUP_PLACES + entry])
           queue_held_q[entry] <= 1'b0;
+
+        if (queue_write && queue_slot[entry])
+          queue_parking_q[entry] <= 1'b0;
+        else if (park_start[LOOKUP_PLACES + entry])
+          queue_parking_q[entry] <= 1'b1;
+        else if (park_end[LOOKUP_PLACES + entry])
+          queue_parking_q[entry] <= 1'b0;
       end
     end
   end
@@ -638,12 +754,15 @@ module kdir_dispatch
     );
 
     stored_t entry_q;
+    return_t return_q;
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= store(queue_entry);
+      entry_q  <= store(queue_entry);
+      return_q <= queue_entry_return;
     end
 
     assign queue_lookup[entry] = restore(entry_q);
+    assign queue_return[entry] = return_q;
   end
 
   // ==========================================================================
@@ -1154,6 +1273,11 @@ module kdir_dispatch
         if (held_clear[place])
           place_held_q[place] <= 1'b0;
 
+        if (parked[place]) begin
+          place_state_q[place] <= PLACE_FREE;
+          place_held_q[place]  <= 1'b0;
+        end
+
         if (dispatch_here[place]) begin
           place_state_q[place]  <= PLACE_ENGINE;
           place_held_q[place]   <= 1'b0;
@@ -1171,6 +1295,52 @@ module kdir_dispatch
       end
       if ((dispatch_retry || dispatch_queue || bypass_may) && (dispatch_place == PLACE_BITS'(place)))
         place_victim_index_q[place] <= free_victim;
+    end
+  end
+
+  // A returned lookup ends its dispatch when its place is freed, and its
+  // hold place then calls the next
+  logic [LOOKUP_PLACES-1:0] place_freed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      place_return_q <= '0;
+    end else begin
+      for (int place = 0; place < LOOKUP_PLACES; place++) begin
+        if (dispatch_queue && free_select[place])
+          place_return_q[place] <= queue_chosen_return;
+        else if (place_freed[place] || parked[place])
+          place_return_q[place] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      place_parking_q <= '0;
+    end else begin
+      for (int place = 0; place < LOOKUP_PLACES; place++) begin
+        if (park_start[place])
+          place_parking_q[place] <= 1'b1;
+        else if (park_end[place])
+          place_parking_q[place] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      place_freed[place] = (result_hit && (result_place == PLACE_BITS'(place))) || place_done[place] || place_fill_done[place];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+      if (reset)
+        finish_events[place].valid <= 1'b0;
+      else
+        finish_events[place].valid <= place_freed[place] && place_return_q[place].returning;
+      finish_events[place].place <= place_return_q[place].place;
     end
   end
 
@@ -1197,15 +1367,31 @@ module kdir_dispatch
     assign place_lookup_q[place] = restore(entry_q);
   end
 
-  // Lines waiting on the hold lists
+  // Lines waiting on the hold lists. Only the list of the spill row can
+  // hold a line. A queued lookup may be parked once no older lookup of its
+  // line is queued or placed, and a returned place at once. A lookup that
+  // was called back and is returned again goes to the front of its hold
+  // place, ahead of the later lookups parked there.
   for (genvar place = 0; place < LOOKUP_PLACES; place++) begin : g_held
-    assign held_lines[place].valid = (place_state_q[place] == PLACE_RETRY) && place_held_q[place];
-    assign held_lines[place].line  = place_lookup_q[place].line;
+    assign held_lines[place].valid    = (place_state_q[place] == PLACE_RETRY) && place_held_q[place] && !place_parking_q[place];
+    assign held_lines[place].parkable = 1'b1;
+    assign held_lines[place].front    = place_return_q[place].returning;
+    assign held_lines[place].place    = place_return_q[place].place[HOLD_PLACE_BITS-1:0];
+    assign held_lines[place].line     = place_lookup_q[place].line;
+    assign held_lines[place].row      = place_lookup_q[place].spill[SLICE_BITS-1];
+    assign held_lines[place].port     = ticket_port(place_lookup_q[place].ticket);
+    assign held_lines[place].pair     = ticket_pair(place_lookup_q[place].ticket);
   end
 
   for (genvar entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin : g_queue_held
-    assign held_lines[LOOKUP_PLACES + entry].valid = queue_valid_q[entry] && queue_held_q[entry];
-    assign held_lines[LOOKUP_PLACES + entry].line  = queue_lookup[entry].line;
+    assign held_lines[LOOKUP_PLACES + entry].valid    = queue_valid_q[entry] && queue_held_q[entry] && !queue_parking_q[entry];
+    assign held_lines[LOOKUP_PLACES + entry].parkable = !queue_fresh_q[entry] && !queue_blocked[entry];
+    assign held_lines[LOOKUP_PLACES + entry].line     = queue_lookup[entry].line;
+    assign held_lines[LOOKUP_PLACES + entry].row      = queue_lookup[entry].spill[SLICE_BITS-1];
+    assign held_lines[LOOKUP_PLACES + entry].port     = ticket_port(queue_lookup[entry].ticket);
+    assign held_lines[LOOKUP_PLACES + entry].pair     = ticket_pair(queue_lookup[entry].ticket);
+    assign held_lines[LOOKUP_PLACES + entry].front    = 1'b0;
+    assign held_lines[LOOKUP_PLACES + entry].place    = '0;
   end
 
   // ==========================================================================
@@ -1312,8 +1498,22 @@ module kdir_dispatch
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) &queue_relations_valid);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) &queue_order_valid);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (queue_select & (queue_select - 1'b1)) == '0);
+
+  // Only a held entry is parked, never a returned one, and a returned place
+  // that waits for its line keeps its hold place calling no one
+  for (genvar entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin : g_park_check
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !queue_parked[entry] || queue_valid_q[entry]);
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !queue_parked[entry] || queue_held_q[entry]);
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !queue_parked[entry] || queue_parking_q[entry]);
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !queue_parked[entry] || !queue_return[entry].returning);
+  end
+  for (genvar place = 0; place < LOOKUP_PLACES; place++) begin : g_place_park_check
+    assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
+      !parked[place] || ((place_state_q[place] == PLACE_RETRY) && place_held_q[place] && place_parking_q[place]));
+  end
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(return_taken && (queue_write && (queue_entry_held))));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(queue_push && !queue_room));
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) arrival_push == ((arrival_mine != '0) && queue_room && !dispatch_bypass));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) arrival_push == ((arrival_mine != '0) && queue_room && !return_taken && !dispatch_bypass));
 `endif
 
 endmodule

@@ -9,9 +9,18 @@ module kdir_hold_check
 (
   input  logic                                                  clk,
   input  logic                                                  reset,
-  input  hold_entry_t [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0] waiting,
-  input  hold_key_t [2*HOLD_PLACES-1:0]                         holds,
-  output logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        clear
+  input  waiting_t [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]    waiting,
+  input  hold_key_t [ROWS-1:0][HOLD_PLACES-1:0]                 holds,
+  input  hold_key_t [ROWS-1:0][HOLD_PLACES-1:0]                 exact_holds,
+  output logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        clear,
+
+  // Parking of a queued lookup whose line is held
+  output logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        park_start,
+  output logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        park_end,
+  output logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        parked,
+  output park_request_t                                         park_request,
+  input  park_answer_t [ROWS-1:0]                               park_answers,
+  output park_event_t                                           park_event
 );
 
   localparam int PLACES  = SLICES_PER_ROW * LOOKUP_PLACES;
@@ -89,48 +98,125 @@ module kdir_hold_check
     end
   end
 
-  logic [LINE_BITS-1:0]     entry_line;
-  logic [LINE_BITS-1:0]     place_line;
-  logic [HOLD_KEY_BITS-1:0] key_q;
+  waiting_t                 entry_chosen;
+  waiting_t                 place_chosen;
+  waiting_t                 chosen_q;
+  logic                     chosen_place_q;
 
   always_comb begin
-    entry_line = '0;
-    place_line = '0;
+    entry_chosen = '0;
+    place_chosen = '0;
     for (int slice = 0; slice < SLICES_PER_ROW; slice++) begin
       for (int place = 0; place < LOOKUP_PLACES; place++) begin
         if (place_grant[slice*LOOKUP_PLACES + place])
-          place_line = place_line | waiting[slice][place].line;
+          place_chosen = place_chosen | waiting[slice][place];
       end
       for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
         if (entry_grant[slice*SLICE_QUEUE_DEPTH + entry])
-          entry_line = entry_line | waiting[slice][LOOKUP_PLACES + entry].line;
+          entry_chosen = entry_chosen | waiting[slice][LOOKUP_PLACES + entry];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    key_q <= hold_key(check_entry ? entry_line : place_line);
+    chosen_q       <= check_entry ? entry_chosen : place_chosen;
+    chosen_place_q <= !check_entry;
   end
 
   // ==========================================================================
   // Compare
   // ==========================================================================
 
-  logic held;
+  // Only the list of the lookup's spill row can hold its line, so a key on
+  // the other row's list is a false match and is left out. A returned place
+  // waits only for the line itself: a place that drains its parked lookups
+  // no longer holds it, and may be waiting for this lookup's own dispatch.
+  logic                                   held;
+  hold_key_t [HOLD_PLACES-1:0]            compared;
+
+  assign compared = chosen_place_q ? exact_holds[chosen_q.row] : holds[chosen_q.row];
 
   always_comb begin
     held = 1'b0;
-    for (int entry = 0; entry < 2*HOLD_PLACES; entry++) begin
-      if (holds[entry].valid && (holds[entry].key == key_q))
+    for (int entry = 0; entry < HOLD_PLACES; entry++) begin
+      if (compared[entry].valid && (compared[entry].key == hold_key(chosen_q.line)))
         held = 1'b1;
     end
   end
 
-  for (genvar slice = 0; slice < SLICES_PER_ROW; slice++) begin : g_clear
-    assign clear[slice] = {entry_checked_q[slice*SLICE_QUEUE_DEPTH +: SLICE_QUEUE_DEPTH]
-                         & entry_waiting[slice*SLICE_QUEUE_DEPTH +: SLICE_QUEUE_DEPTH] & {SLICE_QUEUE_DEPTH{!held}},
-                           place_checked_q[slice*LOOKUP_PLACES +: LOOKUP_PLACES]
-                         & place_waiting[slice*LOOKUP_PLACES +: LOOKUP_PLACES] & {LOOKUP_PLACES{!held}}};
+  logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0] checked;
+  logic                                           parking;
+
+  for (genvar slice = 0; slice < SLICES_PER_ROW; slice++) begin : g_checked
+    assign checked[slice] = {entry_checked_q[slice*SLICE_QUEUE_DEPTH +: SLICE_QUEUE_DEPTH]
+                           & entry_waiting[slice*SLICE_QUEUE_DEPTH +: SLICE_QUEUE_DEPTH],
+                             place_checked_q[slice*LOOKUP_PLACES +: LOOKUP_PLACES]
+                           & place_waiting[slice*LOOKUP_PLACES +: LOOKUP_PLACES]};
+  end
+
+  assign parking    = held && chosen_q.parkable && (checked != '0);
+  assign clear      = checked & {(SLICES_PER_ROW * WAITING_LOOKUPS){!held}};
+  assign park_start = checked & {(SLICES_PER_ROW * WAITING_LOOKUPS){parking}};
+
+  // ==========================================================================
+  // Park request and answer
+  // ==========================================================================
+
+  // The request is registered and reaches both lists; the list of the
+  // lookup's spill row answers a cycle later from its own register. The
+  // lookup stays in its queue, marked as parking, until the answer comes.
+  logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0] request_lookup_q;
+  logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0] answer_lookup_q;
+  waiting_t                                       request_q;
+  logic                                           answer_row_q;
+  logic [1:0]                                     answer_port_q;
+  logic [PAIR_BITS-1:0]                           answer_pair_q;
+  logic                                           request_valid_q;
+  logic                                           answer_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid_q <= 1'b0;
+      answer_valid_q  <= 1'b0;
+    end else begin
+      request_valid_q <= parking;
+      answer_valid_q  <= request_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_lookup_q <= park_start;
+    answer_lookup_q  <= request_lookup_q;
+    request_q        <= chosen_q;
+    answer_row_q     <= request_q.row;
+    answer_port_q    <= request_q.port;
+    answer_pair_q    <= request_q.pair;
+  end
+
+  assign park_request.valid = request_valid_q;
+  assign park_request.row   = request_q.row;
+  assign park_request.key   = hold_key(request_q.line);
+  assign park_request.front = request_q.front;
+  assign park_request.place = request_q.place;
+
+  park_answer_t answer;
+
+  assign answer   = park_answers[answer_row_q];
+  assign park_end = answer_lookup_q & {(SLICES_PER_ROW * WAITING_LOOKUPS){answer_valid_q}};
+  assign parked   = park_end & {(SLICES_PER_ROW * WAITING_LOOKUPS){answer.accepted}};
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      park_event.valid <= 1'b0;
+    else
+      park_event.valid <= answer_valid_q && answer.accepted;
+  end
+
+  always_ff @(posedge clk) begin
+    park_event.port  <= answer_port_q;
+    park_event.pair  <= answer_pair_q;
+    park_event.place <= {answer_row_q, answer.place};
+    park_event.turn  <= answer.turn;
   end
 
 endmodule

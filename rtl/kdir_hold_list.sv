@@ -6,7 +6,9 @@
 module kdir_hold_list
   import kdir_pkg::*;
   import kdir_top_pkg::*;
-(
+#(
+  parameter int ROW = 0
+) (
   input  logic                                             clk,
   input  logic                                             reset,
   input  logic                                             test_enable,
@@ -22,12 +24,22 @@ module kdir_hold_list
   input  hold_entry_t [SLICES_PER_ROW-1:0]                 displaced,
 
   input  hold_entry_t [PORTS-1:0]                          completions,
-  output hold_key_t [HOLD_PLACES-1:0]                      keys
+  output hold_key_t [HOLD_PLACES-1:0]                      keys,
+  output hold_key_t [HOLD_PLACES-1:0]                      exact_keys,
+
+  // Parked lookups: requests of both rows' hold checks, returns into the
+  // slice queues and ends of returned lookups, from every dispatcher
+  input  park_request_t [ROWS-1:0]                         park_requests,
+  output park_answer_t [ROWS-1:0]                          park_answers,
+  input  place_event_t [SLICES-1:0]                        returns,
+  input  place_event_t [SLICES-1:0][LOOKUP_PLACES-1:0]     finishes,
+  output park_call_t                                       call
 );
 
   localparam int BANK_BITS = $clog2(HOLD_BANKS);
 
   logic [HOLD_PLACES-1:0]                          held_q;
+  logic [HOLD_PLACES-1:0]                          draining_q;
   logic [HOLD_PLACES-1:0]                          reserved_q;
   logic [HOLD_PLACES-1:0][LINE_BITS-1:0]           line_q;
   logic [BANK_BITS-1:0]                            rotation_q;
@@ -57,7 +69,7 @@ module kdir_hold_list
     end
   end
 
-  assign open_next = ~(held_q | reserved_q | pending_q | offered);
+  assign open_next = ~(held_q | draining_q | reserved_q | pending_q | offered);
 
   always_comb begin
     for (int bank = 0; bank < HOLD_BANKS; bank++) begin
@@ -156,6 +168,201 @@ module kdir_hold_list
     end
   end
 
+  // ==========================================================================
+  // Parked lookups
+  // ==========================================================================
+
+  // A lookup of a held line leaves its slice queue and waits at its port,
+  // parked on a place of its spill row's list. Each place counts the lookups
+  // parked on it and the turns served. After the completion the place
+  // drains: it calls its parked lookups back one at a time, in the order
+  // they parked, and calls the next only when the last has been dispatched
+  // to its end. The place keeps its key on the list until every lookup
+  // parked on it has been served, so later lookups of the line park behind
+  // them and none passes them. All lookups of one key park on one place:
+  // the one that has lookups parked, else the lowest that holds the key.
+  // A lookup called back whose line has been displaced again parks in front
+  // again, taking back its turn, and the place calls no one while another
+  // place holds its key.
+  logic [HOLD_PLACES-1:0][TURN_BITS-1:0] park_count_q;
+  logic [HOLD_PLACES-1:0][TURN_BITS-1:0] serve_count_q;
+  logic [HOLD_PLACES-1:0]                flight_q;
+  logic [HOLD_PLACES-1:0]                waiting_turns;
+  logic [HOLD_PLACES-1:0]                key_valid;
+
+  assign key_valid = held_q | draining_q;
+
+  always_comb begin
+    for (int place = 0; place < HOLD_PLACES; place++) begin
+      waiting_turns[place] = (park_count_q[place] != serve_count_q[place]) || flight_q[place];
+    end
+  end
+
+  // Target place of each request
+  logic [ROWS-1:0][HOLD_PLACES-1:0] request_match;
+  logic [ROWS-1:0][HOLD_PLACES-1:0] request_target;
+  logic [ROWS-1:0]                  request_accepted;
+
+  function automatic logic [HOLD_PLACES-1:0] lowest(input logic [HOLD_PLACES-1:0] value);
+    return value & ~(value - 1'b1);
+  endfunction
+
+  logic [ROWS-1:0] request_front;
+
+  always_comb begin
+    for (int request = 0; request < ROWS; request++) begin
+      request_front[request] = park_requests[request].valid && (park_requests[request].row == 1'(ROW))
+                            && park_requests[request].front;
+      for (int place = 0; place < HOLD_PLACES; place++) begin
+        request_match[request][place] = park_requests[request].valid && (park_requests[request].row == 1'(ROW))
+                                     && key_valid[place] && (hold_key(line_q[place]) == park_requests[request].key);
+      end
+      if (request_front[request]) begin
+        request_target[request]   = HOLD_PLACES'(flight_q) & (HOLD_PLACES'(1) << park_requests[request].place);
+      end else begin
+        request_target[request]   = ((request_match[request] & waiting_turns) != '0)
+                                  ? lowest(request_match[request] & waiting_turns) : lowest(request_match[request]);
+      end
+      request_accepted[request] = (request_target[request] != '0);
+    end
+  end
+
+  // Turns: a second request for the same place in a cycle takes the next,
+  // and a lookup back in front takes the turn it was served
+  logic [HOLD_PLACES-1:0][1:0]           parks;
+  logic [HOLD_PLACES-1:0]                fronts;
+  logic [HOLD_PLACES-1:0]                returned;
+  logic [HOLD_PLACES-1:0]                finished;
+  logic [ROWS-1:0][TURN_BITS-1:0]        turn;
+  logic [ROWS-1:0][HOLD_PLACE_BITS-1:0]  target_place;
+
+  always_comb begin
+    for (int request = 0; request < ROWS; request++) begin
+      turn[request]         = '0;
+      target_place[request] = '0;
+      for (int place = 0; place < HOLD_PLACES; place++) begin
+        if (request_target[request][place]) begin
+          turn[request]         = request_front[request] ? (serve_count_q[place] - 1'b1) : park_count_q[place];
+          target_place[request] = HOLD_PLACE_BITS'(place);
+        end
+      end
+    end
+    if (request_accepted[0] && request_accepted[1] && !request_front[0] && !request_front[1]
+        && (request_target[0] == request_target[1]))
+      turn[1] = turn[1] + 1'b1;
+    for (int place = 0; place < HOLD_PLACES; place++) begin
+      parks[place]  = 2'(request_accepted[0] && !request_front[0] && request_target[0][place])
+                    + 2'(request_accepted[1] && !request_front[1] && request_target[1][place]);
+      fronts[place] = (request_front[0] && request_target[0][place]) || (request_front[1] && request_target[1][place]);
+      returned[place] = 1'b0;
+      finished[place] = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (returns[slice].valid && (returns[slice].place == HOLD_INDEX_BITS'({1'(ROW), HOLD_PLACE_BITS'(place)})))
+          returned[place] = 1'b1;
+        for (int lookup_place = 0; lookup_place < LOOKUP_PLACES; lookup_place++) begin
+          if (finishes[slice][lookup_place].valid
+              && (finishes[slice][lookup_place].place == HOLD_INDEX_BITS'({1'(ROW), HOLD_PLACE_BITS'(place)})))
+            finished[place] = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [HOLD_PLACES-1:0][TURN_BITS-1:0] park_next;
+  logic [HOLD_PLACES-1:0][TURN_BITS-1:0] serve_next;
+  logic [HOLD_PLACES-1:0]                flight_next;
+
+  always_comb begin
+    for (int place = 0; place < HOLD_PLACES; place++) begin
+      park_next[place]   = park_count_q[place] + TURN_BITS'(parks[place]);
+      serve_next[place]  = serve_count_q[place] + TURN_BITS'(returned[place]) - TURN_BITS'(fronts[place]);
+      flight_next[place] = (flight_q[place] && !finished[place] && !fronts[place]) || returned[place];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      park_count_q  <= '0;
+      serve_count_q <= '0;
+      flight_q      <= '0;
+      draining_q    <= '0;
+    end else begin
+      park_count_q  <= park_next;
+      serve_count_q <= serve_next;
+      flight_q      <= flight_next;
+      for (int place = 0; place < HOLD_PLACES; place++) begin
+        draining_q[place] <= (draining_q[place] || complete[place])
+                          && ((park_next[place] != serve_next[place]) || flight_next[place]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int request = 0; request < ROWS; request++) begin
+      park_answers[request].accepted <= !reset && request_accepted[request];
+      park_answers[request].place    <= target_place[request];
+      park_answers[request].turn     <= turn[request];
+    end
+  end
+
+  // Calls: a draining place with a lookup parked and none in dispatch, one
+  // a cycle, round-robin. The candidate is registered, and its call is
+  // dropped while another place holds its key, because the lookup would
+  // only be returned again.
+  logic [HOLD_PLACES-1:0]     calling;
+  logic [HOLD_PLACES-1:0]     call_grant;
+  logic                       candidate_valid_q;
+  logic [HOLD_PLACE_BITS-1:0] candidate_q;
+  logic                       shadowed;
+  park_call_t                 call_q;
+
+  always_comb begin
+    for (int place = 0; place < HOLD_PLACES; place++) begin
+      calling[place] = draining_q[place] && !flight_q[place] && (park_count_q[place] != serve_count_q[place]);
+    end
+  end
+
+  kdir_arbiter #(
+    .REQUESTERS (HOLD_PLACES)
+  ) u_call_arbiter (
+    .clk      (clk),
+    .reset    (reset),
+    .requests (calling),
+    .advance  (1'b1),
+    .grant    (call_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      candidate_valid_q <= 1'b0;
+    else
+      candidate_valid_q <= (calling != '0);
+    candidate_q <= '0;
+    for (int place = 0; place < HOLD_PLACES; place++) begin
+      if (call_grant[place])
+        candidate_q <= HOLD_PLACE_BITS'(place);
+    end
+  end
+
+  always_comb begin
+    shadowed = 1'b0;
+    for (int place = 0; place < HOLD_PLACES; place++) begin
+      if (held_q[place] && (hold_key(line_q[place]) == hold_key(line_q[candidate_q])))
+        shadowed = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      call_q.valid <= 1'b0;
+    else
+      call_q.valid <= candidate_valid_q && calling[candidate_q] && !shadowed;
+    call_q.place <= HOLD_INDEX_BITS'({1'(ROW), candidate_q});
+    call_q.turn  <= serve_count_q[candidate_q];
+  end
+
+  assign call = call_q;
+
   for (genvar place = 0; place < HOLD_PLACES; place++) begin : g_place
     logic place_clk;
 
@@ -175,8 +382,10 @@ module kdir_hold_list
 
     assign line_q[place] = place_q;
 
-    assign keys[place].valid = held_q[place];
-    assign keys[place].key   = hold_key(line_q[place]);
+    assign keys[place].valid       = key_valid[place];
+    assign keys[place].key         = hold_key(line_q[place]);
+    assign exact_keys[place].valid = held_q[place];
+    assign exact_keys[place].key   = hold_key(line_q[place]);
   end
 
   // ==========================================================================
@@ -196,6 +405,9 @@ module kdir_hold_list
   end
 
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (held_q & reserved_q) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (draining_q & (held_q | reserved_q | pending_q)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (flight_q & ~draining_q) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) ((returned | finished) & ~draining_q) == '0);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (settle & ~reserved_q) == '0);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (pending & (held_q | reserved_q)) == '0);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (settle & pending) == '0);

@@ -12,7 +12,9 @@ module kdir_mask_core
   // Mask transfer, core side
   input  logic                          push_request,
   input  logic [5:0][LINE_BITS-1:0]     push_masks,
+  input  logic                          push_epoch,
   output logic                          core_loaded,
+  output logic                          core_epoch,
   output logic                          push_acknowledge,
   input  logic                          pull_request,
   output logic [5:0][LINE_BITS-1:0]     pull_masks,
@@ -73,11 +75,19 @@ module kdir_mask_core
     end
   end
 
-  // No reset: a core reset keeps the copies, and only a push writes them
+  // No reset: a core reset keeps the copies, and only a push writes them.
+  // The epoch tells the ring side whether the copies were written after its
+  // last release with the reset values.
+  logic epoch_q;
+
   always_ff @(posedge clk) begin
-    if (take_push)
+    if (take_push) begin
       masks_q <= push_masks;
+      epoch_q <= push_epoch;
+    end
   end
+
+  assign core_epoch = epoch_q;
 
   assign core_loaded      = loaded_q;
   assign push_acknowledge = push_acknowledge_q;

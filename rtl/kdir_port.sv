@@ -25,7 +25,9 @@ module kdir_port
   // Hashing and hold lists
   input  logic [2:0][LINE_BITS-1:0]              home_masks,
   input  logic [2:0][LINE_BITS-1:0]              spill_masks,
-  input  hold_key_t [2*HOLD_PLACES-1:0]          holds,
+  input  hold_key_t [ROWS-1:0][HOLD_PLACES-1:0]  holds,
+  input  park_event_t [ROWS-1:0]                 park_events,
+  input  park_call_t [ROWS-1:0]                  calls,
 
   // Arrival order
   input  logic [ORDER_BITS-1:0]                  arrival_order,
@@ -110,20 +112,25 @@ module kdir_port
   // Hold filter
   // ==========================================================================
 
-  logic [2*HOLD_PLACES-1:0] hold_match;
-  logic                     pin_held;
+  logic [ROWS-1:0][HOLD_PLACES-1:0] hold_match;
+  logic [ROWS-1:0]                  row_held;
+  logic                             pin_held;
 
-  // A lookup whose key is on a list waits in its queue for the hold check,
-  // which clears the flag once the key has left. The other strip's keys
-  // are a cycle late here, and a line entered after the compare is caught
-  // when its probe is checked.
+  // A lookup whose key is on the list of its spill row, the only one that
+  // can hold its line, waits for the hold check, which parks it or clears
+  // the flag once the key has left. The other strip's keys are a cycle
+  // late here, and a line entered after the compare is caught when its
+  // probe is checked.
   always_comb begin
-    for (int index = 0; index < 2*HOLD_PLACES; index++) begin
-      hold_match[index] = holds[index].valid && (holds[index].key == hold_key(pin_line));
+    for (int row = 0; row < ROWS; row++) begin
+      for (int index = 0; index < HOLD_PLACES; index++) begin
+        hold_match[row][index] = holds[row][index].valid && (holds[row][index].key == hold_key(pin_line));
+      end
+      row_held[row] = (hold_match[row] != '0);
     end
   end
 
-  assign pin_held = (hold_match != '0);
+  assign pin_held = row_held[pin_spill_q[SLICE_BITS-1]];
 
   // ==========================================================================
   // Arrival
@@ -142,6 +149,8 @@ module kdir_port
   assign arrival.home          = pin_home_hot_q;
   assign arrival.order         = '0;
   assign arrival.held          = pin_held;
+  assign arrival.returning     = 1'b0;
+  assign arrival.place         = '0;
 
   // ==========================================================================
   // Input queue
@@ -165,8 +174,10 @@ module kdir_port
     .spill            (pin_spill_q),
     .home             (pin_home_q),
     .order            (arrival_order),
-    .held             (pin_held),
     .due              (arrival_due),
+    .holds            (holds),
+    .park_events      (park_events),
+    .calls            (calls),
     .lines            (stored_lines),
     .opcodes          (stored_opcodes),
     .cores            (stored_cores),

@@ -20,8 +20,14 @@ module kdir_port_queue
   input  logic [SLICE_BITS-1:0]                    spill,
   input  logic [SLICE_BITS-1:0]                    home,
   input  logic [ORDER_BITS-1:0]                    order,
-  input  logic                                     held,
   input  logic                                     due,
+
+  // Hold lists of both rows, for the offer's own compare
+  input  hold_key_t [ROWS-1:0][HOLD_PLACES-1:0]    holds,
+
+  // Parked lookups of this port and the calls of their hold places
+  input  park_event_t [ROWS-1:0]                   park_events,
+  input  park_call_t [ROWS-1:0]                    calls,
 
   // Lookups held in the response pairs
   input  logic [RESPONSE_PAIRS-1:0][LINE_BITS-1:0] lines,
@@ -46,7 +52,6 @@ module kdir_port_queue
     logic [SLICE_BITS-1:0]  spill;
     logic [SLICE_BITS-1:0]  home;
     logic [ORDER_BITS-1:0]  order;
-    logic                   held;
   } entry_t;
 
   // Lowest set bit of a vector, in log depth
@@ -70,7 +75,6 @@ module kdir_port_queue
   assign written_entry.spill = spill;
   assign written_entry.home  = home;
   assign written_entry.order = order;
-  assign written_entry.held  = held;
 
   assign entry_write = pair_hot & {DEPTH{write}};
 
@@ -105,15 +109,21 @@ module kdir_port_queue
   logic [DEPTH-1:0] offer_place_q;
   logic             previous_valid_q;
   logic [DEPTH-1:0] previous_place_q;
+  logic             offer_returning_q;
+  logic             previous_returning_q;
   logic [DEPTH-1:0] waiting_q;
   logic [DEPTH-1:0] waiting_kept;
   logic [DEPTH-1:0] arrival_clear;
   logic [DEPTH-1:0] offer_clear;
 
+  // A returning lookup was admitted before, so its accept is no admission
+  logic offer_gone;
+
   assign arrival_left  = written_q && arrival_admitted;
-  assign offer_left    = previous_valid_q && offer_accepted;
+  assign offer_gone    = previous_valid_q && offer_accepted;
+  assign offer_left    = offer_gone && !previous_returning_q;
   assign arrival_clear = written_place_q & {DEPTH{arrival_left}};
-  assign offer_clear   = previous_place_q & {DEPTH{offer_left}};
+  assign offer_clear   = previous_place_q & {DEPTH{offer_gone}};
   assign waiting_kept  = waiting_q & ~arrival_clear & ~offer_clear;
 
   always_ff @(posedge clk) begin
@@ -128,6 +138,56 @@ module kdir_port_queue
 
   always_ff @(posedge clk) begin
     written_place_q <= pair_hot;
+  end
+
+  // ==========================================================================
+  // Parked lookups
+  // ==========================================================================
+
+  // A lookup parked on a hold place keeps its pair and waits here for the
+  // call of its turn, then is offered back to its slice ahead of new ones.
+  logic [DEPTH-1:0]                      parked_q;
+  logic [DEPTH-1:0]                      called_q;
+  logic [DEPTH-1:0][HOLD_INDEX_BITS-1:0] park_place_q;
+  logic [DEPTH-1:0][TURN_BITS-1:0]       park_turn_q;
+  logic [DEPTH-1:0]                      park_write;
+  logic [DEPTH-1:0]                      called_now;
+  logic [DEPTH-1:0]                      return_clear;
+
+  assign return_clear = previous_place_q & {DEPTH{offer_gone && previous_returning_q}};
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      park_write[entry] = 1'b0;
+      called_now[entry] = 1'b0;
+      for (int row = 0; row < ROWS; row++) begin
+        if (park_events[row].valid && (park_events[row].port == 2'(PORT)) && (park_events[row].pair == PAIR_BITS'(entry)))
+          park_write[entry] = 1'b1;
+        if (calls[row].valid && (calls[row].place == park_place_q[entry]) && (calls[row].turn == park_turn_q[entry]))
+          called_now[entry] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parked_q <= '0;
+      called_q <= '0;
+    end else begin
+      parked_q <= (parked_q & ~return_clear) | park_write;
+      called_q <= (called_q | (called_now & parked_q)) & ~return_clear & ~park_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (park_events[row].valid && (park_events[row].port == 2'(PORT)) && (park_events[row].pair == PAIR_BITS'(entry))) begin
+          park_place_q[entry] <= park_events[row].place;
+          park_turn_q[entry]  <= park_events[row].turn;
+        end
+      end
+    end
   end
 
   // ==========================================================================
@@ -177,15 +237,21 @@ module kdir_port_queue
   logic [DEPTH-1:0] eligible_rest;
   logic [DEPTH-1:0] first_kept;
   logic [DEPTH-1:0] first_rest;
+  logic [DEPTH-1:0] returning;
+  logic [DEPTH-1:0] returning_pick;
+  logic             return_found;
   logic [DEPTH-1:0] offer_select;
   logic             offer_found;
 
-  assign eligible      = eligible_q & ~arrival_clear & ~offer_place_q;
-  assign eligible_rest = eligible & ~previous_place_q;
-  assign first_kept    = first_of(eligible);
-  assign first_rest    = first_of(eligible_rest);
-  assign offer_select  = offer_left ? first_rest : first_kept;
-  assign offer_found   = offer_left ? (eligible_rest != '0) : (eligible != '0);
+  assign eligible       = eligible_q & ~arrival_clear & ~offer_place_q;
+  assign eligible_rest  = eligible & ~previous_place_q;
+  assign first_kept     = first_of(eligible);
+  assign first_rest     = first_of(eligible_rest);
+  assign returning      = parked_q & called_q & ~offer_place_q;
+  assign returning_pick = offer_gone ? (returning & ~previous_place_q) : returning;
+  assign return_found   = (returning_pick != '0);
+  assign offer_select   = return_found ? first_of(returning_pick) : (offer_gone ? first_rest : first_kept);
+  assign offer_found    = return_found || (offer_gone ? (eligible_rest != '0) : (eligible != '0));
 
   typedef struct packed {
     logic [LINE_BITS-1:0]   line;
@@ -195,7 +261,8 @@ module kdir_port_queue
     logic [SLICE_BITS-1:0]  spill;
     logic [SLICES-1:0]      home;
     logic [ORDER_BITS-1:0]  order;
-    logic                   held;
+    logic                   returning;
+    logic [HOLD_INDEX_BITS-1:0] place;
   } offered_t;
 
   entry_t   selected;
@@ -207,33 +274,55 @@ module kdir_port_queue
     offer_next = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       selected          = selected | (entries[entry] & {$bits(entry_t){offer_select[entry]}});
+      offer_next.place  = offer_next.place | (park_place_q[entry] & {HOLD_INDEX_BITS{offer_select[entry]}});
       offer_next.line   = offer_next.line | (lines[entry] & {LINE_BITS{offer_select[entry]}});
       offer_next.opcode = offer_next.opcode | (opcodes[entry] & {2{offer_select[entry]}});
       offer_next.core   = offer_next.core | (cores[entry] & {CORE_BITS{offer_select[entry]}});
       offer_next.pair   = offer_next.pair | (PAIR_BITS'(entry) & {PAIR_BITS{offer_select[entry]}});
     end
-    offer_next.spill = selected.spill;
-    offer_next.home  = SLICES'(1) << selected.home;
-    offer_next.order = selected.order;
-    offer_next.held  = selected.held;
+    offer_next.spill     = selected.spill;
+    offer_next.home      = SLICES'(1) << selected.home;
+    offer_next.order     = selected.order;
+    offer_next.returning = return_found;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      offer_valid_q    <= 1'b0;
-      previous_valid_q <= 1'b0;
-      offer_place_q    <= '0;
-      previous_place_q <= '0;
-    end else begin
-      offer_valid_q    <= offer_found;
-      previous_valid_q <= offer_valid_q;
-      offer_place_q    <= offer_select;
-      previous_place_q <= offer_place_q;
+  // The lookup on offer is compared with the list of its spill row, so that
+  // a line displaced while the lookup waited here is seen held. The flag
+  // follows the offer by a cycle, and the slice marks the entry it wrote
+  // from the offer. A returning lookup is never held: its turn has come.
+  logic offer_held;
+  logic offer_held_q;
+
+  always_comb begin
+    offer_held = 1'b0;
+    for (int place = 0; place < HOLD_PLACES; place++) begin
+      if (holds[offer_q.spill[SLICE_BITS-1]][place].valid
+          && (holds[offer_q.spill[SLICE_BITS-1]][place].key == hold_key(offer_q.line)))
+        offer_held = offer_valid_q && !offer_q.returning;
     end
   end
 
   always_ff @(posedge clk) begin
-    offer_q <= offer_next;
+    if (reset) begin
+      offer_valid_q        <= 1'b0;
+      previous_valid_q     <= 1'b0;
+      offer_place_q        <= '0;
+      previous_place_q     <= '0;
+      offer_returning_q    <= 1'b0;
+      previous_returning_q <= 1'b0;
+    end else begin
+      offer_valid_q        <= offer_found;
+      previous_valid_q     <= offer_valid_q;
+      offer_place_q        <= offer_select;
+      previous_place_q     <= offer_place_q;
+      offer_returning_q    <= return_found;
+      previous_returning_q <= offer_returning_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_q      <= offer_next;
+    offer_held_q <= offer_held;
   end
 
   assign offer.valid         = offer_valid_q;
@@ -244,7 +333,9 @@ module kdir_port_queue
   assign offer.lookup.spill  = offer_q.spill;
   assign offer.home          = offer_q.home;
   assign offer.order         = offer_q.order;
-  assign offer.held          = offer_q.held;
+  assign offer.held          = offer_held_q;
+  assign offer.returning     = offer_q.returning;
+  assign offer.place         = offer_q.place;
 
   // ==========================================================================
   // Assertions
@@ -262,8 +353,10 @@ module kdir_port_queue
 
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !write || ((pair_hot & waiting_q) == '0));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (eligible_q & ~waiting_q) == '0);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !offer_valid_q || ((offer_place_q & waiting_q) != '0));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !offer_valid_q || ((offer_place_q & (offer_returning_q ? parked_q : waiting_q)) != '0));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !write || (pair_hot == (DEPTH'(1) << pair)));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (parked_q & (waiting_q | park_write)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !write || ((pair_hot & parked_q) == '0));
 `endif
 
 endmodule

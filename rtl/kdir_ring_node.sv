@@ -24,7 +24,9 @@ module kdir_ring_node
   // Mask transfer, ring side
   output logic                          push_request,
   output logic [5:0][LINE_BITS-1:0]     push_masks,
+  output logic                          push_epoch,
   input  logic                          core_loaded,
+  input  logic                          core_epoch,
   input  logic                          push_acknowledge,
   output logic                          pull_request,
   input  logic [5:0][LINE_BITS-1:0]     pull_masks,
@@ -51,6 +53,7 @@ module kdir_ring_node
   // ==========================================================================
 
   logic core_loaded_sync;
+  logic core_epoch_sync;
   logic push_acknowledge_sync;
   logic pull_acknowledge_sync;
   logic [1:0] status_sync;
@@ -59,6 +62,12 @@ module kdir_ring_node
     .clk      (ring_clk),
     .data_in  (core_loaded),
     .data_out (core_loaded_sync)
+  );
+
+  kdir_sync #(.WIDTH (1)) u_sync_epoch (
+    .clk      (ring_clk),
+    .data_in  (core_epoch),
+    .data_out (core_epoch_sync)
   );
 
   kdir_sync #(.WIDTH (1)) u_sync_push_acknowledge (
@@ -132,16 +141,27 @@ module kdir_ring_node
   logic                      push_request_q;
   logic [5:0][LINE_BITS-1:0] push_masks_q;
   logic                      pull_request_q;
-  logic                      stale_q;
+  logic                      push_epoch_q;
+  logic                      epoch_q;
+  logic                      core_epoch_seen_q;
   logic                      reload;
   logic                      start_pull;
   logic                      take_pull;
   logic                      start_push;
 
-  // A ring reset that cut off the push of the reset values leaves the core
-  // copies stale, so the next release keeps the reset values instead of
-  // reloading. stale_q has no reset because it must outlast the ring reset.
-  assign reload     = reload_q[SLICES] && !stale_q;
+  // Each release with the reset values moves the ring side to an epoch that
+  // differs from the core copies', and every push carries it into them. Copies
+  // whose epoch differs at the next release have taken no push since those
+  // reset values, so that release keeps the reset values instead of
+  // reloading. The core epoch is sampled through the whole ring reset, when
+  // no push can change it, and epoch_q has no reset because it must outlast
+  // the ring reset.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      core_epoch_seen_q <= core_epoch_sync;
+  end
+
+  assign reload     = reload_q[SLICES] && (core_epoch_seen_q == epoch_q);
   assign start_pull = !loaded_q && reload && !pull_request_q && !pull_acknowledge_sync;
   assign take_pull  = pull_request_q && pull_acknowledge_sync;
   assign start_push = loaded_q && !push_request_q && !push_acknowledge_sync && (dirty_q || !core_loaded_sync);
@@ -193,22 +213,21 @@ module kdir_ring_node
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset) begin
-      if (!loaded_q && !reload)
-        stale_q <= 1'b1;
-      else if (push_request_q && push_acknowledge_sync)
-        stale_q <= 1'b0;
-    end
+    if (!ring_reset && !loaded_q && !reload)
+      epoch_q <= ~core_epoch_seen_q;
   end
 
   // Held stable from the start of a push until it is acknowledged
   always_ff @(posedge ring_clk) begin
-    if (start_push)
+    if (start_push) begin
       push_masks_q <= masks_q;
+      push_epoch_q <= epoch_q;
+    end
   end
 
   assign push_request = push_request_q;
   assign push_masks   = push_masks_q;
+  assign push_epoch   = push_epoch_q;
   assign pull_request = pull_request_q;
 
   // ==========================================================================

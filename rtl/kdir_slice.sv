@@ -98,6 +98,7 @@ module kdir_slice
   logic [1:0]                   inject_armed;
   logic [1:0]                   inject_used;
   logic                         core_loaded;
+  logic                         core_epoch;
   logic                         clear_active;
   logic                         clear_pending;
   logic [SET_BITS-1:0]          clear_set;
@@ -129,7 +130,8 @@ module kdir_slice
     .inject_mask          (inject_mask),
     .inject_armed         (inject_armed),
     .inject_used          (inject_used),
-    .core_loaded          (core_loaded)
+    .core_loaded          (core_loaded),
+    .core_epoch           (core_epoch)
   );
 
   kdir_slice_clear u_clear (
@@ -288,7 +290,8 @@ module kdir_slice
     .push_acknowledge     (push_acknowledge),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
-    .snapshot_payload     (snapshot_payload)
+    .snapshot_payload     (snapshot_payload),
+    .core_epoch           (core_epoch)
   );
 
   // ==========================================================================

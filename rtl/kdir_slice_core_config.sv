@@ -33,7 +33,8 @@ module kdir_slice_core_config
   output logic [63:0]       inject_mask,
   output logic [1:0]        inject_armed,
   input  logic [1:0]        inject_used,
-  output logic              core_loaded
+  output logic              core_loaded,
+  output logic              core_epoch
 );
 
   // ==========================================================================
@@ -90,11 +91,13 @@ module kdir_slice_core_config
 
   // No reset: a core reset keeps the copies, and only a push from a loaded
   // ring side writes them, so the snapshot that reloads the ring side reads
-  // registers that no reset changes.
+  // registers that no reset changes. The epoch tells the ring side whether
+  // the copies were written after its last release with the reset values.
   always_ff @(posedge config_clk) begin
     if (config_load) begin
       way_disable <= push_payload.way_disable;
       inject_mask <= push_payload.inject_mask;
+      core_epoch  <= push_payload.epoch;
     end
   end
 

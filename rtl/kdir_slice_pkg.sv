@@ -111,6 +111,7 @@ package kdir_slice_pkg;
   typedef struct packed {
     logic        resync;
     logic        ring_loaded;
+    logic        epoch;
     logic [1:0][3:0] arm_count;
     logic [63:0] inject_mask;
     logic [9:0]  way_disable;

@@ -28,7 +28,8 @@ module kdir_slice_ring_node
   input  logic                      push_acknowledge,
   output logic                      snapshot_request,
   input  logic                      snapshot_acknowledge,
-  input  snapshot_payload_t         snapshot_payload
+  input  snapshot_payload_t         snapshot_payload,
+  input  logic                      core_epoch
 );
 
   localparam logic [9:0] WAY_DISABLE_MASK = 10'h300 | ((10'd1 << WAYS) - 10'd1);
@@ -52,15 +53,16 @@ module kdir_slice_ring_node
   logic       core_reset_ring;
   logic       push_acknowledge_ring;
   logic       snapshot_acknowledge_ring;
+  logic       core_epoch_ring;
   logic [1:0] settle_count;
   logic       handshake_reset;
 
   kdir_sync #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) u_sync (
     .clk      (ring_clk),
-    .data_in  ({core_reset, push_acknowledge, snapshot_acknowledge}),
-    .data_out ({core_reset_ring, push_acknowledge_ring, snapshot_acknowledge_ring})
+    .data_in  ({core_reset, push_acknowledge, snapshot_acknowledge, core_epoch}),
+    .data_out ({core_reset_ring, push_acknowledge_ring, snapshot_acknowledge_ring, core_epoch_ring})
   );
 
   // Handshakes stay idle for three cycles after a ring reset, so the core
@@ -158,22 +160,29 @@ module kdir_slice_ring_node
 
   // Way disables. After a ring reset they keep the reset value or, as the
   // top decided, reload from the first snapshot taken after the reset, which
-  // holds every write that has reached the core copy. A ring reset that cut
-  // off the push of the reset values leaves the core copy stale, so the next
-  // release keeps the reset value instead. stale has no reset because it
-  // must outlast the ring reset.
-  logic stale;
+  // holds every write that has reached the core copy.
+  //
+  // Each release with the reset values moves the ring side to an epoch that
+  // differs from the core copy's, and every push carries the ring side's
+  // epoch into the copy. A copy whose epoch differs at the next release has
+  // taken no push since those reset values, so that release keeps the reset
+  // value instead of reloading. The core epoch is sampled through the whole
+  // ring reset, when no push can change it, and epoch has no reset because
+  // it must outlast the ring reset.
+  logic epoch;
+  logic core_epoch_seen;
   logic reload;
 
-  assign reload = ring_reload & ~stale;
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      core_epoch_seen <= core_epoch_ring;
+  end
+
+  assign reload = ring_reload & (core_epoch_seen == epoch);
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset) begin
-      if (!ring_loaded && !reload)
-        stale <= 1'b1;
-      else if (push_done && push_payload.ring_loaded)
-        stale <= 1'b0;
-    end
+    if (!ring_reset && !ring_loaded && !reload)
+      epoch <= ~core_epoch_seen;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -284,6 +293,7 @@ module kdir_slice_ring_node
     if (push_start) begin
       push_payload.resync         <= (resync_state == RESYNC_PUSH);
       push_payload.ring_loaded    <= ring_loaded;
+      push_payload.epoch          <= epoch;
       push_payload.arm_count      <= arm_count;
       push_payload.inject_mask    <= inject_mask_q;
       push_payload.way_disable    <= way_disable_q;

@@ -40,6 +40,20 @@ module kdir_strip
   input  hold_entry_t [PORTS-1:0]                           completions,
   output logic [HOLD_PLACES-1:0]                            own_holds,
   input  logic [HOLD_PLACES-1:0]                            other_holds,
+  output logic [HOLD_PLACES-1:0]                            own_exact_holds,
+  input  logic [HOLD_PLACES-1:0]                            other_exact_holds,
+  output park_request_t                                     own_park_request,
+  input  park_request_t                                     other_park_request,
+  output park_answer_t                                      own_park_answer,
+  input  park_answer_t                                      other_park_answer,
+  output park_event_t                                       own_park_event,
+  input  park_event_t                                       other_park_event,
+  output park_call_t                                        own_call,
+  input  park_call_t                                        other_call,
+  output place_event_t [SLICES_PER_ROW-1:0]                 own_returns,
+  input  place_event_t [SLICES_PER_ROW-1:0]                 other_returns,
+  output place_event_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0] own_finishes,
+  input  place_event_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0] other_finishes,
   output hold_write_t [SLICES_PER_ROW-1:0]                  own_hold_writes,
   input  hold_write_t [SLICES_PER_ROW-1:0]                  other_hold_writes,
   output forward_t [SLICES_PER_ROW-1:0]                     own_forwards,
@@ -124,16 +138,22 @@ module kdir_strip
   // cycle can pass a dispatch check here, and is then caught when the probe
   // is checked against that strip's own list. The copy keeps the ports'
   // hold filter, which the arrival crossing follows, on local flops.
-  hold_key_t [HOLD_PLACES-1:0]   own_keys;
-  hold_key_t [HOLD_PLACES-1:0]   other_keys;
-  hold_key_t [2*HOLD_PLACES-1:0] all_keys;
-  logic [HOLD_PLACES-1:0]        other_valid_q;
+  hold_key_t [HOLD_PLACES-1:0]           own_keys;
+  hold_key_t [HOLD_PLACES-1:0]           exact_keys;
+  hold_key_t [HOLD_PLACES-1:0]           other_keys;
+  hold_key_t [ROWS-1:0][HOLD_PLACES-1:0] row_keys;
+  hold_key_t [ROWS-1:0][HOLD_PLACES-1:0] row_exact_keys;
+  logic [HOLD_PLACES-1:0]                other_valid_q;
+  logic [HOLD_PLACES-1:0]                other_exact_q;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       other_valid_q <= '0;
-    else
+      other_exact_q <= '0;
+    end else begin
       other_valid_q <= other_holds;
+      other_exact_q <= other_exact_holds;
+    end
   end
 
   for (genvar entry = 0; entry < HOLD_PLACES; entry++) begin : g_other
@@ -169,7 +189,17 @@ module kdir_strip
     assign other_keys[entry].key   = key_q;
   end
 
-  assign all_keys = {other_keys, own_keys};
+  assign row_keys[ROW]     = own_keys;
+  assign row_keys[1 - ROW] = other_keys;
+
+  // Lines that are held, without the places that drain parked lookups
+  assign row_exact_keys[ROW] = exact_keys;
+
+  for (genvar entry = 0; entry < HOLD_PLACES; entry++) begin : g_exact
+    assign own_exact_holds[entry]                = exact_keys[entry].valid;
+    assign row_exact_keys[1 - ROW][entry].valid = other_exact_q[entry];
+    assign row_exact_keys[1 - ROW][entry].key   = other_keys[entry].key;
+  end
 
   for (genvar entry = 0; entry < HOLD_PLACES; entry++) begin : g_own
     assign own_holds[entry] = own_keys[entry].valid;
@@ -253,7 +283,9 @@ module kdir_strip
       .rsp_credit       (rsp_credit[index]),
       .home_masks       (home_masks),
       .spill_masks      (spill_masks),
-      .holds            (all_keys),
+      .holds            (row_keys),
+      .park_events      (park_events),
+      .calls            (calls),
       .arrival_order    (arrival_order[PORT]),
       .serve_order      (serve_order),
       .serve_advance    (order_admissions),
@@ -329,8 +361,11 @@ module kdir_strip
   logic [SLICES_PER_ROW-1:0]                             table_token;
   logic [SLICES_PER_ROW-1:0]                             table_token_next;
   logic [SLICES_PER_ROW-1:0][1:0]                        table_release;
-  hold_entry_t [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0] held_lines;
+  waiting_t [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]    held_lines;
   logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        held_clear;
+  logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        park_start;
+  logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        park_end;
+  logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        parked;
 
   // Grants of every crossbar output to each of this row's inputs. Each
   // strip sends the other only the grants to that strip's inputs.
@@ -391,6 +426,11 @@ module kdir_strip
       .probe_events          (probe_events),
       .held_lines            (held_lines[index]),
       .held_clear            (held_clear[index]),
+      .park_start            (park_start[index]),
+      .park_end              (park_end[index]),
+      .parked                (parked[index]),
+      .return_event          (own_returns[index]),
+      .finish_events         (own_finishes[index]),
       .back_busy             (back_busy),
       .forward               (own_forwards[index]),
       .forward_request       (own_forward_requests[index]),
@@ -423,12 +463,55 @@ module kdir_strip
     .release_entry (table_release)
   );
 
+  // ==========================================================================
+  // Hold check and parked lookups
+  // ==========================================================================
+
+  // The request of this row's check goes to both lists, and the list of the
+  // lookup's spill row answers it. Parks, calls, returns and ends of both
+  // rows reach every port and list.
+  park_answer_t [ROWS-1:0]      check_answers;
+  park_request_t [ROWS-1:0]     list_requests;
+  park_answer_t [ROWS-1:0]      list_answers;
+  park_event_t [ROWS-1:0]       park_events;
+  park_call_t [ROWS-1:0]        calls;
+  park_call_t                   list_call;
+  place_event_t [SLICES-1:0]    returns;
+  place_event_t [SLICES-1:0][LOOKUP_PLACES-1:0] finishes;
+
+  assign check_answers[ROW]     = list_answers[ROW];
+  assign check_answers[1 - ROW] = other_park_answer;
+  assign own_park_answer        = list_answers[1 - ROW];
+  assign list_requests[ROW]     = own_park_request;
+  assign list_requests[1 - ROW] = other_park_request;
+  assign park_events[ROW]       = own_park_event;
+  assign park_events[1 - ROW]   = other_park_event;
+  assign calls[ROW]             = list_call;
+  assign calls[1 - ROW]         = other_call;
+  assign own_call               = list_call;
+
+  always_comb begin
+    returns  = '0;
+    finishes = '0;
+    returns[FIRST_SLICE +: SLICES_PER_ROW]  = own_returns;
+    returns[OTHER_FIRST +: SLICES_PER_ROW]  = other_returns;
+    finishes[FIRST_SLICE +: SLICES_PER_ROW] = own_finishes;
+    finishes[OTHER_FIRST +: SLICES_PER_ROW] = other_finishes;
+  end
+
   kdir_hold_check u_hold_check (
-    .clk     (clk),
-    .reset   (reset),
-    .waiting (held_lines),
-    .holds   (all_keys),
-    .clear   (held_clear)
+    .clk          (clk),
+    .reset        (reset),
+    .waiting      (held_lines),
+    .holds        (row_keys),
+    .exact_holds  (row_exact_keys),
+    .clear        (held_clear),
+    .park_start   (park_start),
+    .park_end     (park_end),
+    .parked       (parked),
+    .park_request (own_park_request),
+    .park_answers (check_answers),
+    .park_event   (own_park_event)
   );
 
   // ==========================================================================
@@ -478,7 +561,7 @@ module kdir_strip
       .displaced_line         (displaced_line[index]),
       .displaced_state        (displaced_state[index]),
       .displaced_sharers      (displaced_sharers[index]),
-      .holds                  (own_keys),
+      .holds                  (exact_keys),
       .insert_done            (insert_done[index]),
       .insert_place           (insert_place[index]),
       .displaced              (displaced[index]),
@@ -500,7 +583,9 @@ module kdir_strip
     assign own_hold_writes[index].key   = hold_key(displaced[index].line);
   end
 
-  kdir_hold_list u_hold_list (
+  kdir_hold_list #(
+    .ROW (ROW)
+  ) u_hold_list (
     .clk              (clk),
     .reset            (reset),
     .test_enable      (test_enable),
@@ -511,7 +596,13 @@ module kdir_strip
     .insert_place     (insert_place),
     .displaced        (displaced),
     .completions      (completions),
-    .keys             (own_keys)
+    .keys             (own_keys),
+    .exact_keys       (exact_keys),
+    .park_requests    (list_requests),
+    .park_answers     (list_answers),
+    .returns          (returns),
+    .finishes         (finishes),
+    .call             (list_call)
   );
 
   // ==========================================================================

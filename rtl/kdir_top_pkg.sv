@@ -47,6 +47,14 @@ package kdir_top_pkg;
   // completions free a place on the whole line.
   localparam int HOLD_KEY_BITS       = 20;
 
+  // A hold place of either row, named by row and place
+  localparam int HOLD_INDEX_BITS     = HOLD_PLACE_BITS + 1;
+
+  // Lookups parked on a hold place take turns in the order they parked.
+  // Every lookup in flight holds a response pair, so a place never counts
+  // more than 48 parked lookups ahead of its turn.
+  localparam int TURN_BITS           = 6;
+
   // ==========================================================================
   // Ticket layout
   // ==========================================================================
@@ -67,13 +75,18 @@ package kdir_top_pkg;
     logic [SLICE_BITS-1:0]  spill;
   } lookup_t;
 
-  // Lookup in a pin register or offered from a port queue
+  // Lookup in a pin register or offered from a port queue. A parked lookup
+  // called back by its hold place is offered as a return, outside the
+  // arrival order. An offer's hold flag comes a cycle after the offer, from
+  // the compare of the lookup that was offered then.
   typedef struct packed {
-    logic                   valid;
-    lookup_t                lookup;
-    logic [SLICES-1:0]      home;
-    logic [ORDER_BITS-1:0]  order;
-    logic                   held;
+    logic                       valid;
+    lookup_t                    lookup;
+    logic [SLICES-1:0]          home;
+    logic [ORDER_BITS-1:0]      order;
+    logic                       held;
+    logic                       returning;
+    logic [HOLD_INDEX_BITS-1:0] place;
   } arrival_t;
 
   // Probe or victim registered at a home slice's crossbar input. A victim's
@@ -167,6 +180,59 @@ package kdir_top_pkg;
     logic                     valid;
     logic [HOLD_KEY_BITS-1:0] key;
   } hold_key_t;
+
+  // Lookup waiting for the hold check. Only a queued lookup with no older
+  // lookup of its line in the slice may be parked. A returned lookup that
+  // was called back goes back to the front of its own hold place.
+  typedef struct packed {
+    logic                       valid;
+    logic                       parkable;
+    logic [LINE_BITS-1:0]       line;
+    logic                       row;
+    logic [1:0]                 port;
+    logic [PAIR_BITS-1:0]       pair;
+    logic                       front;
+    logic [HOLD_PLACE_BITS-1:0] place;
+  } waiting_t;
+
+  // Park request of a row's hold check to the hold list of the lookup's
+  // spill row, and that list's answer
+  typedef struct packed {
+    logic                       valid;
+    logic                       row;
+    logic [HOLD_KEY_BITS-1:0]   key;
+    logic                       front;
+    logic [HOLD_PLACE_BITS-1:0] place;
+  } park_request_t;
+
+  typedef struct packed {
+    logic                       accepted;
+    logic [HOLD_PLACE_BITS-1:0] place;
+    logic [TURN_BITS-1:0]       turn;
+  } park_answer_t;
+
+  // Lookup parked on a hold place, for its port
+  typedef struct packed {
+    logic                       valid;
+    logic [1:0]                 port;
+    logic [PAIR_BITS-1:0]       pair;
+    logic [HOLD_INDEX_BITS-1:0] place;
+    logic [TURN_BITS-1:0]       turn;
+  } park_event_t;
+
+  // Call of a hold place for the parked lookup whose turn has come
+  typedef struct packed {
+    logic                       valid;
+    logic [HOLD_INDEX_BITS-1:0] place;
+    logic [TURN_BITS-1:0]       turn;
+  } park_call_t;
+
+  // Return of a parked lookup into its slice queue, or the end of its
+  // dispatch, for its hold place
+  typedef struct packed {
+    logic                       valid;
+    logic [HOLD_INDEX_BITS-1:0] place;
+  } place_event_t;
 
   // Key of a line entered on a hold list, for the other strip's copy
   typedef struct packed {

@@ -78,8 +78,8 @@ sdc  = ["flow/kdir_shift.sdc"]
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_fatal", "core_ready", "u_mask_core.core_loaded", "u_mask_core.pull_acknowledge", "u_mask_core.push_acknowledge", "u_ring_node.pull_request", "u_ring_node.push_request"]
-reason = "status levels, the core's loaded level and the request and acknowledge levels of the mask push and pull handshakes, each into a two-stage kdir_sync"
+from   = ["core_fatal", "core_ready", "u_mask_core.core_epoch", "u_mask_core.core_loaded", "u_mask_core.pull_acknowledge", "u_mask_core.push_acknowledge", "u_ring_node.pull_request", "u_ring_node.push_request"]
+reason = "status levels, the core's loaded level and epoch and the request and acknowledge levels of the mask push and pull handshakes, each into a two-stage kdir_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -95,9 +95,9 @@ reason = "the ring reset pin is asserted asynchronously and enters its own two-s
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.push_masks"]
-to     = ["u_mask_core.home_masks", "u_mask_core.pull_masks"]
-reason = "the ring side holds its masks steady from the push request until the acknowledge, and the core side loads them only on the synchronised request"
+from   = ["u_ring_node.push_epoch", "u_ring_node.push_masks"]
+to     = ["u_mask_core.core_epoch", "u_mask_core.home_masks", "u_mask_core.pull_masks"]
+reason = "the ring side holds its masks and epoch steady from the push request until the acknowledge, and the core side loads them only on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"

@@ -48,8 +48,8 @@ load_ff    = 4.0
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config.push_acknowledge", "u_config.snapshot_acknowledge", "u_ring.push_request", "u_ring.snapshot_request"]
-reason = "request and acknowledge levels of the push and snapshot handshakes, each into a two-stage kdir_sync"
+from   = ["u_config.core_epoch", "u_config.push_acknowledge", "u_config.snapshot_acknowledge", "u_ring.push_request", "u_ring.snapshot_request"]
+reason = "request and acknowledge levels of the push and snapshot handshakes and the core copy's epoch, each into a two-stage kdir_sync; the ring side samples the epoch only during a ring reset, when no push can change it"
 
 [[crossing]]
 scheme = "reset"
@@ -72,7 +72,7 @@ reason = "the holding registers load only on capture and have no reset, so they 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.push_payload"]
-to     = ["u_config.core_loaded", "u_config.g_arm[*].arm_count_q", "u_config.g_arm[*].done_count_q", "u_config.inject_mask", "u_config.u_config_gate.u_icg.ENA", "u_config.way_disable"]
+to     = ["u_config.core_epoch", "u_config.core_loaded", "u_config.g_arm[*].arm_count_q", "u_config.g_arm[*].done_count_q", "u_config.inject_mask", "u_config.u_config_gate.u_icg.ENA", "u_config.way_disable"]
 reason = "configuration held steady from the push request until its acknowledge; the core side loads it only on the synchronised request"
 
 [[macro]]

@@ -1133,6 +1133,227 @@
     case_pass($sformatf("returned_slice_idle_%0d", home));
   endtask
 
+  // Lookups of other sets pass four held queries
+  // A line of slice h is displaced with its completion held back, and cores
+  // 10 to 13 query it on the four ports in one cycle, so four lookups of the
+  // slice wait for one completion. Twelve queries and read-shared of other
+  // sets of the slice and twelve lookups of other slices follow 30 to 64
+  // cycles later, and each must be answered within PASSING_LIMIT (20). A
+  // spill probe takes 12 cycles, and the rest covers slot waits at a slice
+  // that gets a lookup every third cycle and takes one every other. In
+  // round 1 the four queries are of another line with the held line's hold
+  // key (line bits 19:0).
+  localparam int HELD_QUERY_CORE = 10;
+
+  task case_held_queries_other_sets(int home, int spill);
+    line_list_t           pair;
+    line_list_t           others;
+    line_list_t           elsewhere;
+    logic [LINE_BITS-1:0] waiting_line;
+    logic [31:0]          upper;
+    Request               waiting [$];
+    Request               passing [$];
+    BackInval             back;
+    longint               start;
+    string                late;
+    int                   set;
+    int                   slice;
+
+    for (int round = 0; round < 2; round++) begin
+      pair = lines_of_set(fresh_set(), home, spill, 2);
+      others.delete();
+      elsewhere.delete();
+      for (int i = 0; i < PASSING_LOOKUPS; i++) begin
+        others.push_back(find_line(fresh_set(), home, -1));
+        set   = (int'(pair[0][SET_BITS-1:0]) + 1 + rand_below(255)) % 256;
+        slice = (home + 1 + rand_below(SLICES - 1)) % SLICES;
+        elsewhere.push_back(find_line(set, slice, -1));
+      end
+      foreach (others[i])
+        void'(push(i % PORTS, OPCODE_READ_SHARED, any_free_core(others[i]), others[i]));
+      read_in(pair[0], 0, any_free_core(pair[0]));
+      wait_quiet();
+      completion_held[pair[0]] = 1'b1;
+      read_in(pair[1], 1, any_free_core(pair[1]));
+      wait_back_inval(pair[0], 0, 400, "held_queries_other_sets", back);
+
+      waiting_line = pair[0];
+      if (round == 1) begin
+        for (int attempt = 0; attempt < 100000; attempt++) begin
+          upper        = rand32();
+          waiting_line = {upper[LINE_BITS-21:0], pair[0][19:0]};
+          if (waiting_line != pair[0] && home_slice(waiting_line) == home)
+            break;
+        end
+        if (waiting_line == pair[0] || home_slice(waiting_line) != home)
+          fail("bench: held_queries_other_sets found no line with the key of the held line");
+      end
+
+      // Four waiting queries, then the lookups of other lines in time order
+      start = cycle + 2;
+      waiting.delete();
+      for (int p = 0; p < PORTS; p++)
+        waiting.push_back(push(p, OPCODE_QUERY, HELD_QUERY_CORE + p, waiting_line, start));
+      passing.delete();
+      for (int i = 0; i < PASSING_LOOKUPS; i++) begin
+        passing.push_back(push(i % PORTS, (i % 2 == 0) ? OPCODE_QUERY : OPCODE_READ_SHARED,
+                               (i % 2 == 0) ? any_idle_core(others[i]) : any_free_core(others[i]),
+                               others[i], start + 30 + 3 * i));
+        passing.push_back(push((i + 2) % PORTS, (i % 2 == 1) ? OPCODE_QUERY : OPCODE_READ_SHARED,
+                               (i % 2 == 1) ? any_idle_core(elsewhere[i]) :
+                                              any_free_core(elsewhere[i]),
+                               elsewhere[i], start + 31 + 3 * i));
+      end
+      while (cycle < start + 31 + 3 * (PASSING_LOOKUPS - 1) + PASSING_LIMIT + 4)
+        tick(1);
+
+      late = "";
+      foreach (passing[i])
+        if (!answered(passing[i]) || passing[i].issued.latency() > PASSING_LIMIT)
+          late = {late, $sformatf("\n  home %0d, %s: %s", home_slice(passing[i].line),
+                                  (passing[i].issued == null) ? "not sent" :
+                                  passing[i].issued.describe(),
+                                  answered(passing[i]) ?
+                                  $sformatf("answered after %0d cycles",
+                                            passing[i].issued.latency()) :
+                                  "not answered")};
+      if (late != "")
+        fail($sformatf("held_queries_other_sets round %0d: lookups of other lines not answered within %0d cycles while four queries of line 0x%08h%s wait at slice %0d:%s",
+                       round, PASSING_LIMIT, waiting_line,
+                       round == 1 ? $sformatf(" (hold key of held line 0x%08h)", pair[0]) :
+                                    " (held)",
+                       home, late));
+      foreach (waiting[i]) begin
+        if (round == 0 && answered(waiting[i]))
+          fail($sformatf("held_queries_other_sets: %s answered before the completion of its line",
+                         waiting[i].issued.describe()));
+        if (round == 1 && answered(waiting[i]))
+          $display("held_queries_other_sets: %s, with the held line's key, did not wait for its completion",
+                   waiting[i].issued.describe());
+      end
+
+      completion_held.delete(pair[0]);
+      foreach (waiting[i])
+        expect_result(waiting[i], RESULT_MISS, STATE_INVALID, '0, "held_queries_other_sets");
+      wait_quiet();
+    end
+    case_pass("held_queries_other_sets");
+  endtask
+
+  // Lookups of other sets pass four returned queries
+  // As in returned_slice_idle, a query of a line in the spill ways follows a
+  // read of the neighbour slice whose victim displaces that line, so its
+  // probe is returned and the query waits in a lookup place of the home
+  // slice. Four such queries, of lines of four sets whose completions are
+  // held back, fill the four lookup places of the slice. Twelve home hits
+  // in other sets of the slice follow, eight cycles apart, so that a slice
+  // with a single place free still answers each within PASSING_LIMIT.
+  localparam int RETURNED_QUERIES = 4;
+  localparam int RETURNED_SPACING = 8;
+
+  task case_returned_places_other_sets(int home);
+    logic [9:0]           disables [SLICES];
+    line_list_t           list;
+    line_list_t           others;
+    line_list_t           held_lines;
+    logic [LINE_BITS-1:0] victim;
+    logic [LINE_BITS-1:0] reader;
+    Request               reads [$];
+    Request               query;
+    Request               returned [$];
+    Request               passing [$];
+    BackInval             back;
+    longint               start;
+    string                late;
+    int                   neighbour;
+    int                   spill;
+    int                   set;
+    int                   attempt;
+
+    spill     = (home + SLICES_PER_ROW) % SLICES;
+    neighbour = SLICES_PER_ROW * (home / SLICES_PER_ROW) + (home + 1) % SLICES_PER_ROW;
+    no_disables(disables);
+    disables[home]      = 10'h03e;
+    disables[neighbour] = 10'h03e;
+    disables[spill]     = 10'h200;
+    configure_after_core_reset(disables, 1'b0);
+
+    for (int i = 0; i < PASSING_LOOKUPS; i++)
+      others.push_back(find_line(fresh_set(), home, -1));
+    read_all(others);
+    wait_quiet();
+
+    // One returned query a set, until every lookup place holds one
+    attempt = 0;
+    while (returned.size() < RETURNED_QUERIES) begin
+      if (attempt == 3 * RETURNED_QUERIES)
+        fail($sformatf("bench: returned_places_other_sets returned %0d queries in %0d tries",
+                       returned.size(), attempt));
+      set    = fresh_set();
+      list   = lines_of_set(set, home, spill, 2);
+      victim = find_line(set, neighbour, spill);
+      reader = find_line(set, neighbour, -1);
+      while (spill_slice(reader) == spill || spill_slice(reader) == home)
+        reader = find_line(set, neighbour, -1);
+
+      // The held queries keep the mesh busy, so each step waits for its own answers
+      reads.delete();
+      reads.push_back(push(0, OPCODE_READ_SHARED, any_free_core(list[0]), list[0]));
+      answer_all(reads);
+      reads.push_back(push(1, OPCODE_READ_SHARED, any_free_core(list[1]), list[1]));
+      reads.push_back(push(2, OPCODE_READ_SHARED, any_free_core(victim), victim));
+      answer_all(reads);
+      tick(40);
+
+      completion_held[list[0]] = 1'b1;
+      start = cycle + 2;
+      void'(push(2, OPCODE_READ_SHARED, any_free_core(reader), reader, start));
+      query = push(3, OPCODE_QUERY, any_idle_core(list[0]), list[0], start + 1 + attempt % 3);
+      wait_back_inval(list[0], start, 200, "returned_places_other_sets", back);
+      tick(20);
+      if (answered(query)) begin
+        completion_held.delete(list[0]);
+      end else begin
+        returned.push_back(query);
+        held_lines.push_back(list[0]);
+      end
+      attempt++;
+    end
+    $display("returned_places_other_sets: %0d of %0d queries returned behind their displaced line",
+             returned.size(), attempt);
+
+    start = cycle + 2;
+    foreach (others[i])
+      passing.push_back(push(i % PORTS, (i % 2 == 0) ? OPCODE_QUERY : OPCODE_READ_SHARED,
+                             (i % 2 == 0) ? any_idle_core(others[i]) : any_free_core(others[i]),
+                             others[i], start + RETURNED_SPACING * i));
+    while (cycle < start + RETURNED_SPACING * (PASSING_LOOKUPS - 1) + PASSING_LIMIT + 4)
+      tick(1);
+
+    late = "";
+    foreach (passing[i])
+      if (!answered(passing[i]) || passing[i].issued.latency() > PASSING_LIMIT)
+        late = {late, $sformatf("\n  %s: %s", (passing[i].issued == null) ? "not sent" :
+                                passing[i].issued.describe(),
+                                answered(passing[i]) ?
+                                $sformatf("answered after %0d cycles", passing[i].issued.latency()) :
+                                "not answered")};
+    if (late != "")
+      fail($sformatf("returned_places_other_sets: lookups of other sets of slice %0d not answered within %0d cycles while %0d returned queries wait for held lines:%s",
+                     home, PASSING_LIMIT, RETURNED_QUERIES, late));
+    foreach (returned[i])
+      if (answered(returned[i]))
+        fail($sformatf("returned_places_other_sets: %s answered before the completion of its line",
+                       returned[i].issued.describe()));
+
+    foreach (held_lines[i])
+      completion_held.delete(held_lines[i]);
+    foreach (returned[i])
+      expect_result(returned[i], RESULT_MISS, STATE_INVALID, '0, "returned_places_other_sets");
+    wait_quiet();
+    case_pass($sformatf("returned_places_other_sets_%0d", home));
+  endtask
+
   task run_spill();
     line_list_t           list;
     line_list_t           again;
@@ -1224,6 +1445,16 @@
     case_returned_beside_held(1);
     case_returned_slice_idle(4);
     case_returned_slice_idle(1);
+
+    // Four lookups of one slice wait for held lines
+    home  = rand_below(SLICES);
+    spill = (home + 1 + rand_below(SLICES - 1)) % SLICES;
+    no_disables(disables);
+    disables[home]  = 10'h03e;
+    disables[spill] = SPILL_ALL;
+    configure_after_core_reset(disables, 1'b0);
+    case_held_queries_other_sets(home, spill);
+    case_returned_places_other_sets(6);
   endtask
 
   // ==========================================================================
@@ -2723,6 +2954,250 @@
     case_pass($sformatf("ring_after_write_%0d", int'(ring_fall)));
   endtask
 
+  // Ring reset that cuts the push of a write
+  // rst_n is low for 200 ns and ring_rst_n from 2 to 42 ns after it fell, so
+  // both sides return to the reset values. WAY_DISABLE 0x3f of one slice and
+  // HOME_MASK0 are written in the first two flits taken after that ring
+  // reset, in either order, and the core takes them at its reload.
+  // ring_rst_n falls again 7.6 to 26 ns after rst_n rose, while the nodes
+  // push them, and rises 20 ns after STATUS ready. Reads sent with the first
+  // credits show which writes took effect in the core, and those must be
+  // kept with the rest of the configuration. When the credits do not come
+  // during the ring reset, STATUS ready is clear at the rise and the reset
+  // values return.
+  localparam int          CUT_STEPS    = 15;
+  localparam real         CUT_FIRST_NS = 7.6;
+  localparam real         CUT_STEP_NS  = 1.314;
+  localparam logic [30:0] CUT_MASK     = 31'h0123_4567;
+
+  // Line homed at the given slices under the written and the reset masks
+  function logic [LINE_BITS-1:0] line_homed(int written_home, int reset_home);
+    logic [LINE_BITS-1:0] line;
+    bit   [31:0]          tag;
+    int                   set;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      tag  = rand32();
+      set  = rand_below(256);
+      line = {tag[TAG_BITS-1:0], set[SET_BITS-1:0]};
+      if (home_under(line, 1'b1) == written_home && home_under(line, 1'b0) == reset_home)
+        return line;
+    end
+    fail($sformatf("bench: no line homed at %0d (written masks) and %0d (reset masks)",
+                   written_home, reset_home));
+    return '0;
+  endfunction
+
+  function bit credits_complete();
+    for (int p = 0; p < PORTS; p++)
+      if (credits_since_reset[p] < REQ_CREDITS)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function bit credits_started();
+    for (int p = 0; p < PORTS; p++)
+      if (credits_since_reset[p] > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task cut_push_step(real second_fall, int slice, bit mask_first, output bit credits_back,
+                     output bit disable_seen, output bit mask_seen, output string problem);
+    logic [LINE_BITS-1:0] line;
+    Request               during [$];
+    Request               after [$];
+    RingOp                ops [$];
+    logic [31:0]          value;
+    logic [31:0]          expected;
+    string                outcome;
+    longint               rise_cycle;
+    bit                   refused;
+    bit                   mask_known;
+
+    for (int r = 0; r < 6; r++)
+      written_mask[r] = MASK_RESET[r];
+    written_mask[0] = CUT_MASK;
+    for (int s = 0; s < SLICES; s++)
+      written_disable[s] = '0;
+    written_disable[slice] = PRIMARY_ALL;
+    ring_drain();
+
+    // Both resets, then the writes in the first flits taken
+    fork
+      core_reset_pulse(200.0, 1'b0);
+      begin
+        #(2.0);
+        if (mask_first)
+          void'(ring_post(1'b1, 0, 0, {1'b0, CUT_MASK}, 0, '0));
+        void'(ring_post(1'b1, node_of_slice(slice), 0, {22'd0, PRIMARY_ALL}, 0, '0));
+        if (!mask_first)
+          void'(ring_post(1'b1, 0, 0, {1'b0, CUT_MASK}, 0, '0));
+        ring_reset_pulse(RING_RESET_NS);
+        config_reset_values();
+      end
+    join
+
+    // Second ring reset while the core reloads
+    #(second_fall);
+    ring_rst_n_value = 1'b0;
+    -> pins_changed;
+    ring_reset_begin();
+
+    // Four reads homed at the slice under both masks, one only under the written ones
+    refusal_observed = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      line = line_homed(slice, slice);
+      during.push_back(push(p, OPCODE_READ_SHARED, any_free_core(line), line));
+    end
+    line = line_homed(slice, slice ^ 1);
+    during.push_back(push(0, OPCODE_READ_SHARED, any_free_core(line), line));
+
+    // A reload that finds the ring side in reset waits for it, so the
+    // credits may not come while ring_rst_n is low
+    while (!credits_complete()) begin
+      if (!credits_started() && cycle - core_rise_cycle > FIRST_CREDIT_LIMIT + REQ_CREDITS)
+        break;
+      if (cycle - core_rise_cycle > FIRST_CREDIT_LIMIT + 2 * REQ_CREDITS + 64)
+        fail("ring_reset_cuts_push: request credits started but did not complete");
+      tick(1);
+    end
+    credits_back = credits_complete();
+    disable_seen = 1'b0;
+    mask_seen    = 1'b0;
+    if (credits_back) begin
+      foreach (during[i])
+        wait_answer(during[i], 200);
+      disable_seen = during[0].issued.result == RESULT_REFUSED;
+      mask_seen    = during[PORTS].issued.result == RESULT_REFUSED;
+      for (int p = 1; p < PORTS; p++)
+        if ((during[p].issued.result == RESULT_REFUSED) != disable_seen)
+          fail($sformatf("ring_reset_cuts_push: reads of slice %0d during the ring reset disagree, %s gave result %0d and %s result %0d",
+                         slice, during[0].issued.describe(), during[0].issued.result,
+                         during[p].issued.describe(), during[p].issued.result));
+      if (mask_seen && !disable_seen)
+        fail($sformatf("ring_reset_cuts_push: %s refused, but reads homed at slice %0d under both masks were taken",
+                       during[PORTS].issued.describe(), slice));
+      #(20.0);
+    end
+    ring_rst_n_value = 1'b1;
+    -> pins_changed;
+    ring_rise_cycle = ring_cycle;
+
+    // Kept as the core held it, or reset values without the credits.
+    // HOME_MASK0 shows in the reads only while the way disable is in effect.
+    mask_known = !credits_back || disable_seen;
+    for (int r = 0; r < 6; r++) begin
+      ring_mask[r] = (r == 0 && mask_seen) ? CUT_MASK : MASK_RESET[r];
+      core_mask[r] = ring_mask[r];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      ring_disable[s] = (s == slice && disable_seen) ? PRIMARY_ALL : 10'h000;
+      core_disable[s] = ring_disable[s];
+    end
+    // The 400-cycle bound of the first credit counts from the ring's release here
+    rise_cycle = cycle;
+    while (!credits_complete()) begin
+      if (cycle - rise_cycle > FIRST_CREDIT_LIMIT + 2 * REQ_CREDITS)
+        fail($sformatf("ring_reset_cuts_push: request credits not returned %0d cycles after ring_rst_n rose",
+                       cycle - rise_cycle));
+      tick(1);
+    end
+    foreach (during[i])
+      wait_answer(during[i]);
+
+    // Ring side, from the 12th edge after the rise
+    ring_tick(11);
+    for (int r = 0; r < 6; r++)
+      ops.push_back(ring_post(1'b0, 0, r, rand32(), 2, '0));
+    for (int s = 0; s < SLICES; s++)
+      ops.push_back(ring_post(1'b0, node_of_slice(s), 0, rand32(), 2, '0));
+    ring_wait_all(ops);
+    value = ops[0].data();
+    if (!mask_known && (value[30:0] == CUT_MASK || value[30:0] == MASK_RESET[0])) begin
+      ring_mask[0] = value[30:0];
+      core_mask[0] = value[30:0];
+    end
+    problem = "";
+    foreach (ops[i]) begin
+      value    = ops[i].data();
+      expected = (i < 6) ? {1'b0, ring_mask[i]} : {22'd0, ring_disable[i - 6]};
+      if (value != expected)
+        problem = {problem, $sformatf(" %s reads 0x%08h, expected 0x%08h,",
+                                      (i < 6) ? $sformatf("mask %0d", i) :
+                                                $sformatf("WAY_DISABLE of slice %0d", i - 6),
+                                      value, expected)};
+    end
+
+    // Core side: one read homed at each slice under both masks, and two
+    // that only one value of HOME_MASK0 homes at the slice
+    for (int s = 0; s < SLICES; s++) begin
+      line = line_homed(s, s);
+      after.push_back(push(s % PORTS, OPCODE_READ_SHARED, any_free_core(line), line));
+    end
+    line = line_homed(slice, slice ^ 1);
+    after.push_back(push(1, OPCODE_READ_SHARED, any_free_core(line), line));
+    line = line_homed(slice ^ 1, slice);
+    after.push_back(push(2, OPCODE_READ_SHARED, any_free_core(line), line));
+    foreach (after[i]) begin
+      wait_answer(after[i]);
+      refused = after[i].issued.result == RESULT_REFUSED;
+      if (refused != home_unusable(after[i].line))
+        problem = {problem, $sformatf(" read of a line homed at %0d (written masks) and %0d (reset masks) %s,",
+                                      home_under(after[i].line, 1'b1),
+                                      home_under(after[i].line, 1'b0), refused_text(refused))};
+    end
+    wait_quiet();
+    refusal_observed = 1'b0;
+    if (!credits_back)
+      outcome = "no credits before it rose, so reset values expected";
+    else if (mask_seen)
+      outcome = $sformatf("reads showed WAY_DISABLE 0x%03h of slice %0d and the written HOME_MASK0 in effect",
+                          PRIMARY_ALL, slice);
+    else if (disable_seen)
+      outcome = $sformatf("reads showed WAY_DISABLE 0x%03h of slice %0d in effect", PRIMARY_ALL,
+                          slice);
+    else
+      outcome = $sformatf("reads showed neither write in effect");
+    if (problem != "")
+      problem = $sformatf("\n  ring_rst_n fell %0.2f ns after rst_n rose, %s:%s", second_fall,
+                          outcome, problem);
+  endtask
+
+  task case_ring_reset_cuts_push();
+    string problems;
+    string problem;
+    int    failed;
+    int    with_credits;
+    int    disables_seen;
+    int    masks_seen;
+    bit    credits_back;
+    bit    disable_seen;
+    bit    mask_seen;
+
+    problems      = "";
+    failed        = 0;
+    with_credits  = 0;
+    disables_seen = 0;
+    masks_seen    = 0;
+    for (int step = 0; step < CUT_STEPS; step++) begin
+      cut_push_step(CUT_FIRST_NS + CUT_STEP_NS * real'(step), RING_SLICE[step % SLICES],
+                    (step + step / SLICES) % 2, credits_back, disable_seen, mask_seen, problem);
+      with_credits  += credits_back;
+      disables_seen += disable_seen;
+      masks_seen    += mask_seen;
+      if (problem != "") begin
+        failed++;
+        problems = {problems, problem};
+      end
+    end
+    $display("ring_reset_cuts_push: of %0d steps, %0d had the credits back during the second ring reset, %0d the way disable and %0d the mask in effect",
+             CUT_STEPS, with_credits, disables_seen, masks_seen);
+    if (failed != 0)
+      fail($sformatf("ring_reset_cuts_push: configuration not kept as the core held it in %0d of %0d steps:%s",
+                     failed, CUT_STEPS, problems));
+    case_pass("ring_reset_cuts_push");
+  endtask
+
   // ==========================================================================
   // Run: reset_core
   // ==========================================================================
@@ -3101,6 +3576,7 @@
 
     case_overlap_config(50.0);
     case_ring_then_core_config(24.1);
+    case_ring_reset_cuts_push();
   endtask
 
   // ==========================================================================
