@@ -296,11 +296,20 @@ module kdir_dispatch
 
   assign queue_empty = (queue_valid_q == '0);
 
-  // An entry written from a port's offer waits a cycle for the offer's hold
-  // flag, which its port compares as the offer is presented
+  // An entry written from a port's offer is marked held a cycle later if its
+  // port's compare, made as the offer is presented, finds its key listed.
+  // While a lookup of this slice is parked, the entry waits for that cycle,
+  // because a lookup that waited at its port since before its line was
+  // displaced must not pass a parked lookup of the line.
+  localparam int PARKED_BITS = $clog2(PORTS * RESPONSE_PAIRS + 1);
+
   logic [SLICE_QUEUE_DEPTH-1:0] queue_offered_q;
   logic [PORTS-1:0]             offer_port_q;
   logic                         offer_late_held;
+  logic [PARKED_BITS-1:0]       parked_count_q;
+  logic                         parked_here;
+
+  assign parked_here = (parked_count_q != '0);
 
   // Line relations of each entry, registered from its second cycle on: an
   // entry of the same line, and a place that holds its line
@@ -407,7 +416,7 @@ module kdir_dispatch
     for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
       queue_blocked[entry]   = ((queue_valid_q & queue_older_q[entry] & queue_same_q[entry]) != '0)
                             || ((place_busy & queue_placed_q[entry]) != '0);
-      queue_candidate[entry] = queue_valid_q[entry] && !queue_held_q[entry] && !queue_offered_q[entry]
+      queue_candidate[entry] = queue_valid_q[entry] && !queue_held_q[entry] && !(queue_offered_q[entry] && parked_here)
                             && (queue_fresh_q[entry] || !queue_blocked[entry])
                             && (!is_read(queue_lookup[entry].opcode) || victim_available);
     end
@@ -642,6 +651,14 @@ module kdir_dispatch
 
   always_ff @(posedge clk) begin
     offer_port_q <= offer_mine;
+  end
+
+  // The check parks at most one lookup of a slice in a cycle
+  always_ff @(posedge clk) begin
+    if (reset)
+      parked_count_q <= '0;
+    else
+      parked_count_q <= parked_count_q + PARKED_BITS'(parked != '0) - PARKED_BITS'(return_taken);
   end
 
   always_comb begin
@@ -1512,6 +1529,8 @@ module kdir_dispatch
       !parked[place] || ((place_state_q[place] == PLACE_RETRY) && place_held_q[place] && place_parking_q[place]));
   end
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(return_taken && (queue_write && (queue_entry_held))));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (parked & (parked - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !return_taken || (parked_count_q != '0) || (parked != '0));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(queue_push && !queue_room));
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) arrival_push == ((arrival_mine != '0) && queue_room && !return_taken && !dispatch_bypass));
 `endif

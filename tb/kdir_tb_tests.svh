@@ -4228,8 +4228,10 @@
     disables[spill]       = SPILL_ALL;
     configure_after_core_reset(disables, 1'b0);
 
+    // Keys apart, so that the taker never waits for the held line's
+    // completion, which is released only after the taker's answer
     set      = fresh_set();
-    ways     = lines_of_set(set, home, spill, PRIMARY + 2);
+    ways     = lines_apart(set, home, spill, PRIMARY + 2);
     taker    = ways.pop_back();
     newcomer = ways.pop_back();
     bits     = '0;

@@ -43,3 +43,11 @@ export PLACE_PINS_ARGS     = -min_distance 0.32
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY       = 0.62
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold is repaired to 20 ps at the slice. With the common 10 ps, run 67 left
+# an input path into a flop behind a gated branch 0.8 ps short at FF in
+# sign-off, and the plan keeps about 6 ps inside the slice for flat timing.
+export HOLD_SLACK_MARGIN   = 20
