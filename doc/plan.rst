@@ -1197,10 +1197,12 @@ PASS`` or ``BENCH FAIL <reason>``.
                    quarter of the requesters of a read-shared of an owned line     ``i1_home_miss_waiting``,
                    invalidate the owner                                            ``mc_return_order``
    ``spill``       spill hit, allocation, victims, back-invalidation and           ``r3_query_misses``,
-                   completion                                                      ``r4_held_line``,
-                                                                                   ``i3_returned_read_release``,
+                   completion, lookups of other lines of a slice beside four held  ``r4_held_line``,
+                   or four returned lookups whose completions are withheld         ``i3_returned_read_release``,
                                                                                    ``mc_upgrade_after_displacement``,
-                                                                                   ``mc_release_placeholder``
+                                                                                   ``mc_release_placeholder``,
+                                                                                   ``held_queries_other_sets``,
+                                                                                   ``returned_places_other_sets``
    ``errors``      single- and double-bit errors injected in both engines,         ``m2_double_bit``
                    counters, FIRST_FATAL
    ``disables``    way disables, refused reads, random traffic over the            ``i5_no_spill_way``,
@@ -1221,9 +1223,10 @@ PASS`` or ``BENCH FAIL <reason>``.
    ``reset_ring``  ring reset alone in mid-traffic at its minimum length, in each  ``m3_snapshot_each_cycle``
                    cycle of a transfer between clocks, then an access in the
                    first cycle after
-   ``reset_both``  both resets together at their minimum lengths, from a random    none
+   ``reset_both``  both resets together at their minimum lengths, from a random    ``ring_reset_cuts_push``
                    start state, in each cycle of a transfer between clocks, then
-                   traffic
+                   traffic; a second ring reset after the core reset that cuts
+                   the configuration push of a write in effect
    ==============  ==============================================================  ====================================
 
 The cases with the prefix ``mc_`` come from the protocol models and are

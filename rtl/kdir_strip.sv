@@ -248,6 +248,10 @@ module kdir_strip
   // Mesh ports
   // ==========================================================================
 
+  // Parks and calls of both rows, for every port
+  park_event_t [ROWS-1:0] park_events;
+  park_call_t [ROWS-1:0]  calls;
+
   // Results of this row's engines, home engines first. Each is taken by a
   // port of this strip or through the choice for a port of the other strip.
   localparam int FAR_PORT = 2 * (ROWS - 1 - ROW);
@@ -473,8 +477,6 @@ module kdir_strip
   park_answer_t [ROWS-1:0]      check_answers;
   park_request_t [ROWS-1:0]     list_requests;
   park_answer_t [ROWS-1:0]      list_answers;
-  park_event_t [ROWS-1:0]       park_events;
-  park_call_t [ROWS-1:0]        calls;
   park_call_t                   list_call;
   place_event_t [SLICES-1:0]    returns;
   place_event_t [SLICES-1:0][LOOKUP_PLACES-1:0] finishes;
