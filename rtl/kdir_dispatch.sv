@@ -678,20 +678,16 @@ module kdir_dispatch
 
   assign queue_parked = parked[LOOKUP_PLACES +: SLICE_QUEUE_DEPTH];
 
-  always_comb begin
-    for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
-      queue_marked[entry] = 1'b0;
-      for (int other = 0; other < SLICE_QUEUE_DEPTH; other++) begin
-        if (queue_parked[other] && queue_older_q[entry][other] && !queue_return[entry].returning
-            && (queue_fresh_q[entry] ? fresh_same[other] : queue_same_q[entry][other]))
-          queue_marked[entry] = 1'b1;
-      end
-      for (int place = 0; place < LOOKUP_PLACES; place++) begin
-        if (parked[place] && !queue_return[entry].returning
-            && (queue_fresh_q[entry] ? fresh_placed[place] : queue_placed_q[entry][place]))
-          queue_marked[entry] = 1'b1;
-      end
-    end
+  for (genvar entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin : g_mark
+    logic [SLICE_QUEUE_DEPTH-1:0] same;
+    logic [LOOKUP_PLACES-1:0]     placed;
+
+    assign same   = queue_fresh_q[entry] ? fresh_same : queue_same_q[entry];
+    assign placed = queue_fresh_q[entry] ? fresh_placed : queue_placed_q[entry];
+
+    assign queue_marked[entry] = !queue_return[entry].returning
+                              && (((queue_parked & queue_older_q[entry] & same) != '0)
+                               || ((parked[LOOKUP_PLACES-1:0] & placed) != '0));
   end
 
   // Held flags are cleared by the exact hold check. A write that is not
@@ -1351,8 +1347,8 @@ module kdir_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int place = 0; place < LOOKUP_PLACES; place++) begin
+  for (genvar place = 0; place < LOOKUP_PLACES; place++) begin : g_finish
+    always_ff @(posedge clk) begin
       if (reset)
         finish_events[place].valid <= 1'b0;
       else

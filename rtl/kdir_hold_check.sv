@@ -103,17 +103,21 @@ module kdir_hold_check
   waiting_t                 chosen_q;
   logic                     chosen_place_q;
 
+  waiting_t [SLICES_PER_ROW*WAITING_LOOKUPS-1:0] waiting_all;
+
+  assign waiting_all = waiting;
+
   always_comb begin
     entry_chosen = '0;
     place_chosen = '0;
     for (int slice = 0; slice < SLICES_PER_ROW; slice++) begin
       for (int place = 0; place < LOOKUP_PLACES; place++) begin
         if (place_grant[slice*LOOKUP_PLACES + place])
-          place_chosen = place_chosen | waiting[slice][place];
+          place_chosen = place_chosen | waiting_all[slice*WAITING_LOOKUPS + place];
       end
       for (int entry = 0; entry < SLICE_QUEUE_DEPTH; entry++) begin
         if (entry_grant[slice*SLICE_QUEUE_DEPTH + entry])
-          entry_chosen = entry_chosen | waiting[slice][LOOKUP_PLACES + entry];
+          entry_chosen = entry_chosen | waiting_all[slice*WAITING_LOOKUPS + LOOKUP_PLACES + entry];
       end
     end
   end

@@ -199,32 +199,52 @@ module kdir_hold_list
   end
 
   // Target place of each request
-  logic [ROWS-1:0][HOLD_PLACES-1:0] request_match;
-  logic [ROWS-1:0][HOLD_PLACES-1:0] request_target;
-  logic [ROWS-1:0]                  request_accepted;
+  logic [ROWS-1:0][HOLD_PLACES-1:0]      request_target;
+  logic [ROWS-1:0]                       request_accepted;
+  logic [ROWS-1:0]                       request_front;
+  logic [ROWS-1:0][TURN_BITS-1:0]        request_turn;
+  logic [ROWS-1:0][HOLD_PLACE_BITS-1:0]  target_place;
 
   function automatic logic [HOLD_PLACES-1:0] lowest(input logic [HOLD_PLACES-1:0] value);
     return value & ~(value - 1'b1);
   endfunction
 
-  logic [ROWS-1:0] request_front;
+  for (genvar request = 0; request < ROWS; request++) begin : g_request
+    park_request_t              asked;
+    logic                       mine;
+    logic [HOLD_PLACES-1:0]     match;
+    logic [HOLD_PLACES-1:0]     target;
+    logic [TURN_BITS-1:0]       own_turn;
+    logic [HOLD_PLACE_BITS-1:0] own_place;
 
-  always_comb begin
-    for (int request = 0; request < ROWS; request++) begin
-      request_front[request] = park_requests[request].valid && (park_requests[request].row == 1'(ROW))
-                            && park_requests[request].front;
+    assign asked = park_requests[request];
+    assign mine  = asked.valid && (asked.row == 1'(ROW));
+
+    always_comb begin
       for (int place = 0; place < HOLD_PLACES; place++) begin
-        request_match[request][place] = park_requests[request].valid && (park_requests[request].row == 1'(ROW))
-                                     && key_valid[place] && (hold_key(line_q[place]) == park_requests[request].key);
+        match[place] = mine && key_valid[place] && (hold_key(line_q[place]) == asked.key);
       end
-      if (request_front[request]) begin
-        request_target[request]   = HOLD_PLACES'(flight_q) & (HOLD_PLACES'(1) << park_requests[request].place);
-      end else begin
-        request_target[request]   = ((request_match[request] & waiting_turns) != '0)
-                                  ? lowest(request_match[request] & waiting_turns) : lowest(request_match[request]);
+      if (mine && asked.front)
+        target = flight_q & (HOLD_PLACES'(1) << asked.place);
+      else if ((match & waiting_turns) != '0)
+        target = lowest(match & waiting_turns);
+      else
+        target = lowest(match);
+      own_turn  = '0;
+      own_place = '0;
+      for (int place = 0; place < HOLD_PLACES; place++) begin
+        if (target[place]) begin
+          own_turn  = asked.front ? (serve_count_q[place] - 1'b1) : park_count_q[place];
+          own_place = HOLD_PLACE_BITS'(place);
+        end
       end
-      request_accepted[request] = (request_target[request] != '0);
     end
+
+    assign request_front[request]    = mine && asked.front;
+    assign request_target[request]   = target;
+    assign request_accepted[request] = (target != '0);
+    assign request_turn[request]     = own_turn;
+    assign target_place[request]     = own_place;
   end
 
   // Turns: a second request for the same place in a cycle takes the next,
@@ -234,22 +254,14 @@ module kdir_hold_list
   logic [HOLD_PLACES-1:0]                returned;
   logic [HOLD_PLACES-1:0]                finished;
   logic [ROWS-1:0][TURN_BITS-1:0]        turn;
-  logic [ROWS-1:0][HOLD_PLACE_BITS-1:0]  target_place;
+  logic                                  second_same;
+
+  assign second_same = request_accepted[0] && request_accepted[1] && !request_front[0] && !request_front[1]
+                    && (request_target[0] == request_target[1]);
+  assign turn[0]     = request_turn[0];
+  assign turn[1]     = request_turn[1] + TURN_BITS'(second_same);
 
   always_comb begin
-    for (int request = 0; request < ROWS; request++) begin
-      turn[request]         = '0;
-      target_place[request] = '0;
-      for (int place = 0; place < HOLD_PLACES; place++) begin
-        if (request_target[request][place]) begin
-          turn[request]         = request_front[request] ? (serve_count_q[place] - 1'b1) : park_count_q[place];
-          target_place[request] = HOLD_PLACE_BITS'(place);
-        end
-      end
-    end
-    if (request_accepted[0] && request_accepted[1] && !request_front[0] && !request_front[1]
-        && (request_target[0] == request_target[1]))
-      turn[1] = turn[1] + 1'b1;
     for (int place = 0; place < HOLD_PLACES; place++) begin
       parks[place]  = 2'(request_accepted[0] && !request_front[0] && request_target[0][place])
                     + 2'(request_accepted[1] && !request_front[1] && request_target[1][place]);
@@ -297,8 +309,8 @@ module kdir_hold_list
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int request = 0; request < ROWS; request++) begin
+  for (genvar request = 0; request < ROWS; request++) begin : g_answer
+    always_ff @(posedge clk) begin
       park_answers[request].accepted <= !reset && request_accepted[request];
       park_answers[request].place    <= target_place[request];
       park_answers[request].turn     <= turn[request];

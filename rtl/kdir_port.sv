@@ -121,13 +121,14 @@ module kdir_port
   // the flag once the key has left. The other strip's keys are a cycle
   // late here, and a line entered after the compare is caught when its
   // probe is checked.
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    always_comb begin
       for (int index = 0; index < HOLD_PLACES; index++) begin
         hold_match[row][index] = holds[row][index].valid && (holds[row][index].key == hold_key(pin_line));
       end
-      row_held[row] = (hold_match[row] != '0);
     end
+
+    assign row_held[row] = (hold_match[row] != '0);
   end
 
   assign pin_held = row_held[pin_spill_q[SLICE_BITS-1]];
