@@ -1202,7 +1202,8 @@ PASS`` or ``BENCH FAIL <reason>``.
                                                                                    ``mc_upgrade_after_displacement``,
                                                                                    ``mc_release_placeholder``,
                                                                                    ``held_queries_other_sets``,
-                                                                                   ``returned_places_other_sets``
+                                                                                   ``returned_places_other_sets``,
+                                                                                   ``returned_places_queued_queries``
    ``errors``      single- and double-bit errors injected in both engines,         ``m2_double_bit``
                    counters, FIRST_FATAL
    ``disables``    way disables, refused reads, random traffic over the            ``i5_no_spill_way``,

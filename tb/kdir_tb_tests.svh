@@ -1248,10 +1248,22 @@
   // held back, fill the four lookup places of the slice. Twelve home hits
   // in other sets of the slice follow, eight cycles apart, so that a slice
   // with a single place free still answers each within PASSING_LIMIT.
-  localparam int RETURNED_QUERIES = 4;
-  localparam int RETURNED_SPACING = 8;
+  //
+  // With queued set, two more queries of the first returned line come from
+  // other ports once the line is listed. They are held at the pin and cannot
+  // park while the returned query keeps its place, so they ask the hold check
+  // every other cycle, and the check must still take the returned places in
+  // turn. The query goes LATE_QUERY_OFFSET cycles after the read, so that it
+  // passes the pin before its line is listed but is returned some cycles
+  // later, and the two queries at QUEUED_QUERY_OFFSET are queued held in
+  // between.
+  localparam int RETURNED_QUERIES    = 4;
+  localparam int RETURNED_SPACING    = 8;
+  localparam int QUEUED_QUERIES      = 2;
+  localparam int LATE_QUERY_OFFSET   = 10;
+  localparam int QUEUED_QUERY_OFFSET = 16;
 
-  task case_returned_places_other_sets(int home);
+  task case_returned_places_other_sets(int home, bit queued = 1'b0);
     logic [9:0]           disables [SLICES];
     line_list_t           list;
     line_list_t           others;
@@ -1261,15 +1273,21 @@
     Request               reads [$];
     Request               query;
     Request               returned [$];
+    Request               behind [$];
+    Request               sent [$];
     Request               passing [$];
     BackInval             back;
     longint               start;
     string                late;
+    string                label;
+    bit [31:0]            avoid;
     int                   neighbour;
     int                   spill;
     int                   set;
     int                   attempt;
+    int                   core;
 
+    label     = queued ? "returned_places_queued_queries" : "returned_places_other_sets";
     spill     = (home + SLICES_PER_ROW) % SLICES;
     neighbour = SLICES_PER_ROW * (home / SLICES_PER_ROW) + (home + 1) % SLICES_PER_ROW;
     no_disables(disables);
@@ -1287,8 +1305,8 @@
     attempt = 0;
     while (returned.size() < RETURNED_QUERIES) begin
       if (attempt == 3 * RETURNED_QUERIES)
-        fail($sformatf("bench: returned_places_other_sets returned %0d queries in %0d tries",
-                       returned.size(), attempt));
+        fail($sformatf("bench: %s returned %0d queries in %0d tries",
+                       label, returned.size(), attempt));
       set    = fresh_set();
       list   = lines_of_set(set, home, spill, 2);
       victim = find_line(set, neighbour, spill);
@@ -1308,19 +1326,34 @@
       completion_held[list[0]] = 1'b1;
       start = cycle + 2;
       void'(push(2, OPCODE_READ_SHARED, any_free_core(reader), reader, start));
-      query = push(3, OPCODE_QUERY, any_idle_core(list[0]), list[0], start + 1 + attempt % 3);
-      wait_back_inval(list[0], start, 200, "returned_places_other_sets", back);
+      query = push(3, OPCODE_QUERY, any_idle_core(list[0]), list[0],
+                   start + (queued ? LATE_QUERY_OFFSET : 1 + attempt % 3));
+
+      // Queries of the same line behind the first returned one
+      sent.delete();
+      if (queued && behind.size() == 0) begin
+        avoid = 32'(1) << query.core;
+        for (int p = 0; p < QUEUED_QUERIES; p++) begin
+          core        = any_idle_core(list[0], avoid);
+          avoid[core] = 1'b1;
+          sent.push_back(push(p, OPCODE_QUERY, core, list[0], start + QUEUED_QUERY_OFFSET));
+        end
+      end
+
+      wait_back_inval(list[0], start, 200, label, back);
       tick(20);
       if (answered(query)) begin
         completion_held.delete(list[0]);
       end else begin
         returned.push_back(query);
         held_lines.push_back(list[0]);
+        if (behind.size() == 0)
+          behind = sent;
       end
       attempt++;
     end
-    $display("returned_places_other_sets: %0d of %0d queries returned behind their displaced line",
-             returned.size(), attempt);
+    $display("%s: %0d of %0d queries returned behind their displaced line, %0d queued behind the first",
+             label, returned.size(), attempt, behind.size());
 
     start = cycle + 2;
     foreach (others[i])
@@ -1339,19 +1372,23 @@
                                 $sformatf("answered after %0d cycles", passing[i].issued.latency()) :
                                 "not answered")};
     if (late != "")
-      fail($sformatf("returned_places_other_sets: lookups of other sets of slice %0d not answered within %0d cycles while %0d returned queries wait for held lines:%s",
-                     home, PASSING_LIMIT, RETURNED_QUERIES, late));
+      fail($sformatf("%s: lookups of other sets of slice %0d not answered within %0d cycles while %0d returned queries wait for held lines:%s",
+                     label, home, PASSING_LIMIT, RETURNED_QUERIES, late));
+
+    // Every query of a held line waits for its completion
+    foreach (behind[i])
+      returned.push_back(behind[i]);
     foreach (returned[i])
       if (answered(returned[i]))
-        fail($sformatf("returned_places_other_sets: %s answered before the completion of its line",
-                       returned[i].issued.describe()));
+        fail($sformatf("%s: %s answered before the completion of its line",
+                       label, returned[i].issued.describe()));
 
     foreach (held_lines[i])
       completion_held.delete(held_lines[i]);
     foreach (returned[i])
-      expect_result(returned[i], RESULT_MISS, STATE_INVALID, '0, "returned_places_other_sets");
+      expect_result(returned[i], RESULT_MISS, STATE_INVALID, '0, label);
     wait_quiet();
-    case_pass($sformatf("returned_places_other_sets_%0d", home));
+    case_pass($sformatf("%s_%0d", label, home));
   endtask
 
   task run_spill();
@@ -1455,6 +1492,7 @@
     configure_after_core_reset(disables, 1'b0);
     case_held_queries_other_sets(home, spill);
     case_returned_places_other_sets(6);
+    case_returned_places_other_sets(rand_below(SLICES_PER_ROW), 1'b1);
   endtask
 
   // ==========================================================================
