@@ -151,6 +151,26 @@ marker count; n/r marks a stage that was not reached.
                     invalidated
    66   both        rebuild of runs 57 and   -965.8        n/r              +23.6       n/r       187      n/a          ``top_fifteenth.rst``
                     59 on a new machine
+   67   kdir_slice  GDS, views with OCV      +15.1         0                -0.8        0         0        4,049 um2    ``top_sixteenth.rst``
+   68   kdir        detailed placement       -964.5        n/r              n/r         n/r       n/r      n/a          ``top_sixteenth.rst``
+                    (first version)
+   69   kdir_slice  sign-off of run 67,      +15.1         0                -0.8        0         0        4,049 um2    ``top_sixteenth.rst``
+                    FAIL (slack)
+   70   kdir_slice  GDS, views with OCV,     +2.7          0                +10.0       0         0        4,294 um2    ``top_sixteenth.rst``
+                    hold to 20 ps
+   71   both        bench, mutants and       n/r           n/r              n/r         n/r       n/r      n/a          ``top_sixteenth.rst``
+                    coverage, FAIL (top
+                    mutants' base run)
+   72   both        bench, mutants and       n/r           n/r              n/r         n/r       n/r      n/a          ``top_sixteenth.rst``
+                    coverage, FAIL (top
+                    mutants 83%)
+   73   kdir        detailed placement       -1,370.6      -4,188,710       +18.4       n/r       n/r      n/a          ``top_sixteenth.rst``
+   74   kdir_slice  sign-off of run 70,      +2.7          0                +10.0       0         0        4,294 um2    ``top_sixteenth.rst``
+                    PASS
+   75   both        bench, mutants and       n/r           n/r              n/r         n/r       n/r      n/a          ``top_sixteenth.rst``
+                    coverage
+   76   both        bench alone, idle        n/r           n/r              n/r         n/r       n/r      n/a          ``top_sixteenth.rst``
+                    machine
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -275,6 +295,21 @@ rebuilt run 57's slice and run 59's top through detailed routing from the
 files of commit c5160d1, with their figures unchanged; its row gives the
 top's placed timing and the router's markers after round 9.
 
+Runs 67 to 76 use the change set of ``top_sixteenth.rst``. Runs 67, 69,
+70 and 74 are the slice of the RTL of commit d99b0ff, whose slice is that
+of every later commit of the set, on eight threads: run 67 with the flow of
+commit d99b0ff and run 70 with the hold margin of commit a18c98f. A changed
+top file restarted run 70's synthesis after routing; the netlist came out
+the same, so its final stage and views ran from its routed database. Runs
+69 and 74 are their sign-off. Run 68 placed the top of an uncommitted first version of the set
+with run 57's views, run 73 that of commit 824481b, which commit d241799
+changes only in how loops index arrays, with run 67's views, both from
+synthesis on eight threads; their rows give placed timing with ideal
+clocks and placement parasitics. Runs 71, 72 and 75 are sign-off's
+``bench``, ``mutants`` and ``coverage`` checks of both levels on the RTL
+and bench of commits a18c98f, 824481b and 9e48b10, and run 76 its ``bench``
+check alone on the last, on an idle machine.
+
 The RTL freeze of commit 99cd8d3 was lifted for the mends of
-``top_thirteenth.rst`` only, and the RTL of both levels is that of commit
-fd3de83.
+``top_thirteenth.rst`` and ``top_sixteenth.rst`` only, and the RTL of both
+levels is that of commit d241799.
