@@ -165,6 +165,7 @@ marker count; n/r marks a stage that was not reached.
                     coverage, FAIL (top
                     mutants 83%)
    73   kdir        detailed placement       -1,370.6      -4,188,710       +18.4       n/r       n/r      n/a          ``top_sixteenth.rst``
+   73   kdir        global route (stopped)   n/r           n/r              n/r         >0        n/r      n/a          ``top_sixteenth.rst``
    74   kdir_slice  sign-off of run 70,      +2.7          0                +10.0       0         0        4,294 um2    ``top_sixteenth.rst``
                     PASS
    75   both        bench, mutants and       n/r           n/r              n/r         n/r       n/r      n/a          ``top_sixteenth.rst``

@@ -149,8 +149,14 @@ By generic gates the hold lists grew from 15,361 to 28,030 each, mostly in
 the compares of the ends of dispatch of every lookup place against every
 hold place and of the park requests' keys, and the port queues from 3,120
 to 6,880, mostly in the compare of the offer with the list. The timing
-target of the repair, -818.8 ps placed, is not met. The routed figures of
-this RTL are not known, because its routing was not run.
+target of the repair, -818.8 ps placed, is not met.
+
+Run 73 went on from its placement to the tree and global routing, on eight
+and twelve threads. The tree put every slice clock pin within 13.5 ps of
+its target. Global routing, which took 10 minutes without overflow in run
+59, found overflow in its first pass and was still in the seventh of its ten
+extra iterations to remove it after 42 minutes, when it was stopped. The
+routed figures of this RTL are not known.
 4. Slice (runs 67, 69 and 70)
 =============================
 
