@@ -330,7 +330,10 @@ The check takes one waiting lookup a cycle, queue entries and returned places
 in turn and each group round-robin. It registers the lookup it chooses and the
 key, and compares them in the next cycle. A park request reaches the list a
 cycle later, and the list's answer returns in the cycle after that, while the
-lookup stays in its queue marked as parking. Each strip keeps a registered
+lookup stays in its queue marked as parking. The request names the places
+whose key matched, and the list chooses among those that still list a key: a
+place takes longer than those two cycles to be freed and written with another
+line. Each strip keeps a registered
 copy of the other row's keys, taken from the places' valid bits and the key of
 each line as it is entered, so these checks see their own row's list as it
 stands and the other row's a cycle late.
@@ -773,13 +776,16 @@ only the home and spill slices, the order number and the held flag. A lookup
 that its slice queue does not take from the pin register is offered from the
 input queue once its order number is the slice's next to serve, one offer a
 cycle for each port. The dispatchers register their admissions and accepts,
-and a strip counts the admissions of the other row's slices a cycle late.
-A waiting lookup of the other row is therefore offered a cycle later, and a
-waiting lookup's credit returns a cycle later, than if both strips saw every
-admission in the cycle it happens. The port leaves its current offer and an
-accepted previous offer out of its next choice, and a dispatcher takes an
-offer only at the slice's exact order number, so no lookup is offered early
-or admitted twice.
+and the ports see every slice's admissions and serve numbers a cycle late, so
+that no admission reaches a port's choice in the cycle that it is decided. A
+port with no lookup at a slice's next number offers one whose number follows
+it, ready for the admission of the one before. The port leaves its current
+offer, an accepted previous offer and the lookup written in the cycle before
+out of its next choice, and prepares that choice for both outcomes of the
+previous offer's accept. A dispatcher takes an offer only at the slice's
+exact order number, so a lookup offered ahead of its turn is not taken and
+none is admitted twice. A waiting lookup's credit returns a cycle later than
+if the ports saw every admission in the cycle it happens.
 
 Completions travel in their own class. They never wait behind a lookup in the
 mesh stop or in the mesh, and the block takes one in any cycle, so a port that
@@ -981,26 +987,34 @@ the first top placement so that these buses keep their tracks. Repeaters for
 these wires can stand only in the strips and in the channel between the rows,
 so the longest unbuffered stretch is one slice height, 184 um.
 
-Each strip sends the other the signals below, 1,302 in each direction. Of
+Each strip sends the other the signals below, 1,478 in each direction. Of
 each row's results only the one chosen for each port of the other edge
 crosses (section 1.3), and the other row's hold keys are kept as a copy
 that takes only the places' valid bits and the key of each line entered
 (section 1.4). Grants of the crossbar outputs cross only for the inputs of
-the other row.
+the other row, and returns and ends of parked lookups only for the other
+row's hold places, gathered by place.
 
 .. table:: Signals from one strip to the other
 
    ===============================================  ==========================  ====
    Signals                                          Strip port                  Bits
    ===============================================  ==========================  ====
-   lookups at the two pin registers                 ``own_arrivals``            130
-   lookups offered from the two input queues        ``own_offers``              130
+   lookups at the two pin registers                 ``own_arrivals``            144
+   lookups offered from the two input queues        ``own_offers``              144
    admissions and accepts of the row's dispatchers  ``own_arrival_admitted``,   12
                                                     ``own_offer_accepted``,
                                                     ``own_admissions``
    completions at the two pin registers             ``own_completions``         64
-   valid bits of the row's 24 hold places           ``own_holds``               24
+   valid bits of the row's 24 hold places, with     ``own_holds``,              48
+   and without the places that drain                ``own_exact_holds``
    keys of lines entered on the hold list           ``own_hold_writes``         104
+   park request of the row's hold check, and the    ``own_park_request``,       44
+   list's answer to the other row's check           ``own_park_answer``
+   park of the row's check and call of its list     ``own_park_event``,         32
+                                                    ``own_call``
+   returns and ends of parked lookups, by the       ``own_returns``,            48
+   other row's hold places                          ``own_finishes``
    forwards of the row's four crossbar inputs       ``own_forwards``            312
    crossbar requests for the next cycle             ``own_forward_requests``    40
    crossbar grants to the other row's inputs        ``own_forward_taken``       16
@@ -1012,7 +1026,7 @@ the other row.
                                                     ``own_insert_events``
    spill results for the other row's dispatchers    ``own_probe_events``        188
    back-invalidation places in use                  ``own_back_busy``           24
-   total                                                                        1,302
+   total                                                                        1,478
    ===============================================  ==========================  ====
 
 5.6 Power grid and bumps

@@ -244,8 +244,8 @@ module kdir
   park_answer_t [ROWS-1:0]                           strip_park_answers;
   park_event_t  [ROWS-1:0]                           strip_park_events;
   park_call_t   [ROWS-1:0]                           strip_calls;
-  place_event_t [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_returns;
-  place_event_t [ROWS-1:0][SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0] strip_finishes;
+  logic         [ROWS-1:0][HOLD_PLACES-1:0]          strip_returns;
+  logic         [ROWS-1:0][HOLD_PLACES-1:0]          strip_finishes;
   hold_write_t  [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_hold_writes;
   forward_t     [ROWS-1:0][SLICES_PER_ROW-1:0]       strip_forwards;
   forward_request_t [ROWS-1:0][SLICES_PER_ROW-1:0]   strip_forward_requests;

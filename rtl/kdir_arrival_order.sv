@@ -11,6 +11,7 @@ module kdir_arrival_order
   input  logic                                  reset,
   input  arrival_t [PORTS-1:0]                  arrivals,
   input  logic [SLICES-1:0]                     admissions,
+  input  logic [SLICES-1:0]                     exact,
   output logic [SLICES-1:0][ORDER_BITS-1:0]     serve_order,
   output logic [PORTS-1:0][ORDER_BITS-1:0]      arrival_order,
   output logic [PORTS-1:0]                      arrival_due,
@@ -18,10 +19,11 @@ module kdir_arrival_order
 );
 
   // Each strip keeps a copy, fed by the same arrivals. A strip counts the
-  // admissions of its own slices in the cycle they happen and those of the
-  // other row a cycle late, so its serve numbers for the other row lag by a
-  // cycle. That only delays offers, and the dispatchers read their own
-  // slice's numbers, which are exact.
+  // admissions of its own slices, marked exact, in the cycle they happen and
+  // those of the other row a cycle late, so its serve numbers for the other
+  // row lag by a cycle. The dispatchers read their own slice's numbers,
+  // which are exact. The ports see every slice's admissions a cycle late,
+  // so that no admission reaches a port's choice in the cycle it is decided.
   logic [SLICES-1:0][ORDER_BITS-1:0] arrive_q;
   logic [SLICES-1:0][ORDER_BITS-1:0] serve_q;
 
@@ -99,16 +101,17 @@ module kdir_arrival_order
     end
   end
 
-  // An arrival is due in the next cycle when its order number is then its
-  // slice's next to serve, from the distance between the counters, the
-  // arrivals ahead of it and the admission of this cycle.
+  // An arrival is due when its order number is its slice's next to serve
+  // now, as the ports see it: from the distance between the counters and
+  // the arrivals ahead of it, and for the other row, whose counters lag,
+  // the admission of the cycle before.
   for (genvar port = 0; port < PORTS; port++) begin : g_due
     logic [SLICES-1:0] due_same;
     logic [SLICES-1:0] due_plus;
 
     assign due_same          = caught_up_q & ahead_none[port];
     assign due_plus          = (caught_up_q & ahead_one[port]) | (one_behind & ahead_none[port]);
-    assign arrival_due[port] = ((arriving_at[port] & ((admissions & due_plus) | (~admissions & due_same))) != '0);
+    assign arrival_due[port] = ((arriving_at[port] & ((admissions & ~exact & due_plus) | (~(admissions & ~exact) & due_same))) != '0);
   end
 
   // ==========================================================================

@@ -461,8 +461,8 @@ module kdir_dispatch
   logic [PORTS-1:0] return_mine;
   lookup_t          arrival_lookup;
   logic             arrival_held;
+  logic [PORTS-1:0] offer_pick;
   lookup_t          offer_lookup;
-  lookup_t          return_lookup;
   return_t          return_entry;
   logic             return_taken;
 
@@ -470,6 +470,7 @@ module kdir_dispatch
     assign arriving[port]       = arrivals[port].valid && arrivals[port].home[SLICE];
     assign offered_here[port]   = offers[port].valid && offers[port].home[SLICE] && !offers[port].returning;
     assign returning_here[port] = offers[port].valid && offers[port].home[SLICE] && offers[port].returning;
+    assign offer_mine[port]     = offered_here[port] && (offers[port].order == serve_order);
   end
 
   logic [PORTS-1:0] arrival_lowest;
@@ -478,18 +479,19 @@ module kdir_dispatch
   assign arrival_mine   = arrival_lowest & {PORTS{caught_up}};
   assign return_mine    = returning_here & ~(returning_here - 1'b1);
 
+  // One selection serves a returning lookup and an offer at the serve
+  // order, since a returning lookup goes first
+  assign offer_pick     = (return_mine != '0) ? return_mine : offer_mine;
+
   always_comb begin
     arrival_lookup = '0;
     arrival_held   = 1'b0;
     offer_lookup   = '0;
-    return_lookup  = '0;
     return_entry   = '0;
     for (int port = 0; port < PORTS; port++) begin
-      offer_mine[port]   = offered_here[port] && (offers[port].order == serve_order);
       arrival_lookup     = arrival_lookup | (arrivals[port].lookup & {$bits(lookup_t){arrival_mine[port]}});
       arrival_held       = arrival_held | (arrivals[port].held && arrival_mine[port]);
-      offer_lookup       = offer_lookup | (offers[port].lookup & {$bits(lookup_t){offer_mine[port]}});
-      return_lookup      = return_lookup | (offers[port].lookup & {$bits(lookup_t){return_mine[port]}});
+      offer_lookup       = offer_lookup | (offers[port].lookup & {$bits(lookup_t){offer_pick[port]}});
       return_entry.place = return_entry.place | (offers[port].place & {HOLD_INDEX_BITS{return_mine[port]}});
     end
     return_entry.returning = (return_mine != '0);
@@ -635,7 +637,7 @@ module kdir_dispatch
   always_comb begin
     queue_entry_return = '0;
     if (return_taken) begin
-      queue_entry        = return_lookup;
+      queue_entry        = offer_lookup;
       queue_entry_held   = 1'b0;
       queue_entry_return = return_entry;
     end else if (offer_mine != '0) begin

@@ -11,7 +11,7 @@ module kdir_hold_check
   input  logic                                                  reset,
   input  waiting_t [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]    waiting,
   input  hold_key_t [ROWS-1:0][HOLD_PLACES-1:0]                 holds,
-  input  hold_key_t [ROWS-1:0][HOLD_PLACES-1:0]                 exact_holds,
+  input  logic [ROWS-1:0][HOLD_PLACES-1:0]                      exact_holds,
   output logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        clear,
 
   // Parking of a queued lookup whose line is held
@@ -135,18 +135,28 @@ module kdir_hold_check
   // the other row's list is a false match and is left out. A returned place
   // waits only for the line itself: a place that drains its parked lookups
   // no longer holds it, and may be waiting for this lookup's own dispatch.
+  // Both lists of a row share their keys, so one compare serves both, and
+  // its matches on the full list go with a park request.
   logic                                   held;
-  hold_key_t [HOLD_PLACES-1:0]            compared;
+  hold_key_t [HOLD_PLACES-1:0]            row_holds;
+  logic [HOLD_PLACES-1:0]                 row_exact;
+  logic [HOLD_PLACES-1:0]                 key_match;
+  logic [HOLD_PLACES-1:0]                 listed;
+  logic [HOLD_PLACES-1:0]                 compared;
 
-  assign compared = chosen_place_q ? exact_holds[chosen_q.row] : holds[chosen_q.row];
+  assign row_holds = holds[chosen_q.row];
+  assign row_exact = exact_holds[chosen_q.row];
 
   always_comb begin
-    held = 1'b0;
     for (int entry = 0; entry < HOLD_PLACES; entry++) begin
-      if (compared[entry].valid && (compared[entry].key == hold_key(chosen_q.line)))
-        held = 1'b1;
+      key_match[entry] = (row_holds[entry].key == hold_key(chosen_q.line));
+      listed[entry]    = row_holds[entry].valid;
     end
   end
+
+  assign compared = chosen_place_q ? row_exact : listed;
+
+  assign held = ((key_match & compared) != '0);
 
   logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0] checked;
   logic                                           parking;
@@ -171,7 +181,12 @@ module kdir_hold_check
   // lookup stays in its queue, marked as parking, until the answer comes.
   logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0] request_lookup_q;
   logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0] answer_lookup_q;
-  waiting_t                                       request_q;
+  logic                                           request_row_q;
+  logic [1:0]                                     request_port_q;
+  logic [PAIR_BITS-1:0]                           request_pair_q;
+  logic                                           request_front_q;
+  logic [HOLD_PLACE_BITS-1:0]                     request_place_q;
+  logic [HOLD_PLACES-1:0]                         request_match_q;
   logic                                           answer_row_q;
   logic [1:0]                                     answer_port_q;
   logic [PAIR_BITS-1:0]                           answer_pair_q;
@@ -191,17 +206,22 @@ module kdir_hold_check
   always_ff @(posedge clk) begin
     request_lookup_q <= park_start;
     answer_lookup_q  <= request_lookup_q;
-    request_q        <= chosen_q;
-    answer_row_q     <= request_q.row;
-    answer_port_q    <= request_q.port;
-    answer_pair_q    <= request_q.pair;
+    request_row_q    <= chosen_q.row;
+    request_port_q   <= chosen_q.port;
+    request_pair_q   <= chosen_q.pair;
+    request_front_q  <= chosen_q.front;
+    request_place_q  <= chosen_q.place;
+    request_match_q  <= key_match & listed;
+    answer_row_q     <= request_row_q;
+    answer_port_q    <= request_port_q;
+    answer_pair_q    <= request_pair_q;
   end
 
   assign park_request.valid = request_valid_q;
-  assign park_request.row   = request_q.row;
-  assign park_request.key   = hold_key(request_q.line);
-  assign park_request.front = request_q.front;
-  assign park_request.place = request_q.place;
+  assign park_request.row   = request_row_q;
+  assign park_request.match = request_match_q;
+  assign park_request.front = request_front_q;
+  assign park_request.place = request_place_q;
 
   park_answer_t answer;
 

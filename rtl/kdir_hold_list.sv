@@ -27,12 +27,13 @@ module kdir_hold_list
   output hold_key_t [HOLD_PLACES-1:0]                      keys,
   output hold_key_t [HOLD_PLACES-1:0]                      exact_keys,
 
-  // Parked lookups: requests of both rows' hold checks, returns into the
-  // slice queues and ends of returned lookups, from every dispatcher
+  // Parked lookups: requests of both rows' hold checks, and returns into
+  // the slice queues and ends of returned lookups, gathered from every
+  // dispatcher by place
   input  park_request_t [ROWS-1:0]                         park_requests,
   output park_answer_t [ROWS-1:0]                          park_answers,
-  input  place_event_t [SLICES-1:0]                        returns,
-  input  place_event_t [SLICES-1:0][LOOKUP_PLACES-1:0]     finishes,
+  input  logic [HOLD_PLACES-1:0]                           returned,
+  input  logic [HOLD_PLACES-1:0]                           finished,
   output park_call_t                                       call
 );
 
@@ -198,7 +199,11 @@ module kdir_hold_list
     end
   end
 
-  // Target place of each request
+  // Target place of each request, among the places whose key matched in the
+  // check's compare and that still list a key. The compare is at most two
+  // cycles old, and a place takes longer than that to be freed, reserved
+  // and written with another line, so a place still listed holds the key
+  // compared. A place entered since is left out, as if entered a cycle later.
   logic [ROWS-1:0][HOLD_PLACES-1:0]      request_target;
   logic [ROWS-1:0]                       request_accepted;
   logic [ROWS-1:0]                       request_front;
@@ -211,6 +216,7 @@ module kdir_hold_list
 
   for (genvar request = 0; request < ROWS; request++) begin : g_request
     park_request_t              asked;
+    logic [HOLD_PLACES-1:0]     asked_match;
     logic                       mine;
     logic [HOLD_PLACES-1:0]     match;
     logic [HOLD_PLACES-1:0]     target;
@@ -218,11 +224,12 @@ module kdir_hold_list
     logic [HOLD_PLACE_BITS-1:0] own_place;
 
     assign asked = park_requests[request];
-    assign mine  = asked.valid && (asked.row == 1'(ROW));
+    assign mine        = asked.valid && (asked.row == 1'(ROW));
+    assign asked_match = asked.match;
 
     always_comb begin
       for (int place = 0; place < HOLD_PLACES; place++) begin
-        match[place] = mine && key_valid[place] && (hold_key(line_q[place]) == asked.key);
+        match[place] = mine && key_valid[place] && asked_match[place];
       end
       if (mine && asked.front)
         target = flight_q & (HOLD_PLACES'(1) << asked.place);
@@ -251,8 +258,6 @@ module kdir_hold_list
   // and a lookup back in front takes the turn it was served
   logic [HOLD_PLACES-1:0][1:0]           parks;
   logic [HOLD_PLACES-1:0]                fronts;
-  logic [HOLD_PLACES-1:0]                returned;
-  logic [HOLD_PLACES-1:0]                finished;
   logic [ROWS-1:0][TURN_BITS-1:0]        turn;
   logic                                  second_same;
 
@@ -266,17 +271,6 @@ module kdir_hold_list
       parks[place]  = 2'(request_accepted[0] && !request_front[0] && request_target[0][place])
                     + 2'(request_accepted[1] && !request_front[1] && request_target[1][place]);
       fronts[place] = (request_front[0] && request_target[0][place]) || (request_front[1] && request_target[1][place]);
-      returned[place] = 1'b0;
-      finished[place] = 1'b0;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        if (returns[slice].valid && (returns[slice].place == HOLD_INDEX_BITS'({1'(ROW), HOLD_PLACE_BITS'(place)})))
-          returned[place] = 1'b1;
-        for (int lookup_place = 0; lookup_place < LOOKUP_PLACES; lookup_place++) begin
-          if (finishes[slice][lookup_place].valid
-              && (finishes[slice][lookup_place].place == HOLD_INDEX_BITS'({1'(ROW), HOLD_PLACE_BITS'(place)})))
-            finished[place] = 1'b1;
-        end
-      end
     end
   end
 

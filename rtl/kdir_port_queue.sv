@@ -194,36 +194,45 @@ module kdir_port_queue
   // Eligibility
   // ==========================================================================
 
-  // An entry is eligible when its order number is its slice's next to
-  // serve. The flag is registered, prepared for both outcomes of the
-  // slice's admission in this cycle, and a new lookup brings its own.
-  logic [SLICES-1:0][ORDER_BITS-1:0] serve_plus;
-  logic [DEPTH-1:0]                  match_same;
-  logic [DEPTH-1:0]                  match_plus;
-  logic [DEPTH-1:0]                  advance;
+  // An entry is eligible when its order number was its slice's next to
+  // serve in the cycle before, and a new lookup brings its own flag. An
+  // entry whose number follows that one is next, and is offered when no
+  // entry is eligible, ready for the admission of the one before it. Serve
+  // numbers and admissions come from registers, a cycle late, so that no
+  // admission reaches this choice in the cycle that it is decided.
+  logic [SLICES-1:0][ORDER_BITS-1:0] serve_now;
+  logic [DEPTH-1:0][ORDER_BITS-1:0]  distance;
   logic [DEPTH-1:0]                  eligible_next;
   logic [DEPTH-1:0]                  eligible_q;
+  logic [DEPTH-1:0]                  next_next;
+  logic [DEPTH-1:0]                  next_q;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_serve
-    assign serve_plus[slice] = serve_order[slice] + ORDER_BITS'(1);
+    assign serve_now[slice] = serve_order[slice] + ORDER_BITS'(serve_advance[slice]);
   end
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      match_same[entry] = (entries[entry].order == serve_order[entries[entry].home]);
-      match_plus[entry] = (entries[entry].order == serve_plus[entries[entry].home]);
-      advance[entry]    = serve_advance[entries[entry].home];
+      distance[entry] = entries[entry].order - serve_now[entries[entry].home];
     end
   end
 
-  assign eligible_next = (entry_write & {DEPTH{due}})
-                       | (waiting_kept & ~entry_write & ((advance & match_plus) | (~advance & match_same)));
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      eligible_next[entry] = (entry_write[entry] && due)
+                          || (waiting_kept[entry] && !entry_write[entry] && (distance[entry] == ORDER_BITS'(0)));
+      next_next[entry]     = waiting_kept[entry] && !entry_write[entry] && (distance[entry] == ORDER_BITS'(1));
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       eligible_q <= '0;
-    else
+      next_q     <= '0;
+    end else begin
       eligible_q <= eligible_next;
+      next_q     <= next_next;
+    end
   end
 
   // ==========================================================================
@@ -232,26 +241,44 @@ module kdir_port_queue
 
   // The entry on offer now and the one offered last, if it was accepted,
   // are left out, so one offer a cycle continues without waiting for the
-  // accept. Both outcomes of the last offer are ranked ahead of its accept.
+  // accept. The next offer is prepared for both outcomes of the last one,
+  // and its accept, which comes from a register in a dispatcher of either
+  // row, selects at the offer register. An entry written in the cycle
+  // before is left out too, so that its admission, which comes the same
+  // way, does not reach the choice.
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] eligible_rest;
-  logic [DEPTH-1:0] first_kept;
-  logic [DEPTH-1:0] first_rest;
+  logic [DEPTH-1:0] following;
+  logic [DEPTH-1:0] following_rest;
   logic [DEPTH-1:0] returning;
-  logic [DEPTH-1:0] returning_pick;
-  logic             return_found;
+  logic [DEPTH-1:0] returning_rest;
+  logic             return_kept;
+  logic             return_rest;
+  logic [DEPTH-1:0] select_kept;
+  logic [DEPTH-1:0] select_rest;
+  logic             found_kept;
+  logic             found_rest;
   logic [DEPTH-1:0] offer_select;
   logic             offer_found;
+  logic             return_found;
 
-  assign eligible       = eligible_q & ~arrival_clear & ~offer_place_q;
+  assign eligible       = eligible_q & ~(written_place_q & {DEPTH{written_q}}) & ~offer_place_q;
   assign eligible_rest  = eligible & ~previous_place_q;
-  assign first_kept     = first_of(eligible);
-  assign first_rest     = first_of(eligible_rest);
+  assign following      = next_q & ~(written_place_q & {DEPTH{written_q}}) & ~offer_place_q;
+  assign following_rest = following & ~previous_place_q;
   assign returning      = parked_q & called_q & ~offer_place_q;
-  assign returning_pick = offer_gone ? (returning & ~previous_place_q) : returning;
-  assign return_found   = (returning_pick != '0);
-  assign offer_select   = return_found ? first_of(returning_pick) : (offer_gone ? first_rest : first_kept);
-  assign offer_found    = return_found || (offer_gone ? (eligible_rest != '0) : (eligible != '0));
+  assign returning_rest = returning & ~previous_place_q;
+  assign return_kept    = (returning != '0);
+  assign return_rest    = (returning_rest != '0);
+  assign select_kept    = return_kept ? first_of(returning)
+                        : ((eligible != '0) ? first_of(eligible) : first_of(following));
+  assign select_rest    = return_rest ? first_of(returning_rest)
+                        : ((eligible_rest != '0) ? first_of(eligible_rest) : first_of(following_rest));
+  assign found_kept     = return_kept || (eligible != '0) || (following != '0);
+  assign found_rest     = return_rest || (eligible_rest != '0) || (following_rest != '0);
+  assign offer_select   = offer_gone ? select_rest : select_kept;
+  assign offer_found    = offer_gone ? found_rest : found_kept;
+  assign return_found   = offer_gone ? return_rest : return_kept;
 
   typedef struct packed {
     logic [LINE_BITS-1:0]   line;
@@ -265,26 +292,41 @@ module kdir_port_queue
     logic [HOLD_INDEX_BITS-1:0] place;
   } offered_t;
 
-  entry_t   selected;
-  offered_t offer_next;
-  offered_t offer_q;
+  // Both offers, for the last one kept and for it gone
+  logic     [1:0][DEPTH-1:0] candidate_select;
+  logic     [1:0]            candidate_returning;
+  offered_t [1:0]            candidate;
+  offered_t                  offer_next;
+  offered_t                  offer_q;
 
-  always_comb begin
-    selected   = '0;
-    offer_next = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      selected          = selected | (entries[entry] & {$bits(entry_t){offer_select[entry]}});
-      offer_next.place  = offer_next.place | (park_place_q[entry] & {HOLD_INDEX_BITS{offer_select[entry]}});
-      offer_next.line   = offer_next.line | (lines[entry] & {LINE_BITS{offer_select[entry]}});
-      offer_next.opcode = offer_next.opcode | (opcodes[entry] & {2{offer_select[entry]}});
-      offer_next.core   = offer_next.core | (cores[entry] & {CORE_BITS{offer_select[entry]}});
-      offer_next.pair   = offer_next.pair | (PAIR_BITS'(entry) & {PAIR_BITS{offer_select[entry]}});
+  assign candidate_select    = {select_rest, select_kept};
+  assign candidate_returning = {return_rest, return_kept};
+
+  for (genvar outcome = 0; outcome < 2; outcome++) begin : g_candidate
+    entry_t   picked;
+    offered_t built;
+
+    always_comb begin
+      picked = '0;
+      built  = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        picked       = picked | (entries[entry] & {$bits(entry_t){candidate_select[outcome][entry]}});
+        built.place  = built.place | (park_place_q[entry] & {HOLD_INDEX_BITS{candidate_select[outcome][entry]}});
+        built.line   = built.line | (lines[entry] & {LINE_BITS{candidate_select[outcome][entry]}});
+        built.opcode = built.opcode | (opcodes[entry] & {2{candidate_select[outcome][entry]}});
+        built.core   = built.core | (cores[entry] & {CORE_BITS{candidate_select[outcome][entry]}});
+        built.pair   = built.pair | (PAIR_BITS'(entry) & {PAIR_BITS{candidate_select[outcome][entry]}});
+      end
+      built.spill     = picked.spill;
+      built.home      = SLICES'(1) << picked.home;
+      built.order     = picked.order;
+      built.returning = candidate_returning[outcome];
     end
-    offer_next.spill     = selected.spill;
-    offer_next.home      = SLICES'(1) << selected.home;
-    offer_next.order     = selected.order;
-    offer_next.returning = return_found;
+
+    assign candidate[outcome] = built;
   end
+
+  assign offer_next = offer_gone ? candidate[1] : candidate[0];
 
   // The lookup on offer is compared with the list of its spill row, so that
   // a line displaced while the lookup waited here is seen held. The flag

@@ -50,10 +50,10 @@ module kdir_strip
   input  park_event_t                                       other_park_event,
   output park_call_t                                        own_call,
   input  park_call_t                                        other_call,
-  output place_event_t [SLICES_PER_ROW-1:0]                 own_returns,
-  input  place_event_t [SLICES_PER_ROW-1:0]                 other_returns,
-  output place_event_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0] own_finishes,
-  input  place_event_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0] other_finishes,
+  output logic [HOLD_PLACES-1:0]                            own_returns,
+  input  logic [HOLD_PLACES-1:0]                            other_returns,
+  output logic [HOLD_PLACES-1:0]                            own_finishes,
+  input  logic [HOLD_PLACES-1:0]                            other_finishes,
   output hold_write_t [SLICES_PER_ROW-1:0]                  own_hold_writes,
   input  hold_write_t [SLICES_PER_ROW-1:0]                  other_hold_writes,
   output forward_t [SLICES_PER_ROW-1:0]                     own_forwards,
@@ -142,7 +142,7 @@ module kdir_strip
   hold_key_t [HOLD_PLACES-1:0]           exact_keys;
   hold_key_t [HOLD_PLACES-1:0]           other_keys;
   hold_key_t [ROWS-1:0][HOLD_PLACES-1:0] row_keys;
-  hold_key_t [ROWS-1:0][HOLD_PLACES-1:0] row_exact_keys;
+  logic [ROWS-1:0][HOLD_PLACES-1:0]      row_exact_holds;
   logic [HOLD_PLACES-1:0]                other_valid_q;
   logic [HOLD_PLACES-1:0]                other_exact_q;
 
@@ -193,12 +193,10 @@ module kdir_strip
   assign row_keys[1 - ROW] = other_keys;
 
   // Lines that are held, without the places that drain parked lookups
-  assign row_exact_keys[ROW] = exact_keys;
-
   for (genvar entry = 0; entry < HOLD_PLACES; entry++) begin : g_exact
-    assign own_exact_holds[entry]                = exact_keys[entry].valid;
-    assign row_exact_keys[1 - ROW][entry].valid = other_exact_q[entry];
-    assign row_exact_keys[1 - ROW][entry].key   = other_keys[entry].key;
+    assign own_exact_holds[entry]            = exact_keys[entry].valid;
+    assign row_exact_holds[ROW][entry]       = exact_keys[entry].valid;
+    assign row_exact_holds[1 - ROW][entry]   = other_exact_q[entry];
   end
 
   for (genvar entry = 0; entry < HOLD_PLACES; entry++) begin : g_own
@@ -210,11 +208,17 @@ module kdir_strip
   // ==========================================================================
 
   // This row's admissions reach the other strip from a register, and that
-  // strip's admissions arrive here from its own register.
+  // strip's admissions arrive here from its own register. The ports take
+  // this row's serve numbers as registered, without this cycle's admission,
+  // and the other row's with the admissions of the cycle before, so that
+  // both are a cycle late and no admission reaches a port in the cycle
+  // that it is decided.
   logic [SLICES_PER_ROW-1:0]         row_admissions;
   logic [SLICES_PER_ROW-1:0]         row_admissions_q;
   logic [SLICES-1:0]                 order_admissions;
+  logic [SLICES-1:0]                 order_exact;
   logic [SLICES-1:0][ORDER_BITS-1:0] serve_order;
+  logic [SLICES-1:0]                 port_advance;
   logic [PORTS-1:0][ORDER_BITS-1:0]  arrival_order;
   logic [PORTS-1:0]                  arrival_due;
   logic [SLICES-1:0]                 caught_up;
@@ -231,6 +235,10 @@ module kdir_strip
   always_comb begin
     order_admissions = admissions;
     order_admissions[FIRST_SLICE +: SLICES_PER_ROW] = row_admissions;
+    order_exact      = '0;
+    order_exact[FIRST_SLICE +: SLICES_PER_ROW] = '1;
+    port_advance     = admissions;
+    port_advance[FIRST_SLICE +: SLICES_PER_ROW] = '0;
   end
 
   kdir_arrival_order u_order (
@@ -238,6 +246,7 @@ module kdir_strip
     .reset         (reset),
     .arrivals      (arrivals),
     .admissions    (order_admissions),
+    .exact         (order_exact),
     .serve_order   (serve_order),
     .arrival_order (arrival_order),
     .arrival_due   (arrival_due),
@@ -292,7 +301,7 @@ module kdir_strip
       .calls            (calls),
       .arrival_order    (arrival_order[PORT]),
       .serve_order      (serve_order),
-      .serve_advance    (order_admissions),
+      .serve_advance    (port_advance),
       .arrival_due      (arrival_due[PORT]),
       .arrival_admitted (own_arrival_admitted[PORT] || other_arrival_admitted[PORT]),
       .offer_accepted   (own_offer_accepted[PORT] || other_offer_accepted[PORT]),
@@ -370,6 +379,10 @@ module kdir_strip
   logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        park_start;
   logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        park_end;
   logic [SLICES_PER_ROW-1:0][WAITING_LOOKUPS-1:0]        parked;
+  place_event_t [SLICES_PER_ROW-1:0]                     slice_returns;
+  place_event_t [SLICES_PER_ROW-1:0][LOOKUP_PLACES-1:0]  slice_finishes;
+  logic [ROWS-1:0][HOLD_PLACES-1:0]                      row_returns;
+  logic [ROWS-1:0][HOLD_PLACES-1:0]                      row_finishes;
 
   // Grants of every crossbar output to each of this row's inputs. Each
   // strip sends the other only the grants to that strip's inputs.
@@ -433,8 +446,8 @@ module kdir_strip
       .park_start            (park_start[index]),
       .park_end              (park_end[index]),
       .parked                (parked[index]),
-      .return_event          (own_returns[index]),
-      .finish_events         (own_finishes[index]),
+      .return_event          (slice_returns[index]),
+      .finish_events         (slice_finishes[index]),
       .back_busy             (back_busy),
       .forward               (own_forwards[index]),
       .forward_request       (own_forward_requests[index]),
@@ -448,11 +461,24 @@ module kdir_strip
   always_comb begin
     own_arrival_admitted = '0;
     own_offer_accepted   = '0;
+    row_returns          = '0;
+    row_finishes         = '0;
     for (int index = 0; index < SLICES_PER_ROW; index++) begin
       own_arrival_admitted = own_arrival_admitted | slice_arrival_admitted[index];
       own_offer_accepted   = own_offer_accepted | slice_offer_accepted[index];
+      row_returns          = row_returns | (hold_place_hot(slice_returns[index].place)
+                                            & {(ROWS * HOLD_PLACES){slice_returns[index].valid}});
+      for (int place = 0; place < LOOKUP_PLACES; place++) begin
+        row_finishes = row_finishes | (hold_place_hot(slice_finishes[index][place].place)
+                                       & {(ROWS * HOLD_PLACES){slice_finishes[index][place].valid}});
+      end
     end
   end
+
+  // The dispatchers' returns and ends are gathered by hold place, and those
+  // for the other row's places cross to its strip
+  assign own_returns  = row_returns[1 - ROW];
+  assign own_finishes = row_finishes[1 - ROW];
 
   // ==========================================================================
   // Probe-ordering table bank
@@ -478,8 +504,8 @@ module kdir_strip
   park_request_t [ROWS-1:0]     list_requests;
   park_answer_t [ROWS-1:0]      list_answers;
   park_call_t                   list_call;
-  place_event_t [SLICES-1:0]    returns;
-  place_event_t [SLICES-1:0][LOOKUP_PLACES-1:0] finishes;
+  logic [HOLD_PLACES-1:0]       list_returned;
+  logic [HOLD_PLACES-1:0]       list_finished;
 
   assign check_answers[ROW]     = list_answers[ROW];
   assign check_answers[1 - ROW] = other_park_answer;
@@ -492,21 +518,15 @@ module kdir_strip
   assign calls[1 - ROW]         = other_call;
   assign own_call               = list_call;
 
-  always_comb begin
-    returns  = '0;
-    finishes = '0;
-    returns[FIRST_SLICE +: SLICES_PER_ROW]  = own_returns;
-    returns[OTHER_FIRST +: SLICES_PER_ROW]  = other_returns;
-    finishes[FIRST_SLICE +: SLICES_PER_ROW] = own_finishes;
-    finishes[OTHER_FIRST +: SLICES_PER_ROW] = other_finishes;
-  end
+  assign list_returned = row_returns[ROW] | other_returns;
+  assign list_finished = row_finishes[ROW] | other_finishes;
 
   kdir_hold_check u_hold_check (
     .clk          (clk),
     .reset        (reset),
     .waiting      (held_lines),
     .holds        (row_keys),
-    .exact_holds  (row_exact_keys),
+    .exact_holds  (row_exact_holds),
     .clear        (held_clear),
     .park_start   (park_start),
     .park_end     (park_end),
@@ -602,8 +622,8 @@ module kdir_strip
     .exact_keys       (exact_keys),
     .park_requests    (list_requests),
     .park_answers     (list_answers),
-    .returns          (returns),
-    .finishes         (finishes),
+    .returned         (list_returned),
+    .finished         (list_finished),
     .call             (list_call)
   );
 

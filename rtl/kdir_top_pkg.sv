@@ -196,11 +196,12 @@ package kdir_top_pkg;
   } waiting_t;
 
   // Park request of a row's hold check to the hold list of the lookup's
-  // spill row, and that list's answer
+  // spill row, and that list's answer. The request names the places whose
+  // key matched in the check's compare.
   typedef struct packed {
     logic                       valid;
     logic                       row;
-    logic [HOLD_KEY_BITS-1:0]   key;
+    logic [HOLD_PLACES-1:0]     match;
     logic                       front;
     logic [HOLD_PLACE_BITS-1:0] place;
   } park_request_t;
@@ -256,6 +257,15 @@ package kdir_top_pkg;
   // verilator lint_off UNUSEDSIGNAL
   function automatic logic ticket_back(input logic [TICKET_BITS-1:0] ticket);
     return ticket[TICKET_PLACE_BIT];
+  endfunction
+
+  // One-hot form of a hold place's name, by row and place
+  function automatic logic [ROWS*HOLD_PLACES-1:0] hold_place_hot(input logic [HOLD_INDEX_BITS-1:0] index);
+    for (int row = 0; row < ROWS; row++) begin
+      for (int place = 0; place < HOLD_PLACES; place++) begin
+        hold_place_hot[row*HOLD_PLACES + place] = (index == HOLD_INDEX_BITS'({1'(row), HOLD_PLACE_BITS'(place)}));
+      end
+    end
   endfunction
 
   function automatic logic [HOLD_KEY_BITS-1:0] hold_key(input logic [LINE_BITS-1:0] line);

@@ -1085,13 +1085,14 @@
     waited = 0;
     for (int offset = 1; offset <= 3; offset++) begin
       set    = fresh_set();
-      list   = lines_of_set(set, home, spill, 2);
+      list   = lines_apart(set, home, spill, 2);
       victim = find_line(set, neighbour, spill);
       reader = find_line(set, neighbour, -1);
       while (spill_slice(reader) == spill || spill_slice(reader) == home)
         reader = find_line(set, neighbour, -1);
 
-      // list[0] goes to the spill way, list[1] stays at home
+      // list[0] goes to the spill way, list[1] stays at home. Their keys
+      // differ, or the home hits would wait for list[0]'s completion.
       read_in(list[0], 0, any_free_core(list[0]));
       read_in(list[1], 1, any_free_core(list[1]));
       read_in(victim, 2, any_free_core(victim));
