@@ -333,10 +333,9 @@ cycle later, and the list's answer returns in the cycle after that, while the
 lookup stays in its queue marked as parking. The request names the places
 whose key matched, and the list chooses among those that still list a key: a
 place takes longer than those two cycles to be freed and written with another
-line. Each strip keeps a registered
-copy of the other row's keys, taken from the places' valid bits and the key of
-each line as it is entered, so these checks see their own row's list as it
-stands and the other row's a cycle late.
+line. Each strip keeps a registered copy of the other row's keys, taken from
+the places' valid bits and the key of each line as it is entered, so these
+checks see their own row's list as it stands and the other row's a cycle late.
 
 These checks before dispatch can miss a line, entered after the compare or
 in the other row in the last cycle. Only the probe is checked exactly. The
@@ -771,21 +770,21 @@ order is kept, because an older lookup to the same line has the same home
 slice and is blocked too.
 
 A lookup takes its response pair at the pin register, and the pair holds its
-line, opcode and core. The input queue is therefore kept by pair and adds
-only the home and spill slices, the order number and the held flag. A lookup
-that its slice queue does not take from the pin register is offered from the
-input queue once its order number is the slice's next to serve, one offer a
-cycle for each port. The dispatchers register their admissions and accepts,
-and the ports see every slice's admissions and serve numbers a cycle late, so
-that no admission reaches a port's choice in the cycle that it is decided. A
-port with no lookup at a slice's next number offers one whose number follows
-it, ready for the admission of the one before. The port leaves its current
-offer, an accepted previous offer and the lookup written in the cycle before
-out of its next choice, and prepares that choice for both outcomes of the
-previous offer's accept. A dispatcher takes an offer only at the slice's
-exact order number, so a lookup offered ahead of its turn is not taken and
-none is admitted twice. A waiting lookup's credit returns a cycle later than
-if the ports saw every admission in the cycle it happens.
+line, opcode and core. The input queue is therefore kept by pair and adds only
+the home and spill slices and the order number, and for a parked lookup its
+hold place and turn. A lookup that its slice queue does not take from the pin
+register is offered from the input queue once its order number is the slice's
+next to serve, one offer a cycle for each port. The dispatchers register their
+admissions and accepts, and the ports see every slice's admissions and serve
+numbers a cycle late, so that no admission reaches a port's choice in the
+cycle that it is decided. A port with no lookup at a slice's next number
+offers one whose number follows it, ready for the admission of the one before.
+The port leaves its current offer, an accepted previous offer and the lookup
+written in the cycle before out of its next choice, and prepares that choice
+for both outcomes of the previous offer's accept. A dispatcher takes an offer
+only at the slice's exact order number, so a lookup offered ahead of its turn
+is not taken and none is admitted twice. A waiting lookup's credit returns a
+cycle later than if the ports saw every admission in the cycle it happens.
 
 Completions travel in their own class. They never wait behind a lookup in the
 mesh stop or in the mesh, and the block takes one in any cycle, so a port that

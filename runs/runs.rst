@@ -172,6 +172,14 @@ marker count; n/r marks a stage that was not reached.
                     coverage
    76   both        bench alone, idle        n/r           n/r              n/r         n/r       n/r      n/a          ``top_sixteenth.rst``
                     machine
+   77   kdir        global placement         n/r           n/r              n/r         n/r       n/r      n/a          ``top_seventeenth.rst``
+                    (stopped in the scan
+                    stitch, chain of 2,513)
+   78   kdir        detailed placement       -712.0        -1,040,752       +20.5       n/r       n/r      n/a          ``top_seventeenth.rst``
+   79   both        bench, mutants and       n/r           n/r              n/r         n/r       n/r      n/a          ``top_seventeenth.rst``
+                    coverage
+   80   kdir        clock tree               -833.8        -1,738,236       -0.5        n/r       n/r      n/a          ``top_seventeenth.rst``
+   80   kdir        global route             n/r           n/r              n/r         639       n/r      n/a          ``top_seventeenth.rst``
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -311,6 +319,12 @@ clocks and placement parasitics. Runs 71, 72 and 75 are sign-off's
 and bench of commits a18c98f, 824481b and 9e48b10, and run 76 its ``bench``
 check alone on the last, on an idle machine.
 
+Runs 77 to 80 use the change of ``top_seventeenth.rst``: run 77 an
+uncommitted first form of it, the rest the RTL of commit fd61f93, with run
+70's slice views, from synthesis on eight threads. Run 79 is sign-off's
+``bench``, ``mutants`` and ``coverage`` checks of both levels on that
+commit. Run 80 took run 78's database through the tree and global routing; its tree row gives timing with propagated clocks and placement parasitics.
+
 The RTL freeze of commit 99cd8d3 was lifted for the mends of
-``top_thirteenth.rst`` and ``top_sixteenth.rst`` only, and the RTL of both
-levels is that of commit d241799.
+``top_thirteenth.rst``, ``top_sixteenth.rst`` and ``top_seventeenth.rst``
+only, and the RTL of both levels is that of commit fd61f93.
