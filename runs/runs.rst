@@ -180,6 +180,8 @@ marker count; n/r marks a stage that was not reached.
                     coverage
    80   kdir        clock tree               -833.8        -1,738,236       -0.5        n/r       n/r      n/a          ``top_seventeenth.rst``
    80   kdir        global route             n/r           n/r              n/r         639       n/r      n/a          ``top_seventeenth.rst``
+   80   kdir        GDS, no ECO stage,       -1,845.1      -7,039,538       -250.3      639       780      n/a          ``top_seventeenth.rst``
+                    own timing
    ===  ==========  =======================  ============  ===============  ==========  ========  =======  ===========  ===================================
 
 Runs 1 and 2 used the slice RTL before the read-data register was added
@@ -323,7 +325,7 @@ Runs 77 to 80 use the change of ``top_seventeenth.rst``: run 77 an
 uncommitted first form of it, the rest the RTL of commit fd61f93, with run
 70's slice views, from synthesis on eight threads. Run 79 is sign-off's
 ``bench``, ``mutants`` and ``coverage`` checks of both levels on that
-commit. Run 80 took run 78's database through the tree and global routing; its tree row gives timing with propagated clocks and placement parasitics.
+commit. Run 80 took run 78's database through the tree, routing and the final stage without the routing ECO; its tree row gives timing with propagated clocks and placement parasitics, and its final row OpenSTA's timing at SS with the flow's extraction, not sign-off's.
 
 The RTL freeze of commit 99cd8d3 was lifted for the mends of
 ``top_thirteenth.rst``, ``top_sixteenth.rst`` and ``top_seventeenth.rst``

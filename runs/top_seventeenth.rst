@@ -206,3 +206,88 @@ had not cleared its overflow after seven iterations in 42 minutes, and run
     M4             3734928       1726054           46.21%             5 /  0 / 484
     M6             2307739        853010           36.96%             3 /  0 / 151
     Total         28535211       9838078           34.48%            10 /  2 / 639
+
+Detailed routing ran rounds 0 to 9 on fourteen threads and took 2 hours
+56 minutes with a peak of 42.2 GB. It left 780 markers, against run 59's
+187, and fill followed.
+
+.. table:: Detailed-route markers after each round
+
+   =====  =================  =================
+   Round  Run 59             Run 80
+   =====  =================  =================
+   0      117,333 (45 min)   165,053 (49 min)
+   1      33,083 (44 min)    44,189 (55 min)
+   2      27,691 (22 min)    38,781 (34 min)
+   3      3,143 (11 min)     4,432 (16 min)
+   4      1,277 (4 min)      2,103 (5 min)
+   5      682 (3 min)        1,474 (3 min)
+   6      503 (2 min)        1,158 (3 min)
+   7      332 (2 min)        958 (2 min)
+   8      270 (2 min)        875 (4 min)
+   9      187 (3 min)        780 (5 min)
+   =====  =================  =================
+
+Of the 780 markers, 704 stand in one spot of the north strip, 17 by 16 um at
+x = 331 to 348 um, y = 618 to 634 um, and 48 at the mouth of the channel
+between north slices 2 and 3, where global routing had left its overflow;
+341 are end-of-line keep-outs, 226 shorts, 82 end-of-line spacings and 65
+metal spacings, most on M2 to M5.
+
+6. Final stage and routed timing (run 80)
+=========================================
+
+The final stage ran on the routed database without the routing ECO, in 21
+minutes on eight threads (``make -o eco-top -f flow/flow.mk final-top
+KDIR_VARIANT=t20 KDIR_SLICE_VARIANT=s17 KDIR_SLICE_DEPS=``). Its grid
+analysis reads a 7.02% drop with the flow's own feed over every top strap;
+sign-off's bump feed was not run.
+
+.. image:: pictures/kdir_final_r80.png
+   :width: 400
+   :alt: kdir final layout, run 80
+
+The picture shows run 80's final layout (``scripts/layout_picture.tcl``).
+
+Sign-off was not run on this layout. The figures below are OpenSTA's on the
+final database with the flow's own extraction (``6_final.spef``), one corner
+a session, propagated clocks and the committed SDC with
+``::clock_tree_built`` set, as the flow reads it; clock arrivals at the port
+registers are from ``make measure-clock MEASURE_LEVEL=kdir``. They are not
+sign-off's figures, which run 53 and run 61 give for earlier layouts.
+
+.. table:: Routed timing of run 80 (own timing, flow extraction)
+
+   ===============================  ==================  ==================
+   Figure                           SS                  FF
+   ===============================  ==================  ==================
+   worst setup slack                -1,845.1 ps         -840.1 ps
+   total negative setup slack       -7.04 us            -0.79 us
+   worst hold slack                 -250.3 ps           -227.3 ps
+   ``clk`` port register arrivals   703.9 to 834.7 ps   85.5 ps spread
+                                    (130.8 ps spread)
+   ===============================  ==================  ==================
+
+::
+
+    u_south/g_dispatch[2].u_dispatch.place_victim_q[1]$_SDFFE_PP0P_/D ... -1845.15 (VIOLATED)
+    u_north/g_dispatch[3].u_dispatch.home_line[30]$_DFF_P_/D ...           -250.27 (VIOLATED)
+
+The worst setup path runs from a north hold place's line through the probe
+check of a north crossbar output into a south dispatcher's victim state; its
+first gates take 216 to 346 ps each on long routed nets, and the capture
+clock arrives 170 ps before the launch clock. The worst hold endpoints are
+north dispatcher 3's dispatch register. The flow repairs neither after
+routing, and the routing and timing ECO stages (``make eco-top``, ``make
+final-repair-top``) were not run on this layout, so the routed figures
+stated before this change (sign-off's setup -1,319.6 ps, hold -59.4 ps and
+port skew 79.9 ps of run 53) are not shown to be met, and the figures above
+miss the first two.
+
+7. Not done
+===========
+
+The routing ECO stage, the timing ECO stage and sign-off of run 80's layout
+were not run. Runs 78 and 80 ran the flow of commit fd61f93 on a copy of
+its RTL, with run 70's slice (``KDIR_SLICE_VARIANT=s17``); no second run
+has repeated them.
